@@ -1,0 +1,140 @@
+==========================
+Rapla-FRM design review
+==========================
+
+The design was given, with the requirements alone, to independent reviews
+that worked concrete cases through it and reported each fault with its failing
+case. The design was corrected for each finding, R1 to R9 from the first
+review and S1 to S3 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An STS-48c SPE row begins with the path overhead byte and 15 fixed-stuff
+       bytes. With only four bytes removed a row, 12 stuff bytes a row entered
+       the HDLC stream (2,403 Mb/s instead of 2,396.16 Mb/s), and each packet
+       that crossed the start of a row failed its FCS. A reference model built
+       from the same description would have made the same mistake and passed
+       the RTL.
+     - high
+     - Four words are removed from each row, which leaves 1,040 payload words
+       of the 1,080. The specification and the reference model both state the
+       16-byte figure.
+     - ``test=long``
+   * - R2
+     - Launched on the falling edge of ``tck`` and counted to the next rising
+       edge, ``tdo`` has 40 - 16 - 1.2 - 20 = 2.8 ns, but the ``tck`` pad, the
+       flop and the output pad take 3.4 to 5.9 ns at the slow corner. The
+       ``jtag`` mode could not have closed.
+     - high
+     - ``tdo`` keeps changing on the falling edge (IEEE 1149.1). The tester
+       samples it at the next falling edge, and the constraint gives its output
+       delay against that edge, with the reason.
+     - sign-off timing of ``tdo`` in all modes at both corners
+   * - R3
+     - A word such as [A9, 7E, B0, B1] closes one packet and opens the next. A
+       single CRC lane can serve only one of them a cycle. For 10-byte packets
+       arriving at one word a cycle the engine then loses 1/12 word each cycle,
+       and the elastic store overflows after about 6,100 cycles.
+     - medium
+     - Up to two segments leave the compactor each cycle, and ``fcs_check``
+       runs a tail lane and a head lane side by side.
+     - ``test=slowsys``
+   * - R4
+     - While a packet of G bytes drains, minimum packets of s line bytes arrive
+       at 0.749 G / s descriptors. 256 descriptors ran out for G > 342 s (3.4
+       KB with 9-byte packets), long before the 16 KB buffer. Where one packet
+       ends and the next begins, the tail and the first word of the next packet
+       can also want the same bank in one cycle.
+     - medium
+     - Each FIFO entry holds two descriptors (512 in all), and the default
+       ``MAX_LEN`` of 6,136 bytes is derived from them. The writer has a
+       staging buffer and wins a bank collision, and the reader has a two-word
+       prefetch.
+     - ``test=giant``
+   * - R5
+     - The throughput figure had no window. A correct chip loses the packets
+       sent while it acquires frame and pointer, so a 20-frame run would report
+       about 1,800 Mb/s, and a 1% shortfall shows only after about 5.5 frames.
+     - low
+     - Counting starts with the first frame after a ring read has shown the
+       framer in frame with a normal pointer, and the run lasts 11 frames or
+       more.
+     - ``test=workload``
+   * - R6
+     - Ring frames carried no check. A framer leaving reset in mid-frame could
+       take a data zero for a start bit, decode hop count 0 and write to a
+       random address. A framer reset in mid-frame sent zeros into its
+       neighbour, and the time-out of a write could not be reported, since the
+       status came straight after the data.
+     - medium
+     - Frames carry a CRC-8, and a write takes effect only when it is good. A
+       second gap precedes the status. ``ring_out`` idles and resets at 1, and
+       a receiver arms only after 80 idle ones following a reset, more than the
+       longest run of ones in a frame.
+     - ``test=ring``
+   * - R7
+     - A cut fiber makes the deserializer stop ``line_clk``. The LOS and LOF
+       detectors of the line domain stop with it and cannot assert, and its
+       registers still show the framer in frame.
+     - medium
+     - The system domain watches a heartbeat from the line domain and raises
+       ``LOS_CLK`` when no toggle has come for 32 system cycles. The controller
+       reads it over the ring.
+     - ``test=losclk``
+   * - R8
+     - A system domain reset written in mid-packet cleared ``pkt_val`` and
+       ``pkt_eop`` at once. The receiver saw a start, 100 words and another
+       start, and since the FCS is stripped it could have passed the cut packet
+       on as good.
+     - medium
+     - Before the reset takes hold, ``pl3_out`` closes the open packet with
+       ``pkt_eop`` and ``pkt_err``. The specification states that ``rst_n``
+       ends a packet without ``pkt_eop``.
+     - ``test=resets``
+   * - R9
+     - In one row, four 417 um packet buffer macros with 40 um halos on both
+       sides take 1,987 um, more than the core of about 1,850 um, and would
+       also block the north output band.
+     - medium
+     - The macros form two pairs stacked in the northwest half, with their pin
+       edges towards a shared channel. Pin edges get 40 um halos and macros
+       within a row 10 um, and a band beside each pad edge stays free of
+       macros.
+     - CI floorplan check; global route
+   * - S1
+     - The ring CRC covers the hop count, which each framer changes. A framer
+       that computed the CRC afresh over what it forwards would hide an error
+       that entered upstream, and a corrupted write could then be committed.
+     - high
+     - A framer forwards the received CRC XOR the CRC of the bits it changed.
+       With preset 0 and no final inversion the CRC is linear, and an upstream
+       error stays visible downstream.
+     - ``test=ring``
+   * - S2
+     - One word can touch three packets (the tail of one, a whole frame and the
+       head of the next), but ``fcs_check`` has only a tail lane and a head
+       lane.
+     - medium
+     - ``hdlc_delin`` throws away a frame whose opening and closing flags lie
+       in the same word and counts it as a runt. At most one tail and one head
+       segment then reach ``fcs_check`` in a cycle.
+     - ``test=hdlc``
+   * - S3
+     - A domain access that timed out can still complete later. Its late
+       acknowledge could then complete the next access to that domain with the
+       wrong data, or a write reported as timed out could take effect.
+     - medium
+     - A request that times out is marked cancelled, and each access to that
+       domain returns status 10 until the late acknowledge is back, so that
+       acknowledge completes no other access. A write is committed only by a
+       second request, sent after the first was acknowledged in time, so a
+       timed-out write never takes effect.
+     - ``test=ring``

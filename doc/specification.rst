@@ -1,0 +1,954 @@
+=========================
+Rapla-FRM specification
+=========================
+
+Design
+------
+
+Rapla-FRM is a receive framer for one OC-48/STM-16 line that carries packets
+over SONET. Your deserializer delivers the line as a 32-bit bus at 77.76 MHz
+with its clock, aligned to no particular bit. The framer finds the frame,
+removes the section scrambling, checks the parity bytes, follows the pointer of
+one STS-48c path and keeps only the payload. The payload crosses into the
+100 MHz system domain through an elastic store. There the POS engine undoes the
+payload scrambling, delineates the HDLC frames, checks each frame check
+sequence and stores the packet whole. Packets that arrive complete and intact
+leave the chip on a push-only 32-bit bus in the style of POS-PHY Level 3 that
+comes with a forwarded clock. For test instruments a configuration bit also
+lets packets with a bad FCS through, marked as errored.
+
+You configure and monitor the framer over a serial register ring at 25 MHz,
+which passes from chip to chip so that one controller reaches all framers on a
+line card. For production test the chip has full scan, BIST for its memories
+and an IEEE 1149.1 TAP.
+
+The chip is made in IHP SG13G2 in a ring of 95 pads. It is laid out flat as
+one level, ``rapla_frm``, with about 31,000 standard cells and seven SRAM
+macros. The pins, registers and bus protocols are given in *Rapla-FRM
+interface*.
+
+Units
+~~~~~
+
+The units are listed along the data path, followed by the control and test
+units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``line_in``
+     - line
+     - input registers beside the line pads, heartbeat for the loss-of-clock
+       detector
+   * - ``frm_align``
+     - line
+     - A1/A2 search at all 32 bit offsets, word alignment, OOF, LOF and LOS
+   * - ``frm_descramble``
+     - line
+     - frame-synchronous descrambler (x^7 + x^6 + 1), 32 bits a cycle
+   * - ``frm_bip``
+     - line
+     - B1 and the 48 B2 checks, bit error counts
+   * - ``ptr_interp``
+     - line
+     - H1/H2 pointer states (normal, LOP, AIS), justifications, new data flag
+   * - ``spe_extract``
+     - line
+     - J1 tracking, path overhead capture, B3, removal of path overhead and
+       fixed stuff
+   * - ``es_write``
+     - line
+     - pairs payload words into 64-bit words, Gray-coded write pointer
+   * - ``es_read``
+     - sys
+     - read pointer, fill level, 64-to-32-bit unpacking
+   * - ``pos_descramble``
+     - sys
+     - self-synchronous x^43 + 1 descrambler, 32 bits a cycle
+   * - ``hdlc_delin``
+     - sys
+     - flags, aborts, 0x7D escapes, byte compaction
+   * - ``fcs_check``
+     - sys
+     - CRC-32 over one to four bytes a cycle in two lanes
+   * - ``pkt_write``
+     - sys
+     - length checks, packet buffer write, drop by rewind, descriptor push
+   * - ``desc_fifo``, ``pb_arbiter``
+     - sys
+     - descriptor FIFO, bank arbitration of the packet buffer
+   * - ``pkt_read``
+     - sys
+     - descriptor pop, packet buffer read with a two-word prefetch
+   * - ``pl3_out``
+     - sys
+     - output bus registers beside the pads
+   * - ``stats``, ``clock_loss``
+     - sys
+     - statistics counters, line clock loss detector
+   * - ``regs_line``, ``regs_sys``
+     - line, sys
+     - configuration and status of each domain
+   * - ``ring_if``
+     - ring
+     - frame receive and forward, domain handshakes, time-out
+   * - ``jtag_tap``
+     - tck
+     - TAP controller, instruction and data registers, test mode
+   * - ``mbist_line``, ``mbist_sys``
+     - line, sys
+     - March C- tests through the macros' BIST ports
+
+Clocks and modes
+----------------
+
+The four input clocks are asynchronous to one another. Signals cross between
+them only through two-flop synchronizers, Gray-coded pointers, or a held bus
+qualified by a synchronized request and acknowledge toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 12 42
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Period
+     - Serves
+   * - ``line_clk``
+     - southeast corner of the south edge
+     - 77.76 MHz
+     - 12.86 ns
+     - line capture, framing, overhead, pointer, elastic store write
+   * - ``sys_clk``
+     - east edge
+     - 100 MHz
+     - 10 ns
+     - elastic store read, POS engine, packet buffer, output, statistics
+   * - ``ring_clk``
+     - west edge
+     - 25 MHz
+     - 40 ns
+     - register ring
+   * - ``tck``
+     - west edge
+     - 25 MHz
+     - 40 ns
+     - TAP (test modes)
+   * - ``pkt_clk``
+     - east edge (output)
+     - 100 MHz
+     - 10 ns
+     - ``sys_clk`` forwarded with the packet bus
+
+Timing is closed at the slow corner (1.08 V, 125 C) for setup and at both the
+slow and the fast corner for hold. The setup uncertainty is 3% of each period
+and the hold uncertainty 50 ps. The line clock comes from the deserializer and
+stops when the deserializer loses lock. No system-side logic waits on it
+without a time-out.
+
+Five modes are timed. ``tck`` is defined in all of them so that the TAP
+registers are always constrained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 14 52
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - BIST
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - off
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - off
+     - ``line_clk``, ``sys_clk`` and ``ring_clk`` at 25 MHz from the tester,
+       in phase at their pads
+   * - ``capture``
+     - 1
+     - 0
+     - off
+     - functional periods
+   * - ``bist``
+     - 0
+     - 0
+     - running
+     - functional periods
+   * - ``jtag``
+     - 0
+     - 0
+     - result read
+     - functional periods, ``tck`` shifting
+
+Byte and bit order
+------------------
+
+The first byte in time is bits [31:24] of a 32-bit word and bits [63:56] of a
+64-bit word, and within a byte the most significant bit comes first. This
+holds on the line bus (``line_data[31]`` is the first bit in time), in the
+elastic store, in the packet buffer and on the packet bus. The x^43 + 1
+descrambler works on the bit stream in this order (RFC 2615, section 4). The
+frame check sequence is computed over bytes as RFC 1662, section C.3 defines
+it (reflected CRC-32, preset 0xFFFFFFFF, complemented and sent least
+significant byte first), and a frame that is received intact leaves the
+residue 0xDEBB20E3.
+
+Line side
+---------
+
+Framing
+~~~~~~~
+
+An STS-48 frame is 9 rows of 4,320 bytes, which the line bus delivers as 9 rows
+of 1,080 words, one word a line cycle, in 9,720 cycles (125 us). ``frm_align``
+compares the A1/A2 boundary at all 32 bit offsets and, once it finds the
+pattern, goes in frame when the next frame shows it again at the same offset.
+Four consecutive errored framing patterns put it out of frame (OOF) and it
+hunts again. Loss of frame (LOF) is declared when OOF has lasted
+``LINE_CFG.LOF_FRAMES`` frames without a break, and it is cleared after the
+same number of frames in frame. Loss of signal (LOS) is declared after 2^n
+consecutive all-zero words, n being ``LINE_CFG.LOS_WORDS_LOG2``, and it is
+cleared by two good framing patterns with no such run between them. These
+follow the criteria of GR-253-CORE.
+
+Once the frame is word-aligned, each 32-bit word is wholly overhead or wholly
+payload, because the transport overhead, the pointer offset unit and the
+justification opportunities of an STS-48 are all multiples of 48 bytes. Rows
+and words are counted from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Row
+     - Words
+   * - transport overhead
+     - every row
+     - 0 to 35 (144 bytes)
+   * - H1, H2, H3
+     - 3
+     - 0 to 11, 12 to 23, 24 to 35
+   * - B2
+     - 4
+     - 0 to 11
+   * - negative justification opportunity
+     - 3
+     - the 12 H3 words
+   * - positive justification opportunity
+     - 3
+     - the 12 words after H3
+   * - pointer offset unit
+     -
+     - 12 words (48 bytes)
+
+``frm_descramble`` removes the frame-synchronous scrambling when
+``LINE_CFG`` bit 0 is set. ``frm_bip`` checks B1 over the scrambled frame and
+the 48 B2 bytes, one per STS-1, and counts the errored bits.
+
+Pointer and payload
+~~~~~~~~~~~~~~~~~~~
+
+``ptr_interp`` follows the H1/H2 pointer of the concatenated path through its
+normal, LOP and AIS states as GR-253-CORE defines them, applies increments,
+decrements and new data flags, and reports each event. ``spe_extract``
+follows J1, checks B3, captures C2, G1, H4 and J1, and removes the path
+overhead.
+
+An STS-48c SPE row is 4,176 bytes (1,044 words). It begins with the path
+overhead byte and N/3 - 1 = 15 fixed-stuff bytes, which together fill the first
+four words counted from J1. The remaining 1,040 words of each row are payload,
+so the payload rate is
+
+   9 rows x 1,040 words x 32 bits x 8,000 frames/s = 2,396.16 Mb/s.
+
+Payload words thus reach ``es_write`` whole, with gaps where overhead and stuff
+were removed. ``es_write`` pairs the words into 64-bit words and writes one
+into the elastic store at most every second line cycle.
+
+Elastic store
+~~~~~~~~~~~~~
+
+The elastic store holds 256 words of 64 bits, written on ``line_clk`` and read
+on ``sys_clk``. Each side passes its 9-bit pointer (8 address bits and a wrap
+bit) in Gray code to the other side, where each bit goes through a two-flop
+synchronizer. The reader drains faster than the writer fills (next section),
+so the store normally holds only a few words and often runs empty. An empty
+store is normal and is not counted. A write that finds the store full is
+dropped and counted as an overflow (``CNT_ES_OVF``), which happens only when
+the system side stops reading.
+
+Packet side
+-----------
+
+Throughput
+~~~~~~~~~~
+
+``es_read`` hands the POS engine at most one 32-bit word a system cycle, and
+the engine can accept one in each cycle. The line payload needs
+
+   2,396.16 Mb/s / (32 bits x 100 MHz) = 0.749 words a system cycle,
+
+so a quarter of the system cycles are spare. At a ``sys_clk`` period of
+13.2 ns the payload needs 0.749 x 1.32 = 0.99 words a cycle, which is how the
+testbench shows that the engine takes a word in each cycle. The output bus
+moves one 32-bit word a cycle (3.2 Gb/s) and always outpaces the line.
+
+Delineation and FCS
+~~~~~~~~~~~~~~~~~~~
+
+``pos_descramble`` removes the x^43 + 1 scrambling when ``SYS_CFG`` bit 0 is
+set. ``hdlc_delin`` takes four bytes a cycle. It finds the flags (0x7E),
+removes each escape byte (0x7D) and inverts bit 5 of the byte after it, and
+recognizes an abort (0x7D followed by 0x7E), as RFC 1662, section 4 describes.
+It then closes up the surviving bytes. The packet length L is the number of
+bytes between two flags after the escapes are removed, with the four FCS bytes
+included. The address, control and protocol fields of PPP are not interpreted
+and pass as packet data.
+
+When packets follow each other with a single shared flag, the same word may
+hold the last bytes of one packet and the first bytes of the next. For that
+case the compactor delivers up to two segments a cycle, one closing the old
+packet and one opening the new, and ``fcs_check`` runs two lanes in the same
+cycle. The tail lane completes the old CRC, and the head lane starts a new one
+from the preset. Two rules keep this to two segments:
+
+* A frame that opens and closes inside one 32-bit word is discarded by
+  ``hdlc_delin`` and counted as a runt, whatever ``MIN_LEN`` holds. Such a
+  frame has at most two bytes and cannot be a valid packet.
+* Two flags with nothing between them enclose no frame. They are idle fill and
+  are not counted.
+
+Outcome of a frame
+~~~~~~~~~~~~~~~~~~
+
+Each frame that is delimited is counted in ``RX_FRAMES`` and in one outcome
+counter. A frame inside one word is always a runt. For any other frame the
+first matching row of the table decides, when the frame ends. A giant is
+recognized, and its writing stops, as soon as L passes ``MAX_LEN``, and the
+writing also stops where the buffer runs out of room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Condition
+     - Result
+     - Counter
+   * - L exceeds ``MAX_LEN``
+     - dropped
+     - ``RX_GIANT``
+   * - ended by an abort, or cut by an elastic store flush
+     - dropped
+     - ``RX_ABORT``
+   * - L below ``MIN_LEN``
+     - dropped
+     - ``RX_RUNT``
+   * - no room in the packet buffer
+     - dropped
+     - ``DROP_BUF_FULL``
+   * - bad FCS, ``SYS_CFG.FWD_ERR`` = 0
+     - dropped
+     - ``RX_FCS_ERR``
+   * - no free descriptor
+     - dropped
+     - ``DROP_DESC_FULL``
+   * - bad FCS, ``SYS_CFG.FWD_ERR`` = 1
+     - stored, sent with ``pkt_err`` on its last word
+     - ``RX_FWD_ERR``
+   * - none of the above
+     - stored and sent
+     - ``RX_GOOD_PKTS``, ``RX_GOOD_BYTES`` (L - 4)
+
+Packet store
+~~~~~~~~~~~~
+
+The packet buffer holds 16 KB as 2,048 words of 64 bits in two banks. Word n
+lies in bank n mod 2. ``pkt_write`` writes the banks alternately, and
+``pkt_read`` normally reads the other one. A packet starts on a 64-bit word
+boundary and fills ceil(L / 8) words, FCS included. ``pkt_write`` keeps the
+start address of the packet in progress and drops a packet by rewinding its
+write pointer to that address. The writer sees the free room as 2,048 words
+minus the distance from the reader's released pointer to the write pointer.
+
+A packet that is kept pushes a 16-bit descriptor, ``{2'b00, err, length}``,
+with the length L - 4 in 13 bits and ``err`` set for a forwarded FCS error.
+Two descriptors share one 32-bit entry of the descriptor FIFO through the
+macro's bit mask (descriptor 2n in bits [31:16] of entry n, 2n + 1 in bits
+[15:0]). The FIFO therefore holds 512 descriptors.
+
+``pkt_read`` pops a descriptor, reads the words that hold the L - 4 packet
+bytes and passes them to ``pl3_out``. A word that holds only FCS bytes is not
+read but is released with the packet. On average the writer and the reader each
+use a bank every second cycle. At packet ends, however, a short tail and the
+first word of the following packet can both need one bank. The writer always
+gets the bank, from a small staging buffer, and does not stall. The reader
+loses that cycle (counted in ``BANK_STALLS``), and its two-word prefetch keeps
+the loss off the output bus.
+
+Runt and giant lengths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The giant limit is chosen so that, behind the longest packet, the descriptors
+last as long as the buffer (*Rapla-FRM design review*, R4). Consider a packet of
+G bytes followed by minimum packets at line rate. The long packet leaves only
+when it is complete and then occupies the output for G / 4 system cycles.
+Meanwhile the line delivers 0.749 x G / 4 words, or 0.749 G bytes, and with
+minimum packets of s line bytes each, 0.749 G / s packets arrive, each taking
+one descriptor.
+
+With the default ``MIN_LEN`` of 8, a minimum packet occupies s = 9 line bytes,
+because back-to-back packets share one flag. The long packet holds one of the
+512 descriptors, and the others last while
+
+   G <= 511 x 9 / 0.749 = 6,140 bytes.
+
+Rounded down to whole 64-bit words this gives the default ``MAX_LEN`` of 6,136
+bytes. The buffer is not the limit there, because the long packet and 511
+minimum packets fill only 767 + 511 = 1,278 of the 2,048 words. If you raise
+``MAX_LEN`` above 6,136, minimum packets that follow a packet longer than 6,140
+bytes can find no descriptor and are dropped (``DROP_DESC_FULL``).
+
+The checks use ``MIN_LEN`` raised to at least 4 and ``MAX_LEN`` lowered to at
+most 8,195, the longest length that the 13-bit descriptor can carry with the
+FCS. With ``MIN_LEN`` at 4, a frame that holds only its FCS counts as good but
+sends no word.
+
+Output
+~~~~~~
+
+``pl3_out`` sends L - 4 bytes of each packet as ceil((L - 4) / 4) words. The
+bus has no back-pressure, and ``pkt_val`` can drop between the words of a
+packet. The protocol and its timing are given in *Rapla-FRM interface*,
+section Packet bus.
+
+Memories
+--------
+
+All seven macros sit behind wrappers that tie the macros' delay inputs to 1,
+bypass the read data in test mode and give the BIST engines the macros'
+BIST pins. Read data are registered in the first flop after each wrapper,
+because the 1024x32 read takes about 7.5 ns of the 10 ns cycle at the slow
+corner (about 5.3 ns for the 256x32), which leaves no room for logic behind
+it. The two-port macros have no conflict handling, and the logic around them
+reads no entry in the cycle in which it is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 14 18 18
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Organization
+     - Ports and clocks
+   * - ``u_es_ram0``, ``u_es_ram1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 703 x 137
+     - 256 x 64 (bits [63:32] in ram0)
+     - A write on ``line_clk``, B read on ``sys_clk``
+   * - ``u_pb_ram0`` to ``u_pb_ram3``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 417 x 336
+     - two banks of 1024 x 64 (bank 0 = ram0, ram1, bank 1 = ram2, ram3, high
+       half first)
+     - ``sys_clk``
+   * - ``u_df_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 703 x 137
+     - 256 x 32, two descriptors an entry
+     - A write and B read, both on ``sys_clk``
+
+Register ring
+-------------
+
+The ring connects one controller to up to 16 framers. Each framer receives on
+``ring_in`` and sends on ``ring_out``, both on the rising edge of ``ring_clk``,
+which is bussed to all framers. A frame holds 75 bits (3 us at 25 MHz), and
+the line rests at 1 between frames. Its format and the status codes are given
+in *Rapla-FRM interface*, section Register ring.
+
+Forwarding
+~~~~~~~~~~
+
+Each framer passes the frame from ``ring_in`` to ``ring_out`` with a latency of
+6 ``ring_clk`` cycles, and a ring of N framers returns each frame 6N bits after
+it was sent. Each framer forwards the hop count decremented by one, modulo 16,
+and the framer that receives hop count 0 executes the access. It inserts the
+read data into the data field and writes the status field. The controller
+addresses framer k (the first after the controller is framer 0) with hop count
+k. A frame that comes back with status 11 was executed by no framer.
+
+The CRC-8 (x^8 + x^2 + x + 1, preset 0, no final inversion) covers the hop
+count, command, address and data, most significant bit first. Because the
+preset is 0 and there is no final inversion, the CRC is linear, which means
+that the CRC of two equal-length messages combined by XOR is the XOR of their
+CRCs. A framer does not compute the CRC afresh. It forwards the received CRC
+XOR the CRC of the bits it changed, that is of the old hop count XOR the new
+one and, for an executed read, of the old data XOR the read data. An error that
+entered the frame upstream therefore stays visible to all framers downstream
+and to the controller, which checks the returned frame with the same CRC.
+
+The executing framer checks the received CRC. A write is committed only when
+the CRC is good, otherwise the status is 01. A read is executed before its CRC
+has arrived, and for that reason no register has a side effect on read. A read
+with a bad CRC also returns status 01.
+
+Arming
+~~~~~~
+
+``ring_out`` rests at 1 and is driven to 1 during reset. After a reset a
+receiver looks for a start bit only after 80 consecutive ones, and until then it
+drives ones on ``ring_out`` instead of forwarding what it receives. No legal
+frame holds a run of more than 74 ones (hop, command and address all ones, the
+first gap, all-ones data, a CRC of 0xFF, the second gap and the status), so a
+framer that leaves reset in the middle of a frame takes no bit of that frame for
+a start bit, and the rest of the frame does not reach its neighbour. Once a
+receiver has taken a whole frame, it arms again after 16 consecutive ones. You
+must therefore leave at least 80 ones after releasing ``rst_n`` and at least 16
+ones between frames.
+
+Domain access and time-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers of the ring domain answer at once. An access to the line or system
+domain is passed to that domain with a request toggle and a held address and
+data bus, and the domain returns an acknowledge toggle. Each toggle goes
+through a two-flop synchronizer. At nominal clocks an access takes about
+3 domain cycles for the request, 2 for the register, and 3 ring cycles for the
+acknowledge, about 5 ring bits in all.
+
+A read is executed on its request, and the acknowledge brings the data back.
+A write takes two requests. The first, sent once the CRC has been found good,
+hands the address and data to the domain, which keeps them and acknowledges
+without writing. Only when that acknowledge is back in time does a second
+request commit the write, and the status 00 leaves without waiting for the
+second acknowledge.
+
+The ring gives each access 14 bits. A read starts when the address is
+complete, and its data must be ready when the first data bit leaves, which is
+the 8 bits of the first gap plus the 6 bits of latency later. A write starts
+when its CRC has been checked, and its first acknowledge must be back when the
+status leaves, 8 bits of the second gap plus 6 bits of latency later. If the
+acknowledge has not returned by then, the status is 10 (time-out). The same
+status answers at once an access to a domain that is in reset or still busy
+with an earlier request, to address space 3, or with a reserved command.
+
+A request that timed out is marked cancelled, and ``RING_STATUS`` shows it
+pending until its late acknowledge has returned. Meanwhile each further access
+to the domain answers status 10, and the late acknowledge only ends the
+cancellation, so it cannot complete another access. A write that timed out is
+never committed, because its second request is not sent. A write answered
+with 00 is committed within a few cycles of the domain's clock. If that clock
+stops, or the domain enters a soft reset, before the commit, the write takes
+effect once the clock runs again and the reset has ended.
+
+Floorplan
+---------
+
+Pad ring and die
+~~~~~~~~~~~~~~~~
+
+The pad ring holds 81 signal pads and 14 supply pads (four core and three I/O
+supply pairs), 24 on the south, north and east edges and 23 on the west edge.
+Each pad cell measures 80 um along the edge and 180 um into the die, each
+corner cell 180 um by 180 um, and outside the pads the bond pads and the seal
+ring add 140 um. With a 2 um filler in each of the 25 gaps along an edge, the
+ring sets the die side to
+
+   2 x (140 + 180) + 24 x 80 + 25 x 2 = 640 + 1,920 + 50 = 2,610 um.
+
+Inside the pads 2,610 - 640 = 1,970 um remain. The core stops about 60 um
+inside the pads to leave room for the core supply ring and lies on the site
+and row grid, which gives a core of about 1,850 um square, or 3.42 mm2.
+
+The core is square and sized for 52% utilization, or at the pad ring's minimum
+if that is larger. The cells and macros take an estimated 1.5 mm2, 0.85 mm2 of
+it the seven macros (3 x 0.096 mm2 + 4 x 0.140 mm2) and the rest 31,000 cells
+with scan. At 52% that needs 1.5 / 0.52 = 2.88 mm2, a core of 1.70 mm. The pad
+ring therefore decides, and the utilization is about 44%. The ring stops
+deciding only when the placed area exceeds 0.52 x 3.42 = 1.78 mm2. The cell
+area is measured at RTL freeze and the core is fixed then.
+
+Edges
+~~~~~
+
+Data flow from the southwest to the northeast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pads
+   * - south
+     - ``line_clk`` at the east end, ``line_data[18:0]``, one core and one I/O
+       supply pair
+   * - west
+     - ``line_data[31:19]`` from the south end, then ``rst_n``, the ring and
+       the JTAG pads, one core supply pair
+   * - north
+     - ``pkt_data[31:12]``, one core and one I/O supply pair
+   * - east
+     - ``pkt_data[11:0]``, ``pkt_val``, ``pkt_sop``, ``pkt_eop``,
+       ``pkt_mod[1:0]``, ``pkt_err``, ``pkt_clk``, ``sys_clk``, one core and
+       one I/O supply pair
+
+Placement
+~~~~~~~~~
+
+Each pad edge keeps a band free of macros for its input or output registers.
+The capture registers of the line bus are placed in the pad bands of the south
+and west edges, with the line logic in the southwest quadrant of the core.
+Directly north of the line logic the two elastic store macros are placed next
+to each other (2 x 703 + 10 = 1,416 um of the 1,850 um) in MX orientation,
+which turns their pins north towards the reader and the POS engine. The
+writer, at the west end of the row, reaches that pin edge within a full line
+clock period.
+
+The four packet buffer macros would need 4 x 416.6 + 8 x 40 = 1,987 um in one
+row with their halos and would wall off the north output band (*Rapla-FRM
+design review*, R9). They form two pairs stacked in the northwest half, north
+of the POS engine, the lower pair in MX and the upper pair in R0, so that their
+pin edges face a shared channel that holds the bank ports of ``pkt_write`` and
+``pkt_read``. A pair needs 2 x 416.6 + 10 + 2 x 40 = 923 um. The descriptor
+FIFO is placed in the northeast next to ``pl3_out``, and the output registers
+of ``pl3_out`` occupy the pad bands of the north and east edges. ``ring_if``,
+``jtag_tap`` and the register blocks sit by the west pads.
+
+The macros have their pins on Metal2 along one long side, which allows only
+the orientations R0 and MX. Pin edges get a 40 um halo, and neighbouring
+macros in one row keep 10 um apart.
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power
+grid and the core ring.
+
+Clocking and I/O timing
+-----------------------
+
+Line input capture
+~~~~~~~~~~~~~~~~~~
+
+The line data reach the pins with an input delay of 1.0 ns minimum and 5.8 ns
+maximum after the rising edge of ``line_clk`` at its pin. Each word is
+therefore valid from 5.8 ns to 12.86 + 1.0 = 13.86 ns after the edge that
+launched it. Data and clock both enter through input pads, whose delays cancel
+for like edges. A falling data edge leaves the input pad about 0.7 ns later
+than a rising clock edge at the slow corner, which costs setup only.
+
+The capture flops use the rising edge, and the layout adds hold delay in front
+of them. This is chosen over falling-edge capture because falling-edge flops
+would have to be kept apart when the scan chains are ordered, and because the
+rising edge keeps more than 5 ns of setup margin whatever the clock insertion
+turns out to be.
+
+With L the clock insertion from the pad to a capture flop, D the delay added
+in the data path and m the minimum input delay, the next word may not reach
+the flop before the clock (the flop's hold time is close to zero in this kit,
+and the uncertainty is 0.05 ns):
+
+   m + D >= L + 0.05, so D >= L + 0.05 - m.
+
+In functional modes m is 1.0 ns. In ``shift`` the tester may change the scan
+inputs (``line_data[16:0]``) as early as 0 ns after the edge, and the layout
+therefore sizes the hold delay of the whole line bus for m = 0 in all modes, so
+that one set of delay cells closes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Insertion L
+     - D for m = 1.0 ns
+     - D for m = 0 ns
+   * - slow
+     - 3.5 ns (the cap)
+     - 2.55 ns
+     - 3.55 ns
+   * - fast
+     - about 1.7 ns
+     - about 0.75 ns
+     - about 1.75 ns
+
+The delay cells (``sg13g2_dlygate4sd3_1``, about 0.65 ns slow and 0.3 ns
+fast) scale with the clock tree, but the external minimum does not. Unusually,
+the slow corner therefore sets the hold delay here, about six cells at the
+cap. The setup slack at the slow corner, with 0.3 ns flop setup and 0.39 ns
+uncertainty, is
+
+   (12.86 + L) - 0.3 - 0.39 - (5.8 + 0.7 + D) = 5.67 + L - D,
+
+which is 5.62 ns with D = L + 0.05 and does not depend on L, since D follows L.
+Falling-edge capture would have needed no hold delay in functional modes but
+would leave (6.43 + L) - 0.69 - 6.5 = L - 0.76 ns, 2.74 ns at the cap and less
+with a shorter tree.
+
+Line clock tree
+~~~~~~~~~~~~~~~
+
+``line_clk`` enters at the southeast corner, and its capture flops sit in the
+bands along the whole south edge and the southern half of the west edge. The
+trunk runs in those bands, about 1.9 mm along the south edge to the southwest
+corner and 1.0 mm up the west edge to ``line_data[31]``, about 2.9 mm in all.
+Each capture flop must see the edge within 3.5 ns of the pad, and the tree must
+keep its skew, including the flops of the line logic in the southwest quadrant,
+within 0.6 ns.
+
+As an estimate before clock tree synthesis, a buffer every 0.5 mm drives about
+0.1 pF of wire and costs about 0.15 ns at the slow corner, and the trunk takes
+about 0.9 ns. With 0.2 ns for the pad and about 1 ns for three local levels,
+the farthest flops see about 2.1 ns, and 1.4 ns of the cap remain for detours
+and balancing. The taps near the corner and the tree of the line logic are
+delayed to match the far end. A nanosecond saved in insertion also saves a
+nanosecond of hold delay on the line bus.
+
+Packet bus
+~~~~~~~~~~
+
+The packet bus is launched on the rising edge of ``sys_clk``. ``pkt_clk`` is
+``sys_clk`` taken at the root of its tree, behind the clock pad, through one
+buffer (``u_pkt_clk_buffer``) and sent out through the same 30 mA output pad
+as the data. The pad delays, about 4 ns into 10 pF at the slow corner, cancel.
+The data therefore leave their flops later than ``pkt_clk`` reaches its pad,
+by the insertion of the ``sys_clk`` tree plus the clock to output. The
+receiver needs 4.5 ns of setup and no hold time (output delay
+4.5 ns maximum, 0 ns minimum, against ``pkt_clk`` at its pin). For setup this
+leaves
+
+   10 - 4.5 - 0.3 = 5.2 ns
+
+for the tree insertion to the output flops (at most 3.5 ns) and their clock to
+output (about 0.4 ns), less the delay of the buffer, so at least 1.3 ns are
+spare. For hold each data bit must change at its pin at least 0.05 ns after
+the ``pkt_clk`` edge. At the fast corner the output pad passes a falling edge
+about 0.35 ns sooner than a rising one (about 1.45 ns against 1.8 ns into
+10 pF), so a falling data bit must leave its flop at least 0.4 ns after the
+clock leaves the buffer. The tree insertion, about half the slow figure at the
+fast corner, covers this several times over. For this reason the ``pkt_clk``
+branch stays at the root and is not moved to the leaves of the tree.
+
+Ring and JTAG
+~~~~~~~~~~~~~
+
+``ring_in``, ``tms`` and ``tdi`` are sampled, and ``ring_out`` is launched, on
+the rising edge of their 40 ns clocks with 16 ns of external delay, which
+leaves 40 - 16 - 1.2 = 22.8 ns (1.2 ns uncertainty) for the pads and the
+on-chip paths. With a minimum input delay of 0 ns the layout adds hold delay
+equal to the small insertion of those trees.
+
+IEEE 1149.1 has ``tdo`` change on the falling edge of ``tck``, and the tester
+samples it at the next falling edge. The budget is counted to that edge, 40 -
+16 = 24 ns, of which 22.8 ns remain after the uncertainty for the ``tck`` pad,
+the tree, the flop and the output pad, about 3.4 to 5.9 ns at the slow corner.
+Counted to the rising edge in between, the budget would be 20 - 16 - 1.2 = 2.8
+ns, too little for the pads (*Rapla-FRM design review*, R2). The output delay
+of ``tdo`` is therefore given against the falling edge.
+
+Power
+-----
+
+The power grid consists of a core ring and a mesh on TopMetal1 and TopMetal2,
+Metal1 rails in the standard-cell rows, and Metal5 straps across the SRAMs,
+whose supply pins are on Metal4. The grid is fed by one core supply pair on
+each edge.
+
+The static IR drop may reach 2% of the supply per rail at 1.25 times the power
+of the workload, which is back-to-back minimum packets with flag-dense payload
+at the full line rate. Static drop grows linearly with current, so the limit
+at the workload's own power is
+
+   2% / 1.25 = 1.6% (19.2 mV of 1.2 V).
+
+The chip is a single level, and the whole limit belongs to it. The power is
+taken from the activity of the workload run of the testbench.
+
+Resets
+------
+
+The pad ``rst_n`` resets the whole chip. Each clock domain has a reset
+synchronizer, which asserts its reset asynchronously and releases it after two
+edges of the domain's clock. Bits 0 and 1 of ``SOFT_RESET``, which clear
+themselves, reset the line domain and the system domain, each by itself, and
+holding TMS high for five ``tck`` cycles resets only the TAP. The ring domain
+is reset by ``rst_n`` only.
+
+A soft reset is a request that is synchronized into its domain. It is asserted
+and released on the domain's clock, and it lasts at least four cycles of that
+clock. It returns the domain to its reset state, its registers included, so
+configuration and alarms take their reset values and you must write the
+configuration again afterwards. The statistics counters of the system domain
+are the exception: they are reset by ``rst_n`` only, so a packet cut by the
+system soft reset can still be read in ``TX_CUT_PKTS``. ``RING_STATUS`` shows while each
+domain is in reset. While a domain is in reset, its ports take no transfers.
+Line data are ignored, and a ring access to that domain returns status 10. The
+first line word and the first ring access after the reset ends are taken
+normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Resets
+     - Seen by the other domains
+   * - ``rst_n``
+     - the whole chip, TAP included
+     - All outputs drop at once (``pkt_val`` = 0, ``ring_out`` = 1). A
+       packet in progress ends without ``pkt_eop``, and the receiver's board
+       reset must discard it.
+   * - ``SOFT_RESET`` bit 0
+     - line domain
+     - The system side aborts the frame in progress and hunts for a flag.
+       Stored packets are still sent. The framer hunts for a new frame.
+   * - ``SOFT_RESET`` bit 1
+     - system domain
+     - An open packet is closed first. Stored packets are lost. The line
+       domain keeps framing, and its payload is discarded while the reset
+       lasts.
+   * - TMS high for five ``tck`` cycles
+     - TAP
+     - ``test_mode`` returns to 0 and the instruction to IDCODE. BIST already
+       started runs to its end.
+   * - (none)
+     - ring domain
+     - The ring interface is reset by ``rst_n`` alone.
+
+System soft reset and the open packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the system soft reset is requested, the reset controller first asks
+``pl3_out`` to close. If a packet is open on the bus, ``pl3_out`` ends it with
+one more word that carries ``pkt_eop`` = 1, ``pkt_err`` = 1, ``pkt_mod`` = 0
+and ``pkt_data`` = 0, and it counts the packet in ``TX_CUT_PKTS`` (which the
+reset then clears with the other counters). Only then is the domain held in
+reset. Your receiver therefore sees no packet without an end, and it discards
+the cut packet for its error flag (*Rapla-FRM design review*, R8).
+
+Elastic store at a one-sided reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store's pointers are reset by ``rst_n`` only, and a soft reset cannot make
+a Gray pointer jump.
+
+* During a line soft reset, ``es_write`` writes nothing and drops a half-filled
+  pair. The system side sees the line domain's reset state through a
+  synchronizer. When it rises, ``es_read`` signals a flush, ``hdlc_delin``
+  aborts the frame in progress (``RX_ABORT``) and hunts for a flag, and the
+  flush is counted in ``ES_FLUSHES`` and flagged in ``SYS_ALARM``. Words still
+  in the store are read out as usual and searched for the next flag.
+* During a system soft reset, ``es_read`` keeps its read pointer equal to the
+  synchronized write pointer. The store stays empty, the line side does not
+  see it fill, and no overflow is counted.
+
+Loss of the line clock
+----------------------
+
+When the fiber is cut, the deserializer stops ``line_clk``, and with it all
+line-domain alarms and counters (*Rapla-FRM design review*, R7). ``line_in``
+toggles a heartbeat every fourth line cycle, reset by ``rst_n`` only so that a
+line soft reset does not stop it. The system domain synchronizes the heartbeat
+and raises ``LOS_CLK`` when it has seen no toggle for 32 system cycles, about
+six missed toggles. ``LOS_CLK`` shows in ``SYS_STATUS``, latches in
+``SYS_ALARM`` and is counted in ``LOS_CLK_EVENTS``, and it clears with the next
+toggle. The detector holds its state while the line domain is in reset.
+
+While the clock is stopped, ring accesses to the line domain return status 10,
+and the elastic store receives nothing. When the clock returns, the line
+domain carries on from its state and reacquires the frame by the usual
+criteria. You can apply a line soft reset then to abort the frame in progress
+and start the search at once.
+
+Test
+----
+
+Scan
+~~~~
+
+The flow replaces all flops except those of the TAP with a scan flop
+(``sg13g2_sdfrbpq_1``) and stitches 16 chains in placement order, whose lengths
+differ by eight flops at most. Where a chain passes from one clock tree to
+another, a lockup latch (``sg13g2_dllrq_1``) follows the last flop on the first
+tree. In ``shift`` each domain keeps its tree from its clock pad, and the hold
+of the crossings closes at the fast corner. The scan pins share the line and
+packet bus pins (*Rapla-FRM interface*, section Test mode).
+
+You enter scan by loading the SCAN instruction into the TAP, which sets
+``test_mode``. With ``test_mode`` = 1 the clock gates (``sg13g2_slgcp_1``) take
+``scan_en`` on their test input, the reset synchronizers are bypassed so that
+``rst_n`` drives every flop reset directly, and the SRAM wrappers replace the
+read data with a known value. Scan shift through all chains is simulated on the
+final netlist.
+
+BIST
+~~~~
+
+BIST runs a March C- test on all seven macros through their BIST ports, at the
+functional clocks. The BIST clock pin of a port is tied to that port's
+functional clock, because the Liberty data give the read timing only from the
+functional clock pin. Loading the BIST instruction starts both engines (the
+start pulse is synchronized into each domain). ``mbist_line`` tests the elastic
+store through port A. ``mbist_sys`` then tests it through port B, not while
+port A is under test, and tests the four packet buffer macros and both ports of
+the descriptor FIFO. The BIST_STATUS instruction reads the result. BIST
+overwrites the macros. Apply ``rst_n`` before you pass traffic again. BIST is
+simulated on the final netlist.
+
+JTAG
+~~~~
+
+The TAP follows IEEE 1149.1 without the optional TRST. It is reset by
+``rst_n`` and by TMS. Its instructions and data registers are listed in
+*Rapla-FRM interface*, section JTAG.
+
+Verification
+------------
+
+The self-checking testbench and a reference model are written from this
+specification. Its runs cover the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Shows
+   * - ``test=workload``
+     - Back-to-back minimum packets with flag-dense payload at the full
+       STS-48c rate for at least 11 frames. It reports ``FIGURE payload_mbps``,
+       the offered payload rate scaled by the share of good packets that
+       arrive intact, counted from the first frame after a ring read has shown
+       the framer in frame with a normal pointer. The goal is 2,396 Mb/s.
+   * - ``test=long``
+     - Packets of 1,500 bytes and more over many rows, all delivered intact,
+       so that no overhead or stuff byte reaches a packet.
+   * - ``test=slowsys``
+     - ``sys_clk`` slowed to about 13.2 ns and back-to-back short packets
+       without escapes. No packet is lost and the elastic store does not
+       overflow.
+   * - ``test=giant``
+     - A packet of ``MAX_LEN`` bytes followed by minimum packets at line rate
+       with no drop, and buffer-full and descriptor-full drops each forced and
+       counted.
+   * - ``test=hdlc``
+     - Flags, escapes, aborts, runts, giants and FCS errors, including a frame
+       inside one word.
+   * - ``test=ring``
+     - Reads and writes along the ring, a frame with a flipped bit that is not
+       committed and whose error reaches the controller, a framer reset in
+       mid-frame that commits no write, time-outs and a cancelled access.
+   * - ``test=losclk``
+     - ``line_clk`` stopped in mid-traffic, ``LOS_CLK`` read over the ring,
+       the clock restarted and the frame reacquired.
+   * - ``test=resets``
+     - Each reset applied alone during traffic, followed by an access in the
+       first cycle after it ends. No packet on the output lacks its end.
