@@ -1,0 +1,133 @@
+// Descriptor FIFO
+
+module desc_fifo (
+  input  logic        sys_clk,
+  input  logic        sys_rst_n,
+
+  input  logic        df_push,
+  input  logic [15:0] df_desc,
+  output logic        df_full,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [15:0] head_desc,
+  output logic [9:0]  level,
+
+  output logic        df_a_men,
+  output logic        df_a_wen,
+  output logic [7:0]  df_a_addr,
+  output logic [31:0] df_a_din,
+  output logic [31:0] df_a_bm,
+  output logic        df_b_men,
+  output logic        df_b_ren,
+  output logic [7:0]  df_b_addr,
+  input  logic [31:0] df_dout
+);
+
+  logic [9:0]  write_pointer;
+  logic [9:0]  fetch_pointer;
+  logic [9:0]  level_next;
+  logic        full;
+  logic        one_left;
+  logic        accept;
+  logic        pop_accept;
+  logic        available;
+  logic        collision;
+  logic        room;
+  logic        fetch;
+  logic        fetch_pending;
+  logic        fetch_half;
+  logic [15:0] fetched_desc;
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_write_select;
+  logic [1:0]  buffer_read_select;
+  logic [15:0] buffer_desc [3];
+
+  // Write through the bit mask
+  // Descriptor 2n goes to bits [31:16] of entry n and descriptor 2n+1 to [15:0].
+  assign accept = df_push & ~full;
+  assign df_a_men = accept;
+  assign df_a_wen = accept;
+  assign df_a_addr = write_pointer[8:1];
+  assign df_a_din = {df_desc, df_desc};
+  assign df_a_bm = write_pointer[0] ? 32'h0000_FFFF : 32'hFFFF_0000;
+
+  // Count stored descriptors
+  assign pop_accept = pop & head_valid;
+  assign level_next = level + {9'd0, accept} - {9'd0, pop_accept};
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      write_pointer <= '0;
+      level <= '0;
+      full <= 1'b0;
+      one_left <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_pointer <= write_pointer + 10'd1;
+      end
+      level <= level_next;
+      full <= level_next == 10'd512;
+      one_left <= level_next == 10'd511;
+    end
+  end
+
+  // Flag full one entry early
+  // The writer's push is a flop set from df_full one cycle earlier, so one
+  // push can be under way when df_full rises; it still finds the last entry.
+  assign df_full = full | one_left;
+
+  // Fetch the next descriptor into the head buffer
+  // A read of the entry whose other half is written in the same cycle is
+  // undefined on the two ports, so the fetch waits one cycle then. Room is
+  // judged without this cycle's pop to keep the pop off the macro pins, and
+  // three head entries still let the reader pop every cycle.
+  assign available = write_pointer != fetch_pointer;
+  assign collision = accept & (write_pointer[8:1] == fetch_pointer[8:1]);
+  assign room = ({1'b0, buffer_count} + {2'd0, fetch_pending}) < 3'd3;
+  assign fetch = available & room & ~collision;
+  assign df_b_men = fetch;
+  assign df_b_ren = fetch;
+  assign df_b_addr = fetch_pointer[8:1];
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      fetch_pointer <= '0;
+      fetch_pending <= 1'b0;
+      fetch_half <= 1'b0;
+    end else begin
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 10'd1;
+        fetch_half <= fetch_pointer[0];
+      end
+      fetch_pending <= fetch;
+    end
+  end
+
+  // Capture the fetched half behind the macro
+  assign fetched_desc = fetch_half ? df_dout[15:0] : df_dout[31:16];
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      buffer_desc[0] <= '0;
+      buffer_desc[1] <= '0;
+      buffer_desc[2] <= '0;
+      buffer_write_select <= '0;
+      buffer_read_select <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (fetch_pending) begin
+        buffer_desc[buffer_write_select] <= fetched_desc;
+        buffer_write_select <= (buffer_write_select == 2'd2) ? 2'd0 : buffer_write_select + 2'd1;
+      end
+      if (pop_accept) begin
+        buffer_read_select <= (buffer_read_select == 2'd2) ? 2'd0 : buffer_read_select + 2'd1;
+      end
+      buffer_count <= buffer_count + {1'b0, fetch_pending} - {1'b0, pop_accept};
+    end
+  end
+
+  assign head_valid = buffer_count != 2'd0;
+  assign head_desc = buffer_desc[buffer_read_select];
+
+endmodule

@@ -1,0 +1,142 @@
+// March C- engine for one memory port
+
+module mbist_march #(
+  parameter int ADDR_BITS = 10,
+  parameter int PORTS     = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic [ADDR_BITS-1:0] last_addr,
+  input  logic [PORTS-1:0]     port_select,
+  output logic                 done,
+  output logic                 fail,
+
+  output logic [PORTS-1:0]     men,
+  output logic                 wen,
+  output logic                 ren,
+  output logic [ADDR_BITS-1:0] addr,
+  output logic [31:0]          din,
+  input  logic [31:0]          read_data
+);
+
+  // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  localparam int LAST_ELEMENT = 5;
+
+  logic                 running;
+  logic                 background;
+  logic [2:0]           element;
+  logic                 second_op;
+  logic [ADDR_BITS-1:0] address;
+  logic                 descending;
+  logic                 single_op;
+  logic                 op_read;
+  logic                 op_invert;
+  logic                 address_end;
+  logic                 element_end;
+  logic [1:0]           drain;
+
+  logic                 check_read [1:2];
+  logic                 check_invert [1:2];
+  logic                 check_background [1:2];
+  logic [31:0]          expected;
+
+  // Decode the current operation
+  assign descending  = (element == 3'd3) || (element == 3'd4);
+  assign single_op   = (element == 3'd0) || (element == 3'd5);
+  assign op_read     = (element != 3'd0) && !second_op;
+  assign op_invert   = second_op ? ((element == 3'd1) || (element == 3'd3))
+                                 : ((element == 3'd2) || (element == 3'd4));
+  assign address_end = descending ? (address == '0) : (address == last_addr);
+  assign element_end = address_end && (single_op || second_op);
+
+  // Step through addresses, elements and backgrounds
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      background <= 1'b0;
+      element    <= '0;
+      second_op  <= 1'b0;
+      address    <= '0;
+      drain      <= '0;
+      done       <= 1'b0;
+    end else if (start) begin
+      running    <= 1'b1;
+      background <= 1'b0;
+      element    <= '0;
+      second_op  <= 1'b0;
+      address    <= '0;
+      done       <= 1'b0;
+    end else if (running) begin
+      if (!single_op && !second_op) begin
+        second_op <= 1'b1;
+      end else begin
+        second_op <= 1'b0;
+        if (!element_end) begin
+          address <= descending ? address - 1'b1 : address + 1'b1;
+        end else if (element != 3'(LAST_ELEMENT)) begin
+          element <= element + 3'd1;
+          address <= ((element == 3'd2) || (element == 3'd3)) ? last_addr : '0;
+        end else if (!background) begin
+          background <= 1'b1;
+          element    <= '0;
+          address    <= '0;
+        end else begin
+          running <= 1'b0;
+          drain   <= 2'd3;
+        end
+      end
+    end else if (drain != 2'd0) begin
+      drain <= drain - 2'd1;
+      if (drain == 2'd1) begin
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // Drive the selected memory port from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men  <= '0;
+      wen  <= 1'b0;
+      ren  <= 1'b0;
+      addr <= '0;
+      din  <= '0;
+    end else begin
+      men  <= {PORTS{running}} & port_select;
+      wen  <= running && !op_read;
+      ren  <= running && op_read;
+      addr <= address;
+      din  <= {16{background ? 2'b01 : 2'b00}} ^ {32{op_invert}};
+    end
+  end
+
+  // Compare read data two cycles after the macro samples the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read[1]       <= 1'b0;
+      check_read[2]       <= 1'b0;
+      check_invert[1]     <= 1'b0;
+      check_invert[2]     <= 1'b0;
+      check_background[1] <= 1'b0;
+      check_background[2] <= 1'b0;
+      fail                <= 1'b0;
+    end else begin
+      // Recover the pattern from the issued data
+      check_read[1]       <= ren;
+      check_read[2]       <= check_read[1];
+      check_invert[1]     <= din[1];
+      check_invert[2]     <= check_invert[1];
+      check_background[1] <= din[0] ^ din[1];
+      check_background[2] <= check_background[1];
+      if (start) begin
+        fail <= 1'b0;
+      end else if (check_read[2] && (read_data != expected)) begin
+        fail <= 1'b1;
+      end
+    end
+  end
+
+  assign expected = {16{check_background[2] ? 2'b01 : 2'b00}} ^ {32{check_invert[2]}};
+
+endmodule

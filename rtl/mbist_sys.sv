@@ -1,0 +1,163 @@
+// System-side memory BIST
+
+module mbist_sys (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start_toggle,
+  input  logic        line_done,
+
+  output logic        bist_en,
+  output logic        bist_wen,
+  output logic        bist_ren,
+  output logic [9:0]  bist_addr,
+  output logic [31:0] bist_din,
+
+  output logic [3:0]  pb_bist_men,
+  input  logic [31:0] pb0_bist_dout,
+  input  logic [31:0] pb1_bist_dout,
+  input  logic [31:0] pb2_bist_dout,
+  input  logic [31:0] pb3_bist_dout,
+
+  output logic        df_a_bist_men,
+  output logic        df_b_bist_men,
+  input  logic [31:0] df_a_bist_dout,
+  input  logic [31:0] df_b_bist_dout,
+
+  output logic [1:0]  es_b_bist_men,
+  input  logic [31:0] es0_b_bist_dout,
+  input  logic [31:0] es1_b_bist_dout,
+
+  output logic        done,
+  output logic [6:0]  fail
+);
+
+  // Ports in test order: pb_ram0..3, df_ram A, df_ram B, es_ram0 B, es_ram1 B
+  localparam int PORTS = 8;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LAUNCH,
+    WAIT,
+    HOLD
+  } sequence_state_t;
+
+  sequence_state_t  state;
+  logic             start_seen;
+  logic             start_last;
+  logic             line_done_seen;
+  logic [2:0]       phase;
+  logic [PORTS-1:0] select;
+  logic             engine_done;
+  logic             engine_fail;
+  logic [PORTS-1:0] engine_men;
+  logic [31:0]      read_data;
+  logic [6:0]       fail_mask;
+
+  sync_bit u_sync_bist_start (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (start_toggle),
+    .q     (start_seen)
+  );
+
+  sync_bit u_sync_line_done (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (line_done),
+    .q     (line_done_seen)
+  );
+
+  // Map each port to its result bit: es0, es1, pb0..3, df
+  assign fail_mask = {select[5] | select[4], select[3:0], select[7:6]};
+
+  // Test every port in turn
+  // The elastic store waits for the line-side run to finish, so that its two
+  // ports are never tested at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      start_last <= 1'b0;
+      phase      <= '0;
+      select     <= '0;
+      bist_en    <= 1'b0;
+      done       <= 1'b0;
+      fail       <= '0;
+    end else begin
+      start_last <= start_seen;
+      if (start_seen != start_last) begin
+        state   <= LAUNCH;
+        phase   <= '0;
+        select  <= PORTS'(1);
+        bist_en <= 1'b1;
+        done    <= 1'b0;
+        fail    <= '0;
+      end else begin
+        case (state)
+          LAUNCH: begin
+            state <= WAIT;
+          end
+          WAIT: begin
+            if (engine_done) begin
+              fail   <= fail | (fail_mask & {7{engine_fail}});
+              select <= {select[PORTS-2:0], 1'b0};
+              phase  <= phase + 3'd1;
+              if (phase == 3'(PORTS - 1)) begin
+                state <= IDLE;
+                done  <= 1'b1;
+              end else if (phase == 3'd5) begin
+                state <= HOLD;
+              end else begin
+                state <= LAUNCH;
+              end
+            end
+          end
+          HOLD: begin
+            if (line_done_seen) begin
+              state <= LAUNCH;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Select the read data of the port under test
+  always_comb begin
+    read_data = '0;
+    read_data |= pb0_bist_dout & {32{select[0]}};
+    read_data |= pb1_bist_dout & {32{select[1]}};
+    read_data |= pb2_bist_dout & {32{select[2]}};
+    read_data |= pb3_bist_dout & {32{select[3]}};
+    read_data |= df_a_bist_dout & {32{select[4]}};
+    read_data |= df_b_bist_dout & {32{select[5]}};
+    read_data |= es0_b_bist_dout & {32{select[6]}};
+    read_data |= es1_b_bist_dout & {32{select[7]}};
+  end
+
+  mbist_march #(
+    .ADDR_BITS (10),
+    .PORTS     (PORTS)
+  ) u_march (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (state == LAUNCH),
+    .last_addr   ((phase < 3'd4) ? 10'd1023 : 10'd255),
+    .port_select (select),
+    .done        (engine_done),
+    .fail        (engine_fail),
+    .men         (engine_men),
+    .wen         (bist_wen),
+    .ren         (bist_ren),
+    .addr        (bist_addr),
+    .din         (bist_din),
+    .read_data   (read_data)
+  );
+
+  assign pb_bist_men   = engine_men[3:0];
+  assign df_a_bist_men = engine_men[4];
+  assign df_b_bist_men = engine_men[5];
+  assign es_b_bist_men = engine_men[7:6];
+
+endmodule
