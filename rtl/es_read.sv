@@ -79,12 +79,14 @@ module es_read (
     end
   end
 
-  // Detect the start of a line domain reset
+  // Detect the start of a line domain reset. The previous state resets to
+  // 1, so that a line reset still held when this side leaves its own reset
+  // flushes nothing.
   assign flush_now = line_in_reset_s && !line_reset_previous;
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      line_reset_previous <= 1'b0;
+      line_reset_previous <= 1'b1;
       es_flush            <= 1'b0;
     end else begin
       line_reset_previous <= line_in_reset_s;

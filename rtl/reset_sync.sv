@@ -36,9 +36,10 @@ module reset_sync #(
   end
 
   // Let scan drive the resets directly
-  // Written as an AND of an OR so that a change of test_mode cannot pulse a reset
-  // that is released on both sides.
-  assign domain_pad_rst_n = pad_rst_n & (pad_stage[1] | test_mode);
+  // Written as an OR of ANDs so that the raw pad reset reaches only the
+  // synchronizer when test_mode is 0, and a change of test_mode cannot pulse a
+  // reset that is released on both sides.
+  assign domain_pad_rst_n = pad_stage[1] | (test_mode & pad_rst_n);
 
   // Bring the soft reset request into the domain
   sync_bit u_sync_soft_request (
@@ -85,6 +86,6 @@ module reset_sync #(
   end
 
   assign domain_ready = ready;
-  assign domain_rst_n = pad_rst_n & (ready | test_mode);
+  assign domain_rst_n = ready | (test_mode & pad_rst_n);
 
 endmodule
