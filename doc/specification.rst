@@ -482,8 +482,9 @@ Forwarding
 ~~~~~~~~~~
 
 Each framer passes the frame from ``ring_in`` to ``ring_out`` with a latency of
-6 ``ring_clk`` cycles, and a ring of N framers returns each frame 6N bits after
-it was sent. Each framer forwards the hop count decremented by one, modulo 16,
+6 ``ring_clk`` cycles: a bit sampled on ``ring_in`` at rising edge n is launched
+on ``ring_out`` at rising edge n + 6. A ring of N framers returns each frame 6N
+bits after it was sent. Each framer forwards the hop count decremented by one, modulo 16,
 and the framer that receives hop count 0 executes the access. It inserts the
 read data into the data field and writes the status field. The controller
 addresses framer k (the first after the controller is framer 0) with hop count

@@ -55,6 +55,7 @@ module ring_if (
 
   logic        in_bit;
   logic [3:0]  pipe;
+  logic        out_early_n;
   logic        out_n;
   logic        out_bit;
 
@@ -457,11 +458,15 @@ module ring_if (
   end
 
   // Launch the output, resting and resetting at one
+  // The second stage makes the latency six edges, from the edge that samples
+  // a bit on ring_in to the edge that launches it on ring_out.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      out_early_n <= 1'b0;
       out_n <= 1'b0;
     end else begin
-      out_n <= ~out_bit;
+      out_early_n <= ~out_bit;
+      out_n <= out_early_n;
     end
   end
 
