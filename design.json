@@ -84,7 +84,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long",
+      "+test=slowsys +sys_period_ps=13200",
+      "+test=giant",
+      "+test=hdlc",
+      "+test=ring",
+      "+test=jtag",
+      "+test=losclk",
+      "+test=resets",
+      "+test=framing",
+      "+test=pointer"
     ]
   },
   "spec": "doc/specification.rst",

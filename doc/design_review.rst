@@ -55,7 +55,7 @@ review and S1 to S3 from a second one.
        can also want the same bank in one cycle.
      - medium
      - Each FIFO entry holds two descriptors (512 in all), and the default
-       ``MAX_LEN`` of 6,136 bytes is derived from them. The writer has a
+       ``MAX_LEN`` of 5,888 bytes is derived from them. The writer has a
        staging buffer and wins a bank collision, and the reader has a two-word
        prefetch.
      - ``test=giant``

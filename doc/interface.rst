@@ -562,7 +562,7 @@ System domain
    * - 0x204
      - ``MAX_LEN``
      - RW
-     - 6,136
+     - 5,888
      - [13:0] longest packet length L that is kept. Values above 8,195 act as
        8,195.
    * - 0x205

@@ -409,15 +409,23 @@ one descriptor.
 
 With the default ``MIN_LEN`` of 8, a minimum packet occupies s = 9 line bytes,
 because back-to-back packets share one flag. The long packet holds one of the
-512 descriptors, and the others last while
+512 descriptors, and the others would last while
 
-   G <= 511 x 9 / 0.749 = 6,140 bytes.
+   G <= 511 x 9 / 0.749 = 6,140 bytes
 
-Rounded down to whole 64-bit words this gives the default ``MAX_LEN`` of 6,136
-bytes. The buffer is not the limit there, because the long packet and 511
-minimum packets fill only 767 + 511 = 1,278 of the 2,048 words. If you raise
-``MAX_LEN`` above 6,136, minimum packets that follow a packet longer than 6,140
-bytes can find no descriptor and are dropped (``DROP_DESC_FULL``).
+if the long packet left at once and at one word every cycle. It does not: its
+descriptor passes the FCS check, the descriptor memory and the reader's
+prefetch before the first word leaves, and the reader loses a cycle whenever the
+writer takes its bank. Allowing 64 system cycles for these, during which
+0.749 x 4 x 64 / 9 = 21 more minimum packets arrive, leaves 490 descriptors and
+
+   G <= 490 x 9 / 0.749 = 5,888 bytes,
+
+which is the default ``MAX_LEN`` (736 64-bit words). The buffer is not the limit
+there, because the long packet and 511 minimum packets fill only 736 + 511 =
+1,247 of the 2,048 words. If you raise ``MAX_LEN``, minimum packets that follow
+a packet longer than 5,888 bytes can find no descriptor and are dropped
+(``DROP_DESC_FULL``).
 
 The checks use ``MIN_LEN`` raised to at least 4 and ``MAX_LEN`` lowered to at
 most 8,195, the longest length that the 13-bit descriptor can carry with the

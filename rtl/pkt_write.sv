@@ -110,7 +110,7 @@ module pkt_write (
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       min_limit <= 14'd8;
-      max_limit <= 14'd6136;
+      max_limit <= 14'd5888;
     end else begin
       min_limit <= (cfg_min_len < LENGTH_FLOOR) ? LENGTH_FLOOR : cfg_min_len;
       max_limit <= (cfg_max_len > LENGTH_CEILING) ? LENGTH_CEILING : cfg_max_len;

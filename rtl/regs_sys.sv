@@ -57,7 +57,7 @@ module regs_sys #(
       cfg_pos_descramble_en <= 1'b1;
       cfg_fwd_err <= 1'b0;
       cfg_min_len <= 14'd8;
-      cfg_max_len <= 14'd6136;
+      cfg_max_len <= 14'd5888;
     end else if (write_strobe) begin
       if (reg_addr == SYS_CFG) begin
         cfg_pos_descramble_en <= reg_wdata[0];
