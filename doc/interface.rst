@@ -583,9 +583,10 @@ System domain
 
 The packet length L counts the bytes between the flags after escapes are
 removed, the FCS included. The number of statistics counters is set by the
-top-level parameter ``STAT_COUNTERS`` (16 to 32, 24 in this chip), which keeps
-the first ``STAT_COUNTERS`` entries of the list below, so counters 0 to 23 are
-built. The address of a counter that is not built reads 0.
+top-level parameter ``STAT_COUNTERS`` (16 to 32), which keeps the first
+``STAT_COUNTERS`` entries of the list below. This chip is built with 32, so
+every counter of the list exists. With a smaller setting, the address of a
+counter that is not built reads 0.
 
 .. list-table::
    :header-rows: 1

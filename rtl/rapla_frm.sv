@@ -1,7 +1,7 @@
 // Rapla-FRM receive framer
 
 module rapla_frm #(
-  parameter int STAT_COUNTERS = 24
+  parameter int STAT_COUNTERS = 32
 ) (
   input  wire        line_clk,
   input  wire [31:0] line_data,
