@@ -1,0 +1,33 @@
+# Tools of the flow
+
+THREADS ?= 6
+
+# Synthesis
+GATESYN ?= gatesyn
+SYNTHESIZE = DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(abspath $(SYNTH_DIR)) THREADS=$(THREADS) \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" STDCELL_SLOW_LIB=$(STDCELL_SLOW_LIB) IO_SLOW_LIB=$(IO_SLOW_LIB) \
+  SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) IO_LEF=$(IO_LEF) \
+  SRAM_LEFS="$(SRAM_LEFS)" RTL_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FLOW_SDC)) \
+  $(GATESYN) tools/synth.tcl
+
+# Place and route
+LAYPNR ?= /usr/local/bin/laypnr
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# Pictures (the router draws none)
+OPENROAD_VIEWER ?= openroad
+
+# Equivalence
+EQCHECK ?= eqcheck
+EQCHECK_BUDGET ?= 1800
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQCHECK_BUDGET) \
+  LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+  tools/equivalence.sh $(1) $(2) $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl/*.sv
+
+# Check that the machine has every tool the build calls
+REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD_VIEWER) signoff verilator klayout python3
+tools_present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(REQUIRED_TOOLS)"
