@@ -1,0 +1,148 @@
+# Rapla-FRM build
+
+DESIGN = rapla_frm
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+RTL_FILES ?= $(wildcard rtl/*.sv)
+FLOW_SDC ?= flow/constraints/$(DESIGN).sdc
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+ORFS_HOME = $(BUILD)/orfs
+RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
+
+STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+            $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+
+# Pads, scan flops and the platform's own exclusions stay out of synthesis
+SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
+                 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+
+include tools/flow.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_HOME=$(abspath flow) WORK_HOME=$(abspath $(ORFS_HOME)) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(ORFS_TOOLS) \
+  -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
+
+.PHONY: synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
+        check_floorplan_fails equivalence equivalence_synth equivalence_place ci_flow signoff_rtl signoff_early ci clean_flow tools_present
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $@
+
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	@mkdir -p $(RESULTS)
+	cp $(FLOW_SDC) $@
+
+# Start the layout anew when its settings or scripts change
+# The flow itself follows only its own inputs, not the hooks.
+FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/scripts/*.tcl) $(wildcard flow/constraints/*.sdc)
+
+$(RESULTS)/flow_inputs.stamp: $(FLOW_INPUTS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	touch $@
+
+floorplan: $(RESULTS)/flow_inputs.stamp
+	$(ORFS) floorplan
+
+place: $(RESULTS)/flow_inputs.stamp
+	$(ORFS) place
+	$(MAKE) --no-print-directory defs check_constraints
+
+defs:
+	$(foreach stage,$(STAGES),$(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$(stage)) ODB_NAME=$(stage) &&) true
+
+# Report the flow's constraints and the functional mode alone
+FUNC_SDC = $(addprefix $(abspath flow/constraints)/,func.sdc clocks.sdc line_port.sdc packet_port.sdc ring_jtag.sdc \
+  crossings.sdc scan_chain.sdc)
+
+timing:
+	$(call ORFS_RUN,flow/scripts/report_timing.tcl,report_timing_flow) ODB_NAME=3_place TIMING_NAME=flow \
+	  TIMING_SDC=$(abspath $(FLOW_SDC))
+	$(call ORFS_RUN,flow/scripts/report_timing.tcl,report_timing_func) ODB_NAME=3_place TIMING_NAME=func \
+	  TIMING_SDC="$(FUNC_SDC)"
+
+check_constraints:
+	$(call ORFS_RUN,flow/scripts/check_constraints.tcl,check_constraints)
+
+# Expect a constraint that matches nothing to stop the flow
+check_constraints_fails:
+	@mkdir -p $(BUILD)
+	! $(MAKE) --no-print-directory check_constraints FLOW_SDC=tests/cases/constraints_bad.sdc \
+	  > $(BUILD)/check_constraints_bad.log 2>&1
+	grep "Unmatched constraint.*line_valid" $(BUILD)/check_constraints_bad.log
+	@echo "constraint check failed on the broken case as it must"
+
+picture: $(REPORTS)/placement.png
+
+$(REPORTS)/placement.png: $(RESULTS)/3_place.def
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
+
+FLOORPLAN_LEFS = $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+
+check_floorplan:
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	  --pads flow/pad_order --lef $(FLOORPLAN_LEFS) --chains $(RESULTS)/scan_chains.txt --utilization 52
+
+# Expect the broken case to fail on each of its faults
+check_floorplan_fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
+	  --pads flow/pad_order --lef $(FLOORPLAN_LEFS) --chains tests/cases/scan_chains_bad.txt --utilization 52 \
+	  > $(BUILD)/check_floorplan_bad.log; test $$? -eq 1
+	cat $(BUILD)/check_floorplan_bad.log
+	for fault in "is not square" "edge holds" "macros may be R0 or MX only" "lacks a halo" \
+	    "band beside the pads" "leave Metal1 to Metal5" "more than 8 apart" "are in no chain"; do \
+	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_bad.log || { echo "missed fault: $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check failed on the broken case as it must"
+
+equivalence: equivalence_synth equivalence_place
+
+equivalence_synth: $(NETLIST)
+	$(call EQUIVALENCE,$(NETLIST),$(BUILD)/equivalence/synth)
+
+equivalence_place:
+	$(call ORFS_RUN,flow/scripts/write_netlist.tcl,write_netlist) ODB_NAME=3_place
+	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
+
+ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails equivalence
+
+# Run the sign-off checks that every landing needs
+signoff_rtl:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+signoff_early:
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+ci: tools_present signoff_rtl ci_flow signoff_early
+
+clean_flow:
+	rm -rf $(ORFS_HOME)
