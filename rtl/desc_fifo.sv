@@ -128,6 +128,8 @@ module desc_fifo (
   end
 
   assign head_valid = buffer_count != 2'd0;
-  assign head_desc = buffer_desc[buffer_read_select];
+  // Select the head entry; select value 3 never occurs
+  assign head_desc = buffer_read_select[1] ? buffer_desc[2] :
+                     (buffer_read_select[0] ? buffer_desc[1] : buffer_desc[0]);
 
 endmodule
