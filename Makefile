@@ -97,7 +97,13 @@ check_constraints_fails:
 	grep "Unmatched constraint.*line_valid" $(BUILD)/check_constraints_bad.log
 	@echo "constraint check failed on the broken case as it must"
 
-picture: $(REPORTS)/placement.png
+picture: $(REPORTS)/placement.png $(REPORTS)/placement_small.png
+
+$(REPORTS)/placement_small.png: $(RESULTS)/3_place.def
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_PIXELS=400 \
+	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
 
 $(REPORTS)/placement.png: $(RESULTS)/3_place.def
 	@mkdir -p $(REPORTS)

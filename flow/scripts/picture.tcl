@@ -6,7 +6,11 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 
 # Draw cells and macros without wires
-set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 1200.0}]
+set pixels 1200
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
+set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / double($pixels)}]
 gui::show "
   gui::fit
   gui::set_display_controls {*} visible false
