@@ -108,7 +108,7 @@ review and S1 to S3 from a second one.
        edges towards a shared channel. Pin edges get 40 um halos and macros
        within a row 10 um, and a band beside each pad edge stays free of
        macros.
-     - CI floorplan check; global route
+     - CI floorplan check, and global route once the flow reaches routing
    * - S1
      - The ring CRC covers the hop count, which each framer changes. A framer
        that computed the CRC afresh over what it forwards would hide an error

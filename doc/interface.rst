@@ -12,8 +12,8 @@ Pins
 
 Each signal passes through an IHP pad cell. Inputs use ``sg13g2_IOPadIn``, the
 packet bus, ``pkt_clk`` and ``ring_out`` use ``sg13g2_IOPadOut30mA``, and
-``tdo`` uses the tri-state ``sg13g2_IOPadTriOut16mA``. The pad instance of a port is named
-``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit.
+``tdo`` uses the tri-state ``sg13g2_IOPadTriOut16mA``. The pad instance of a
+port is named ``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,8 @@ the receiver must accept every word, because there is no back-pressure.
      - last word of a packet (with ``pkt_val``)
    * - ``pkt_mod[1:0]``
      - number of invalid bytes in the last word, valid with ``pkt_eop``. 0
-       means all four bytes are valid, and the invalid bytes are the low-order
-       ones
+       means all four bytes are valid. The invalid bytes are the low-order
+       ones, and their content is undefined
    * - ``pkt_err``
      - the packet is errored, valid with ``pkt_eop``
    * - ``pkt_data[31:0]``
@@ -351,9 +351,12 @@ with CRC 0xE5. A read of ``CHIP_ID`` at framer 0, sent with data 0 and CRC
 
 Controller rules:
 
-* Keep the line at 1 when idle. Leave at least 80 ones after releasing
-  ``rst_n`` and at least 16 ones between frames, since after a reset a receiver
-  arms only after 80 consecutive ones and after a frame only after 16.
+* Keep the line at 1 when idle. After ``rst_n`` rises, send at least 84
+  ones before the first start bit. A receiver arms only after a long run of
+  ones (*Rapla-FRM specification*, section Arming), which it counts from the
+  third rising edge of ``ring_clk`` after the release.
+* Between frames, send at least 16 ones. A receiver that has taken a whole
+  frame arms again after that many.
 * Send the data field of a read as any value. The executing framer replaces
   it and corrects the CRC.
 * Check the returned CRC, hop count and status. The hop count of a frame
@@ -395,9 +398,11 @@ Addresses are 10-bit ring addresses. Access types:
 
 Addresses that are not listed read 0 and ignore writes, with status 00. The
 registers of the line and system domains return to their reset values on
-``rst_n`` and on a soft reset of their domain. Those of the ring domain are
-reset by ``rst_n`` only. Status registers show the current state and have no
-reset value of their own.
+``rst_n`` and on a soft reset of their domain, with the exception of the
+statistics counters, which only ``rst_n`` resets. The configuration registers
+therefore need to be written again after a soft reset. The registers of the
+ring domain are reset by ``rst_n`` only. Status registers show the current
+state and have no reset value of their own.
 
 Ring domain
 ~~~~~~~~~~~
@@ -465,7 +470,9 @@ Line domain
      - 0
      - [0] OOF, [1] LOF, [2] LOS, [3] LOP, [4] AIS, [5] B1 error, [6] B2
        error, [7] B3 error, [8] new data flag, [9] pointer increment, [10]
-       pointer decrement, [11] elastic store overflow
+       pointer decrement, [11] elastic store overflow. Bits 0 to 4 are set
+       in every cycle in which their condition holds, so a clear takes hold
+       only once the condition has ended. The others are set by events.
    * - 0x103
      - ``POINTER``
      - RO
@@ -553,7 +560,8 @@ System domain
      - RW1C
      - 0
      - [0] ``LOS_CLK``, [1] packet dropped for a full buffer, [2] packet
-       dropped for a full descriptor FIFO, [3] elastic store flushed
+       dropped for a full descriptor FIFO, [3] elastic store flushed. Bit 0
+       is set in every cycle in which ``LOS_CLK`` holds.
    * - 0x203
      - ``MIN_LEN``
      - RW
@@ -637,11 +645,11 @@ counter that is not built reads 0.
        between them delimit no frame)
    * - 13
      - ``RX_ESCAPES``
-     - escape bytes (0x7D) removed
+     - escape bytes (0x7D) removed inside frames, each counted, up to two a
+       cycle. The 0x7D of an abort is not counted.
    * - 14
      - ``TX_CUT_PKTS``
-     - packets closed by a system soft reset (the reset that follows clears
-       this counter with the others)
+     - packets closed by a system soft reset
    * - 15
      - ``ES_FLUSHES``
      - elastic store flushes after a line domain reset
@@ -730,8 +738,11 @@ Where requests meet
      - The read returns the value before the increment, and the increment is
        kept.
    * - Counter incremented in the cycle it is cleared
-     - The increment is kept. The counter then holds 1, or for a byte counter
-       the bytes of that packet.
+     - The increment is kept. The counter then holds the amount of that
+       increment, such as 1 for an event or the bytes of a packet.
+   * - Write to ``LINE_ALARM``, ``CNT_CLEAR`` or ``STAT_CLEAR``
+     - The clear takes effect one domain cycle after the access, which is not
+       visible from the ring.
    * - Hardware sets an alarm bit in the cycle a ring write clears it
      - The bit stays set.
    * - Ring write to ``LINE_CFG``, ``SYS_CFG``, ``MIN_LEN`` or ``MAX_LEN``
@@ -744,9 +755,9 @@ Where requests meet
        (``ES_FLUSHES``), reads out the words left in the store and hunts for a
        flag in them. Packets already stored are sent.
    * - System soft reset while the line side writes the elastic store
-     - The reader keeps its pointer equal to the write pointer, so the store
-       stays empty and no overflow is counted. Payload that arrives during
-       the reset is lost.
+     - The reader steps its pointer up to the write pointer, one entry a
+       cycle, so the store stays nearly empty and no overflow is counted.
+       Payload that arrives during the reset is lost.
    * - Ring access to a domain in reset, or whose clock is stopped
      - Status 10, with no effect on the domain.
    * - Ring access to a domain with a cancelled request pending
@@ -771,10 +782,11 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1 without TRST. It is reset by ``rst_n`` and by
-``tms`` held high for five rising edges of ``tck``, which select IDCODE. The
-instruction register has 4 bits and captures 0001 in Capture-IR. Data
-registers shift least significant bit first. ``tms`` and ``tdi`` are sampled on
-the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
+``tms`` held high for five rising edges of ``tck``, which select IDCODE. After
+``rst_n`` rises, the TAP stays in reset until the second rising edge of
+``tck``. The instruction register has 4 bits and captures 0001 in Capture-IR.
+Data registers shift least significant bit first. ``tms`` and ``tdi`` are
+sampled on the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -871,4 +883,5 @@ share the line and packet buses as follows.
 
 To enter scan, release ``rst_n``, shift 0010 into the instruction register and
 pass Update-IR, then keep ``tms`` low. The chain lengths and the order of flops
-in each chain are listed in the chain description that comes with the netlist.
+in each chain are listed in the chain description that the layout flow writes
+with the placed netlist (*Rapla-FRM integration*, section Test access).

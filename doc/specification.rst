@@ -210,16 +210,24 @@ Framing
 ~~~~~~~
 
 An STS-48 frame is 9 rows of 4,320 bytes, which the line bus delivers as 9 rows
-of 1,080 words, one word a line cycle, in 9,720 cycles (125 us). ``frm_align``
-compares the A1/A2 boundary at all 32 bit offsets and, once it finds the
-pattern, goes in frame when the next frame shows it again at the same offset.
-Four consecutive errored framing patterns put it out of frame (OOF) and it
-hunts again. Loss of frame (LOF) is declared when OOF has lasted
-``LINE_CFG.LOF_FRAMES`` frames without a break, and it is cleared after the
-same number of frames in frame. Loss of signal (LOS) is declared after 2^n
-consecutive all-zero words, n being ``LINE_CFG.LOS_WORDS_LOG2``, and it is
-cleared by two good framing patterns with no such run between them. These
-follow the criteria of GR-253-CORE.
+of 1,080 words, one word a line cycle, in 9,720 cycles (125 us).
+
+``frm_align`` looks for the framing pattern at all 32 bit offsets. The pattern
+is an exact match of words 11 and 12 of row 0, that is the last four A1 bytes
+followed by the first four A2 bytes. A match found while hunting counts as the
+first correct pattern, and the check at the same offset one frame later as the
+second, after which the framer is in frame. Bit offset k, as ``LINE_STATUS``
+reports it, means that the first bit of each frame word arrives on
+``line_data[31-k]``. Four consecutive errored framing patterns put the framer
+out of frame (OOF), and it hunts again.
+
+Loss of frame (LOF) is declared when OOF has lasted ``LINE_CFG.LOF_FRAMES``
+whole frames without a break, and it is cleared after the framer has been in
+frame for ``LOF_FRAMES`` frames. Loss of signal (LOS) is declared after 2^n
+consecutive all-zero words, n being ``LINE_CFG.LOS_WORDS_LOG2``. It is cleared
+by two good framing patterns with no such run between them, and a hunt match
+counts as the first of the two. In other respects these criteria follow
+GR-253-CORE.
 
 Once the frame is word-aligned, each 32-bit word is wholly overhead or wholly
 payload, because the transport overhead, the pointer offset unit and the
@@ -254,16 +262,36 @@ and words are counted from 0.
 
 ``frm_descramble`` removes the frame-synchronous scrambling when
 ``LINE_CFG`` bit 0 is set. ``frm_bip`` checks B1 over the scrambled frame and
-the 48 B2 bytes, one per STS-1, and counts the errored bits.
+the 48 B2 bytes, one per STS-1, and counts the errored bits. Because the
+parity bytes of a frame cover the frame before, B1 and B2 are checked only
+when the previous frame was received whole while in frame. The errored bits
+of a frame are added to ``CNT_B1`` and ``CNT_B2`` once, at the end of the
+check.
 
 Pointer and payload
 ~~~~~~~~~~~~~~~~~~~
 
-``ptr_interp`` follows the H1/H2 pointer of the concatenated path through its
-normal, LOP and AIS states as GR-253-CORE defines them, applies increments,
-decrements and new data flags, and reports each event. ``spe_extract``
-follows J1, checks B3, captures C2, G1, H4 and J1, and removes the path
-overhead.
+``ptr_interp`` reads the H1/H2 pointer of the concatenated path once a frame
+and follows it through the normal, LOP and AIS states of ITU-T G.783. It
+applies increments, decrements and new data flags (NDF) and reports each
+event. The following points are specific to this design:
+
+* An increment or decrement is accepted only if the last NDF, increment or
+  decrement was more than three frames earlier.
+* An NDF takes the AIS state back to normal. From LOP only three equal new
+  pointers lead back to normal.
+* The SS bits are ignored.
+* After reset the state is LOP with the pointer at 0.
+* The interpreter is frozen while the framer is OOF, and it skips the pointer
+  of a frame whose framing pattern failed, because after a bit slip that
+  pointer is noise that could pass for an NDF.
+
+``spe_extract`` follows J1, checks B3, captures C2, G1, H4 and J1, and removes
+the path overhead. Payload extraction starts at the first J1 after the pointer
+has been accepted and stops while the framer is OOF or the pointer is in LOP
+or AIS. After an NDF or a new pointer it starts again at the J1 of the new
+position. B3 is checked only when the previous SPE was received whole, and
+the errored bits of one SPE are added to ``CNT_B3`` once.
 
 An STS-48c SPE row is 4,176 bytes (1,044 words). It begins with the path
 overhead byte and N/3 - 1 = 15 fixed-stuff bytes, which together fill the first
@@ -300,9 +328,10 @@ the engine can accept one in each cycle. The line payload needs
    2,396.16 Mb/s / (32 bits x 100 MHz) = 0.749 words a system cycle,
 
 so a quarter of the system cycles are spare. At a ``sys_clk`` period of
-13.2 ns the payload needs 0.749 x 1.32 = 0.99 words a cycle, which is how the
-testbench shows that the engine takes a word in each cycle. The output bus
-moves one 32-bit word a cycle (3.2 Gb/s) and always outpaces the line.
+13.2 ns the payload needs 0.749 x 1.32 = 0.99 words a cycle, and the slowsys
+run of the testbench uses this period to show that the engine takes a word in
+each cycle. The output bus moves one 32-bit word a cycle (3.2 Gb/s) and always
+outpaces the line.
 
 Delineation and FCS
 ~~~~~~~~~~~~~~~~~~~
@@ -385,7 +414,10 @@ A packet that is kept pushes a 16-bit descriptor, ``{2'b00, err, length}``,
 with the length L - 4 in 13 bits and ``err`` set for a forwarded FCS error.
 Two descriptors share one 32-bit entry of the descriptor FIFO through the
 macro's bit mask (descriptor 2n in bits [31:16] of entry n, 2n + 1 in bits
-[15:0]). The FIFO therefore holds 512 descriptors.
+[15:0]). The FIFO therefore holds 512 descriptors. Its full flag
+(``df_full``) rises when 511 are stored, because the writer decides one cycle
+before it pushes, and one push can be under way when the flag rises. That push
+still finds the last entry.
 
 ``pkt_read`` pops a descriptor, reads the words that hold the L - 4 packet
 bytes and passes them to ``pl3_out``. A word that holds only FCS bytes is not
@@ -408,8 +440,10 @@ minimum packets of s line bytes each, 0.749 G / s packets arrive, each taking
 one descriptor.
 
 With the default ``MIN_LEN`` of 8, a minimum packet occupies s = 9 line bytes,
-because back-to-back packets share one flag. The long packet holds one of the
-512 descriptors, and the others would last while
+because back-to-back packets share one flag. The writer stops at 511
+descriptors (section Packet store), and the reader pops the descriptor of the
+long packet as it starts to read that packet, so all 511 are left for the
+minimum packets. They would last while
 
    G <= 511 x 9 / 0.749 = 6,140 bytes
 
@@ -490,13 +524,14 @@ Forwarding
 ~~~~~~~~~~
 
 Each framer passes the frame from ``ring_in`` to ``ring_out`` with a latency of
-6 ``ring_clk`` cycles: a bit sampled on ``ring_in`` at rising edge n is launched
-on ``ring_out`` at rising edge n + 6. A ring of N framers returns each frame 6N
-bits after it was sent. Each framer forwards the hop count decremented by one, modulo 16,
-and the framer that receives hop count 0 executes the access. It inserts the
-read data into the data field and writes the status field. The controller
-addresses framer k (the first after the controller is framer 0) with hop count
-k. A frame that comes back with status 11 was executed by no framer.
+6 ``ring_clk`` cycles: a bit sampled on ``ring_in`` at rising edge n is
+launched on ``ring_out`` at rising edge n + 6. A ring of N framers returns each
+frame 6N bits after it was sent. Each framer forwards the hop count decremented
+by one, modulo 16, and the framer that receives hop count 0 executes the
+access. It inserts the read data into the data field and writes the status
+field. The controller addresses framer k (the first after the controller is
+framer 0) with hop count k. A frame that comes back with status 11 was executed
+by no framer.
 
 The CRC-8 (x^8 + x^2 + x + 1, preset 0, no final inversion) covers the hop
 count, command, address and data, most significant bit first. Because the
@@ -523,9 +558,10 @@ frame holds a run of more than 74 ones (hop, command and address all ones, the
 first gap, all-ones data, a CRC of 0xFF, the second gap and the status), so a
 framer that leaves reset in the middle of a frame takes no bit of that frame for
 a start bit, and the rest of the frame does not reach its neighbour. Once a
-receiver has taken a whole frame, it arms again after 16 consecutive ones. You
-must therefore leave at least 80 ones after releasing ``rst_n`` and at least 16
-ones between frames.
+receiver has taken a whole frame, it arms again after a shorter run of ones.
+The ones that the controller must send after ``rst_n`` and between frames are
+given in *Rapla-FRM interface*, section Register ring. After ``rst_n`` they
+include the edges that the ring domain's reset synchronizer takes.
 
 Domain access and time-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,8 +821,11 @@ Resets
 ------
 
 The pad ``rst_n`` resets the whole chip. Each clock domain has a reset
-synchronizer, which asserts its reset asynchronously and releases it after two
-edges of the domain's clock. Bits 0 and 1 of ``SOFT_RESET``, which clear
+synchronizer, and its output is the domain's reset. It asserts with ``rst_n``
+at once and releases on the domain's clock, two edges after ``rst_n`` rises
+for the ring domain and the TAP and three edges after it for the line and
+system domains. ``rst_n`` reaches the registers of a domain directly only in
+test mode (section Scan). Bits 0 and 1 of ``SOFT_RESET``, which clear
 themselves, reset the line domain and the system domain, each by itself, and
 holding TMS high for five ``tck`` cycles resets only the TAP. The ring domain
 is reset by ``rst_n`` only.
@@ -797,11 +836,11 @@ clock. It returns the domain to its reset state, its registers included, so
 configuration and alarms take their reset values and you must write the
 configuration again afterwards. The statistics counters of the system domain
 are the exception: they are reset by ``rst_n`` only, so a packet cut by the
-system soft reset can still be read in ``TX_CUT_PKTS``. ``RING_STATUS`` shows while each
-domain is in reset. While a domain is in reset, its ports take no transfers.
-Line data are ignored, and a ring access to that domain returns status 10. The
-first line word and the first ring access after the reset ends are taken
-normally.
+system soft reset can still be read in ``TX_CUT_PKTS``. ``RING_STATUS`` shows
+while each domain is in reset. While a domain is in reset, its ports take no
+transfers. Line data are ignored, and a ring access to that domain returns
+status 10. The first line word and the first ring access after the reset ends
+are taken normally.
 
 .. list-table::
    :header-rows: 1
@@ -838,10 +877,10 @@ System soft reset and the open packet
 When the system soft reset is requested, the reset controller first asks
 ``pl3_out`` to close. If a packet is open on the bus, ``pl3_out`` ends it with
 one more word that carries ``pkt_eop`` = 1, ``pkt_err`` = 1, ``pkt_mod`` = 0
-and ``pkt_data`` = 0, and it counts the packet in ``TX_CUT_PKTS`` (which the
-reset then clears with the other counters). Only then is the domain held in
-reset. Your receiver therefore sees no packet without an end, and it discards
-the cut packet for its error flag (*Rapla-FRM design review*, R8).
+and ``pkt_data`` = 0, and it counts the packet in ``TX_CUT_PKTS``, which the
+reset leaves as it is. Only then is the domain held in reset. Your receiver
+therefore sees no packet without an end, and it discards the cut packet for its
+error flag (*Rapla-FRM design review*, R8).
 
 Elastic store at a one-sided reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,9 +894,11 @@ a Gray pointer jump.
   aborts the frame in progress (``RX_ABORT``) and hunts for a flag, and the
   flush is counted in ``ES_FLUSHES`` and flagged in ``SYS_ALARM``. Words still
   in the store are read out as usual and searched for the next flag.
-* During a system soft reset, ``es_read`` keeps its read pointer equal to the
-  synchronized write pointer. The store stays empty, the line side does not
-  see it fill, and no overflow is counted.
+* During a system soft reset, ``es_read`` steps its read pointer by one each
+  cycle until it equals the synchronized write pointer, so that its Gray copy
+  changes one bit at a time. The reader steps faster than the writer fills,
+  so the store stays nearly empty, the line side does not see it fill, and no
+  overflow is counted.
 
 Loss of the line clock
 ----------------------
@@ -893,10 +934,10 @@ packet bus pins (*Rapla-FRM interface*, section Test mode).
 
 You enter scan by loading the SCAN instruction into the TAP, which sets
 ``test_mode``. With ``test_mode`` = 1 the clock gates (``sg13g2_slgcp_1``) take
-``scan_en`` on their test input, the reset synchronizers are bypassed so that
-``rst_n`` drives every flop reset directly, and the SRAM wrappers replace the
-read data with a known value. Scan shift through all chains is simulated on the
-final netlist.
+``scan_en`` on their test input, the reset synchronizers of the line, system
+and ring domains pass ``rst_n`` to the reset of every scan flop, and the SRAM
+wrappers replace the read data with a known value. Scan shift through all
+chains is simulated on the final netlist.
 
 BIST
 ~~~~
@@ -923,7 +964,7 @@ Verification
 ------------
 
 The self-checking testbench and a reference model are written from this
-specification. Its runs cover the following.
+specification. Each run is selected with ``+test=`` and its name.
 
 .. list-table::
    :header-rows: 1
@@ -935,15 +976,18 @@ specification. Its runs cover the following.
      - Back-to-back minimum packets with flag-dense payload at the full
        STS-48c rate for at least 11 frames. It reports ``FIGURE payload_mbps``,
        the offered payload rate scaled by the share of good packets that
-       arrive intact, counted from the first frame after a ring read has shown
-       the framer in frame with a normal pointer. The goal is 2,396 Mb/s.
+       arrive intact. The chip starts extracting at the first J1 after it
+       accepts the pointer, which can come up to a frame later, so packets
+       are counted from the first frame after the ring read that shows the
+       framer in frame with a normal pointer. The goal is 2,396 Mb/s.
    * - ``test=long``
-     - Packets of 1,500 bytes and more over many rows, all delivered intact,
-       so that no overhead or stuff byte reaches a packet.
+     - Packets from 1,500 bytes to ``MAX_LEN`` over many rows, through one
+       pointer increment and one decrement, all delivered intact, so that no
+       overhead or stuff byte reaches a packet.
    * - ``test=slowsys``
-     - ``sys_clk`` slowed to about 13.2 ns and back-to-back short packets
-       without escapes. No packet is lost and the elastic store does not
-       overflow.
+     - ``sys_clk`` slowed to the period named in section Throughput, and
+       back-to-back 10-byte packets without escapes. No packet is lost and
+       the elastic store does not overflow.
    * - ``test=giant``
      - A packet of ``MAX_LEN`` bytes followed by minimum packets at line rate
        with no drop, and buffer-full and descriptor-full drops each forced and
@@ -954,10 +998,23 @@ specification. Its runs cover the following.
    * - ``test=ring``
      - Reads and writes along the ring, a frame with a flipped bit that is not
        committed and whose error reaches the controller, a framer reset in
-       mid-frame that commits no write, time-outs and a cancelled access.
+       mid-frame that commits no write, arming after ``rst_n`` and between
+       frames, time-outs with a stopped clock and a cancelled access.
+   * - ``test=jtag``
+     - IDCODE after ``rst_n`` and by instruction, the value captured in
+       Capture-IR, BYPASS for its own code and an unused one, the reset by
+       TMS, and BIST started through the TAP with its result read through
+       BIST_STATUS, followed by ``rst_n`` and normal access.
    * - ``test=losclk``
      - ``line_clk`` stopped in mid-traffic, ``LOS_CLK`` read over the ring,
        the clock restarted and the frame reacquired.
    * - ``test=resets``
      - Each reset applied alone during traffic, followed by an access in the
        first cycle after it ends. No packet on the output lacks its end.
+   * - ``test=framing``
+     - B1, B2 and B3 errors counted exactly, LOS after a long run of zero
+       words but not after a short one, OOF and LOF after errored framing
+       patterns, and a new hunt that finds the frame at another bit offset.
+   * - ``test=pointer``
+     - A single corrupted pointer that is ignored, an NDF to a new value,
+       AIS-P, LOP-P and the acceptance of a new pointer that ends LOP.
