@@ -25,7 +25,7 @@ EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(T
   tools/equivalence.sh $(1) $(2) $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl/*.sv
 
 # Check that the machine has every tool the build calls
-REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD_VIEWER) signoff verilator klayout python3
+REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIMULATOR) $(OPENROAD_VIEWER) signoff verilator klayout python3
 tools_present:
 	@for tool in $(REQUIRED_TOOLS); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
