@@ -33,6 +33,8 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g
                  sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 
 include tools/flow.mk
+include tools/sim.mk
+include tests/netlist_sims.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   DESIGN_HOME=$(abspath flow) WORK_HOME=$(abspath $(ORFS_HOME)) \
@@ -148,7 +150,7 @@ signoff_rtl:
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
-ci: tools_present signoff_rtl ci_flow signoff_early
+ci: tools_present signoff_rtl ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)

@@ -1,0 +1,50 @@
+# Netlist simulations of scan, BIST and reset
+
+SIM_NETLIST ?= $(RESULTS)/3_place.v
+SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
+SIM_WORK = $(BUILD)/sim
+
+.PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims
+
+netlist_sims: scan_shift scan_shift_fails four_state four_state_fails bist_netlist bist_netlist_fails
+
+scan_shift:
+	$(SIM_ENV) python3 scripts/run_scan_shift.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --work $(SIM_WORK)/scan_shift
+
+# Expect a cut chain and two swapped flops to fail the scan shift
+scan_shift_fails:
+	@mkdir -p $(SIM_WORK)
+	$(SIM_ENV) python3 scripts/run_scan_shift.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --work $(SIM_WORK)/scan_shift_cut --fault cut > $(SIM_WORK)/scan_shift_cut.log 2>&1; test $$? -eq 1
+	grep "chain 7 FAIL, pattern never seen" $(SIM_WORK)/scan_shift_cut.log
+	$(SIM_ENV) python3 scripts/run_scan_shift.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --work $(SIM_WORK)/scan_shift_swap --fault swap > $(SIM_WORK)/scan_shift_swap.log 2>&1; test $$? -eq 1
+	grep "chain 7 FAIL, .* flop values out of the described order" $(SIM_WORK)/scan_shift_swap.log
+	grep -q "15 of 16 chains passed" $(SIM_WORK)/scan_shift_cut.log
+	grep -q "15 of 16 chains passed" $(SIM_WORK)/scan_shift_swap.log
+	@echo "scan shift failed on the cut and the swapped chain as it must"
+
+bist_netlist:
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist
+
+# Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS
+bist_netlist_fails:
+	@mkdir -p $(SIM_WORK)
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_fault --fault \
+	  > $(SIM_WORK)/bist_fault.log 2>&1; test $$? -eq 1
+	grep "result 0x04bf: .* failing macros: u_es_ram1 u_pb_ram2$$" $(SIM_WORK)/bist_fault.log
+	@echo "BIST failed on the faulty macros as it must"
+
+four_state:
+	$(SIM_ENV) python3 scripts/run_four_state.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/four_state
+
+# Expect an output register and an inner register without reset to leave pkt_val unknown
+four_state_fails:
+	@mkdir -p $(SIM_WORK)
+	for register in u_pkt_core.u_pl3_out.pkt_val_o u_pkt_core.u_pkt_read.slot_count[0]; do \
+	  $(SIM_ENV) python3 scripts/run_four_state.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/four_state_unreset \
+	    --unreset "$$register" > $(SIM_WORK)/four_state_unreset.log 2>&1; test $$? -eq 1 || exit 1; \
+	  grep -m 1 "pkt_val is x" $(SIM_WORK)/four_state_unreset.log || exit 1; \
+	done
+	@echo "four-state check failed on the registers without reset as it must"
