@@ -75,7 +75,7 @@ reason = "in scan mode pkt_data[15:0] show the chain ends, which lie on any cloc
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist", "jtag"]
-reason = "chip reset pin; each domain's reset_sync asserts it at once and releases it after two flops of its own clock"
+reason = "chip reset pin; each domain's reset_sync asserts it at once through its flops' clears and releases it on its own clock after its synchronizer flops"
 
 [[crossing]]
 scheme = "synchroniser"
