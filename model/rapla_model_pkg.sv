@@ -7,7 +7,7 @@ package rapla_model_pkg;
   localparam bit [31:0] LINE_CFG_RESET  = 32'h0008_1801;
   localparam bit [31:0] SYS_CFG_RESET   = 32'h0000_0001;
   localparam int        MIN_LEN_RESET   = 8;
-  localparam int        MAX_LEN_RESET   = 6136;
+  localparam int        MAX_LEN_RESET   = 5888;
 
   // Ring domain registers
   localparam bit [9:0] R_CHIP_ID     = 10'h000;
@@ -57,31 +57,50 @@ package rapla_model_pkg;
   localparam int LA_ES_OVF = 11;
 
   // Statistics counters
-  localparam int ST_RX_GOOD_PKTS   = 0;
-  localparam int ST_RX_GOOD_BYTES  = 1;
-  localparam int ST_RX_FCS_ERR     = 2;
-  localparam int ST_RX_ABORT       = 3;
-  localparam int ST_RX_RUNT        = 4;
-  localparam int ST_RX_GIANT       = 5;
-  localparam int ST_DROP_BUF_FULL  = 6;
-  localparam int ST_DROP_DESC_FULL = 7;
-  localparam int ST_TX_PKTS        = 8;
-  localparam int ST_TX_BYTES       = 9;
-  localparam int ST_TX_ERR_PKTS    = 10;
-  localparam int ST_RX_FWD_ERR     = 11;
-  localparam int ST_RX_FRAMES      = 12;
-  localparam int ST_RX_ESCAPES     = 13;
-  localparam int ST_TX_CUT_PKTS    = 14;
-  localparam int ST_ES_FLUSHES     = 15;
-  localparam int ST_LOS_CLK_EVENTS = 16;
-  localparam int ST_BANK_STALLS    = 17;
-  localparam int ST_RX_LEN_64      = 18;
-  localparam int ST_RX_LEN_127     = 19;
-  localparam int ST_RX_LEN_255     = 20;
-  localparam int ST_RX_LEN_511     = 21;
-  localparam int ST_RX_LEN_1023    = 22;
-  localparam int ST_RX_LEN_LONG    = 23;
-  localparam int STAT_COUNTERS     = 24;
+  localparam int ST_RX_GOOD_PKTS      = 0;
+  localparam int ST_RX_GOOD_BYTES     = 1;
+  localparam int ST_RX_FCS_ERR        = 2;
+  localparam int ST_RX_ABORT          = 3;
+  localparam int ST_RX_RUNT           = 4;
+  localparam int ST_RX_GIANT          = 5;
+  localparam int ST_DROP_BUF_FULL     = 6;
+  localparam int ST_DROP_DESC_FULL    = 7;
+  localparam int ST_TX_PKTS           = 8;
+  localparam int ST_TX_BYTES          = 9;
+  localparam int ST_TX_ERR_PKTS       = 10;
+  localparam int ST_RX_FWD_ERR        = 11;
+  localparam int ST_RX_FRAMES         = 12;
+  localparam int ST_RX_ESCAPES        = 13;
+  localparam int ST_TX_CUT_PKTS       = 14;
+  localparam int ST_ES_FLUSHES        = 15;
+  localparam int ST_LOS_CLK_EVENTS    = 16;
+  localparam int ST_BANK_STALLS       = 17;
+  localparam int ST_RX_FCS_ERR_BYTES  = 18;
+  localparam int ST_DROP_FULL_BYTES   = 19;
+  localparam int ST_RX_MIN_PKTS       = 20;
+  localparam int ST_DESC_HIGH_WATER   = 21;
+  localparam int ST_BUF_HIGH_WATER    = 22;
+  localparam int ST_TX_GAP_CYCLES     = 23;
+  localparam int ST_RX_PKTS_64        = 24;
+  localparam int ST_RX_PKTS_65_127    = 25;
+  localparam int ST_RX_PKTS_128_255   = 26;
+  localparam int ST_RX_PKTS_256_511   = 27;
+  localparam int ST_RX_PKTS_512_1023  = 28;
+  localparam int ST_RX_PKTS_1024_1518 = 29;
+  localparam int ST_RX_PKTS_1519_MAX  = 30;
+  localparam int ST_RX_FWD_ERR_BYTES  = 31;
+
+  // This chip builds every counter of the list
+  localparam int STAT_COUNTERS = 32;
+
+  // High-water marks of BUF_LEVEL
+  localparam int DESC_HIGH_MARK = 384;
+  localparam int BUF_HIGH_MARK  = 1536;
+
+  // Idle ones the ring controller sends before a start bit, after rst_n and after a frame
+  localparam int RING_RESET_ONES = 84;
+  localparam int RING_FRAME_ONES = 16;
+  localparam int RING_LEAD_ONES  = 8;
 
   // Ring status codes
   localparam bit [1:0] RS_DONE    = 2'b00;
@@ -117,9 +136,10 @@ package rapla_model_pkg;
   localparam int K_RAW    = 2;
 
   // Payload styles
-  localparam int P_RANDOM = 0;
-  localparam int P_DENSE  = 1;
-  localparam int P_PLAIN  = 2;
+  localparam int P_RANDOM  = 0;
+  localparam int P_DENSE   = 1;
+  localparam int P_PLAIN   = 2;
+  localparam int P_ESCAPED = 3;
 
   // Traffic profiles
   localparam int TR_IDLE  = 0;
@@ -214,49 +234,59 @@ package rapla_model_pkg;
     return g;
   endfunction
 
-  // Index of the RX_LEN counter for a packet of n bytes
-  function automatic int len_counter(int bytes);
-    if (bytes <= 64)
-      return ST_RX_LEN_64;
-    if (bytes <= 127)
-      return ST_RX_LEN_127;
-    if (bytes <= 255)
-      return ST_RX_LEN_255;
-    if (bytes <= 511)
-      return ST_RX_LEN_511;
-    if (bytes <= 1023)
-      return ST_RX_LEN_1023;
-    return ST_RX_LEN_LONG;
+  // Length histogram counter of a good packet of L bytes
+  function automatic int length_counter(int length);
+    if (length <= 64)
+      return ST_RX_PKTS_64;
+    if (length <= 127)
+      return ST_RX_PKTS_65_127;
+    if (length <= 255)
+      return ST_RX_PKTS_128_255;
+    if (length <= 511)
+      return ST_RX_PKTS_256_511;
+    if (length <= 1023)
+      return ST_RX_PKTS_512_1023;
+    if (length <= 1518)
+      return ST_RX_PKTS_1024_1518;
+    return ST_RX_PKTS_1519_MAX;
   endfunction
 
   // Name of a statistics counter
   function automatic string stat_name(int k);
     case (k)
-      ST_RX_GOOD_PKTS:   return "RX_GOOD_PKTS";
-      ST_RX_GOOD_BYTES:  return "RX_GOOD_BYTES";
-      ST_RX_FCS_ERR:     return "RX_FCS_ERR";
-      ST_RX_ABORT:       return "RX_ABORT";
-      ST_RX_RUNT:        return "RX_RUNT";
-      ST_RX_GIANT:       return "RX_GIANT";
-      ST_DROP_BUF_FULL:  return "DROP_BUF_FULL";
-      ST_DROP_DESC_FULL: return "DROP_DESC_FULL";
-      ST_TX_PKTS:        return "TX_PKTS";
-      ST_TX_BYTES:       return "TX_BYTES";
-      ST_TX_ERR_PKTS:    return "TX_ERR_PKTS";
-      ST_RX_FWD_ERR:     return "RX_FWD_ERR";
-      ST_RX_FRAMES:      return "RX_FRAMES";
-      ST_RX_ESCAPES:     return "RX_ESCAPES";
-      ST_TX_CUT_PKTS:    return "TX_CUT_PKTS";
-      ST_ES_FLUSHES:     return "ES_FLUSHES";
-      ST_LOS_CLK_EVENTS: return "LOS_CLK_EVENTS";
-      ST_BANK_STALLS:    return "BANK_STALLS";
-      ST_RX_LEN_64:      return "RX_LEN_64";
-      ST_RX_LEN_127:     return "RX_LEN_127";
-      ST_RX_LEN_255:     return "RX_LEN_255";
-      ST_RX_LEN_511:     return "RX_LEN_511";
-      ST_RX_LEN_1023:    return "RX_LEN_1023";
-      ST_RX_LEN_LONG:    return "RX_LEN_LONG";
-      default:           return $sformatf("STAT_%0d", k);
+      ST_RX_GOOD_PKTS:      return "RX_GOOD_PKTS";
+      ST_RX_GOOD_BYTES:     return "RX_GOOD_BYTES";
+      ST_RX_FCS_ERR:        return "RX_FCS_ERR";
+      ST_RX_ABORT:          return "RX_ABORT";
+      ST_RX_RUNT:           return "RX_RUNT";
+      ST_RX_GIANT:          return "RX_GIANT";
+      ST_DROP_BUF_FULL:     return "DROP_BUF_FULL";
+      ST_DROP_DESC_FULL:    return "DROP_DESC_FULL";
+      ST_TX_PKTS:           return "TX_PKTS";
+      ST_TX_BYTES:          return "TX_BYTES";
+      ST_TX_ERR_PKTS:       return "TX_ERR_PKTS";
+      ST_RX_FWD_ERR:        return "RX_FWD_ERR";
+      ST_RX_FRAMES:         return "RX_FRAMES";
+      ST_RX_ESCAPES:        return "RX_ESCAPES";
+      ST_TX_CUT_PKTS:       return "TX_CUT_PKTS";
+      ST_ES_FLUSHES:        return "ES_FLUSHES";
+      ST_LOS_CLK_EVENTS:    return "LOS_CLK_EVENTS";
+      ST_BANK_STALLS:       return "BANK_STALLS";
+      ST_RX_FCS_ERR_BYTES:  return "RX_FCS_ERR_BYTES";
+      ST_DROP_FULL_BYTES:   return "DROP_FULL_BYTES";
+      ST_RX_MIN_PKTS:       return "RX_MIN_PKTS";
+      ST_DESC_HIGH_WATER:   return "DESC_HIGH_WATER";
+      ST_BUF_HIGH_WATER:    return "BUF_HIGH_WATER";
+      ST_TX_GAP_CYCLES:     return "TX_GAP_CYCLES";
+      ST_RX_PKTS_64:        return "RX_PKTS_64";
+      ST_RX_PKTS_65_127:    return "RX_PKTS_65_127";
+      ST_RX_PKTS_128_255:   return "RX_PKTS_128_255";
+      ST_RX_PKTS_256_511:   return "RX_PKTS_256_511";
+      ST_RX_PKTS_512_1023:  return "RX_PKTS_512_1023";
+      ST_RX_PKTS_1024_1518: return "RX_PKTS_1024_1518";
+      ST_RX_PKTS_1519_MAX:  return "RX_PKTS_1519_MAX";
+      ST_RX_FWD_ERR_BYTES:  return "RX_FWD_ERR_BYTES";
+      default:              return $sformatf("STAT_%0d", k);
     endcase
   endfunction
 
@@ -308,6 +338,7 @@ package rapla_model_pkg;
     int align_close = -1;
     int extra_flags;
     bit one_word;
+    bit at_min_len;
     int outcome;
     bit may_lose;
     bit may_full;
@@ -345,11 +376,19 @@ package rapla_model_pkg;
     longint low[STAT_COUNTERS];
     longint high[STAT_COUNTERS];
 
+    // frames dropped for lack of room, when no disruption leaves doubt
+    bit     drops_exact;
+    longint full_drops;
+    longint full_drop_bytes;
+
     function void clear();
       foreach (low[k]) begin
         low[k] = 0;
         high[k] = 0;
       end
+      drops_exact = 1;
+      full_drops = 0;
+      full_drop_bytes = 0;
     endfunction
 
     function void add(int k, longint amount);
@@ -359,6 +398,12 @@ package rapla_model_pkg;
 
     function void add_high(int k, longint amount);
       high[k] += amount;
+    endfunction
+
+    function void add_range(int k, longint amount, bit exact);
+      high[k] += amount;
+      if (exact)
+        low[k] += amount;
     endfunction
   endclass
 
@@ -468,6 +513,7 @@ package rapla_model_pkg;
         P_PLAIN: begin
           do value = rng.next(); while (value == 8'h7E || value == 8'h7D);
         end
+        P_ESCAPED: value = rng.below(2) ? 8'h7E : 8'h7D;
         default: value = rng.next();
       endcase
       return value;
@@ -514,13 +560,16 @@ package rapla_model_pkg;
     // Decide the outcome in the order the specification gives
     function void classify(hdlc_frame frame);
       int length = frame.data.size();
-      if (length > max_len)
+      int min_used = (min_len < 4) ? 4 : min_len;
+      int max_used = (max_len > 8195) ? 8195 : max_len;
+      frame.at_min_len = (length == min_used);
+      if (length > max_used)
         frame.outcome = O_GIANT;
       else if (frame.one_word)
         frame.outcome = O_RUNT;
       else if (frame.kind == K_ABORT)
         frame.outcome = O_ABORT;
-      else if (length < min_len)
+      else if (length < min_used)
         frame.outcome = O_RUNT;
       else if (!fcs_good(frame.data))
         frame.outcome = fwd_err ? O_FWD : O_FCS;
@@ -752,6 +801,15 @@ package rapla_model_pkg;
       return count;
     endfunction
 
+    // Packets that have left the line and are still awaited on the bus
+    function int done_awaited();
+      int count = 0;
+      foreach (sent[i])
+        if (sent[i].done && sent[i].deliverable() && !sent[i].matched && !sent[i].lost)
+          count++;
+      return count;
+    endfunction
+
     // Frames that had to arrive and did not
     function int count_missing(ref string first);
       int missing = 0;
@@ -765,64 +823,74 @@ package rapla_model_pkg;
       return missing;
     endfunction
 
+    // Add a stored packet to the expected statistics, exactly or as a bound
+    function void add_stored(stat_expect expected, hdlc_frame frame, bit exact);
+      longint bytes = frame.data.size() - 4;
+      int bucket = length_counter(frame.data.size());
+      if (frame.outcome == O_GOOD) begin
+        expected.add_range(ST_RX_GOOD_PKTS, 1, exact);
+        expected.add_range(ST_RX_GOOD_BYTES, bytes, exact);
+        expected.add_range(bucket, 1, exact);
+        if (frame.at_min_len)
+          expected.add_range(ST_RX_MIN_PKTS, 1, exact);
+      end else if (frame.outcome == O_FWD) begin
+        expected.add_range(ST_RX_FWD_ERR, 1, exact);
+        expected.add_range(ST_RX_FWD_ERR_BYTES, bytes, exact);
+      end
+    endfunction
+
     // Expected statistics since the last clear
     function void expected_stats(stat_expect expected, int garbage);
-      int length;
+      longint bytes;
+      int max_used = (max_len > 8195) ? 8195 : max_len;
       expected.clear();
       foreach (log[i]) begin
         hdlc_frame frame = log[i];
-        length = frame.data.size();
+        bytes = frame.data.size() - 4;
         if (frame.matched) begin
           expected.add(ST_RX_FRAMES, 1);
           expected.add(ST_RX_ESCAPES, frame.escapes);
-          if (frame.outcome == O_GOOD) begin
-            expected.add(ST_RX_GOOD_PKTS, 1);
-            expected.add(ST_RX_GOOD_BYTES, length - 4);
-            expected.add(len_counter(length - 4), 1);
-          end else begin
-            expected.add(ST_RX_FWD_ERR, 1);
-          end
+          add_stored(expected, frame, 1);
         end else if (frame.may_lose) begin
+          // cut or joined with garbage by a disruption, so any outcome and any length up to MAX_LEN
           expected.add_high(ST_RX_FRAMES, 1);
-          expected.add_high(ST_RX_ESCAPES, frame.escapes + 1);
+          expected.add_high(ST_RX_ESCAPES, frame.escapes);
           expected.add_high(ST_RX_ABORT, 1);
           expected.add_high(ST_RX_FCS_ERR, 1);
+          expected.add_high(ST_RX_FCS_ERR_BYTES, max_used - 4);
           expected.add_high(ST_RX_RUNT, 1);
           expected.add_high(ST_RX_GIANT, 1);
-          if (frame.outcome == O_GOOD) begin
-            expected.add_high(ST_RX_GOOD_PKTS, 1);
-            expected.add_high(ST_RX_GOOD_BYTES, length - 4);
-            expected.add_high(len_counter(length - 4), 1);
-          end
-          if (frame.outcome == O_FWD)
-            expected.add_high(ST_RX_FWD_ERR, 1);
+          add_stored(expected, frame, 0);
           if (frame.deliverable()) begin
             expected.add_high(ST_DROP_BUF_FULL, 1);
             expected.add_high(ST_DROP_DESC_FULL, 1);
+            expected.add_high(ST_DROP_FULL_BYTES, bytes);
+            expected.drops_exact = 0;
           end
+        end else if (!frame.done) begin
+          // still on the line
+          continue;
         end else if (frame.may_full && frame.deliverable()) begin
+          // sent while the buffer could be full and never seen on the bus, so dropped for room
           expected.add(ST_RX_FRAMES, 1);
           expected.add(ST_RX_ESCAPES, frame.escapes);
           expected.add_high(ST_DROP_BUF_FULL, 1);
           expected.add_high(ST_DROP_DESC_FULL, 1);
-        end else if (frame.done) begin
+          expected.add_high(ST_DROP_FULL_BYTES, bytes);
+          expected.full_drops++;
+          expected.full_drop_bytes += bytes;
+        end else begin
           expected.add(ST_RX_FRAMES, 1);
           expected.add(ST_RX_ESCAPES, frame.escapes);
           case (frame.outcome)
-            O_FCS:   expected.add(ST_RX_FCS_ERR, 1);
-            O_ABORT: begin
-              expected.add(ST_RX_ABORT, 1);
-              expected.add_high(ST_RX_ESCAPES, 1);
+            O_FCS: begin
+              expected.add(ST_RX_FCS_ERR, 1);
+              expected.add(ST_RX_FCS_ERR_BYTES, bytes);
             end
+            O_ABORT: expected.add(ST_RX_ABORT, 1);
             O_RUNT:  expected.add(ST_RX_RUNT, 1);
             O_GIANT: expected.add(ST_RX_GIANT, 1);
-            O_GOOD: begin
-              expected.add(ST_RX_GOOD_PKTS, 1);
-              expected.add(ST_RX_GOOD_BYTES, length - 4);
-              expected.add(len_counter(length - 4), 1);
-            end
-            O_FWD:   expected.add(ST_RX_FWD_ERR, 1);
-            default: ;
+            default: add_stored(expected, frame, 1);
           endcase
         end
       end
@@ -831,6 +899,7 @@ package rapla_model_pkg;
       if (garbage > 0) begin
         expected.add_high(ST_RX_FRAMES, garbage);
         expected.add_high(ST_RX_FCS_ERR, garbage);
+        expected.add_high(ST_RX_FCS_ERR_BYTES, garbage * (max_used - 4));
         expected.add_high(ST_RX_ABORT, garbage);
         expected.add_high(ST_RX_RUNT, garbage);
         expected.add_high(ST_RX_GIANT, garbage);
@@ -897,9 +966,9 @@ package rapla_model_pkg;
     bit [31:0] b2_mask[12];
     bit [7:0]  b3_mask;
     bit [31:0] stuff_error;
-    int wire_error_row = -1;
-    int wire_error_col;
-    bit [31:0] wire_error_mask;
+    int wire_error_rows[$];
+    int wire_error_cols[$];
+    bit [31:0] wire_error_masks[$];
     bit [31:0] word_error;
 
     // parity errors the receiver must count
@@ -1096,11 +1165,11 @@ package rapla_model_pkg;
       end
     endfunction
 
-    // Apply a wire error to a word of the next frame (row, col)
+    // Apply a wire error to the next word at (row, col)
     function void inject_wire(int row, int col, bit [31:0] mask);
-      wire_error_row = row;
-      wire_error_col = col;
-      wire_error_mask = mask;
+      wire_error_rows.push_back(row);
+      wire_error_cols.push_back(col);
+      wire_error_masks.push_back(mask);
     endfunction
 
     // Next aligned frame word (before the bit offset)
@@ -1133,10 +1202,13 @@ package rapla_model_pkg;
       b1_sum = b1_sum ^ sent_word;
 
       // wire errors the parity checks must see
-      if (wire_error_row == row && wire_error_col == col) begin
-        word_error = word_error ^ wire_error_mask;
-        wire_error_row = -1;
-      end
+      for (int i = wire_error_rows.size() - 1; i >= 0; i--)
+        if (wire_error_rows[i] == row && wire_error_cols[i] == col) begin
+          word_error = word_error ^ wire_error_masks[i];
+          wire_error_rows.delete(i);
+          wire_error_cols.delete(i);
+          wire_error_masks.delete(i);
+        end
       if (word_error != 0) begin
         expect_b1 += popcount({24'h0, fold8(word_error)});
         if (row >= 3 || col >= TOH_WORDS)
