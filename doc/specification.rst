@@ -285,6 +285,13 @@ event. The following points are specific to this design:
 * The interpreter is frozen while the framer is OOF, and it skips the pointer
   of a frame whose framing pattern failed, because after a bit slip that
   pointer is noise that could pass for an NDF.
+* A pointer is trusted only when the concatenation indication surrounds it:
+  at least 9 of the 12 H1 words and the H2 word that holds the pointer byte
+  carry H1* = 1001ss11 and H2* = 0xFF (or all ones under AIS), with one errored
+  byte allowed in a word. Otherwise the frame counts as an invalid pointer and
+  is never read as a justification or an NDF, so eight such frames give LOP.
+  This catches the frame in which ``line_clk`` stops and returns at another
+  bit offset after its framing pattern has already passed.
 
 ``spe_extract`` follows J1, checks B3, captures C2, G1, H4 and J1, and removes
 the path overhead. Payload extraction starts at the first J1 after the pointer

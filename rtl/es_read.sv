@@ -28,6 +28,8 @@ module es_read (
   logic        data_valid;
   logic        low_pending;
   logic        line_reset_previous;
+  logic        line_reset_start;
+  logic        flush_pending;
   logic        flush_now;
 
   // Synchronize the write pointer bit by bit
@@ -79,18 +81,33 @@ module es_read (
     end
   end
 
-  // Detect the start of a line domain reset. The previous state resets to
-  // 1, so that a line reset still held when this side leaves its own reset
-  // flushes nothing.
-  assign flush_now = line_in_reset_s && !line_reset_previous;
+  // Detect the start of a line domain reset
+  // The detector runs on the pad reset and its previous state resets to 1,
+  // because rst_n leaves the line domain in reset too and must flush
+  // nothing. A line reset that starts during a system soft reset is kept
+  // and flushed once this side runs again, so every line reset counts once.
+  assign line_reset_start = line_in_reset_s && !line_reset_previous;
+  assign flush_now        = sys_rst_n && (line_reset_start || flush_pending);
+
+  always_ff @(posedge sys_clk or negedge sys_pad_rst_n) begin
+    if (!sys_pad_rst_n) begin
+      line_reset_previous <= 1'b1;
+      flush_pending       <= 1'b0;
+    end else begin
+      line_reset_previous <= line_in_reset_s;
+      if (!sys_rst_n && line_reset_start) begin
+        flush_pending <= 1'b1;
+      end else if (sys_rst_n) begin
+        flush_pending <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      line_reset_previous <= 1'b1;
-      es_flush            <= 1'b0;
+      es_flush <= 1'b0;
     end else begin
-      line_reset_previous <= line_in_reset_s;
-      es_flush            <= flush_now;
+      es_flush <= flush_now;
     end
   end
 

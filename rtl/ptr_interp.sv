@@ -34,6 +34,12 @@ module ptr_interp (
   logic [7:0]  h1_byte;
   logic [15:0] pointer_word;
   logic        pointer_strobe;
+  logic [3:0]  h1_concat_byte;
+  logic [2:0]  h2_concat_byte;
+  logic        h1_concat_word;
+  logic        h2_concat_word;
+  logic [3:0]  h1_concat_words;
+  logic        pointer_concat;
   logic [3:0]  ndf_bits;
   logic [9:0]  received_value;
   logic [9:0]  value_difference;
@@ -77,14 +83,42 @@ module ptr_interp (
   logic        spe_word;
   logic        j1_word;
 
+  // Match the concatenation indication
+  // A word still passes with one errored byte. The first byte of word 0 is H1
+  // itself and always passes.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      h1_concat_byte[b] = ((clear_word[8*b +: 8] & 8'hF3) == 8'h93) || (clear_word[8*b +: 8] == 8'hFF);
+    end
+    for (int b = 0; b < 3; b++) begin
+      h2_concat_byte[b] = (clear_word[8*b +: 8] == 8'hFF);
+    end
+  end
+
+  assign h1_concat_word = ($countones({h1_concat_byte[3] || (clear_col == 11'd0), h1_concat_byte[2:0]}) >= 3);
+  assign h2_concat_word = ($countones(h2_concat_byte) >= 2);
+
+  // Count the H1 words that carry it
+  always_ff @(posedge line_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      h1_concat_words <= '0;
+    end else if (clear_row == 4'd3 && clear_col < 11'd12) begin
+      h1_concat_words <= ((clear_col == 11'd0) ? 4'd0 : h1_concat_words) + {3'd0, h1_concat_word};
+    end
+  end
+
   // Capture the first H1 and H2 bytes. Skip the pointer of a frame whose
   // framing pattern failed, because after a bit slip it is noise that could
-  // pass for a new data flag.
+  // pass for a new data flag. Trust them only beside the concatenation
+  // indication too, because a line clock that stops and returns at another
+  // bit offset and phase turns the rest of a frame with a good pattern into
+  // noise.
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       h1_byte        <= '0;
       pointer_word   <= '0;
       pointer_strobe <= 1'b0;
+      pointer_concat <= 1'b0;
     end else begin
       pointer_strobe <= 1'b0;
       if (clear_row == 4'd3 && clear_col == 11'd0) begin
@@ -93,6 +127,7 @@ module ptr_interp (
       if (clear_row == 4'd3 && clear_col == 11'd12) begin
         pointer_word   <= {h1_byte, clear_word[31:24]};
         pointer_strobe <= clear_in_frame && pattern_ok;
+        pointer_concat <= h2_concat_word && (h1_concat_words >= 4'd9);
       end
     end
   end
@@ -108,12 +143,13 @@ module ptr_interp (
   assign in_range         = (received_value <= LAST_OFFSET);
   assign adjust_allowed   = (adjust_age == 2'd3);
 
-  assign is_ais  = (pointer_word == 16'hFFFF);
-  assign is_norm = !is_ais && ndf_disabled && (state == NORM) && (value_difference == 10'd0);
-  assign is_inc  = !is_ais && ndf_disabled && (state == NORM) && adjust_allowed && (inverted_i >= 3'd3) && (inverted_d < 3'd3);
-  assign is_dec  = !is_ais && ndf_disabled && (state == NORM) && adjust_allowed && (inverted_d >= 3'd3) && (inverted_i < 3'd3);
-  assign is_ndf  = !is_ais && ndf_enabled && in_range;
-  assign is_new  = !is_ais && ndf_disabled && in_range && !is_norm && !is_inc && !is_dec;
+  // A pointer without the concatenation indication counts as invalid
+  assign is_ais  = pointer_concat && (pointer_word == 16'hFFFF);
+  assign is_norm = pointer_concat && !is_ais && ndf_disabled && (state == NORM) && (value_difference == 10'd0);
+  assign is_inc  = pointer_concat && !is_ais && ndf_disabled && (state == NORM) && adjust_allowed && (inverted_i >= 3'd3) && (inverted_d < 3'd3);
+  assign is_dec  = pointer_concat && !is_ais && ndf_disabled && (state == NORM) && adjust_allowed && (inverted_d >= 3'd3) && (inverted_i < 3'd3);
+  assign is_ndf  = pointer_concat && !is_ais && ndf_enabled && in_range;
+  assign is_new  = pointer_concat && !is_ais && ndf_disabled && in_range && !is_norm && !is_inc && !is_dec;
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
