@@ -145,10 +145,10 @@ ci_flow: synth place timing picture check_constraints_fails check_floorplan chec
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS)
 
 signoff_early:
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
 ci: tools_present signoff_rtl ci_flow signoff_early netlist_sims
 
