@@ -43,6 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 
+.PHONY: cts grt route eco finish seal gds stage_report clock_tree_report clock_tree_report_fails
 .PHONY: synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
         check_floorplan_fails equivalence equivalence_synth equivalence_place ci_flow signoff_rtl signoff_early ci clean_flow tools_present
 
@@ -61,8 +62,16 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $(FLOW_SDC) $@
 
 # Start the layout anew when its settings or scripts change
-# The flow itself follows only its own inputs, not the hooks.
-FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/scripts/*.tcl) $(wildcard flow/constraints/*.sdc)
+# The flow itself follows only its own inputs, not the hooks. Each later stage has its
+# own settings and scripts and restarts from there.
+CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
+  line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
+ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/pad_joints.tcl
+LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl
+REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_timing.tcl \
+  report_stage.tcl check_constraints.tcl)
+FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
+  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
 $(RESULTS)/flow_inputs.stamp: $(FLOW_INPUTS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
@@ -77,6 +86,93 @@ place: $(RESULTS)/flow_inputs.stamp
 
 defs:
 	$(foreach stage,$(STAGES),$(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$(stage)) ODB_NAME=$(stage) &&) true
+
+$(RESULTS)/cts_inputs.stamp: $(CTS_INPUTS) $(RESULTS)/flow_inputs.stamp
+	rm -f $(RESULTS)/4_*
+	touch $@
+
+$(RESULTS)/route_inputs.stamp: $(ROUTE_INPUTS) $(RESULTS)/cts_inputs.stamp
+	rm -f $(RESULTS)/5_*
+	touch $@
+
+# Write a stage's DEF beside its database
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$*) ODB_NAME=$*
+
+# Build the clock trees, then report them and the timing
+cts: $(RESULTS)/cts_inputs.stamp
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def stage_report STAGE=4_cts
+
+# Route globally, with antenna repair, and judge the congestion and timing
+grt: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def stage_report STAGE=5_1_grt
+
+# Route in detail and fill the rows
+route: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.def stage_report STAGE=5_route
+
+# Take the routed design through the ECO into the final database, its GDS and reports
+# The final results are a flow variant of their own, so that the ECO never overwrites
+# the routed database it starts from.
+FINAL_VARIANT = final
+FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+
+eco: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
+	$(ORFS) route
+	@mkdir -p $(FINAL)
+	$(call ORFS_RUN,flow/scripts/eco.tcl,eco) ECO_RESULTS_DIR=$(abspath $(FINAL))
+
+finish: eco
+	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(FINAL_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
+	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
+
+# Add the kit's seal ring and metal fill to the final GDS
+# Both go into the top cell. The fill leaves out Activ and GatPoly, whose fill step
+# takes far longer on a die of this size.
+KLAYOUT_KIT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+
+seal: $(FINAL)/$(DESIGN)_sealed.gds
+
+$(FINAL)/$(DESIGN)_sealed.gds: $(FINAL)/6_final.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$(abspath $<) -rd output=$(abspath $@)
+
+gds: $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN)_sealed.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ $(abspath $<)
+
+# Report a stage's timing at both corners and its clock trees
+STAGE ?= 4_cts
+VARIANT ?= base
+CLOCK_TREE_LIMITS ?= flow/clock_tree.limits
+STAGE_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+
+stage_report: clock_tree_report
+	$(call ORFS_RUN,flow/scripts/report_stage.tcl,report_stage_$(STAGE)) FLOW_VARIANT=$(VARIANT) ODB_NAME=$(STAGE) \
+	  TIMING_NAME=flow TIMING_SDC=$(abspath $(FLOW_SDC))
+
+clock_tree_report:
+	$(foreach corner,slow fast,$(call ORFS_RUN,scripts/clock_tree_report.tcl,clock_tree_$(STAGE)_$(corner)) \
+	  FLOW_VARIANT=$(VARIANT) ODB_NAME=$(STAGE) CLOCK_CORNER=$(corner) CLOCK_TREE_SDC=$(abspath $(FLOW_SDC)) \
+	  CLOCK_TREE_LIMITS=$(abspath $(CLOCK_TREE_LIMITS)) \
+	  CLOCK_TREE_REPORT=$(abspath $(STAGE_REPORTS))/$(STAGE)_clock_tree_$(corner).rpt &&) true
+
+# Expect limits below the measured trees to fail the report
+clock_tree_report_fails:
+	@mkdir -p $(BUILD)
+	! $(MAKE) --no-print-directory clock_tree_report CLOCK_TREE_LIMITS=tests/cases/clock_tree_bad.limits \
+	  > $(BUILD)/clock_tree_bad.log 2>&1
+	grep "FAIL line_clk insertion" $(BUILD)/clock_tree_bad.log
+	grep "FAIL sys_clk skew" $(BUILD)/clock_tree_bad.log
+	@echo "clock tree report failed on the broken limits as it must"
 
 # Report the flow's constraints and the functional mode alone
 FUNC_SDC = $(addprefix $(abspath flow/constraints)/,func.sdc clocks.sdc line_port.sdc packet_port.sdc ring_jtag.sdc \
@@ -145,7 +241,7 @@ ci_flow: synth place timing picture check_constraints_fails check_floorplan chec
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
 
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)

@@ -218,7 +218,9 @@ followed by the first four A2 bytes. A match found while hunting counts as the
 first correct pattern, and the check at the same offset one frame later as the
 second, after which the framer is in frame. Bit offset k, as ``LINE_STATUS``
 reports it, means that the first bit of each frame word arrives on
-``line_data[31-k]``. Four consecutive errored framing patterns put the framer
+``line_data[31-k]``. The field takes the offset of a hunt match at once, before
+the second pattern confirms it. If the pattern matches at two offsets in one
+word, the lower offset is taken. Four consecutive errored framing patterns put the framer
 out of frame (OOF), and it hunts again.
 
 Loss of frame (LOF) is declared when OOF has lasted ``LINE_CFG.LOF_FRAMES``

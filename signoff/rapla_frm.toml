@@ -119,3 +119,11 @@ reason = "read data held by reg_target from its acknowledge toggle to the next r
 [[timing.macro_pin]]
 name = ["u_pad_pkt_*/pad", "u_pad_ring_out*/pad", "u_pad_tdo*/pad"]
 reason = "the board's 10 pF load on every output pad, inside the pad's delay tables though above its Liberty max_capacitance"
+
+# Mutation
+# With no mutant on, the jtag run fails on the TAP as the mutation flow reads it
+# (the instruction register never updates), although the same RTL passes that
+# run in Verilator and in the four-state simulator; the cause is not found yet.
+[[mutants.keep]]
+module = "jtag_tap"
+reason = "as the mutation flow reads it, the TAP fails the jtag run with no mutant on (its instruction register never updates) while the RTL passes that run in Verilator and in four-state simulation; kept out of mutation until the cause is found"
