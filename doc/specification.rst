@@ -990,20 +990,24 @@ specification. Each run is selected with ``+test=`` and its name.
        are counted from the first frame after the ring read that shows the
        framer in frame with a normal pointer. The goal is 2,396 Mb/s.
    * - ``test=long``
-     - Packets from 1,500 bytes to ``MAX_LEN`` over many rows, through one
-       pointer increment and one decrement, all delivered intact, so that no
-       overhead or stuff byte reaches a packet.
+     - Packets from 1,500 bytes to ``MAX_LEN`` over many rows, through a
+       decrement from pointer 0 (J1 in the H3 bytes) and an increment from
+       782, all delivered intact, so that no overhead or stuff byte reaches a
+       packet.
    * - ``test=slowsys``
      - ``sys_clk`` slowed to the period named in section Throughput, and
        back-to-back 10-byte packets without escapes. No packet is lost and
-       the elastic store does not overflow.
+       the elastic store does not overflow. A last stretch at 16 ns makes it
+       overflow: ``CNT_ES_OVF`` counts and the alarm is set, and packets after
+       the clock returns to 10 ns arrive intact.
    * - ``test=giant``
      - A packet of ``MAX_LEN`` bytes followed by minimum packets at line rate
        with no drop, and buffer-full and descriptor-full drops each forced and
        counted.
    * - ``test=hdlc``
      - Flags, escapes, aborts, runts, giants and FCS errors, including a frame
-       inside one word.
+       inside one word, and 64 packets whose received residue misses the good
+       one in exactly one bit, each bit once, through both CRC lanes.
    * - ``test=ring``
      - Reads and writes along the ring, a frame with a flipped bit that is not
        committed and whose error reaches the controller, a framer reset in
@@ -1019,11 +1023,13 @@ specification. Each run is selected with ``+test=`` and its name.
        the clock restarted and the frame reacquired.
    * - ``test=resets``
      - Each reset applied alone during traffic, followed by an access in the
-       first cycle after it ends. No packet on the output lacks its end.
+       first cycle after it ends. No packet on the output lacks its end. A
+       system soft reset while the store is idle replays nothing.
    * - ``test=framing``
      - B1, B2 and B3 errors counted exactly, LOS after a long run of zero
        words but not after a short one, OOF and LOF after errored framing
-       patterns, and a new hunt that finds the frame at another bit offset.
+       patterns, a new hunt that finds the frame at another bit offset, and
+       each of the 32 offsets found by a hunt after a line soft reset.
    * - ``test=pointer``
      - A single corrupted pointer that is ignored, an NDF to a new value,
        AIS-P, LOP-P and the acceptance of a new pointer that ends LOP.

@@ -186,6 +186,70 @@ package rapla_model_pkg;
     return crc == 32'hDEBB_20E3;
   endfunction
 
+  // Change of the residue when the FCS bits in flip are inverted; the CRC is
+  // linear, so this is the register after the flipped bytes from a zero start
+  function automatic bit [31:0] fcs_residue_change(bit [31:0] flip);
+    bit [31:0] crc = 32'h0;
+    for (int b = 0; b < 4; b++)
+      crc = fcs_byte(crc, flip[8 * b +: 8]);
+    return crc;
+  endfunction
+
+  // FCS bits to invert so that the residue differs from the good one in
+  // exactly one bit, by Gauss-Jordan elimination over GF(2)
+  function automatic bit [31:0] fcs_flip_for_residue(int target);
+    bit [31:0] left[32];
+    bit [31:0] right[32];
+    bit [31:0] column;
+    bit [31:0] swap;
+    bit [31:0] flip = 32'h0;
+    int pivot;
+
+    // row r of the system holds residue bit r as a function of the flipped bits
+    for (int r = 0; r < 32; r++) begin
+      left[r] = 32'h0;
+      right[r] = 32'h1 << r;
+    end
+    for (int j = 0; j < 32; j++) begin
+      column = fcs_residue_change(32'h1 << j);
+      for (int r = 0; r < 32; r++)
+        left[r][j] = column[r];
+    end
+
+    // reduce the left side to the identity, so the right side becomes the inverse
+    for (int p = 0; p < 32; p++) begin
+      pivot = -1;
+      for (int r = p; r < 32 && pivot < 0; r++)
+        if (left[r][p])
+          pivot = r;
+      if (pivot < 0)
+        return 32'h0;
+      swap = left[p];
+      left[p] = left[pivot];
+      left[pivot] = swap;
+      swap = right[p];
+      right[p] = right[pivot];
+      right[pivot] = swap;
+      for (int r = 0; r < 32; r++)
+        if (r != p && left[r][p]) begin
+          left[r] ^= left[p];
+          right[r] ^= right[p];
+        end
+    end
+
+    for (int j = 0; j < 32; j++)
+      flip[j] = right[j][target];
+    return flip;
+  endfunction
+
+  // Residue of a frame with its FCS
+  function automatic bit [31:0] fcs_residue(const ref bit [7:0] data[$]);
+    bit [31:0] crc = 32'hFFFF_FFFF;
+    foreach (data[i])
+      crc = fcs_byte(crc, data[i]);
+    return crc;
+  endfunction
+
   // Ring CRC-8 over hop, cmd, addr and data
   function automatic bit [7:0] ring_crc(bit [47:0] bits);
     bit [7:0] crc = 8'h00;
@@ -474,6 +538,16 @@ package rapla_model_pkg;
               clean = 0;
         tries++;
       end while (!clean && tries < 64);
+      escape(frame);
+      return frame;
+    endfunction
+
+    // Build a packet whose residue misses the good one in one bit only
+    function hdlc_frame make_residue_error(int length, int payload_style, int residue_bit);
+      hdlc_frame frame = make_packet(length, payload_style);
+      bit [31:0] flip = fcs_flip_for_residue(residue_bit);
+      for (int b = 0; b < 4; b++)
+        frame.data[length - 4 + b] ^= flip[8 * b +: 8];
       escape(frame);
       return frame;
     endfunction
@@ -943,6 +1017,11 @@ package rapla_model_pkg;
     int framing_error_frames;
     int zero_words;
 
+    // framing pattern alone, sent at its own bit offset in place of the frame
+    int hunt_offset = -1;
+    int hunt_phase;
+    bit [31:0] hunt_last;
+
     // events sent
     longint spe_starts;
     longint sent_inc;
@@ -1228,11 +1307,30 @@ package rapla_model_pkg;
       bit [63:0] both = {last_word, word};
       bit [31:0] out = (offset == 0) ? word : 32'(both >> offset);
       last_word = word;
+      if (hunt_offset >= 0)
+        out = hunt_word();
       if (zero_words > 0) begin
         zero_words--;
         out = 32'h0;
       end
       return out;
+    endfunction
+
+    // Next word of a repeated stretch of four A1 and four A2 words, then
+    // eight filler words, at the hunt offset; the frame runs on beneath it
+    function bit [31:0] hunt_word();
+      bit [31:0] word;
+      bit [63:0] both;
+      if (hunt_phase < 4)
+        word = 32'hF6F6_F6F6;
+      else if (hunt_phase < 8)
+        word = 32'h2828_2828;
+      else
+        word = 32'hCCCC_CCCC;
+      both = {hunt_last, word};
+      hunt_last = word;
+      hunt_phase = (hunt_phase + 1) % 16;
+      return (hunt_offset == 0) ? word : 32'(both >> hunt_offset);
     endfunction
 
     // Parity error masks for the next B1, B2 and B3 bytes
