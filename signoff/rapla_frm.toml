@@ -127,3 +127,19 @@ reason = "the board's 10 pF load on every output pad, inside the pad's delay tab
 [[mutants.keep]]
 module = "jtag_tap"
 reason = "as the mutation flow reads it, the TAP fails the jtag run with no mutant on (its instruction register never updates) while the RTL passes that run in Verilator and in four-state simulation; kept out of mutation until the cause is found"
+
+# Scan, added by the layout
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0 }
+ports = ["pkt_data[0]", "pkt_data[1]", "pkt_data[2]", "pkt_data[3]", "pkt_data[4]", "pkt_data[5]", "pkt_data[6]", "pkt_data[7]", "pkt_data[8]", "pkt_data[9]", "pkt_data[10]", "pkt_data[11]", "pkt_data[12]", "pkt_data[13]", "pkt_data[14]", "pkt_data[15]"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and rewires the scan-out stubs of pkt_data[15:0] to the chain ends; functional mode holds every scan enable low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to another"
+
+# Power from the workload run
+[power]
+workload = "test=workload"
