@@ -43,8 +43,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 
-.PHONY: cts grt route eco finish seal gds stage_report clock_tree_report clock_tree_report_fails
-.PHONY: synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
+.PHONY: cts grt route eco finish seal gds layout_drc stage_report stage_picture clock_tree_report clock_tree_report_fails
+.PHONY: signoff synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
         check_floorplan_fails equivalence equivalence_synth equivalence_place ci_flow signoff_rtl signoff_early ci clean_flow tools_present
 
 synth: $(NETLIST)
@@ -66,7 +66,7 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # own settings and scripts and restarts from there.
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
-ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/pad_joints.tcl
+ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_timing.tcl \
   report_stage.tcl check_constraints.tcl)
@@ -131,9 +131,10 @@ finish: eco
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
 	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
 
-# Add the kit's seal ring and metal fill to the final GDS
-# Both go into the top cell. The fill leaves out Activ and GatPoly, whose fill step
-# takes far longer on a die of this size.
+# Add the kit's seal ring and the fill to the final GDS
+# Both go into the top cell. The kit's own fill of Activ and GatPoly takes far longer
+# on a die of this size, and its metal fill leaves the core under the density limit, so
+# the flow's own tiled fill serves the lower layers and the kit's the top metals.
 KLAYOUT_KIT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
@@ -146,8 +147,21 @@ $(FINAL)/$(DESIGN)_sealed.gds: $(FINAL)/6_final.gds
 
 gds: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN)_sealed.gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ $(abspath $<)
+$(FINAL)/$(DESIGN)_filled.gds: $(FINAL)/$(DESIGN)_sealed.gds flow/scripts/gds_fill.py
+	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(abspath $<) -rd output=$(abspath $@)
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN)_filled.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal $(abspath $<)
+
+# Check the final GDS with the kit's rule deck, density included
+# The deck runs its tables as separate processes, each with the density's thread count,
+# so that count stays at one.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+layout_drc: $(FINAL)/$(DESIGN).gds
+	rm -rf $(BUILD)/drc
+	python3 $(KIT_DRC) --path=$(abspath $<) --topcell=$(DESIGN) --run_dir=$(abspath $(BUILD))/drc \
+	  --mp=$(THREADS) --density_thr=1 --disable_extra_rules
 
 # Report a stage's timing at both corners and its clock trees
 STAGE ?= 4_cts
@@ -209,6 +223,15 @@ $(REPORTS)/placement.png: $(RESULTS)/3_place.def
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
 
+# Draw a later stage, with its wires once it is routed
+stage_picture:
+	@mkdir -p $(STAGE_REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(ORFS_HOME))/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)/$(STAGE).def \
+	  IMAGE_FILE=$(abspath $(STAGE_REPORTS))/$(STAGE)$(IMAGE_SUFFIX).png IMAGE_ROUTING=$(if $(filter 5_route 6_final,$(STAGE)),1,0) \
+	  IMAGE_NETS="$(IMAGE_NETS)" \
+	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
+
 FLOORPLAN_LEFS = $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 
 check_floorplan:
@@ -241,7 +264,7 @@ ci_flow: synth place timing picture check_constraints_fails check_floorplan chec
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
@@ -250,3 +273,9 @@ ci: tools_present signoff_rtl ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)
+
+# Rebuild every stage to the filled GDS, then run the whole sign-off and the netlist checks
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS)
+	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)

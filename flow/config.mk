@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/scripts/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(DESIGN_HOME)/scripts/check_macros.tcl
 export TAPCELL_TCL = $(DESIGN_HOME)/scripts/rows.tcl
+export MAKE_TRACKS = $(DESIGN_HOME)/scripts/tracks.tcl
 export PDN_TCL = $(DESIGN_HOME)/scripts/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_HOME)/scripts/pad_supply.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -56,3 +57,10 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/scripts/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/scripts/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Later stages
+# Their settings stand in files of their own, so that a change reruns the layout only
+# from that stage on.
+STAGE_SETTINGS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(STAGE_SETTINGS_DIR)clock_tree.mk
+include $(STAGE_SETTINGS_DIR)route.mk

@@ -22,7 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_OPTIONS)
+  set spef [file rootname $::env(CLOCK_TREE_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
@@ -42,19 +45,17 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Take the latency of the edge that each sink acts on
-# A register behind an inverted clock acts on the falling edge of the source, half a
-# period later, and a lockup latch opens on a falling edge at its pin.
+# Time every sink from the rising edge at the clock pad
+# A sink behind an inverted clock sees that edge as a falling one. The arrival of the
+# other transition stems from the falling edge half a period later.
 proc sink_latency {pin period} {
-  if {[string match */GATE_N [get_full_name $pin]]} {
-    set arrival [get_property $pin arrival_max_fall]
-  } else {
-    set arrival [get_property $pin arrival_max_rise]
+  set latency ""
+  foreach arrival [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {
+    if {$arrival < $period / 2.0 && ($latency == "" || $arrival > $latency)} {
+      set latency $arrival
+    }
   }
-  if {$arrival >= $period / 2.0} {
-    set arrival [expr {$arrival - $period / 2.0}]
-  }
-  return $arrival
+  return $latency
 }
 
 set report [open $::env(CLOCK_TREE_REPORT) w]
@@ -103,9 +104,49 @@ dict for {clock limit} $limits {
   }
 }
 
-# Show where the forwarded clock leaves the system clock
+# Check that the forwarded clock is taken at the root of the system clock tree
+# Walk back from the pkt_clk port through its pad to the buffer that drives it, whose
+# input must be the net that the sys_clk pad drives.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+set block [ord::get_db_block]
+set out_pad ""
+foreach iterm [[[$block findBTerm pkt_clk] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set out_pad [$iterm getInst]
+  }
+}
+set forward_buffer [driver_of [input_net $out_pad]]
+set root_driver [driver_of [input_net $forward_buffer]]
+set sys_pad ""
+foreach iterm [[[$block findBTerm sys_clk] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set sys_pad [$iterm getInst]
+  }
+}
+if {$root_driver != $sys_pad} {
+  puts "FAIL pkt_clk is taken behind [$root_driver getName], not at the sys_clk pad"
+  incr failures
+}
+
+# Show where the forwarded clock leaves its pad
 set port_arrival [get_property [get_ports pkt_clk] arrival_max_rise]
-set line [format "pkt_clk leaves its pad %.3f ns after the sys_clk edge" $port_arrival]
+set line [format "pkt_clk leaves its pad %.3f ns after the sys_clk edge, through %s from the sys_clk pad" \
+  $port_arrival [$forward_buffer getName]]
 puts $line
 puts $report "# $line"
 close $report

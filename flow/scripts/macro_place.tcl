@@ -64,8 +64,14 @@ proc place_at {inst x y orientation} {
 # MX turns the pins to the north, toward the reader and the POS engine.
 lassign [macro_size $es_ram0] es_width es_height
 set es_y [snap_y 340.0]
-set es0_x [snap_x $edge_gap]
-set es1_x [snap_x [expr {$es0_x + $es_width + $side_halo}]]
+
+# Centre the row and open a channel between its macros
+# The writer's wires to the north pin edge, and every other wire from the line logic
+# northward, pass the row at its ends and through the channel. A 70 um gap at the west
+# end alone left them more wires than tracks at global route.
+set store_channel 100.0
+set es0_x [snap_x [expr {($core_width - 2 * $es_width - $store_channel) / 2.0}]]
+set es1_x [snap_x [expr {$es0_x + $es_width + $store_channel}]]
 place_at $es_ram0 $es0_x $es_y MX
 place_at $es_ram1 $es1_x $es_y MX
 

@@ -1,4 +1,4 @@
-# Scan helpers
+# Scan procedures
 
 # Name the clock that reaches a register's clock pin
 proc scan_clock_of {inst} {
