@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack figures are at the slow corner
 (1.08 V, 125 C) in the functional mode, with 5% derates and the specified
 uncertainty. Until the clock tree is built, clocks are ideal, so hold is not
-judged and the forwarded ``pkt_clk`` lacks the delay of its own pad.
+judged and the forwarded ``pkt_clk`` lacks the delay of its own pad. From r03
+on, the layout's own constraints time every mode at once, and hold is the worst
+of both corners.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +39,39 @@ judged and the forwarded ``pkt_clk`` lacks the delay of its own pad.
      - not run
      - not run
      - 24,470 cells, 41%
+   * - `r03 <r03_clock_trees.rst>`_
+     - 042cb72
+     - clock trees
+     - line +0.382, sys +0.708, pkt_clk +1.413 (estimated)
+     - 0
+     - +0.100 (fast)
+     - not run
+     - not run
+     - 32,388 cells, 43%
+   * - `r04 <r04_global_route.rst>`_
+     - 042cb72
+     - global route
+     - line +0.823, sys +0.697, pkt_clk +1.540 (global routes)
+     - 0
+     - +0.101 (fast)
+     - 8 tracks on 8 edges over the adjusted capacity, none over the tracks
+     - not run
+     - 32,848 cells, 43%
+   * - `r05 <r05_routed_chip.rst>`_
+     - 042cb72
+     - filled GDS with seal ring
+     - line +0.132, sys +0.753, pkt_clk +1.647 (extracted)
+     - 0
+     - +0.112 (fast)
+     - none
+     - DRC_SUMMARY
+     - 33,209 cells, 43%
+   * - `r06 <r06_whole_signoff.rst>`_
+     - working tree of 2fbe3b8 with the layout stages
+     - whole sign-off on the filled GDS
+     - +0.731 (all modes and corners)
+     - 0
+     - +0.110 (fast)
+     - none
+     - 418 (fill near the east edge)
+     - 33,223 cells, 43.3%

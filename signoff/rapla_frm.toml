@@ -4,14 +4,23 @@ include = "signoff/rapla_frm.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rapla_frm.v"
+synth = "$build/synth/rapla_frm.v"
+def = "$build/orfs/results/ihp-sg13g2/rapla_frm/final/6_final.def"
+gds = "$build/orfs/results/ihp-sg13g2/rapla_frm/final/rapla_frm.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# The extra rules take over an hour on this die; a release run leaves them out too
+[decks]
+extra_rules = false
 
 # Pads and bond pads join the kit's cell views
 [platform]
