@@ -226,7 +226,8 @@ The layout flow writes the chain description together with the placed
 netlist. For each chain it gives the scan input and output pins, the number of
 flops and of lockup latches, and then the cells from scan in to scan out, each
 with its clock and edge. The description belongs to the netlist it was written
-with, so take it again after every layout run.
+with, so take it again after every layout run. The copy in
+``doc/scan_chains.txt`` belongs to the layout of run r06.
 
 BIST
 ~~~~
@@ -271,9 +272,9 @@ yet.
      - State
    * - gate-level netlist
      - Verilog
-     - the chip after synthesis, and after placement with the scan chains
-       stitched
-     - available
+     - the chip after synthesis, and after routing with the scan chains
+       stitched (``6_final.v``)
+     - built by ``make finish``
    * - timing constraints
      - SDC
      - clocks, ports and crossings of the five timing modes
@@ -284,8 +285,8 @@ yet.
      - written with placement
    * - layout
      - GDSII
-     - the whole chip with its pads and macros
-     - not built yet
+     - the whole chip with its pads and macros, seal ring and fill
+     - built by ``make gds``
    * - physical abstract
      - LEF
      - the die outline, pads and blockages
@@ -297,4 +298,4 @@ yet.
    * - parasitics
      - SPEF
      - resistance and capacitance of the routed nets
-     - not built yet
+     - built by ``make finish`` (``6_final.spef``)
