@@ -34,7 +34,7 @@ synthesis to the filled GDS took about 11 minutes on 6 threads.
      - 403 s
    * - ``make layout_drc``
      - the kit's rule deck on the final GDS
-     - DRC_TIME
+     - about 40 minutes
 
 Detailed routing ended with no violation after seven iterations, and its antenna
 repair left none. Each signal pad meets its bond pad only edge to edge, which the
@@ -151,7 +151,10 @@ at a 2.05 um pitch keep 0.42 um from the layer's metal.
 
 A first version of the own fill put tiles too near the shapes of the seal ring
 that lie inside its own edge (1 AFil.c1 and 420 GFil.d markers). The tiles now
-keep 1.1 um from every shape of the seal ring.
+keep 1.1 um from every shape of the seal ring. The rule check of a GDS with
+that fill had not finished when this record was written, so its column below
+is empty; the sign-off run r06 was made on a GDS from before this change and
+still shows those markers.
 
 The first rule check of the GDS also found 9,172 TopVia2 markers (TV2.a and
 TV2.b). The power grid's via arrays into the four core supply pads and their
@@ -167,22 +170,22 @@ drops the grid's TopVia2 arrays inside supply pads and bond pads
      - Own fill, grid vias dropped
    * - TopVia2 (TV2.a, TV2.b)
      - 9,172
-     - DRC_TV2
+     - not measured yet
    * - Density (AFil.g, GFil.g, M1 to M5 Fil.h, M2.j)
      - 33
-     - DRC_DENSITY
+     - not measured yet
    * - Fill spacing (AFil, GFil)
      - 0
-     - DRC_FILL
+     - not measured yet
    * - Pad.fR, the kit's bond pad against its I/O cell
      - 1,178
-     - DRC_PAD
+     - not measured yet
    * - Metal1 pin off grid, inside the kit's ``sg13g2_Clamp_P15N15D``
      - 2,528
-     - DRC_OFFGRID
+     - not measured yet
    * - Others
      - 0
-     - DRC_OTHER
+     - not measured yet
 
 Not checked here: LVS, the kit's extra rules, the strict antenna deck, static IR
 drop and the sign-off command itself.

@@ -64,7 +64,7 @@ of both corners.
      - 0
      - +0.112 (fast)
      - none
-     - DRC_SUMMARY
+     - not run here; 418 in sign-off (r06)
      - 33,209 cells, 43%
    * - `r06 <r06_whole_signoff.rst>`_
      - working tree of 2fbe3b8 with the layout stages
