@@ -11,12 +11,8 @@ SYNTHESIZE = DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(abspath $(SYNTH_DIR)) THREADS=$(T
   $(GATESYN) tools/synth.tcl
 
 # Place and route
-# The router's extraction reads each net from a pad cell to its bond pad as open, since
-# the two pins only meet edge to edge, and would then keep no parasitics at all. Its
-# option to keep them lets the routed stages be timed.
 LAYPNR ?= /usr/local/bin/laypnr
-EXTRACTION_OPTIONS ?= -allow_connection_faults
-ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) EXTRACTION_OPTIONS="$(EXTRACTION_OPTIONS)"
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # Pictures (the router draws none)
 OPENROAD_VIEWER ?= openroad
