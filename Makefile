@@ -224,10 +224,12 @@ $(REPORTS)/placement.png: $(RESULTS)/3_place.def
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # Draw a later stage, with its wires once it is routed
+PICTURE_WIRES ?= $(if $(filter 5_route 6_final,$(STAGE)),1,0)
+
 stage_picture:
 	@mkdir -p $(STAGE_REPORTS)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(ORFS_HOME))/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)/$(STAGE).def \
-	  IMAGE_FILE=$(abspath $(STAGE_REPORTS))/$(STAGE)$(IMAGE_SUFFIX).png IMAGE_ROUTING=$(if $(filter 5_route 6_final,$(STAGE)),1,0) \
+	  IMAGE_FILE=$(abspath $(STAGE_REPORTS))/$(STAGE)$(IMAGE_SUFFIX).png IMAGE_ROUTING=$(PICTURE_WIRES) \
 	  IMAGE_NETS="$(IMAGE_NETS)" \
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl

@@ -2,9 +2,10 @@ r03: clock trees
 ================
 
 The clock trees were built on the placed chip of r02 (``make cts``, 6 threads,
-39 s with its reports). The stock tree builder, run with ``CTS_CLUSTER_SIZE = 8``
-and ``CTS_BUF_DISTANCE = 100``, gave a line clock tree of far more than the
-3.5 ns of insertion and 0.6 ns of skew that the specification allows. The clock
+39 s with its reports). The stock tree builder, run on the same placement with
+``CTS_CLUSTER_SIZE = 8`` and ``CTS_BUF_DISTANCE = 100`` and no hooks, gave a line
+clock tree of 5.2 ns insertion and 2.8 ns skew, against the 3.5 ns and 0.6 ns that
+the specification allows, and 0.77 ns of skew on ``sys_clk``. The clock
 paths and the report below showed four causes.
 
 - The placement regions that hold the line logic south of the elastic store
@@ -62,23 +63,23 @@ Insertion and skew at the slow corner, in ns, before and after:
      - This flow, insertion
      - This flow, skew
    * - ``line_clk``
-     - STOCK_LINE_INS
-     - STOCK_LINE_SKEW
+     - 5.218
+     - 2.811
      - 2.218
      - 0.249
    * - ``sys_clk``
-     - STOCK_SYS_INS
-     - STOCK_SYS_SKEW
+     - 3.271
+     - 0.770
      - 1.680
      - 0.118
    * - ``ring_clk``
-     - STOCK_RING_INS
-     - STOCK_RING_SKEW
+     - 1.508
+     - 0.139
      - 1.194
      - 0.077
    * - ``tck``
-     - STOCK_TCK_INS
-     - STOCK_TCK_SKEW
+     - 1.817
+     - 0.246
      - 1.407
      - 0.111
 

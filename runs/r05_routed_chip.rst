@@ -33,23 +33,25 @@ synthesis to the filled GDS took about 11 minutes on 6 threads.
      - seal ring, own fill, top metal fill
      - 403 s
    * - ``make layout_drc``
-     - the kit's rule deck on the final GDS
-     - about 40 minutes
+     - the kit's rule deck on the final GDS, without the extra rules
+     - 63 minutes
 
 Detailed routing ended with no violation after seven iterations, and its antenna
-repair left none. Each signal pad meets its bond pad only edge to edge, which the
-extraction reads as an open net, so a short Metal5 wire now joins the two across
-their abutment (``pad_joints.tcl``). Timing after routing is taken from
+repair left none. Each signal pad meets its bond pad only edge to edge. After
+routing, each signal port gets one Metal5 pin across that joint
+(``port_pins.tcl``), which joins the two for the layout trace and keeps every port
+within the signal layers. Before that, the router's extraction read these 81
+nets as open and kept no parasitics. Timing after routing is taken from
 extracted parasitics, written as SPEF and read back for both corners.
 
-The routed design met setup at both corners, and hold at both corners, but 0.079 ns
-of hold at the fast corner into the SRAM inputs was below the 0.1 ns margin. The
+The routed design met setup and hold at both corners, but its 0.079 ns of hold
+at the fast corner into the SRAM inputs was below the 0.1 ns margin. The
 ECO (``make eco``, ``flow/scripts/eco.tcl``) repairs hold below that margin on the
 routed database, lets the router rewire the 435 nets that it touched, and writes
 the result as the filled database of the final variant::
 
-    ECO before: worst setup slack 0.131 ns, worst hold slack 0.079 ns
-    ECO after: worst setup slack 0.132 ns, worst hold slack 0.112 ns
+    ECO before: worst setup slack 0.125 ns, worst hold slack 0.079 ns
+    ECO after: worst setup slack 0.126 ns, worst hold slack 0.112 ns
 
 Worst slack per clock on the final database, extracted, in ns:
 
@@ -62,8 +64,8 @@ Worst slack per clock on the final database, extracted, in ns:
      - Hold, slow
      - Hold, fast
    * - ``line_clk``
-     - +0.132
-     - +4.047
+     - +0.126
+     - +4.048
      - +0.361
      - +0.134
    * - ``sys_clk``
@@ -75,22 +77,32 @@ Worst slack per clock on the final database, extracted, in ns:
      - +1.647
      - +3.701
      - +1.337
-     - +0.292
+     - +0.293
    * - ``ring_clk``
-     - +9.761
-     - +11.709
+     - +9.755
+     - +11.710
      - +0.472
      - +0.166
    * - ``tck``
-     - +13.431
-     - +17.082
+     - +13.428
+     - +17.083
      - +0.332
      - +0.112
 
 No endpoint fails, so TNS is zero for every clock. The worst ``line_clk`` path is
-scan enable (``line_data[16]``) into the line registers. It carries about 3.3 ns
-of hold buffers, which the 0 ns minimum input delay of shift mode asks for
-against a line clock that reaches its registers after 2.8 to 3.1 ns.
+scan enable (``line_data[16]``) into the line registers. It carries 3.6 ns of
+hold delay cells at the slow corner, which the 0 ns minimum input delay of
+shift mode asks for against a line clock that reaches its registers after 2.8
+to 3.1 ns::
+
+    5.800    5.800 v input external delay
+    1.540    8.265 v u_pad_line_data_16.u_cell/p2c (sg13g2_IOPadIn)
+    0.399    8.664 v hold8892/X (sg13g2_dlygate4sd1_1)
+    0.645    9.309 v hold8110/X (sg13g2_dlygate4sd3_1)
+    ...
+   14.515   data arrival time
+   14.641   data required time
+    0.126   slack (MET)
 
 Clock trees on the final database, extracted, in ns:
 
@@ -103,27 +115,27 @@ Clock trees on the final database, extracted, in ns:
      - Insertion, fast
      - Skew, fast
    * - ``line_clk``
-     - 2.822 to 3.086
+     - 2.819 to 3.083
      - 0.264
-     - 1.214 to 1.315
+     - 1.212 to 1.314
      - 0.102
    * - ``sys_clk``
-     - 2.306 to 2.496
+     - 2.304 to 2.495
      - 0.190
      - 0.961 to 1.061
      - 0.100
    * - ``ring_clk``
-     - 1.916 to 2.006
+     - 1.913 to 2.003
      - 0.090
-     - 0.825 to 0.863
+     - 0.823 to 0.861
      - 0.038
    * - ``tck``
-     - 2.153 to 2.246
+     - 2.150 to 2.243
      - 0.093
-     - 0.916 to 0.951
+     - 0.915 to 0.949
      - 0.034
 
-``pkt_clk`` leaves its pad 5.915 ns (slow) and 2.569 ns (fast) after the edge at
+``pkt_clk`` leaves its pad 5.912 ns (slow) and 2.568 ns (fast) after the edge at
 the ``sys_clk`` pad, through ``u_pkt_clk_buffer`` on the pad's own net. The
 extracted trees are 0.6 to 0.9 ns later at the slow corner than the placement
 estimates of r03, and the skew is nearly the same.
@@ -146,15 +158,16 @@ against 15%, and every 800 um window of the core under the 25% metal minimum
 (Metal1 at 23.1%). The flow therefore fills Activ, GatPoly and Metal1 to Metal5
 with its own tiles (``flow/scripts/gds_fill.py``) and leaves only the top metals
 to ``filler.py``. Activ tiles of 5 um carry a GatPoly bar across them and keep
-1.1 um from every cell outline and from the seal ring; metal squares of 1.6 um
+1.1 um from every cell outline and from the seal ring's device layers; metal squares of 1.6 um
 at a 2.05 um pitch keep 0.42 um from the layer's metal.
 
-A first version of the own fill put tiles too near the shapes of the seal ring
-that lie inside its own edge (1 AFil.c1 and 420 GFil.d markers). The tiles now
-keep 1.1 um from every shape of the seal ring. The rule check of a GDS with
-that fill had not finished when this record was written, so its column below
-is empty; the sign-off run r06 was made on a GDS from before this change and
-still shows those markers.
+The own fill took three tries, each judged by the rule deck. Metal squares at a
+1.8 um pitch left Metal2 at 32.5% of the die, under the global 35%. Activ tiles
+that ignored the seal ring came too near its shapes inside its own edge (1
+AFil.c1 and 420 GFil.d markers, which the sign-off run r06 still shows). Keeping
+1.1 um from every layer of the seal ring then kept all Activ fill out, since one
+of its layers covers the die. The tiles now keep that distance from the seal
+ring's device layers alone.
 
 The first rule check of the GDS also found 9,172 TopVia2 markers (TV2.a and
 TV2.b). The power grid's via arrays into the four core supply pads and their
@@ -170,22 +183,28 @@ drops the grid's TopVia2 arrays inside supply pads and bond pads
      - Own fill, grid vias dropped
    * - TopVia2 (TV2.a, TV2.b)
      - 9,172
-     - not measured yet
+     - 0
    * - Density (AFil.g, GFil.g, M1 to M5 Fil.h, M2.j)
      - 33
-     - not measured yet
-   * - Fill spacing (AFil, GFil)
      - 0
-     - not measured yet
+   * - Fill spacing (AFil, GFil, MFil)
+     - 0
+     - 0
    * - Pad.fR, the kit's bond pad against its I/O cell
      - 1,178
-     - not measured yet
-   * - Metal1 pin off grid, inside the kit's ``sg13g2_Clamp_P15N15D``
+     - 1,178
+   * - Metal1 pin off grid, inside the kit's SRAM and output pad cells
      - 2,528
-     - not measured yet
+     - 2,528
    * - Others
      - 0
-     - not measured yet
+     - 0
 
-Not checked here: LVS, the kit's extra rules, the strict antenna deck, static IR
-drop and the sign-off command itself.
+The deck's verdict on the final GDS is still a fail, on the two rows that lie in
+the kit's own cells: Pad.fR, which sign-off notes and does not count, and the
+off-grid Metal1 pins inside ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` and
+``sg13g2_IOPadOut30mA`` (sampled markers all fell in these two). No marker lies in
+the flow's own wires, vias or fill.
+
+Not checked here: LVS, the kit's extra rules, the strict antenna deck and static
+IR drop; the sign-off run r06 covers LVS and IR drop on an earlier fill.

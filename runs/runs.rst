@@ -60,11 +60,11 @@ of both corners.
    * - `r05 <r05_routed_chip.rst>`_
      - 042cb72
      - filled GDS with seal ring
-     - line +0.132, sys +0.753, pkt_clk +1.647 (extracted)
+     - line +0.126, sys +0.753, pkt_clk +1.647 (extracted)
      - 0
      - +0.112 (fast)
      - none
-     - not run here; 418 in sign-off (r06)
+     - 0 in the flow's geometry; 1,178 Pad.fR and 2,528 off-grid pins in the kit's cells
      - 33,209 cells, 43%
    * - `r06 <r06_whole_signoff.rst>`_
      - working tree of 2fbe3b8 with the layout stages

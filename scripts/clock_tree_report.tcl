@@ -22,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_OPTIONS)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(CLOCK_TREE_REPORT)].spef
   write_spef $spef
   read_spef $spef
@@ -70,7 +70,7 @@ dict for {clock limit} $limits {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]
+    if {[regexp {^sg13g2_s?lgcp_} [get_property [get_cells -of_objects $pin] ref_name]]
         || [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
       continue
     }
@@ -144,7 +144,7 @@ if {$root_driver != $sys_pad} {
 }
 
 # Show where the forwarded clock leaves its pad
-set port_arrival [get_property [get_ports pkt_clk] arrival_max_rise]
+set port_arrival [get_property [get_pins [$out_pad getName]/pad] arrival_max_rise]
 set line [format "pkt_clk leaves its pad %.3f ns after the sys_clk edge, through %s from the sys_clk pad" \
   $port_arrival [$forward_buffer getName]]
 puts $line

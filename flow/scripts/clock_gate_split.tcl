@@ -7,12 +7,8 @@
 set block [ord::get_db_block]
 set group_size 8
 
-set gate_masters {}
-foreach cell [get_lib_cells */*] {
-  if {[get_property $cell is_clock_gate]} {
-    lappend gate_masters [get_name $cell]
-  }
-}
+# The kit's integrated clock gates
+set gate_pattern {^sg13g2_s?lgcp_\d+$}
 
 proc split_loads {loads count} {
   if {$count <= 1} {
@@ -41,7 +37,7 @@ proc move_load {iterm net} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $gate_masters} {
+  if {[regexp $gate_pattern [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }

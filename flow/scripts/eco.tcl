@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 
 proc report_slack {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_OPTIONS)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(ECO_RESULTS_DIR)/eco_$label.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {

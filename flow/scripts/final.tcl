@@ -59,6 +59,6 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
 # Extract and write the parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_OPTIONS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 report_design_area

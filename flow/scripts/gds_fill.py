@@ -69,7 +69,7 @@ report(f"fill area {inside.area() * layout.dbu ** 2 / 1e6:.3f} mm2 inside the se
 # The kit allows Activ fill up to 5 um wide and GatPoly fill that crosses it with an end
 # cap. Every tile keeps 1.1 um, the larger spacing that either layer asks for, from the
 # outline of every cell, since only the cells hold Activ, GatPoly, contacts and wells,
-# and from every shape of the seal ring, which reaches inside its own edge.
+# and from the seal ring's device layers, which reach inside its own edge.
 square = 5.0
 cap = 0.3
 bar = 1.4
@@ -87,11 +87,13 @@ for instance in top.each_inst():
 outlines.merge()
 block_outlines.merge()
 seal_shapes = db.Region()
-for index in layout.layer_indexes():
-    iterator = top.begin_shapes_rec(index)
-    iterator.unselect_all_cells()
-    iterator.select_cells("sealring")
-    seal_shapes.insert(iterator)
+for layer, datatype in ((1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)):
+    index = layout.find_layer(layer, datatype)
+    if index is not None:
+        iterator = top.begin_shapes_rec(index)
+        iterator.unselect_all_cells()
+        iterator.select_cells("sealring")
+        seal_shapes.insert(iterator)
 seal_shapes.merge()
 keep_out = (outlines + seal_shapes).sized(um(1.1)) + shapes(1, 23) + shapes(5, 23) + pad_openings
 region = inside - keep_out

@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_OPTIONS)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$::env(ODB_NAME)_report.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
