@@ -101,7 +101,7 @@ review and S1 to S3 from a second one.
      - ``test=resets``
    * - R9
      - In one row, four 417 um packet buffer macros with 40 um halos on both
-       sides take 1,987 um, more than the core of about 1,850 um, and would
+       sides take 1,987 um, more than the core of 1,796 um, and would
        also block the north output band.
      - medium
      - The macros form two pairs stacked in the northwest half, with their pin

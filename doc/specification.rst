@@ -23,7 +23,8 @@ line card. For production test the chip has full scan, BIST for its memories
 and an IEEE 1149.1 TAP.
 
 The chip is made in IHP SG13G2 in a ring of 95 pads. It is laid out flat as
-one level, ``rapla_frm``, with about 31,000 standard cells and seven SRAM
+one level, ``rapla_frm``, with about 24,500 standard cells from synthesis
+(about 33,200 once placed with scan, clock trees and repair) and seven SRAM
 macros. The pins, registers and bus protocols are given in *Rapla-FRM
 interface*.
 
@@ -617,22 +618,28 @@ The pad ring holds 81 signal pads and 14 supply pads (four core and three I/O
 supply pairs), 24 on the south, north and east edges and 23 on the west edge.
 Each pad cell measures 80 um along the edge and 180 um into the die, each
 corner cell 180 um by 180 um, and outside the pads the bond pads and the seal
-ring add 140 um. With a 2 um filler in each of the 25 gaps along an edge, the
-ring sets the die side to
+ring add 140 um. The 24 pads of an edge abut each other between its corners,
+so the ring sets the die side to
 
-   2 x (140 + 180) + 24 x 80 + 25 x 2 = 640 + 1,920 + 50 = 2,610 um.
+   2 x (140 + 180) + 24 x 80 = 640 + 1,920 = 2,560 um.
 
-Inside the pads 2,610 - 640 = 1,970 um remain. The core stops about 60 um
+The bond pads, 70 um wide on an 80 um pitch, are then 10 um apart, above the
+kit's recommended 8.4 um. The west edge's 23 pads are spread evenly over the
+same length, with I/O fillers of 3 to 4 um between them. Fillers between the
+pads of a full edge serve no function and would only widen the die.
+
+Inside the pads 2,560 - 640 = 1,920 um remain. The core stops about 62 um
 inside the pads to leave room for the core supply ring and lies on the site
-and row grid, which gives a core of about 1,850 um square, or 3.42 mm2.
+and row grid: 3,741 sites of 0.48 um by 475 rows of 3.78 um, a core of
+1,795.68 x 1,795.50 um, or 3.224 mm2.
 
 The core is square and sized for 52% utilization, or at the pad ring's minimum
-if that is larger. The cells and macros take an estimated 1.5 mm2, 0.85 mm2 of
-it the seven macros (3 x 0.096 mm2 + 4 x 0.140 mm2) and the rest 31,000 cells
-with scan. At 52% that needs 1.5 / 0.52 = 2.88 mm2, a core of 1.70 mm. The pad
-ring therefore decides, and the utilization is about 44%. The ring stops
-deciding only when the placed area exceeds 0.52 x 3.42 = 1.78 mm2. The cell
-area is measured at RTL freeze and the core is fixed then.
+if that is larger. At RTL freeze the standard cells take 0.630 mm2 (33,223
+placed cells with scan, clock trees and repair, run r06) and the seven macros
+0.850 mm2 (3 x 0.096 mm2 + 4 x 0.140 mm2), 1.480 mm2 together. At 52% that
+needs 1.480 / 0.52 = 2.845 mm2, a core of 1,687 um. The pad ring therefore
+decides, and the utilization is 1.480 / 3.224 = 45.9%. The ring would stop
+deciding only if the placed area exceeded 0.52 x 3.224 = 1.677 mm2.
 
 Edges
 ~~~~~
@@ -665,7 +672,8 @@ Each pad edge keeps a band free of macros for its input or output registers.
 The capture registers of the line bus are placed in the pad bands of the south
 and west edges, with the line logic in the southwest quadrant of the core.
 Directly north of the line logic the two elastic store macros are placed next
-to each other (2 x 703 + 10 = 1,416 um of the 1,850 um) in MX orientation,
+to each other (2 x 703 um with a 100 um channel between them, 1,506 um of the
+1,796 um) in MX orientation,
 which turns their pins north towards the reader and the POS engine. The
 writer, at the west end of the row, reaches that pin edge within a full line
 clock period.
@@ -807,6 +815,11 @@ the tree, the flop and the output pad, about 3.4 to 5.9 ns at the slow corner.
 Counted to the rising edge in between, the budget would be 20 - 16 - 1.2 = 2.8
 ns, too little for the pads (*Rapla-FRM design review*, R2). The output delay
 of ``tdo`` is therefore given against the falling edge.
+
+``tdo`` leaves through a tri-state pad (``sg13g2_IOPadTriOut16mA``), so that
+it can float outside the shift states. The kit characterizes every tri-state
+pad only up to 10 pF at its pin, and the pad adds 0.25 pF of its own, so the
+board may load ``tdo`` with at most 9.5 pF. Every other output drives 10 pF.
 
 Power
 -----

@@ -31,12 +31,12 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbp
                         sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
 
 # Floorplan
-# 24 pads of 80 um with 2 um fillers between corners of 180 um, 180 um deep,
-# behind 70 um of bond pad and 70 um of seal ring: 1970 + 2 x 320 = 2610 um.
-# The core stops about 60 um inside the pads to leave room for the supply ring,
-# on the site and row grid: 3851 sites of 0.48 um by 489 rows of 3.78 um.
-export DIE_AREA = 0 0 2610 2610
-export CORE_AREA = 380.16 381.78 2228.64 2230.20
+# 24 abutting pads of 80 um between corners of 180 um, 180 um deep, behind 70 um
+# of bond pad and 70 um of seal ring: 1920 + 2 x 320 = 2560 um.
+# The core stops about 62 um inside the pads to leave room for the supply ring,
+# centred on the site and row grid: 3741 sites of 0.48 um by 475 rows of 3.78 um.
+export DIE_AREA = 0 0 2560 2560
+export CORE_AREA = 382.08 381.78 2177.76 2177.28
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/scripts/keep_cells.tcl
 export FOOTPRINT_TCL = $(DESIGN_HOME)/scripts/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/scripts/scan_swap.tcl

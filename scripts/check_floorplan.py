@@ -134,10 +134,10 @@ def check_core(design, settings, sizes, target):
     # Hold the die to what the pad ring needs
     most_pads = max(EDGE_PADS.values())
     ring_die = 2 * (BOND_AND_SEAL + PAD_DEPTH) + most_pads * PAD_WIDTH
-    if die_width < ring_die or die_width > ring_die * 1.03:
-        fault(f"die of {die_width:.0f} um is not set by the pad ring ({ring_die:.0f} um plus fillers)")
+    if abs(die_width - ring_die) > 1.0:
+        fault(f"die of {die_width:.0f} um is not the pad ring's minimum of {ring_die:.0f} um")
     else:
-        passed(f"die of {die_width:.0f} um is set by the pad ring ({ring_die:.0f} um plus fillers)")
+        passed(f"die of {die_width:.0f} um is the pad ring's minimum of {ring_die:.0f} um")
     ring_core = die_width - 2 * (BOND_AND_SEAL + PAD_DEPTH + SUPPLY_RING_ROOM)
 
     # Compare the area with the utilization target

@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
 }
 
 # Spread each edge's pads evenly between the corners
-# Positions are whole microns so that the I/O fillers close every gap.
+# An edge of 24 pads fills its row exactly, so its pads abut. Positions are whole
+# microns so that the I/O fillers close the gaps of a shorter edge.
 foreach edge $edges {
   set names [dict get $order $edge]
   set count [llength $names]
@@ -59,7 +60,7 @@ foreach edge $edges {
   set row_start [expr {$pad_offset + $::env(IO_LENGTH)}]
   set row_length [expr {$span - 2 * $row_start}]
   set gap [expr {($row_length - $count * $::env(IO_WIDTH)) / ($count + 1)}]
-  if {$gap < 1.0} {
+  if {$gap < 0.0} {
     utl::error FLW 101 "The $edge edge has no room for $count pads."
   }
   set index 0

@@ -30,7 +30,8 @@ set outer(west) [tcl::mathfunc::min {*}[lmap box $rings {lindex $box 0}]]
 set outer(east) [tcl::mathfunc::max {*}[lmap box $rings {lindex $box 2}]]
 set ring_width [expr {round(10.0 * $dbu)}]
 set ring_pitch [expr {round(13.0 * $dbu)}]
-set half_width [expr {round(8.0 * $dbu)}]
+set full_half_width [expr {round(8.0 * $dbu)}]
+set least_half_width [expr {round(5.0 * $dbu)}]
 set margin [expr {round(2.5 * $dbu)}]
 
 # List the other net's wires that a strap must keep clear of
@@ -71,7 +72,7 @@ proc strap_centre {low high half_width margin spans} {
       }
     }
   }
-  utl::error FLW 511 "No room for a supply strap between $low and $high."
+  return ""
 }
 
 proc add_strap {net layer x1 y1 x2 y2} {
@@ -122,7 +123,22 @@ foreach inst [$block getInsts] {
     continue
   }
   set spans [blocked_spans $other $layer $vertical [expr {min($rail_edge, $ring_far)}] [expr {max($rail_edge, $ring_far)}]]
+
+  # Narrow the strap where the other net's stripes leave less room
+  # On the abutting pad ring a mesh stripe can fall inside a pad's window, and a strap
+  # of 10 um still carries many times a pad's share of the core current.
+  set half_width $full_half_width
   set centre [strap_centre $window_low $window_high $half_width $margin $spans]
+  while {$centre eq "" && $half_width > $least_half_width} {
+    set half_width [expr {$half_width - round(1.0 * $dbu)}]
+    set centre [strap_centre $window_low $window_high $half_width $margin $spans]
+  }
+  if {$centre eq ""} {
+    utl::error FLW 511 "No room for a supply strap between $window_low and $window_high."
+  }
+  if {$half_width < $full_half_width} {
+    puts "Pad supply: strap of [$inst getName] narrowed to [expr {2.0 * $half_width / $dbu}] um."
+  }
   if {$vertical} {
     add_strap $net $layer [expr {$centre - $half_width}] $rail_edge [expr {$centre + $half_width}] $ring_far
   } else {

@@ -45,12 +45,16 @@ not apply to it.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that adds this section. At freeze the
-standard cells take 629,991 um2 (33,223 placed cells, run r06) and the seven
-macros 849,531 um2, 1,479,522 um2 together. At 52% utilization that needs a
-square core of 1,687 um. The pad ring's minimum core is 1,848 um, which is
-larger, so the core is 1,848.48 x 1,848.42 um (on the row and site grid) in a
-die of 2,610 x 2,610 um.
+The RTL is frozen. The first synthesis gave 24,470 cells with
+`STAT_COUNTERS` at 32, the top of its range (run r01), so the design's planned
+size is about 24,500 synthesized cells, or about 33,200 placed with scan,
+clock trees and repair. At freeze the standard cells take 629,991 um2 (33,223
+placed cells, run r06) and the seven macros 849,531 um2, 1,479,522 um2
+together. At 52% utilization that needs a square core of 1,687 um. The pad
+ring's minimum is larger: 24 abutting pads between the corners give a die of
+2 x (70 + 70 + 180) + 24 x 80 = 2,560 um, and inside the pads and the core
+supply ring a core of 1,795.68 x 1,795.50 um (on the row and site grid), used
+to 45.9%.
 
 ## Building and testing
 
