@@ -146,7 +146,7 @@ Pin timing
 ~~~~~~~~~~
 
 Delays are given at the pins against the named clock edge at its pin. Each
-output drives 10 pF. The derivations are in *Rapla-FRM specification*,
+output drives 10 pF, except ``tdo``, which drives 9.5 pF. The derivations are in *Rapla-FRM specification*,
 section Clocking and I/O timing.
 
 .. list-table::

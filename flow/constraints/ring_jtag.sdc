@@ -2,7 +2,12 @@
 
 # Drive and load the pins
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {ring_in tms tdi}]
-set_load 10.0 [get_ports {ring_out tdo}]
+set_load 10.0 [get_ports ring_out]
+
+# Hold the board's load on TDO to 9.5 pF
+# TDO leaves through a tri-state pad, and the kit characterizes every tri-state pad only to
+# 10 pF at its pin. With the pad's own 0.25 pF, 9.5 pF on the board stays inside those tables.
+set_load 9.5 [get_ports tdo]
 
 # Budget the ring on the rising edge of ring_clk
 set_input_delay -clock ring_clk -max 16.0 [get_ports ring_in]
