@@ -27,8 +27,12 @@ set_max_delay -ignore_clock_latency 20.0 -through $test_mode_output -to [get_clo
 # Skip the hold of test mode, which stays still while the clocks run
 set_false_path -hold -through $test_mode_output -to [get_clocks {line_clk sys_clk ring_clk pkt_clk}]
 
-# Time scan enable into the system and ring domains as in shift
-# line_data[16] reaches them only as scan enable. In shift it arrives 16 ns after the common
-# edge of 40 ns clocks. With the 5.8 ns input delay and 0.3 ns uncertainty that the pin has
-# here, 28.9 ns leave the same 22.8 ns. The hold check stays.
-set_max_delay 28.9 -from [get_ports {line_data[16]}] -to [get_clocks {sys_clk ring_clk}]
+# Time scan enable as in shift
+# line_data[16] reaches the scan pins only as scan enable, which every other mode holds low.
+# In shift it arrives 16 ns after the common edge of 40 ns clocks. With the 5.8 ns input
+# delay and the 0.3 to 0.39 ns of functional uncertainty that the pin has here, 28.9 ns leave
+# about the same 22.8 ns. The hold check stays, so the hold delay against the trees is still
+# added.
+set_max_delay 28.9 -from [get_ports {line_data[16]}] -to [get_clocks {line_clk sys_clk ring_clk}]
+# Keep the bit's own capture register at the functional line period
+set_max_delay 12.86 -from [get_ports {line_data[16]}] -to [get_cells {u_line_core.u_line_in.capture_word[16]*}]
