@@ -122,20 +122,19 @@ from = ["u_line_target.bus_rdata", "u_sys_target.bus_rdata"]
 reason = "read data held by reg_target from its acknowledge toggle to the next request; the ring loads it only after the synchronized acknowledge"
 
 # Board load on the output pads
-# The 10 pF of the specification lies above the Liberty max_capacitance of the output pads
+# The board loads of the specification lie above the Liberty max_capacitance of the output pads
 # (2.6 pF for the 30 mA pad at the slow corner) but inside their tables, which reach 30 pF.
 
 [[timing.macro_pin]]
 name = ["u_pad_pkt_*/pad", "u_pad_ring_out*/pad", "u_pad_tdo*/pad"]
-reason = "the board's 10 pF load on every output pad, inside the pad's delay tables though above its Liberty max_capacitance"
+reason = "the board's load on every output pad (10 pF, 9.5 pF on tdo), inside the pad's delay tables though above its Liberty max_capacitance"
 
 # Mutation
-# With no mutant on, the jtag run fails on the TAP as the mutation flow reads it
-# (the instruction register never updates), although the same RTL passes that
-# run in Verilator and in the four-state simulator; the cause is not found yet.
+# Verilator drops one TMS term of the TAP's next state from the mutation build
+# after time zero, so the jtag run fails there with no mutant on.
 [[mutants.keep]]
 module = "jtag_tap"
-reason = "as the mutation flow reads it, the TAP fails the jtag run with no mutant on (its instruction register never updates) while the RTL passes that run in Verilator and in four-state simulation; kept out of mutation until the cause is found"
+reason = "tool: In the flattened netlist the next state of Capture-IR and of Shift-IR is {1'h1, tms ? 2'h2 : 2'h1, ~tms}. Verilator 5.046's DFG pass turns both into one temporary that depends on TMS alone, and because the bench writes TMS only through its virtual interface, that temporary is computed at time zero (TMS = 1) and never again. Both states therefore always go to Exit1-IR, and the instruction register never shifts or updates. The netlist itself is right, because the same build passes the jtag run with -fno-dfg or with TMS passed to the chip by a module process, and Verilator runs the RTL correctly."
 
 # Scan, added by the layout
 [[inserted]]
