@@ -1,12 +1,14 @@
-# Netlist simulations of scan, BIST and reset
+# Netlist simulations of scan, BIST, the TAP and reset
 
 SIM_NETLIST ?= $(RESULTS)/3_place.v
 SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
 SIM_WORK = $(BUILD)/sim
 
-.PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims
+.PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims \
+        tap_netlist tap_netlist_fails
 
-netlist_sims: scan_shift scan_shift_fails four_state four_state_fails bist_netlist bist_netlist_fails
+netlist_sims: scan_shift scan_shift_fails four_state four_state_fails tap_netlist tap_netlist_fails \
+  bist_netlist bist_netlist_fails
 
 scan_shift:
 	$(SIM_ENV) python3 scripts/run_scan_shift.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
@@ -28,13 +30,36 @@ scan_shift_fails:
 bist_netlist:
 	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist
 
-# Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS
+# Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS, and a line
+# engine that ends before its last compare to miss the cycle count
 bist_netlist_fails:
 	@mkdir -p $(SIM_WORK)
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_fault --fault \
-	  > $(SIM_WORK)/bist_fault.log 2>&1; test $$? -eq 1
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_fault \
+	  --fault stuck_cells > $(SIM_WORK)/bist_fault.log 2>&1; test $$? -eq 1
 	grep "result 0x04bf: .* failing macros: u_es_ram1 u_pb_ram2$$" $(SIM_WORK)/bist_fault.log
-	@echo "BIST failed on the faulty macros as it must"
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_short_drain \
+	  --fault short_drain > $(SIM_WORK)/bist_short_drain.log 2>&1; test $$? -eq 1
+	grep "line engine took 10249 line_clk cycles .* 10253 expected" $(SIM_WORK)/bist_short_drain.log
+	grep "FAIL, an engine's cycle count differs" $(SIM_WORK)/bist_short_drain.log
+	@echo "BIST failed on the faulty macros and the short line engine as it must"
+
+tap_netlist:
+	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/tap
+
+# Expect a TDO pad enabled at all times, a stuck IDCODE bit and TDO launched on the
+# rising edge of TCK to fail
+tap_netlist_fails:
+	@mkdir -p $(SIM_WORK)
+	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/tap_tdo_enable \
+	  --fault tdo_enable > $(SIM_WORK)/tap_tdo_enable.log 2>&1; test $$? -eq 1
+	grep -m 1 "tdo driven (.) in Run-Test/Idle" $(SIM_WORK)/tap_tdo_enable.log
+	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/tap_idcode \
+	  --fault idcode > $(SIM_WORK)/tap_idcode.log 2>&1; test $$? -eq 1
+	grep "IDCODE reads 0x95246001 after Test-Logic-Reset, not 0x15246001" $(SIM_WORK)/tap_idcode.log
+	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/tap_tdo_edge \
+	  --fault tdo_edge > $(SIM_WORK)/tap_tdo_edge.log 2>&1; test $$? -eq 1
+	grep -m 1 "tdo changed to . at .* with tck at 1" $(SIM_WORK)/tap_tdo_edge.log
+	@echo "TAP check failed on the driven pad, the wrong IDCODE and the rising-edge launch as it must"
 
 four_state:
 	$(SIM_ENV) python3 scripts/run_four_state.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/four_state

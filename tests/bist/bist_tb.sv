@@ -8,6 +8,23 @@ module bist_tb;
   localparam real POLL_INTERVAL = 50_000.0;
   localparam real TIME_LIMIT = 2_000_000.0;
 
+  // Engine clock edges from the start toggle to done
+  // Three edges pass the toggle through the synchronizer and detect it. Each port
+  // then takes a launch edge, 20 edges a word for the ten March C- operations under
+  // two backgrounds, three edges to drain the read compare and one edge to see done.
+  // The system engine waits one more edge for the line engine before the elastic
+  // store, which has finished long before at the functional clocks.
+  localparam int LINE_WORDS [2] = '{256, 256};
+  localparam int SYS_WORDS [8] = '{1024, 1024, 1024, 1024, 256, 256, 256, 256};
+
+  function automatic int engine_cycles(input int words [], input int hold);
+    int cycles = 3 + hold;
+    foreach (words[i]) begin
+      cycles += 20 * words[i] + 5;
+    end
+    return cycles;
+  endfunction
+
   logic        line_clk = 1'b0;
   logic        sys_clk = 1'b0;
   logic        ring_clk = 1'b0;
@@ -43,11 +60,45 @@ module bist_tb;
   );
 
   `include "tap_tasks.svh"
+  `include "bist_probes.svh"
 
   // Run the functional clocks
   always #5.0 sys_clk = ~sys_clk;
   always #6.43 line_clk = ~line_clk;
   always #20.0 ring_clk = ~ring_clk;
+
+  int      line_cycles = 0;
+  int      sys_cycles = 0;
+  realtime toggled;
+  realtime line_done_at;
+  realtime sys_done_at;
+
+  // Count each engine's clock edges from the start toggle to its done flop
+  initial begin
+    wait (rst_n === 1'b1);
+    @(`BIST_START);
+    toggled = $realtime;
+    fork
+      begin
+        do begin
+          @(posedge line_clk);
+          line_cycles++;
+          line_done_at = $realtime;
+          #1.0;
+        end while (`LINE_DONE !== 1'b1);
+        $display("bist: line engine done after %0d line_clk cycles", line_cycles);
+      end
+      begin
+        do begin
+          @(posedge sys_clk);
+          sys_cycles++;
+          sys_done_at = $realtime;
+          #1.0;
+        end while (`SYS_DONE !== 1'b1);
+        $display("bist: system engine done after %0d sys_clk cycles", sys_cycles);
+      end
+    join
+  end
 
   function automatic string describe(input logic [15:0] status);
     string text;
@@ -107,12 +158,20 @@ module bist_tb;
       $display("bist: %0.0f us after the start, status 0x%04h", ($realtime - started) / 1000.0, status);
     end while (status[0] !== 1'b1 && $realtime - started < TIME_LIMIT);
 
+    // Compare the engine run times with the March C- sequence
+    $display("bist: line engine took %0d line_clk cycles (%0.1f us) from the start toggle, %0d expected",
+             line_cycles, (line_done_at - toggled) / 1000.0, engine_cycles(LINE_WORDS, 0));
+    $display("bist: system engine took %0d sys_clk cycles (%0.1f us) from the start toggle, %0d expected",
+             sys_cycles, (sys_done_at - toggled) / 1000.0, engine_cycles(SYS_WORDS, 1));
+
     // Judge the result
     $display("bist: result %s", describe(status));
     if (status[0] !== 1'b1) begin
       $error("bist: FAIL, not done %0.0f us after the start", TIME_LIMIT / 1000.0);
     end else if (status !== BIST_PASSED) begin
       $error("bist: FAIL, status 0x%04h where a passing run gives 0x%04h", status, BIST_PASSED);
+    end else if (line_cycles != engine_cycles(LINE_WORDS, 0) || sys_cycles != engine_cycles(SYS_WORDS, 1)) begin
+      $error("bist: FAIL, an engine's cycle count differs from the March C- sequence");
     end else begin
       $display("bist: PASS, done within %0.0f us", ($realtime - started) / 1000.0);
     end
