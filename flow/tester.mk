@@ -1,0 +1,68 @@
+# Pinout and tester descriptions of the signed-off chip
+
+.PHONY: pinout check_pinout check_pinout_fails scan_description scan_description_fails readme_picture ci_tester
+
+# Name the layout run that the generated files describe, e.g. LAYOUT_RUN=r07
+LAYOUT_RUN ?=
+REQUIRE_RUN = @test -n "$(LAYOUT_RUN)" || { echo "Name the layout run that made $(1), e.g. LAYOUT_RUN=r07."; exit 1; }
+
+# Pinout
+PINOUT_DEF ?= $(FINAL)/6_final.def
+PINOUT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+PINOUT = python3 scripts/pinout.py
+
+pinout:
+	$(call REQUIRE_RUN,$(PINOUT_DEF))
+	$(PINOUT) write --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --run $(LAYOUT_RUN) \
+	  --output doc/pinout.rst --csv doc/pinout.csv
+
+check_pinout:
+	$(PINOUT) check --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --pads flow/pad_order
+
+# Expect a pad order with two pads swapped to fail the check
+check_pinout_fails:
+	@mkdir -p $(BUILD)
+	$(PINOUT) check --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --pads tests/cases/pad_order_swapped \
+	  > $(BUILD)/check_pinout_bad.log; test $$? -eq 1
+	cat $(BUILD)/check_pinout_bad.log
+	grep -q "FAIL south edge pad 19 from the west is line_data_4, the pad order says line_data_3" $(BUILD)/check_pinout_bad.log
+	grep -q "FAIL south edge pad 20 from the west is line_data_3, the pad order says line_data_4" $(BUILD)/check_pinout_bad.log
+	@echo "pinout check failed on the swapped pads as it must"
+
+# Scan chains traced in the final database
+SCAN_DATABASE ?= $(FINAL)/6_final.odb
+SCAN_DESCRIPTION ?= doc/scan_chains.txt
+SCAN_TRACE = FLOW_VARIANT=$(FINAL_VARIANT) SCAN_DATABASE=$(abspath $(SCAN_DATABASE))
+
+scan_description:
+	$(call REQUIRE_RUN,$(SCAN_DATABASE))
+	$(call ORFS_RUN,flow/scripts/scan_description.tcl,scan_description) $(SCAN_TRACE) \
+	  SCAN_DESCRIPTION=$(abspath $(SCAN_DESCRIPTION)) LAYOUT_RUN=$(LAYOUT_RUN)
+
+# Expect a chain cut at one scan input to stop the description
+scan_description_fails:
+	@mkdir -p $(BUILD)
+	rm -f $(BUILD)/scan_chains_cut.txt
+	! $(call ORFS_RUN,tests/cases/scan_chain_cut.tcl,scan_description_cut) $(SCAN_TRACE) \
+	  SCAN_DESCRIPTION=$(abspath $(BUILD))/scan_chains_cut.txt LAYOUT_RUN=cut > $(BUILD)/scan_description_cut.log 2>&1
+	grep "chain [0-9]* breaks after" $(BUILD)/scan_description_cut.log
+	grep "scan flops stand in no chain" $(BUILD)/scan_description_cut.log
+	grep "FLW-1106" $(BUILD)/scan_description_cut.log
+	test ! -e $(BUILD)/scan_chains_cut.txt
+	@echo "scan description failed on the cut chain as it must"
+
+# Small picture of the final layout, cells shaded by unit
+PICTURE_DEF ?= $(FINAL)/6_final.def
+
+readme_picture:
+	$(call REQUIRE_RUN,$(PICTURE_DEF))
+	@mkdir -p $(FINAL_REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PICTURE_DEF)) IMAGE_FILE=$(abspath $(FINAL_REPORTS))/$(DESIGN)_small.png \
+	  IMAGE_PIXELS=600 IMAGE_UNITS=1 IMAGE_TITLE="$(DESIGN), run $(LAYOUT_RUN)" LEF_FILES="$(PINOUT_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Run the checks above on the placed layout, which is as far as CI takes the flow
+ci_tester:
+	$(MAKE) --no-print-directory check_pinout check_pinout_fails PINOUT_DEF=$(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory scan_description scan_description_fails SCAN_DATABASE=$(RESULTS)/3_place.odb \
+	  SCAN_DESCRIPTION=$(BUILD)/scan_chains_placed.txt LAYOUT_RUN=placed
