@@ -35,6 +35,8 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g
 include tools/flow.mk
 include tools/sim.mk
 include tests/netlist_sims.mk
+include flow/handoff.mk
+include flow/tester.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   DESIGN_HOME=$(abspath flow) WORK_HOME=$(abspath $(ORFS_HOME)) \
@@ -43,76 +45,129 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 
+# Drop a stage's result when its recipe fails, so that the next run redoes the stage
+.DELETE_ON_ERROR:
+
 .PHONY: cts grt route eco finish seal gds layout_drc stage_report stage_picture clock_tree_report clock_tree_report_fails
 .PHONY: signoff synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
         check_floorplan_fails equivalence equivalence_synth equivalence_place ci_flow signoff_rtl signoff_early ci clean_flow tools_present
 
+# Stamp each stage's inputs by content
+# A stamp is rewritten only when the hash of its files or the text of its settings
+# changes, so a fresh checkout over a restored build reruns nothing for its new file
+# dates. Each stage depends on its own stamp and on the result of the stage before.
+# The stamp recipe is marked to run under make -n as well, so that a dry run sees
+# real stamps and not every stage as out of date. A dry run therefore refreshes the
+# stamps, and skips one whose inputs are not built yet.
+STAMPS = $(BUILD)/stamps
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+STAMP = +@scripts/content_stamp.sh $@ $(if $(DRY_RUN),--dry-run) --strip $(BUILD)/ --strip $(CURDIR)/
+PORTABLE = $(subst $(CURDIR)/,,$(subst $(abspath $(BUILD))/,,$(1)))
+SETTING = --value '$(subst ','\'',$(1))'
+
+.PHONY: FORCE content_stamp_fails
+FORCE:
+
+# Synthesis
+# Its settings are the synthesis command as the tool layer expands it, less the thread
+# count and the folders.
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
+SYNTH_SETTINGS = $(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))
+
+$(STAMPS)/synth.sha: FORCE
+	$(STAMP) $(call SETTING,$(SYNTH_SETTINGS)) $(SYNTH_INPUTS)
+
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	set -o pipefail; $(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
-	@mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	@mkdir -p $(RESULTS)
-	cp $(FLOW_SDC) $@
-
-# Start the layout anew when its settings or scripts change
-# The flow itself follows only its own inputs, not the hooks. Each later stage has its
-# own settings and scripts and restarts from there.
+# Layout inputs of each stage
+# The flow follows only its own results, not the hooks. Each later stage has its own
+# settings and scripts and restarts from there. The placement stamp takes the netlist
+# by content, so a synthesis that gives the same netlist leaves the layout alone.
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl
-REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_timing.tcl \
-  report_stage.tcl check_constraints.tcl)
+REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
+  check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
   $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
-$(RESULTS)/flow_inputs.stamp: $(FLOW_INPUTS) $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
-	touch $@
+$(STAMPS)/place.sha: $(NETLIST) FORCE
+	$(STAMP) $(call SETTING,$(filter-out NUM_CORES=%,$(ORFS_TOOLS))) $(FLOW_INPUTS) $(NETLIST)
 
-floorplan: $(RESULTS)/flow_inputs.stamp
+$(STAMPS)/cts.sha: FORCE
+	$(STAMP) $(CTS_INPUTS)
+
+$(STAMPS)/route.sha: FORCE
+	$(STAMP) $(ROUTE_INPUTS)
+
+$(STAMPS)/eco.sha: FORCE
+	$(STAMP) flow/scripts/eco.tcl
+
+$(STAMPS)/final.sha: FORCE
+	$(STAMP) flow/scripts/final.tcl
+
+# Start the flow at a given stage
+# Its results there are passed as old files, so that the flow neither rebuilds nor
+# follows the earlier stages, whose scripts have the checkout's dates.
+ORFS_FROM = $(foreach suffix,odb sdc,-o $(abspath $(RESULTS))/$(1).$(suffix))
+
+# Floor-plan and place the netlist
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/place.sha
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-place: $(RESULTS)/flow_inputs.stamp
-	$(ORFS) place
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*
+	$(ORFS) $(call ORFS_FROM,2_floorplan) place
 	$(MAKE) --no-print-directory defs check_constraints
 
-defs:
-	$(foreach stage,$(STAGES),$(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$(stage)) ODB_NAME=$(stage) &&) true
-
-$(RESULTS)/cts_inputs.stamp: $(CTS_INPUTS) $(RESULTS)/flow_inputs.stamp
-	rm -f $(RESULTS)/4_*
-	touch $@
-
-$(RESULTS)/route_inputs.stamp: $(ROUTE_INPUTS) $(RESULTS)/cts_inputs.stamp
-	rm -f $(RESULTS)/5_*
-	touch $@
-
 # Write a stage's DEF beside its database
+WRITE_DEF = $(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$(1)) ODB_NAME=$(1)
+
+defs:
+	$(foreach stage,$(STAGES),$(call WRITE_DEF,$(stage)) &&) true
+
 $(RESULTS)/%.def: $(RESULTS)/%.odb
-	$(call ORFS_RUN,flow/scripts/write_def.tcl,write_def_$*) ODB_NAME=$*
+	$(call WRITE_DEF,$*)
 
 # Build the clock trees, then report them and the timing
-cts: $(RESULTS)/cts_inputs.stamp
-	$(ORFS) cts
-	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def stage_report STAGE=4_cts
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_*
+	$(ORFS) $(call ORFS_FROM,3_place) cts
+	$(call WRITE_DEF,4_cts)
+	$(MAKE) --no-print-directory stage_report STAGE=4_cts
 
 # Route globally, with antenna repair, and judge the congestion and timing
-grt: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
-	$(ORFS) grt
-	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def stage_report STAGE=5_1_grt
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_*
+	$(ORFS) $(call ORFS_FROM,4_cts) grt
+	$(call WRITE_DEF,5_1_grt)
+	$(MAKE) --no-print-directory stage_report STAGE=5_1_grt
 
 # Route in detail and fill the rows
-route: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
-	$(ORFS) route
-	$(MAKE) --no-print-directory $(RESULTS)/5_route.def stage_report STAGE=5_route
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) $(call ORFS_FROM,5_1_grt) route
+	$(call WRITE_DEF,5_route)
+	$(MAKE) --no-print-directory stage_report STAGE=5_route
 
 # Take the routed design through the ECO into the final database, its GDS and reports
 # The final results are a flow variant of their own, so that the ECO never overwrites
@@ -121,12 +176,15 @@ FINAL_VARIANT = final
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 
-eco: $(RESULTS)/route_inputs.stamp $(RESULTS)/cts_inputs.stamp
-	$(ORFS) route
+eco: $(FINAL)/6_1_fill.odb
+
+$(FINAL)/6_1_fill.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
 	@mkdir -p $(FINAL)
 	$(call ORFS_RUN,flow/scripts/eco.tcl,eco) ECO_RESULTS_DIR=$(abspath $(FINAL))
 
-finish: eco
+finish: $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(STAMPS)/final.sha $(FINAL)/6_1_fill.odb
 	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(FINAL_VARIANT)
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
 	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
@@ -135,23 +193,57 @@ finish: eco
 # Both go into the top cell. The kit's own fill of Activ and GatPoly takes far longer
 # on a die of this size, and its metal fill leaves the core under the density limit, so
 # the flow's own tiled fill serves the lower layers and the kit's the top metals.
+# Each step's stamp holds its command line, die size included, and its script.
 KLAYOUT_KIT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+SEAL_RING = $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE)
+OWN_FILL = $(KLAYOUT_KIT) -r flow/scripts/gds_fill.py
+KIT_FILL = $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal
+
+$(STAMPS)/seal.sha: FORCE
+	$(STAMP) $(call SETTING,$(SEAL_RING)) $(KIT_SCRIPTS)/sealring.py
+
+$(STAMPS)/own_fill.sha: FORCE
+	$(STAMP) $(call SETTING,$(OWN_FILL)) flow/scripts/gds_fill.py
+
+$(STAMPS)/kit_fill.sha: FORCE
+	$(STAMP) $(call SETTING,$(KIT_FILL)) $(KIT_SCRIPTS)/filler.py
 
 seal: $(FINAL)/$(DESIGN)_sealed.gds
 
-$(FINAL)/$(DESIGN)_sealed.gds: $(FINAL)/6_final.gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$(abspath $<) -rd output=$(abspath $@)
+$(FINAL)/$(DESIGN)_sealed.gds: $(STAMPS)/seal.sha $(FINAL)/6_final.gds
+	$(SEAL_RING) -rd input=$(abspath $(FINAL)/6_final.gds) -rd output=$(abspath $@)
 
 gds: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/$(DESIGN)_filled.gds: $(FINAL)/$(DESIGN)_sealed.gds flow/scripts/gds_fill.py
-	$(KLAYOUT_KIT) -r flow/scripts/gds_fill.py -rd input=$(abspath $<) -rd output=$(abspath $@)
+$(FINAL)/$(DESIGN)_filled.gds: $(STAMPS)/own_fill.sha $(FINAL)/$(DESIGN)_sealed.gds
+	$(OWN_FILL) -rd input=$(abspath $(FINAL)/$(DESIGN)_sealed.gds) -rd output=$(abspath $@)
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN)_filled.gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal $(abspath $<)
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/kit_fill.sha $(FINAL)/$(DESIGN)_filled.gds
+	$(KIT_FILL) -rd output_file=$(abspath $@) $(abspath $(FINAL)/$(DESIGN)_filled.gds)
+
+# Expect a missing input to stop the stamp, and only changed content to replace it
+STAMP_CASE = $(BUILD)/stamp_case
+MISSING_INPUT = $(STAMP_CASE)/never_written.txt
+
+content_stamp_fails:
+	@rm -rf $(STAMP_CASE) && mkdir -p $(STAMP_CASE)
+	echo "first line" > $(STAMP_CASE)/input.txt
+	scripts/content_stamp.sh $(STAMP_CASE)/case.sha $(STAMP_CASE)/input.txt | grep -x "case.sha: new stamp"
+	touch -d 2000-01-01 $(STAMP_CASE)/case.sha
+	touch $(STAMP_CASE)/input.txt
+	scripts/content_stamp.sh $(STAMP_CASE)/case.sha $(STAMP_CASE)/input.txt | grep -x "case.sha: inputs unchanged"
+	test $$(date -r $(STAMP_CASE)/case.sha +%Y) = 2000
+	echo "second line" >> $(STAMP_CASE)/input.txt
+	scripts/content_stamp.sh $(STAMP_CASE)/case.sha $(STAMP_CASE)/input.txt | grep -x "case.sha: inputs changed"
+	test $$(date -r $(STAMP_CASE)/case.sha +%Y) != 2000
+	! scripts/content_stamp.sh $(STAMP_CASE)/case.sha $(STAMP_CASE)/input.txt $(MISSING_INPUT) \
+	  > $(STAMP_CASE)/missing.log 2>&1
+	grep "FAIL, missing input $(MISSING_INPUT)" $(STAMP_CASE)/missing.log
+	! scripts/content_stamp.sh $(STAMP_CASE)/case.sha > $(STAMP_CASE)/empty.log 2>&1
+	grep "FAIL, no input files given" $(STAMP_CASE)/empty.log
+	@echo "content stamp kept its date on the same content and failed on the missing inputs as it must"
 
 # Check the final GDS with the kit's rule deck, density included
 # The deck runs its tables as separate processes, each with the density's thread count,
@@ -247,7 +339,7 @@ check_floorplan_fails:
 	  --pads flow/pad_order --lef $(FLOORPLAN_LEFS) --chains tests/cases/scan_chains_bad.txt --utilization 52 \
 	  > $(BUILD)/check_floorplan_bad.log; test $$? -eq 1
 	cat $(BUILD)/check_floorplan_bad.log
-	for fault in "is not square" "edge holds" "macros may be R0 or MX only" "lacks a halo" \
+	for fault in "is not square" "is not the pad ring's minimum" "edge holds" "macros may be R0 or MX only" "lacks a halo" \
 	    "band beside the pads" "leave Metal1 to Metal5" "more than 8 apart" "are in no chain"; do \
 	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_bad.log || { echo "missed fault: $$fault"; exit 1; }; \
 	done
@@ -262,7 +354,7 @@ equivalence_place:
 	$(call ORFS_RUN,flow/scripts/write_netlist.tcl,write_netlist) ODB_NAME=3_place
 	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
 
-ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails equivalence
+ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
@@ -271,13 +363,20 @@ signoff_rtl:
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
-ci: tools_present signoff_rtl ci_flow signoff_early netlist_sims
+ci: tools_present content_stamp_fails signoff_rtl ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
 # Rebuild every stage to the filled GDS, then run the whole sign-off and the netlist checks
+# The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+FINAL_CHAINS = $(BUILD)/scan_chains_final.txt
+
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS)
-	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(RESULTS)/scan_chains.txt
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory scan_description SCAN_DESCRIPTION=$(FINAL_CHAINS) LAYOUT_RUN=final
+	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
+	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(FINAL_CHAINS)
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)
