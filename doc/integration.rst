@@ -41,6 +41,11 @@ Board connections
      - board JTAG chain
      - ``tdo`` floats outside Shift-DR and Shift-IR
 
+Keep the board's load on ``tdo`` at 9.5 pF or less, traces, connector and
+the next device's input together. Its tri-state pad is characterized only up
+to 10 pF at its pin, of which the pad itself takes 0.25 pF. Every other output
+is timed into 10 pF.
+
 The chip's inputs have no pull-ups. Give ``tms`` and ``tdi`` a pull-up where
 the JTAG chain can leave them undriven. On a card that does not use JTAG, tie
 ``tck`` low and ``tms`` and ``tdi`` high. The TAP then stays in reset after
@@ -197,42 +202,118 @@ Test access
 Scan
 ~~~~
 
-The SCAN instruction sets test mode. The scan pins share the line and packet
-buses as *Rapla-FRM interface*, section Test mode, lists them.
+The SCAN instruction (code 0010) puts the chip into test mode. Its 16 scan
+chains then take their inputs on ``line_data[15:0]`` and show their outputs
+on ``pkt_data[15:0]``, chain k from ``line_data[k]`` to ``pkt_data[k]``. Test
+mode lasts until the TAP passes Test-Logic-Reset or ``rst_n`` falls, so keep
+``rst_n`` high from the TAP sequence to the end of the test.
+
+To load SCAN, release ``rst_n`` and hold ``tms`` high for at least five rising
+edges of ``tck``, which leaves the TAP in Test-Logic-Reset. Then apply the
+sequence below. The TAP samples ``tms`` and ``tdi`` on the rising edge of
+``tck``, so change them after the falling edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 94
+   :widths: 14 12 12 62
 
-   * - Step
-     - Action
+   * - ``tck`` edge
+     - ``tms``
+     - ``tdi``
+     - TAP state after the edge
    * - 1
-     - Keep ``rst_n`` high throughout. A low ``rst_n`` resets the TAP and ends
-       test mode.
-   * - 2
-     - Shift SCAN into the instruction register, pass Update-IR and keep
-       ``tms`` low.
-   * - 3
-     - Shift with ``line_data[16]`` at 1, clocking ``line_clk``, ``sys_clk``
-       and ``ring_clk`` together at the shift rate of *Rapla-FRM
-       specification*, section Clocks and modes. Chain k takes its input
-       on ``line_data[k]`` and shows its output on ``pkt_data[k]``.
+     - 0
+     - 0
+     - Run-Test/Idle
+   * - 2, 3
+     - 1, 1
+     - 0
+     - Select-DR-Scan, Select-IR-Scan
    * - 4
-     - Capture with ``line_data[16]`` at 0 and the functional clock periods.
+     - 0
+     - 0
+     - Capture-IR
    * - 5
-     - Leave test mode by a TMS reset, and apply ``rst_n`` before normal use.
+     - 0
+     - 0
+     - Shift-IR, with 0001 captured in the instruction register
+   * - 6 to 9
+     - 0, 0, 0, 1
+     - 0, 1, 0, 0
+     - Shift-IR, then Exit1-IR after edge 9. ``tdo`` shows 1, 0, 0, 0
+       before these edges.
+   * - 10
+     - 1
+     - 0
+     - Update-IR. Test mode begins at the following falling edge.
+   * - 11
+     - 0
+     - 0
+     - Run-Test/Idle
 
-The layout flow writes the chain description together with the placed
-netlist. For each chain it gives the scan input and output pins, the number of
-flops and of lockup latches, and then the cells from scan in to scan out, each
-with its clock and edge. The description belongs to the netlist it was written
-with, so take it again after every layout run. The copy in
-``doc/scan_chains.txt`` belongs to the layout of run r06.
+Keep ``tms`` low afterwards. ``tck`` may then stop. Shift and capture as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``line_data[16]`` (scan enable)
+     - 1
+     - 0
+   * - ``line_clk``, ``sys_clk``, ``ring_clk``
+     - 25 MHz, in phase at the pins
+     - functional periods
+   * - ``line_data[15:0]``
+     - scan inputs, changed after the falling clock edge
+     - functional inputs
+   * - ``pkt_data[15:0]``
+     - scan outputs, strobed before the rising clock edge
+     - last cell of each chain
+   * - ``pkt_data[31:16]``, ``pkt_val``, ``pkt_sop``, ``pkt_eop``,
+       ``pkt_mod[1:0]``, ``pkt_err``
+     - toggle with their output flops, mask them
+     - mask them
+   * - ``rst_n``
+     - 1
+     - 1
+   * - ``tms``
+     - 0
+     - 0
+
+The multiplexer in front of the ``pkt_data[15:0]`` pads follows test mode and
+not the scan enable. In capture these pins therefore still show the last cell
+of each chain, and after the capture edge they show its captured value, which
+is the first bit to unload. The functional values of ``pkt_data[15:0]`` never
+reach the pins in test mode. Their output flops lie in the chains and are
+read by shifting. Every flop of a chain samples on the rising edge, and the
+lockup latches between clock domains add no shift cycle, so a chain of n
+flops loads and unloads in n shift cycles. The bit shifted in first ends in
+the last cell. Give a shorter chain leading fill bits.
+
+Leave test mode by a TMS reset, and apply ``rst_n`` before normal use.
+
+``doc/scan_chains.txt`` describes the chains of one layout. For each chain it
+gives the scan-in and scan-out pins, the number of flops and of lockup
+latches, and then the cells from scan in to scan out, each with the clock
+input that drives it and the edge or level on which it samples. It is traced net by
+net in the final layout database (``make scan_description LAYOUT_RUN=...``)
+and holds only for that layout, because placement decides the order. Its
+first line names the run it was traced in. Take it from the signed-off run,
+together with that run's netlist.
 
 BIST
 ~~~~
 
-BIST is started and read through the TAP.
+Two engines test the seven macros through their BIST ports with a March C-
+test, at the functional clocks. ``mbist_line`` runs on ``line_clk`` and tests
+port A of both elastic store macros. ``mbist_sys`` runs on ``sys_clk`` and
+tests the packet buffer, both ports of the descriptor FIFO and then port B of
+the elastic store, once the line engine has finished. You start both engines
+through the TAP and read their result in BIST_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -244,58 +325,296 @@ BIST is started and read through the TAP.
      - Keep ``rst_n`` high, and run ``line_clk`` and ``sys_clk`` at their
        functional periods.
    * - 2
-     - Load BIST. Each Update-IR that makes BIST current starts both engines.
+     - Load BIST (0011). The engines start at the falling edge of ``tck`` in
+       Update-IR. Every Update-IR with BIST starts them again from the
+       beginning.
    * - 3
-     - Load BIST_STATUS and read it through Capture-DR and Shift-DR until
-       bit 0 (done) is 1. In the testbench the run takes about 1 ms.
+     - Load BIST_STATUS (0100) and read its 16 bits until bit 0 (done) is 1.
+       At the functional clocks this takes 1.03 ms from step 2.
    * - 4
-     - Read bit 1 for any failure and bits [12:6] for the failing macro
-       (*Rapla-FRM interface*, section JTAG).
+     - Compare the value with 0x0015. Any other value with bit 0 set is a
+       failure, and bits [12:6] name the failing macros.
    * - 5
      - Apply ``rst_n`` before normal use, because BIST overwrites the
        memories.
 
-Hand-off views
---------------
+TAP sequences
+^^^^^^^^^^^^^
 
-The build makes the following views of the chip. The layout flow stops after
-placement at present, so the views that need the routed design are not built
-yet.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` is
+read before the rising edge. Instructions and data shift least significant
+bit first. Starting from Test-Logic-Reset, the following cycles load BIST.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 44 22
+   :widths: 14 10 10 66
 
-   * - View
+   * - ``tck`` cycle
+     - ``tms``
+     - ``tdi``
+     - State after the rising edge
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+   * - 2, 3
+     - 1, 1
+     - 0, 0
+     - Select-DR-Scan, Select-IR-Scan
+   * - 4, 5
+     - 0, 0
+     - 0, 0
+     - Capture-IR, Shift-IR
+   * - 6 to 9
+     - 0, 0, 0, 1
+     - 1, 1, 0, 0
+     - Shift-IR for three cycles, then Exit1-IR. ``tdo`` shows the captured
+       0001 meanwhile, bit 0 first.
+   * - 10
+     - 1
+     - 0
+     - Update-IR, and the engines start at the falling edge
+   * - 11
+     - 0
+     - 0
+     - Run-Test/Idle
+
+BIST_STATUS is loaded in the same way from Run-Test/Idle (cycles 2 to 11), with
+``tdi`` at 0, 0, 1, 0 in cycles 6 to 9. The status is then read by a data
+scan of 21 cycles. ``tms`` is 1, 0, 0 to reach Shift-DR, 0 for fifteen shift
+cycles and 1 for the sixteenth, then 1 for Update-DR and 0 for Run-Test/Idle.
+``tdo`` gives BIST_STATUS bit 0 before the first shift edge and bit 15
+before the last. The instruction stays current, so you can repeat the data
+scan alone while you poll. Loading BIST_STATUS does not start BIST.
+
+Algorithm
+^^^^^^^^^
+
+Each engine tests one port at a time. The six March C- elements are the
+following, with 0 and 1 standing for a data word and its complement.
+
+#. ascending, write 0
+#. ascending, read 0 and write 1
+#. ascending, read 1 and write 0
+#. descending, read 0 and write 1
+#. descending, read 1 and write 0
+#. ascending, read 0
+
+That is ten operations a word. The engine runs the elements twice, first with
+0 = 0x0000_0000 and then with 0 = 0x5555_5555, so that neighbouring bits
+also hold opposite values. Every write uses the full byte mask. Each read is
+compared two cycles after the macro has sampled it, and a mismatch sets the
+engine's sticky fail bit for that port. The engine does not stop on a
+failure, so the run time is the same for a good and a faulty chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 22 26
+
+   * - Macro
+     - Ports tested
+     - Words
+     - Engines
+     - BIST_STATUS bit
+   * - ``u_es_ram0``
+     - A, B
+     - 256
+     - line (A), system (B)
+     - [6]
+   * - ``u_es_ram1``
+     - A, B
+     - 256
+     - line (A), system (B)
+     - [7]
+   * - ``u_pb_ram0`` to ``u_pb_ram3``
+     - the single port
+     - 1024
+     - system
+     - [8] to [11]
+   * - ``u_df_ram``
+     - A, B
+     - 256
+     - system
+     - [12]
+
+The other bits are listed in *Rapla-FRM interface*, section JTAG. A fault in
+an elastic store macro is normally seen through both ports, so it sets the
+failed bits of both engines.
+
+Run time
+^^^^^^^^
+
+The run time of each engine follows from the sequence. Counted in rising edges
+of its clock from the toggle of the start in Update-IR, three edges take the
+start through the two-flop synchronizer and detect it. Each port then takes
+20 N + 5 edges for N words: one launch edge, 20 N operations for the two
+passes, three edges to drain the read compare and one edge in which the
+sequencer sees the port finish. The system engine spends one more edge
+waiting for the line engine before it tests the elastic store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 14 14
+
+   * - Engine
+     - Derivation
+     - Cycles
+     - Measured
+     - Cycles x period
+   * - line
+     - 3 + 2 (20 x 256 + 5)
+     - 10,253
+     - 10,253
+     - 131.9 us
+   * - system
+     - 3 + 4 (20 x 1024 + 5) + 4 (20 x 256 + 5) + 1
+     - 102,444
+     - 102,444
+     - 1024.4 us
+
+The measured counts are printed by ``make bist_netlist``, which counts the
+clock edges between the start toggle and each engine's done flop in the
+netlist simulation, and fails if they differ from the derived ones. The
+figures above come from that run on the placed netlist of the present layout
+(``3_place.v``), with the periods 12.86 ns and 10 ns. The done bits reach
+BIST_STATUS two ``tck`` cycles later through its synchronizers. The system
+engine reaches the elastic store after 92,193 cycles (922 us), so the line
+engine has finished by then unless ``line_clk`` is slower than about 90 ns.
+With a slower ``line_clk`` the system engine waits for it.
+
+Results
+^^^^^^^
+
+A passing run reads 0x0015, that is done, line engine done and system engine
+done. With one stuck cell in ``u_es_ram1`` and one in ``u_pb_ram2``, the
+netlist simulation of ``make bist_netlist_fails`` reads 0x04BF. Bits [5:0]
+are all set, so both engines have failed, and bits [7] and [10] name the two
+macros. In that run the cell at word 0x5A, bit 13 of ``u_es_ram1`` and the
+cell at word 0x2A7, bit 13 of ``u_pb_ram2`` always read 1.
+
+Hand-off views
+--------------
+
+The views of the chip are built from the final database of the layout with
+``make handoff``, all into ``build/handoff/``. A file ``SHA256SUMS`` there
+lists them. ``make handoff_check`` reads them back, and run r08
+(``runs/r08_handoff.rst``) records the last build and read-back. That run used
+a layout from before sign-off, so take the views only from a build of the
+signed-off database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - File
      - Format
-     - Content
-     - State
-   * - gate-level netlist
-     - Verilog
-     - the chip after synthesis, and after routing with the scan chains
-       stitched (``6_final.v``)
-     - built by ``make finish``
-   * - timing constraints
-     - SDC
-     - clocks, ports and crossings of the five timing modes
-     - available
-   * - scan chain description
-     - text
-     - the chains in shift order (section Scan)
-     - written with placement
-   * - layout
+     - Use
+   * - ``rapla_frm.gds``
      - GDSII
-     - the whole chip with its pads and macros, seal ring and fill
-     - built by ``make gds``
-   * - physical abstract
+     - the whole chip with pads, macros, seal ring and fill, for the mask
+       order and the bond diagram
+   * - ``rapla_frm.lef``
      - LEF
-     - the die outline, pads and blockages
-     - not built yet
-   * - timing model
+     - outline, bond pads and blockages, for package and board tools that
+       place the chip as one block
+   * - ``rapla_frm_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Liberty
-     - pin-to-pin timing of the chip at each corner
-     - not built yet
-   * - parasitics
+     - the chip's pin timing at each corner, for timing at the board
+   * - ``rapla_frm.v``
+     - Verilog
+     - the routed netlist with the scan chains stitched, for gate-level
+       simulation and for timing with the SPEF
+   * - ``rapla_frm_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - SPEF
-     - resistance and capacitance of the routed nets
-     - built by ``make finish`` (``6_final.spef``)
+     - parasitics of the routed nets, named by corner
+   * - ``rapla_frm_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_bist.sdc``, ``_jtag.sdc``
+     - SDC
+     - the constraints of each timing mode, for timing of the netlist
+   * - ``doc/scan_chains.txt``
+     - text
+     - the scan chains in shift order (section Scan)
+   * - ``doc/pinout.rst``, ``doc/pinout.csv``
+     - table
+     - every pad with its signal, direction, cell, edge and bond pad
+       centre, for the package and the board
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core
+     - Pads
+     - Temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typ
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C (the SRAMs' view -55 C)
+
+Abstract
+~~~~~~~~
+
+Each signal pin is its bond pad, 70 by 70 um on TopMetal2. The supply pins
+``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` have one port for each of their pads.
+Every routing layer is blocked over the whole die, and TopMetal2 everywhere
+but the bond pads. The abstract carries no antenna figures and no passivation
+opening, because the technology LEF has no such layer. Take the openings and
+the seal ring from the GDS.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models hold the functional mode alone. Each corner's model was written in
+a process of its own from the final database, its SPEF and the functional SDC
+without the board drivers, so the board's drivers and loads are yours to
+give. The output tables run from the pad's own capacitance (1.6 pF, on
+``tdo`` 1.9 pF) to 30 pF (on ``tdo`` 10 pF). ``pkt_clk`` appears as an arc
+from ``sys_clk``.
+
+The models have no power or leakage figures and no inner timing, and they
+drop every exception with ``-to`` or ``-through``. As a result
+``line_data[15:10]``, which are scan inputs, show setup arcs to ``sys_clk``
+that the chip's own constraints bound with a 20 ns maximum delay. In
+functional use, set these arcs false at the board. Time the scan modes with
+the netlist.
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist leaves out the cells without a logic function: fill cells, bond
+pads, pad corners and pad fillers, and the antenna diodes. The SPEF still
+names the pins of the bond pads and antenna diodes, so a reader warns about
+them. The platform has a single extraction rule file with one model, so the
+three SPEF files are copies of one extraction and hold no spread of
+resistance or capacitance between corners. Sign-off extracts its own
+parasitics at maximum and minimum RC.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC joins the files that sign-off reads for that mode, in their
+order. Its first line names them. A line above them propagates the clocks of
+the routed trees. The files use Tcl (``if``, ``proc`` and queries), so read
+them with a timer that runs Tcl, on the flat netlist.
+
+Read-back
+~~~~~~~~~
+
+``make handoff_check`` reads the abstract with each model on a board that
+holds only the chip, and times that board with the functional SDC. It then
+times the netlist in every mode at every corner from the SDC and SPEF views,
+and fails on a missing or unreadable view, on a pin that the abstract and a
+model do not share, on a mode without clocks, on a net with a load but no
+parasitics, and on a register without a clock. Slack is reported there but
+judged only by sign-off. ``make handoff_check_fails`` shows each of these
+faults on a broken view from ``tests/cases/``.
