@@ -154,6 +154,21 @@ foreach cluster $clusters {
   incr leaf_index
 }
 
+# Drop the buffers at the far end of the trunk that no leaf hangs on
+# The last buffer stands at the trunk's end, beyond the mean of most clusters, and can be
+# left with nothing to drive.
+while {[llength $trunk] > 1} {
+  set last [lindex $trunk end 0]
+  set net [[$last findITerm X] getNet]
+  if {[llength [$net getITerms]] > 1} {
+    break
+  }
+  puts "Line clock trunk: [$last getName] drives nothing and is removed."
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $net
+  set trunk [lrange $trunk 0 end-1]
+}
+
 # Check the fanout of every trunk net
 foreach entry $trunk {
   set net [[[lindex $entry 0] findITerm X] getNet]
