@@ -972,7 +972,10 @@ start pulse is synchronized into each domain). ``mbist_line`` tests the elastic
 store through port A. ``mbist_sys`` then tests it through port B, not while
 port A is under test, and tests the four packet buffer macros and both ports of
 the descriptor FIFO. The BIST_STATUS instruction reads the result. BIST
-overwrites the macros. Apply ``rst_n`` before you pass traffic again. BIST is
+overwrites the macros. The packet bus is undefined while BIST runs, because a
+packet that is being read takes its words and lengths from the macros under
+test, so ignore it until ``rst_n`` has been applied. Apply ``rst_n`` before
+you pass traffic again. BIST is
 simulated on the final netlist.
 
 JTAG
