@@ -371,12 +371,17 @@ clean_flow:
 # Rebuild every stage to the filled GDS, then run the whole sign-off and the netlist checks
 # The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
+# The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
+# the copies in doc/.
 SIGNOFF_FLAGS ?=
-FINAL_CHAINS = $(BUILD)/scan_chains_final.txt
 
-signoff: gds
+.PHONY: layout_run_named
+layout_run_named:
+	$(call REQUIRE_RUN,the tester views)
+
+signoff: layout_run_named gds
+	$(MAKE) --no-print-directory tester_views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory scan_description SCAN_DESCRIPTION=$(FINAL_CHAINS) LAYOUT_RUN=final
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
-	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(FINAL_CHAINS)
+	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)

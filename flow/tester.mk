@@ -1,6 +1,6 @@
 # Pinout and tester descriptions of the signed-off chip
 
-.PHONY: pinout check_pinout check_pinout_fails scan_description scan_description_fails readme_picture ci_tester
+.PHONY: tester_views pinout check_pinout check_pinout_fails scan_description scan_description_fails readme_picture ci_tester
 
 # Name the layout run that the generated files describe, e.g. LAYOUT_RUN=r07
 LAYOUT_RUN ?=
@@ -11,10 +11,14 @@ PINOUT_DEF ?= $(FINAL)/6_final.def
 PINOUT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 PINOUT = python3 scripts/pinout.py
 
+PINOUT_RST ?= doc/pinout.rst
+PINOUT_CSV ?= doc/pinout.csv
+
 pinout:
 	$(call REQUIRE_RUN,$(PINOUT_DEF))
+	@mkdir -p $(dir $(PINOUT_RST)) $(dir $(PINOUT_CSV))
 	$(PINOUT) write --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --run $(LAYOUT_RUN) \
-	  --output doc/pinout.rst --csv doc/pinout.csv
+	  --output $(PINOUT_RST) --csv $(PINOUT_CSV)
 
 check_pinout:
 	$(PINOUT) check --def $(PINOUT_DEF) --lef $(PINOUT_LEFS) --pads flow/pad_order
@@ -66,3 +70,11 @@ ci_tester:
 	$(MAKE) --no-print-directory check_pinout check_pinout_fails PINOUT_DEF=$(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory scan_description scan_description_fails SCAN_DATABASE=$(RESULTS)/3_place.odb \
 	  SCAN_DESCRIPTION=$(BUILD)/scan_chains_placed.txt LAYOUT_RUN=placed
+
+# Write the pinout and the chain description of the final layout into the build
+# Sign-off compares them with the committed copies in doc/.
+TESTER_VIEWS = $(BUILD)/tester
+
+tester_views:
+	$(MAKE) --no-print-directory pinout PINOUT_RST=$(TESTER_VIEWS)/pinout.rst PINOUT_CSV=$(TESTER_VIEWS)/pinout.csv
+	$(MAKE) --no-print-directory scan_description SCAN_DESCRIPTION=$(TESTER_VIEWS)/scan_chains.txt

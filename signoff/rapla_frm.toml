@@ -148,6 +148,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to another"
 
+# Tester views, written by make signoff from the final database
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "$build/tester/pinout.csv"
+
+[[rebuilt]]
+committed = "doc/scan_chains.txt"
+built = "$build/tester/scan_chains.txt"
+
 # Power from the workload run
 [power]
 workload = "test=workload"
