@@ -69,10 +69,12 @@ report(f"fill area {inside.area() * layout.dbu ** 2 / 1e6:.3f} mm2 inside the se
 # The kit allows Activ fill up to 5 um wide and GatPoly fill that crosses it with an end
 # cap. Every tile keeps 1.1 um, the larger spacing that either layer asks for, from the
 # outline of every cell, since only the cells hold Activ, GatPoly, contacts and wells,
-# and from the seal ring's device layers, which reach inside its own edge.
+# and from the seal ring's device layers, which reach inside its own edge. Bars of 2.0 um
+# bring GatPoly over the kit's global 15 %, which bars of 1.4 um missed by 0.16 points on
+# the 2,560 um die.
 square = 5.0
 cap = 0.3
-bar = 1.4
+bar = 2.0
 tile = fill_cell("fill_activ_tile", [
     ((1, 22), db.Box(0, 0, um(square), um(square))),
     ((5, 22), db.Box(-um(cap), um((square - bar) / 2), um(square + cap), um((square + bar) / 2))),
