@@ -164,14 +164,16 @@ def check_core(design, settings, sizes, target):
     return core
 
 
-def pad_edge(component, die):
-    x = component["x"] - die[0]
-    y = component["y"] - die[1]
+def pad_edge(component, die, sizes):
+    # Judge by the pad's centre, since the pads next to a corner abut it
+    box = box_of(component, sizes)
+    x = (box[0] + box[2]) / 2 - die[0]
+    y = (box[1] + box[3]) / 2 - die[1]
     distances = {"south": y, "north": die[3] - die[1] - y, "west": x, "east": die[2] - die[0] - x}
     return min(distances, key=distances.get)
 
 
-def check_pads(design, order):
+def check_pads(design, order, sizes):
     print("Checking the pads")
     die = design["die"]
     found = {edge: [] for edge in EDGE_PADS}
@@ -181,7 +183,7 @@ def check_pads(design, order):
                 fault(f"pad {component['name']} is not placed")
                 continue
             name = re.split(r"[./]", component["name"])[0]
-            edge = pad_edge(component, die)
+            edge = pad_edge(component, die, sizes)
             along = component["x"] if edge in ("south", "north") else component["y"]
             found[edge].append((along, name[len("u_pad_"):] if name.startswith("u_pad_") else name))
     for edge, count in EDGE_PADS.items():
@@ -353,7 +355,7 @@ def main():
     order = read_pad_order(arguments.pads)
 
     core = check_core(design, settings, sizes, arguments.utilization)
-    check_pads(design, order)
+    check_pads(design, order, sizes)
     check_macros(design, sizes, core)
     check_layers(design, settings)
     if arguments.chains:
