@@ -475,8 +475,8 @@ waiting for the line engine before it tests the elastic store.
 The measured counts are printed by ``make bist_netlist``, which counts the
 clock edges between the start toggle and each engine's done flop in the
 netlist simulation, and fails if they differ from the derived ones. The
-figures above come from that run on the placed netlist of the present layout
-(``3_place.v``), with the periods 12.86 ns and 10 ns. The done bits reach
+figures above come from that run on the final netlist of the signed-off
+layout (run r10), with the periods 12.86 ns and 10 ns. The done bits reach
 BIST_STATUS two ``tck`` cycles later through its synchronizers. The system
 engine reaches the elastic store after 92,193 cycles (922 us), so the line
 engine has finished by then unless ``line_clk`` is slower than about 90 ns.
@@ -498,9 +498,9 @@ Hand-off views
 The views of the chip are built from the final database of the layout with
 ``make handoff``, all into ``build/handoff/``. A file ``SHA256SUMS`` there
 lists them. ``make handoff_check`` reads them back, and run r08
-(``runs/r08_handoff.rst``) records the last build and read-back. That run used
-a layout from before sign-off, so take the views only from a build of the
-signed-off database.
+(``runs/r08_handoff.rst``) records their build and read-back from the
+database of the signed-off run r10. Take the views only from a build of the
+signed-off commit.
 
 .. list-table::
    :header-rows: 1
