@@ -75,3 +75,39 @@ of both corners.
      - none
      - 418 (fill near the east edge)
      - 33,223 cells, 43.3%
+   * - `r07 <r07_pad_ring_outline.rst>`_
+     - 47e33ec
+     - whole sign-off on the 2,560 um die
+     - +0.619 (all modes and corners)
+     - 0
+     - +0.102 (fast)
+     - none
+     - 1 (global GatPoly density 14.842%)
+     - 32,974 cells, 45.6%
+   * - `r08 <r08_handoff.rst>`_
+     - 542c536 (database of r10)
+     - hand-off views of the final database, read back
+     - +0.739 in func, +0.345 on the rst_n bound in capture and shift (netlist read-back, slow)
+     - 0
+     - +0.112 (fast)
+     - not run
+     - not run
+     - same layout as r10
+   * - `r09 <r09_rebuilds.rst>`_
+     - 5244dba with the new Makefile
+     - rebuilds from restored builds, to the filled GDS
+     - as r05
+     - 0
+     - as r05
+     - not run
+     - not run
+     - as r05
+   * - `r10 <r10_signoff.rst>`_
+     - 542c536
+     - make signoff from an empty build: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0
+     - 33,091 cells, 45.7%

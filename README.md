@@ -9,39 +9,63 @@ configures it and reads its statistics. Full scan, BIST on all seven SRAMs and
 an IEEE 1149.1 TAP make it testable. The design is laid out flat as one level,
 `rapla_frm`, in a ring of 95 pads.
 
-![Final layout](doc/layout.png)
+![Layout of run r10, cells shaded by unit](doc/layout.png)
 
-The design is **not signed off**. A whole sign-off run on the routed, sealed
-and filled GDS (run r06) passed every check but two, which stand in
-`signoff/pending`: DRC markers in the fill near the die's east edge, and the
-load on `tdo`'s tri-state pad. The RTL is frozen (see below).
+The picture shows the signed-off layout with fill and routing hidden and the
+cells shaded by unit: line core green, elastic store reader blue, POS engine
+yellow, packet core cyan, register ring and register blocks magenta, TAP and
+BIST red.
+
+**Release 1.0.** `make signoff LAYOUT_RUN=r10 SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 542c536, with an empty build folder and 6 threads,
+rebuilt the chip from the RTL to the filled GDS and gave **SIGNOFF PASS** for
+`rapla_frm` (30 checks passed, run r10). The scan shift, BIST, TAP,
+four-state and clock tree scripts passed on that run's final netlist and
+database. The release run (`signoff run signoff/rapla_frm.toml --release`) on
+the same build, at commit 7ff8721, which adds that run's record, also gave
+**SIGNOFF PASS** (31 checks, the record check among them). Release 1.0 is
+that commit. Later commits change only documents.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit that made them. Slack is
-the worst over the five modes (func, shift, capture, bist, jtag) at the slow,
-typical and fast corners, with extracted parasitics, 5% derates and the
-specified uncertainty.
+All figures are from run r10 (`runs/r10_signoff.rst`). Slack is the worst over
+the five modes (func, shift, capture, bist, jtag) at the slow, typical and
+fast corners, with extracted parasitics, 5% derates and the specified
+uncertainty.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.731 ns worst (sys_clk) | r06 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.110 ns worst (fast corner) | r06 |
-| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode (slack and sdc checks) | r06 |
-| Modes | func, shift, capture, bist, jtag | all timed and met | r06 |
-| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 3.083 / 0.264 ns, sys_clk 2.495 / 0.190 ns at the slow corner | r06 |
-| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 7 lockup latches; shift simulated through every chain on the final netlist | r06 |
-| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist, 0x04bf with stuck cells | r06 |
-| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,610 um, core 1,848 um (the ring's minimum), 43.3% used | r06 |
-| Cells | about 31,000 | 33,223 placed (24,527 synthesized) | r06 |
-| Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s | r06 |
-| Static IR drop | 1.6% at the workload's power | 0.145% at 104.8 mW | r06 |
-| Routing, LVS, antennas | clean | clean | r06 |
-| DRC with density | clean | 418 markers in fill near the east edge | r06 |
-| Pad loads | 10 pF on every port | tdo: 10.25 pF where its pad's tables end at 10 pF | r06 |
+| Target | Specification | Measured |
+|---|---|---|
+| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.668 ns worst (packet buffer read, slow corner) |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.098 ns worst (fast corner) |
+| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.700 ns, hold +0.322 ns |
+| Modes | func, shift, capture, bist, jtag | all timed and met |
+| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.273 ns, sys_clk 2.799 / 0.284 ns, ring_clk 1.986 / 0.095 ns, tck 2.037 / 0.123 ns (slow corner, from the pad) |
+| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 8 lockup latches; shift simulated through every chain on the final netlist |
+| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells); IDCODE, BYPASS and tdo high impedance checked |
+| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.7% used |
+| Cells | about 31,000 (limit 62,000) | 24,528 synthesized, 33,091 placed |
+| Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
+| Static IR drop | 1.6% at the workload's power | 0.146% (VSS) at 104.4 mW |
+| Routing, LVS, antennas | clean | clean |
+| DRC with density | clean | clean (the kit's extra rules: see run r10) |
+| Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
 not apply to it.
+
+## Hand-off views
+
+| View | Built by | Where |
+|---|---|---|
+| GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make handoff` (read back by `make handoff_check`) | `build/handoff/` |
+| Pinout | `make pinout LAYOUT_RUN=...` | `doc/pinout.rst`, `doc/pinout.csv` |
+| Scan chain description | `make scan_description LAYOUT_RUN=...` | `doc/scan_chains.txt` |
+| Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
+
+`doc/integration.rst` says what each view is for and what it leaves out.
+Run r08 records the views of the signed-off database and their read-back.
+Sign-off holds the committed pinout and chain description equal to those that
+`make signoff` writes from the final database.
 
 ## RTL freeze
 
@@ -66,7 +90,7 @@ be a link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the floorplan and constraint checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST and four-state simulations of the placed netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
 | `make synth` | synthesis of the full chip |
 | `make place` | the layout through placement |
 | `make timing` | placed timing reports |
@@ -74,14 +98,70 @@ be a link to a folder elsewhere.
 | `make check_floorplan` | the floorplan, pad, macro, layer and scan chain targets |
 | `make equivalence` | the synthesized and placed netlists against the RTL |
 | `make cts grt route finish gds` | clock trees, routing, the ECO and final stage, and the GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout to the GDS, then the whole sign-off run and the netlist simulations |
-| `make netlist_sims` | scan shift, BIST and four-state simulations on a netlist |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
+| `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
+| `make handoff handoff_check` | the hand-off views of the final database, and their read-back |
+| `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
+
+Each stage restarts only when the content of its inputs changes (run r09), so
+a fresh checkout over a restored build redoes only what changed. To repeat
+release 1.0, check out its commit, empty `build/` and run
+`make signoff LAYOUT_RUN=r10`. The committed pinout and chain description
+name run r10, so a rebuild under another run name fails sign-off's `rebuilt`
+check by design.
+
+## Open items
+
+- The kit's rule deck with its extra rules, run on the release GDS (run r10),
+  finds 164 Cnt.b markers (contacts 0.175 um apart, 0.18 um required) where
+  the east side of an I/O supply pad, in the pad's own orientation, abuts the
+  next pad: `u_pad_iovdd_south`, `u_pad_iovss_south`, `u_pad_iovdd_east` and
+  `u_pad_iovss_east`, 41 each. Sign-off reads no contact inside a pad and
+  passes. The pads abut because 24 pads fill the edge of the 2,560 um die
+  exactly. A 1 um I/O filler beside each of the four pads would clear them,
+  but would widen the die to 2,562 um, over the specification's 2,560 um. The
+  north edge, where these pads meet `sg13g2_IOPadVss` and
+  `sg13g2_IOPadIOVdd`, has none, so an order of I/O VSS, I/O VDD and core VSS
+  on the south and east edges would likely clear them at 2,560 um. That
+  changes the pinout and has not been tried. The same deck also finds the
+  1,178 Pad.fR markers where each bond pad meets its pad cell, which sign-off
+  does not count.
+- `jtag_tap` is kept out of mutation. Verilator 5.046, which the mutation
+  flow uses, compiles one term of the TAP's next state in the mutated netlist
+  into a value that is computed only at time zero, because the testbench
+  drives TMS through a virtual interface. With no mutant on, the jtag run then
+  fails there, while the same netlist passes with Verilator's DFG pass off and
+  the RTL passes in Verilator and in four-state simulation. The reason stands
+  in `signoff/rapla_frm.toml` and starts with `tool:`.
+- Eight mutants survive (26 of 30 and 16 of 20 are caught, against bars of
+  85% and 70%). The following is read from the RTL and not shown by a test.
+  Three take the reset from a register that is written before it is read
+  (`pos_descramble.out_flush`, `sram_2p_256x32.a_capture`,
+  `spe_extract.payload_valid`), and one changes test-mode logic that the
+  testbench does not run (the capture gate of `sram_1p_1024x32`). One lets the
+  packet writer also write bank 1 on an even address, which the odd word
+  overwrites a cycle later, so it costs the reader cycles only. Two look
+  equivalent (the B2 counter's increment, which adds zero when there is no
+  error, and the elastic store's read address, which follows the read pointer
+  anyway). One is a gap in the testbench: no run puts J1 into H3 during a
+  negative justification, so inverting `ptr_interp.j1_in_h3` is not seen.
+  None has a better test yet.
+- The platform has one extraction rule file, so the three SPEF views are one
+  extraction under three names. Sign-off scales it to maximum and minimum RC
+  itself.
+- The Liberty models hold the functional mode only and drop exceptions with
+  `-to` or `-through` (`doc/integration.rst`, section Hand-off views).
+- The packet bus is undefined while BIST runs (`doc/specification.rst`,
+  section BIST).
 
 ## Documents
 
 - `doc/specification.rst`: the chip's specification, with its floorplan and clocking
 - `doc/interface.rst`: pins, registers, the ring frame, the packet bus and the test access
-- `doc/integration.rst`: notes for board and test integration
+- `doc/integration.rst`: notes for board and test integration, the tester's
+  scan and BIST instructions, and the hand-off views
+- `doc/pinout.rst`: the pinout of the signed-off layout
+- `doc/scan_chains.txt`: the scan chains of the signed-off layout
 - `doc/design_review.rst`: the review of the plan and where each case is covered
 - `runs/runs.rst`: the runs and their records
 - `tools/README.rst`: the tools, their versions and which one runs each step
