@@ -47,7 +47,7 @@ uncertainty.
 | Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
 | Static IR drop | 1.6% at the workload's power | 0.146% (VSS) at 104.4 mW |
 | Routing, LVS, antennas | clean | clean |
-| DRC with density | clean | clean (the kit's extra rules: see run r10) |
+| DRC with density | clean | 0 markers in sign-off; the kit's full deck also finds 164 Cnt.b markers where four I/O supply pads abut (see Open items) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
