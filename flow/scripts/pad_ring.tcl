@@ -70,7 +70,13 @@ foreach edge $edges {
     }
     set pad [dict get $pads u_pad_$name]
     set location [expr {round($row_start + $gap * ($index + 1) + $::env(IO_WIDTH) * $index)}]
-    place_pad -row IO_[string toupper $edge] -location $location [$pad getName]
+
+    # Mirror the I/O supply pads of IOVDD
+    # Their contacts come within 0.085 um of one side, and a pad abutting that side breaks the
+    # kit's contact spacing of 0.18 um unless it is an output pad. Mirrored, that side meets the
+    # neighbour's side that keeps its contacts away, so the ring stays clean without fillers.
+    set mirror [expr {[[$pad getMaster] getName] == "sg13g2_IOPadIOVdd" ? "-mirror" : ""}]
+    place_pad -row IO_[string toupper $edge] -location $location {*}$mirror [$pad getName]
     incr index
   }
 }
