@@ -476,7 +476,7 @@ The measured counts are printed by ``make bist_netlist``, which counts the
 clock edges between the start toggle and each engine's done flop in the
 netlist simulation, and fails if they differ from the derived ones. The
 figures above come from that run on the final netlist of the signed-off
-layout (run r10), with the periods 12.86 ns and 10 ns. The done bits reach
+layout (runs r10 and r11, which share it), with the periods 12.86 ns and 10 ns. The done bits reach
 BIST_STATUS two ``tck`` cycles later through its synchronizers. The system
 engine reaches the elastic store after 92,193 cycles (922 us), so the line
 engine has finished by then unless ``line_clk`` is slower than about 90 ns.
@@ -499,8 +499,8 @@ The views of the chip are built from the final database of the layout with
 ``make handoff``, all into ``build/handoff/``. A file ``SHA256SUMS`` there
 lists them. ``make handoff_check`` reads them back, and run r08
 (``runs/r08_handoff.rst``) records their build and read-back from the
-database of the signed-off run r10. Take the views only from a build of the
-signed-off commit.
+database of the signed-off run r10, and again from that of the release run
+r11. Take the views only from a build of the signed-off commit.
 
 .. list-table::
    :header-rows: 1

@@ -216,3 +216,14 @@ SDC views were read by the router's timer alone, and no board tool read the
 abstract. The hand-off netlist is a copy of ``6_final.v``, which r10
 simulated, but the copy itself was not simulated. The views were not rebuilt
 a second time to show that they repeat.
+
+Repeated on the release database
+--------------------------------
+
+The release layout of r11 differs from that of r10 only in three mirrored
+IOVDD pads. ``make -j3 handoff`` and ``make -j3 handoff_check`` were run again
+in the checkout of r11 after its sign-off. The read-back ended with exit code
+0, and the abstract, the three timing models and the netlist came out byte for
+byte equal to the views above. Only the GDS differs::
+
+    26fbf987ef5a683fca8b8655ec129728de0baec988a59428e12595eea33a6c4f  rapla_frm.gds

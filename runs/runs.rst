@@ -111,3 +111,12 @@ of both corners.
      - none
      - 0
      - 33,091 cells, 45.7%
+   * - `r11 <r11_release.rst>`_
+     - 589a3aa
+     - make signoff with the release bars, IOVDD pads mirrored: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0; the kit's contact table clean on the pad ring
+     - 33,091 cells, 45.7%
