@@ -237,10 +237,10 @@ finished tables found two kinds of marker:
      - Place
    * - Cnt.b, contact spacing 0.18 um
      - 164
-     - the east side, in the pad's own orientation, of ``u_pad_iovdd_south``,
-       ``u_pad_iovss_south``, ``u_pad_iovdd_east`` and ``u_pad_iovss_east``,
-       41 each, where a contact 0.085 um inside the I/O supply pad faces one
-       0.09 um inside the next pad
+     - reported by the deck for the cell variants of the I/O supply pads,
+       41 each; run r11 places them at the three abutments of an IOVDD pad
+       with its I/O VSS pad, where a contact 0.085 um inside the IOVDD pad
+       faces one 0.09 um inside the next pad
    * - Pad.fR, recommended spacing of a bond pad to its pad cell (Metal2 to
        TopMetal2)
      - 1,178
@@ -249,10 +249,7 @@ finished tables found two kinds of marker:
 Sign-off counts neither, because it reads no cut inside the kit's pads and
 leaves out markers where a bond pad meets its pad cell. The Cnt.b markers came
 with the abutting pads of the 2,560 um die: the r05 layout, with fillers
-between all pads, had none. On the north edge the same two pads meet an
-``sg13g2_IOPadVss`` and an ``sg13g2_IOPadIOVdd`` and give no marker, while on
-the south and east edges they meet an ``sg13g2_IOPadIOVss``, an
-``sg13g2_IOPadIn`` and an ``sg13g2_IOPadOut30mA``. They are not fixed. A 1 um
-filler beside each of the four pads would widen the die to 2,562 um, over the
-specification's goal of 2,560 um, and reordering the supply pads of those two
-edges changes the pinout. Both stand as open items in the README.
+between all pads, had none. A 1 um filler beside each
+pad would widen the die to 2,562 um, over the specification's goal of
+2,560 um. Run r11 locates the markers and clears them by mirroring the IOVDD
+pads.

@@ -119,10 +119,10 @@ check by design.
   finished tables found 164 Cnt.b markers where the IOVDD pads abut their
   neighbours, which r11 fixes by mirroring those pads, and the 1,178 Pad.fR
   markers where each bond pad meets its pad cell, which sign-off does not
-  count, and 2,528 off-grid Metal1 pin shapes inside the kit's cells (the
-  1024x32 SRAM and the 30 mA output pads). The maximal rule set, which holds
-  the extra rules, was stopped unfinished after 3 hours 27 minutes, so the
-  extra rules themselves are unjudged (run r11).
+  count, and 2,528 off-grid Metal1 pin shapes, which r05 found inside the
+  kit's 1024x32 SRAM and 30 mA output pads. The pin table and the maximal rule
+  set, which holds the extra rules, were stopped unfinished after 3 hours 27
+  minutes, so the extra rules themselves are unjudged (run r11).
 - `jtag_tap` is kept out of mutation. Verilator 5.046, which the mutation
   flow uses, compiles one term of the TAP's next state in the mutated netlist
   into a value that is computed only at time zero, because the testbench
