@@ -56,12 +56,14 @@ $(HANDOFF)/$(DESIGN)_%.sdc: signoff/$(DESIGN).toml $(wildcard flow/constraints/*
 	  echo; echo "# Propagate the routed clock trees"; echo "set ::clock_tree_built 1"; \
 	  for file in $(call MODE_SDC,$*); do echo; echo "# $$file"; cat $$file; done; } > $@
 
-# Leave the board's drivers out of the models
+# Leave the board's drivers out of the models, and add the model's own constraints
 # The board that uses a model gives its own drivers, and a driving cell on a clock port
 # can go into every arc of the model.
-$(HANDOFF_WORK)/$(DESIGN)_func_model.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
+MODEL_CONSTRAINTS ?= flow/handoff_model.sdc
+
+$(HANDOFF_WORK)/$(DESIGN)_func_model.sdc: $(HANDOFF)/$(DESIGN)_func.sdc $(MODEL_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $< > $@
+	{ grep -v '^set_driving_cell' $<; echo; echo "# $(MODEL_CONSTRAINTS)"; cat $(MODEL_CONSTRAINTS); } > $@
 
 # Write each corner's model in a session of its own
 $(HANDOFF)/$(DESIGN)_%.lib: $$(HANDOFF_FROM)/6_final.odb $(HANDOFF)/$(DESIGN)_%.spef \
@@ -130,4 +132,11 @@ handoff_check_fails:
 	! $(MAKE) --no-print-directory handoff_timing_jtag_slow HANDOFF_CHECK=$(BUILD)/handoff_bad \
 	  CHECK_SPEF=tests/cases/handoff_one_net.spef > $(BUILD)/handoff_bad_spef.log 2>&1
 	grep "FLW-0243" $(BUILD)/handoff_bad_spef.log
+	$(MAKE) --no-print-directory $(BUILD)/handoff_bad/views/$(DESIGN)_slow.lib HANDOFF=$(BUILD)/handoff_bad/views \
+	  HANDOFF_WORK=$(BUILD)/handoff_bad/work MODEL_CONSTRAINTS=tests/cases/handoff_model_case_only.sdc \
+	  > $(BUILD)/handoff_bad_model.log 2>&1
+	! $(MAKE) --no-print-directory handoff_views_slow HANDOFF_CHECK=$(BUILD)/handoff_bad \
+	  CHECK_LIB=$(BUILD)/handoff_bad/views/$(DESIGN)_slow.lib \
+	  CHECK_BOARD_SDC=$(BUILD)/handoff_bad/work/$(DESIGN)_func_model.sdc >> $(BUILD)/handoff_bad_model.log 2>&1
+	grep "FLW-0245.*sys_clk setup.*line_data" $(BUILD)/handoff_bad_model.log
 	@echo "hand-off read-back failed on each broken view as it must"

@@ -67,7 +67,7 @@ check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints >
 set open_ports [regexp -all -line {^  \S} [read [open $setup_report]]]
 
 # Report each group's worst slack
-set lines [group_slack_lines $check_corner]
+set lines [group_slack_lines $check_corner [group_worst_paths $check_corner]]
 if {[llength $lines] == 0} {
   utl::error FLW 244 "No path is timed in $mode mode at the $check_corner corner."
 }

@@ -117,16 +117,27 @@ link_design board
 # Time the board with the constraints that made the model
 # Constraints on the chip's inner pins find nothing here and only warn.
 read_sdc $::env(CHECK_BOARD_SDC)
-set slack_lines [group_slack_lines $check_corner]
-if {[llength $slack_lines] == 0} {
+set groups [group_worst_paths $check_corner]
+if {[llength $groups] == 0} {
   utl::error FLW 239 "[file tail $::env(CHECK_LIB)] times no path on the board."
 }
-lappend lines [format "%-6s %-13s %9s %9s" corner group setup hold] {*}$slack_lines
+lappend lines [format "%-6s %-13s %9s %9s" corner group setup hold] {*}[group_slack_lines $check_corner $groups]
+foreach line $lines {
+  puts "Check $check_corner: $line"
+}
+
+# Require the board to meet setup and hold in the mode that the model holds
+set failing [failing_checks $groups]
+foreach failure $failing {
+  puts "Check $check_corner: fails $failure"
+}
+if {[llength $failing]} {
+  utl::error FLW 245 "[file tail $::env(CHECK_LIB)] fails timing on the board: [join $failing {, }]."
+}
 
 set report [open $::env(CHECK_REPORT).part w]
 foreach line $lines {
   puts $report $line
-  puts "Check $check_corner: $line"
 }
 close $report
 file rename -force $::env(CHECK_REPORT).part $::env(CHECK_REPORT)
