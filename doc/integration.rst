@@ -497,10 +497,11 @@ Hand-off views
 
 The views of the chip are built from the final database of the layout with
 ``make handoff``, all into ``build/handoff/``. A file ``SHA256SUMS`` there
-lists them. ``make handoff_check`` reads them back, and run r08
-(``runs/r08_handoff.rst``) records their build and read-back from the
-database of the signed-off run r10, and again from that of the release run
-r11. Take the views only from a build of the signed-off commit.
+lists them. ``make handoff_check`` reads them back. Run r08 records their
+build and read-back from the database of the signed-off run r10, and again
+from that of the release run r11. Run r12 records the timing models as they
+are now written, from the database of r11. Take the views only from a build
+of the signed-off commit.
 
 .. list-table::
    :header-rows: 1
@@ -581,12 +582,22 @@ give. The output tables run from the pad's own capacitance (1.6 pF, on
 ``tdo`` 1.9 pF) to 30 pF (on ``tdo`` 10 pF). ``pkt_clk`` appears as an arc
 from ``sys_clk``.
 
-The models have no power or leakage figures and no inner timing, and they
-drop every exception with ``-to`` or ``-through``. As a result
-``line_data[15:10]``, which are scan inputs, show setup arcs to ``sys_clk``
-that the chip's own constraints bound with a 20 ns maximum delay. In
-functional use, set these arcs false at the board. Time the scan modes with
-the netlist.
+The models have no power or leakage figures and no inner timing. The model
+writer leaves out every exception with ``-to`` or ``-through``, and in the
+functional SDC one of them covers pin paths: the 20 ns bound on the scan data
+inputs of chains that start outside the line domain, which ``line_data[15:10]``
+feed in the system domain. Holding test mode low does not remove these checks
+either, because the kit's scan flop checks its scan data pin whatever scan
+enable holds. The models are therefore written with every scan data check
+disabled, by the constraints in ``flow/handoff_model.sdc``, which the hand-off
+step adds to the functional SDC. This is what the functional mode means, since
+scan enable is low and no scan data pin captures. Each input pin then has
+arcs only to the clock of its own input delay, and ``rst_n`` keeps its 10 ns
+bound, which has no ``-to``. Time the scan modes with the netlist.
+
+An input pin of a model shows about 1.86 pF, which is the pad cell's pin and
+the 1.62 pF that the SPEF gives its net (section Netlist timing against
+sign-off).
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -611,10 +622,63 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff_check`` reads the abstract with each model on a board that
-holds only the chip, and times that board with the functional SDC. It then
-times the netlist in every mode at every corner from the SDC and SPEF views,
-and fails on a missing or unreadable view, on a pin that the abstract and a
-model do not share, on a mode without clocks, on a net with a load but no
-parasitics, and on a register without a clock. Slack is reported there but
-judged only by sign-off. ``make handoff_check_fails`` shows each of these
-faults on a broken view from ``tests/cases/``.
+holds only the chip, and times that board with the constraints that made the
+model. It then times the netlist in every mode at every corner from the SDC
+and SPEF views. It fails on a missing or unreadable view, on a pin that the
+abstract and a model do not share, on negative setup or hold slack in any
+group on the board, on a mode without clocks, on a net with a load but no
+parasitics, and on a register without a clock. The netlist's slack is
+reported but judged only by sign-off. ``make handoff_check_fails`` shows each
+of these faults on a broken view from ``tests/cases/``. Its board fault comes
+from a model written with scan enable held low by case analysis alone, which
+is equal, byte for byte, to the model of r08 and fails setup by 9.824 ns at
+``line_data[13]`` on the slow board.
+
+Netlist timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If you time the hand-off netlist with its SDC and SPEF, paths from the input
+pins show less slack than sign-off reports for them. The SPEF gives each of
+the 81 signal port nets, which join the bond pad to the pad cell through
+their pins and have no wire, 1.62 pF. Sign-off extracts its own parasitics
+and writes no net for the ports, so it loads each port with the pad cell's
+pin alone. The SDC drives the input pins with ``sg13g2_buf_8``, and at the
+slow corner that cell's edge then takes 1.18 ns into 1.85 pF instead of
+0.16 ns into 0.23 pF. The pin and the input pad together take 2.37 ns
+instead of 0.86 ns. Paths inside the chip differ from sign-off by less than
+0.1 ns, because sign-off scales its capacitance by 1.12 at the slow corner and
+by 0.88 at the fast one, while the three SPEF views are one extraction.
+
+The 10 ns bound on ``rst_n`` in capture and shift shows the largest
+difference. In these modes test mode takes ``rst_n`` past the reset
+synchronizers into the system domain's logic, and in both timings its worst
+path ends at ``u_sys_target.reg_wdata[25]``. In the functional mode
+``rst_n`` reaches only the synchronizers, with more than 6 ns of slack in
+both.
+
+.. list-table:: Slack of the ``rst_n`` bound in capture and shift, ns (run r12)
+   :header-rows: 1
+
+   * - Corner
+     - Hand-off netlist, SDC and SPEF
+     - Same with sign-off's parasitics
+     - Sign-off
+   * - slow
+     - +0.345
+     - +1.749
+     - +1.748
+   * - typ
+     - +3.977
+     - +4.899
+     - +4.899
+   * - fast
+     - +6.003
+     - +6.685
+     - +6.684
+
+With sign-off's parasitics the hand-off netlist and SDC also give sign-off's
+worst slack within 7 ps in every group of the functional mode at the slow
+corner, so the two timings differ in the port nets' parasitics alone. Which
+load is nearer the silicon has not been measured. Your board's driver takes
+the place of the SDC's driving cell, so give it the pin capacitance of the
+model or your package's own figure for the pad.

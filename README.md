@@ -146,8 +146,16 @@ check by design.
 - The platform has one extraction rule file, so the three SPEF views are one
   extraction under three names. Sign-off scales it to maximum and minimum RC
   itself.
-- The Liberty models hold the functional mode only and drop exceptions with
-  `-to` or `-through` (`doc/integration.rst`, section Hand-off views).
+- The Liberty models hold the functional mode only. Because the model writer
+  drops exceptions with `-to` or `-through`, they are written with the scan
+  data checks disabled, and the board read-back fails on negative slack
+  (run r12).
+- Timed from the hand-off netlist, SDC and SPEF, paths from the input pins
+  show less slack than in sign-off: +0.345 ns against +1.748 ns on the `rst_n`
+  bound in capture and shift at the slow corner. The router's extraction gives
+  each port net 1.62 pF, which sign-off's extraction leaves out. Which is
+  nearer the silicon is not known (Rapla-FRM integration, section Netlist
+  timing against sign-off).
 - The packet bus is undefined while BIST runs (`doc/specification.rst`,
   section BIST).
 
