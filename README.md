@@ -89,7 +89,9 @@ You need the installed tools named in `tools/README.rst` (synthesis, place and
 route, simulation and equivalence), OpenROAD-flow-scripts in `$FLOW_HOME`, the
 IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, and the `signoff`
 command, which is the project's sign-off. `build/` holds every result and can
-be a link to a folder elsewhere.
+be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
+set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
+(3 unless you set it).
 
 | Command | What it does |
 |---|---|
@@ -103,15 +105,15 @@ be a link to a folder elsewhere.
 | `make cts grt route finish gds` | clock trees, routing, the ECO and final stage, and the GDS with seal ring and fill |
 | `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
-| `make handoff handoff_check` | the hand-off views of the final database, and their read-back |
+| `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.0, check out its commit, empty `build/` and run
-`make signoff LAYOUT_RUN=r10`. The committed pinout and chain description
-name run r10, so a rebuild under another run name fails sign-off's `rebuilt`
-check by design.
+release 1.0, check out 589a3aa, empty `build/` and run
+`make signoff LAYOUT_RUN=r11 SIGNOFF_FLAGS=--release`, as run r11 did. The
+pinout and chain description committed there name run r11, so a rebuild under
+another run name fails sign-off's `rebuilt` check by design.
 
 ## Open items
 
