@@ -30,6 +30,7 @@ module pkt_core #(
   input  logic        line_heartbeat,
   input  logic        line_in_reset_s,
   input  logic        pl3_close_req,
+  input  logic        bist_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -106,6 +107,10 @@ module pkt_core #(
   logic [STAT_COUNTERS-1:0] stat_clear;
   logic [4:0]  stat_index;
   logic [31:0] stat_value;
+  logic        pl3_close;
+
+  // Close the packet bus from the start of BIST until the pad reset
+  assign pl3_close = pl3_close_req | bist_en;
 
   pb_arbiter u_pb_arbiter (
     .sys_clk       (sys_clk),
@@ -184,7 +189,7 @@ module pkt_core #(
     .word_eop      (word_eop),
     .word_mod      (word_mod),
     .word_err      (word_err),
-    .pl3_close_req (pl3_close_req),
+    .pl3_close_req (pl3_close),
     .pl3_idle      (pl3_idle),
     .pkt_data_o    (pkt_data_o),
     .pkt_val_o     (pkt_val_o),
@@ -269,6 +274,7 @@ module pkt_core #(
     .los_clk               (los_clk),
     .line_in_reset_s       (line_in_reset_s),
     .buffer_empty          (buffer_empty),
+    .bist_en               (bist_en),
     .buffer_level          (buffer_level),
     .desc_level            (desc_level),
     .ev_drop_buf_full      (ev_drop_buf_full),

@@ -617,6 +617,7 @@ module rapla_frm #(
     .line_heartbeat        (line_heartbeat),
     .line_in_reset_s       (line_in_reset_s),
     .pl3_close_req         (pl3_close_req),
+    .bist_en               (sys_bist_en),
     .reg_req               (sys_reg_req),
     .reg_write             (sys_reg_write),
     .reg_addr              (sys_reg_addr),

@@ -20,6 +20,7 @@ module regs_sys #(
   input  logic                     los_clk,
   input  logic                     line_in_reset_s,
   input  logic                     buffer_empty,
+  input  logic                     bist_en,
   input  logic [11:0]              buffer_level,
   input  logic [9:0]               desc_level,
 
@@ -105,7 +106,7 @@ module regs_sys #(
     end else begin
       case (reg_addr)
         SYS_CFG: read_value = {30'd0, cfg_fwd_err, cfg_pos_descramble_en};
-        SYS_STATUS: read_value = {29'd0, buffer_empty, line_in_reset_s, los_clk};
+        SYS_STATUS: read_value = {28'd0, bist_en, buffer_empty, line_in_reset_s, los_clk};
         SYS_ALARM: read_value = {28'd0, alarm};
         MIN_LEN: read_value = {18'd0, cfg_min_len};
         MAX_LEN: read_value = {18'd0, cfg_max_len};
