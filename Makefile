@@ -8,7 +8,8 @@ export PDK_ROOT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-RTL_FILES ?= $(wildcard rtl/*.sv)
+# The layout is built from release 1.0's RTL (flow/eco.mk)
+RTL_FILES ?= $(BASE_RTL_FILES)
 FLOW_SDC ?= flow/constraints/$(DESIGN).sdc
 
 SYNTH_DIR = $(BUILD)/synth
@@ -90,7 +91,8 @@ $(NETLIST): $(STAMPS)/synth.sha
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
-LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl
+LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl \
+  $(wildcard flow/scripts/eco_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
@@ -169,25 +171,26 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(call WRITE_DEF,5_route)
 	$(MAKE) --no-print-directory stage_report STAGE=5_route
 
-# Take the routed design through the ECO into the final database, its GDS and reports
-# The final results are a flow variant of their own, so that the ECO never overwrites
-# the routed database it starts from.
-FINAL_VARIANT = final
-FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
-FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+# Take the routed design through the timing ECO into release 1.0's final database
+# Its results are a flow variant of their own, so that the ECO never overwrites the
+# routed database it starts from. The functional ECO of flow/eco.mk starts from them.
+BASE_VARIANT = final
+BASE_FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(BASE_VARIANT)
 
-eco: $(FINAL)/6_1_fill.odb
+eco: $(BASE_FINAL)/6_1_fill.odb
 
-$(FINAL)/6_1_fill.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
-	@mkdir -p $(FINAL)
-	$(call ORFS_RUN,flow/scripts/eco.tcl,eco) ECO_RESULTS_DIR=$(abspath $(FINAL))
+$(BASE_FINAL)/6_1_fill.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
+	@mkdir -p $(BASE_FINAL)
+	$(call ORFS_RUN,flow/scripts/eco.tcl,eco) ECO_RESULTS_DIR=$(abspath $(BASE_FINAL))
 
-finish: $(FINAL)/6_final.gds
+finish: $(BASE_FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(STAMPS)/final.sha $(FINAL)/6_1_fill.odb
-	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(FINAL_VARIANT)
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
-	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
+$(BASE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(BASE_FINAL)/6_1_fill.odb
+	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(BASE_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) do-gds
+	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(BASE_VARIANT)
+
+include flow/eco.mk
 
 # Add the kit's seal ring and the fill to the final GDS
 # Both go into the top cell. The kit's own fill of Activ and GatPoly takes far longer
@@ -354,7 +357,8 @@ equivalence_place:
 	$(call ORFS_RUN,flow/scripts/write_netlist.tcl,write_netlist) ODB_NAME=3_place
 	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
 
-ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence
+ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence \
+  equivalence_eco
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
@@ -368,7 +372,7 @@ ci: tools_present content_stamp_fails signoff_rtl ci_flow signoff_early netlist_
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
-# Rebuild every stage to the filled GDS, then run the whole sign-off and the netlist checks
+# Rebuild release 1.0 and its ECO to the filled GDS, then run the whole sign-off and the netlist checks
 # The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 # The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
@@ -380,6 +384,7 @@ layout_run_named:
 	$(call REQUIRE_RUN,the tester views)
 
 signoff: layout_run_named gds
+	$(MAKE) --no-print-directory base_check_fails eco_picture
 	$(MAKE) --no-print-directory tester_views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def

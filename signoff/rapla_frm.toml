@@ -7,10 +7,16 @@ patience = 3
 [vars]
 build = "build"
 
+# Release 1.1 is a functional ECO on release 1.0's database
 [files]
-synth = "$build/synth/rapla_frm.v"
-def = "$build/orfs/results/ihp-sg13g2/rapla_frm/final/6_final.def"
-gds = "$build/orfs/results/ihp-sg13g2/rapla_frm/final/rapla_frm.gds"
+synth = "$build/eco/synth/rapla_frm.v"
+def = "$build/orfs/results/ihp-sg13g2/rapla_frm/eco/6_final.def"
+gds = "$build/orfs/results/ihp-sg13g2/rapla_frm/eco/rapla_frm.gds"
+
+# The ECO only adds cells and moves pins, so no start cell is excepted
+[frozen]
+start = "$build/orfs/results/ihp-sg13g2/rapla_frm/final/6_final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,22 @@
+Functional ECOs
+===============
+
+Each functional change made after a release is kept here as a patch of the RTL,
+and the layout of the release it starts from is rebuilt by taking the patches
+back out (``flow/eco.mk``).
+
+``packet_bus_bist.patch``
+   Release 1.1. The packet bus closes from the start of BIST until the next
+   ``rst_n``, and ``SYS_STATUS`` bit 3 shows the close. It is the RTL change
+   between the commit of release 1.0 (589a3aa) and release 1.1, written with
+   ``git diff 589a3aa <commit> -- rtl``.
+
+``release_1.0_rtl.sha256``
+   Checksums of release 1.0's RTL, which the copy with the patches taken out
+   must match. Written by ``sha256sum rtl/*.sv`` in a checkout of 589a3aa.
+
+``release_1.0_layout.sha256``
+   Checksums of release 1.0's final DEF and netlist, from the build of 589a3aa
+   in run r11. ``make base_check`` holds the rebuilt database to them, because
+   the GDS carries its write time. Written by ``sha256sum 6_final.def
+   6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/final``.

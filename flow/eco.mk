@@ -1,0 +1,119 @@
+# Functional ECO on release 1.0's database
+
+.PHONY: base_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
+        eco_picture
+
+# Release 1.0's sources
+# rtl/ holds the current RTL. The base build takes each ECO's change back out of a copy,
+# in reverse order, and holds the copy to the checksums of release 1.0's sources. The
+# flow, whose scripts are those of release 1.0, then lays the copy out again.
+ECO_CHANGES = eco/packet_bus_bist.patch
+BASE_SUMS = eco/release_1.0_rtl.sha256
+BASE_DIR = $(BUILD)/release_1.0
+BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(shell sed -n 's/^[0-9a-f]*  //p' $(BASE_SUMS)))
+
+base_rtl: $(BASE_DIR)/rtl.ok
+
+$(BASE_DIR)/rtl.ok: $(BASE_SUMS) $(ECO_CHANGES) $(wildcard rtl/*.sv)
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/rtl
+	cp rtl/*.sv $(BASE_DIR)/rtl/
+	$(foreach change,$(call REVERSE,$(ECO_CHANGES)),patch --quiet -R -p1 -d $(BASE_DIR) < $(change) &&) true
+	cd $(BASE_DIR) && sha256sum --strict --quiet -c $(abspath $(BASE_SUMS))
+	test "$$(cd $(BASE_DIR) && ls rtl/*.sv)" = "$$(sed 's/^[0-9a-f]*  //' $(BASE_SUMS) | sort)"
+	@echo "release 1.0 RTL: $$(wc -l < $(BASE_SUMS)) files equal to their checksums" | tee $@
+
+REVERSE = $(if $(1),$(call REVERSE,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+$(STAMPS)/synth.sha: $(BASE_DIR)/rtl.ok
+
+# Release 1.0's layout
+# The GDS holds its write time, so the rebuilt database is judged by its final DEF and
+# netlist, whose checksums come from a build of release 1.0's commit (run r11).
+BASE_LAYOUT_SUMS = eco/release_1.0_layout.sha256
+CHECK_SUMS = scripts/check_sums.sh
+
+base_check: $(STAMPS)/base_equal.ok
+
+$(STAMPS)/base_equal.ok: $(BASE_FINAL)/6_final.gds $(BASE_LAYOUT_SUMS)
+	$(CHECK_SUMS) $(BASE_FINAL) $(BASE_LAYOUT_SUMS) "release 1.0 database" | tee $@
+
+# Expect a DEF with one cell moved by one site to stop the ECO
+BASE_CASE = $(BUILD)/base_case
+
+base_check_fails: $(BASE_FINAL)/6_final.gds
+	rm -rf $(BASE_CASE) && mkdir -p $(BASE_CASE)
+	cp $(BASE_FINAL)/6_final.v $(BASE_CASE)/
+	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \15 /' $(BASE_FINAL)/6_final.def > $(BASE_CASE)/6_final.def
+	! $(CHECK_SUMS) $(BASE_CASE) $(BASE_LAYOUT_SUMS) "release 1.0 database" > $(BASE_CASE)/check.log 2>&1
+	cat $(BASE_CASE)/check.log
+	grep -q "FAIL release 1.0 database: 6_final.def differs from its checksum" $(BASE_CASE)/check.log
+	grep -q "6_final.v equals its checksum" $(BASE_CASE)/check.log
+	@echo "release 1.0 check stopped on the moved cell as it must"
+
+# Synthesis of the current RTL
+# Sign-off's equivalence checks compare the final netlist with it, and the patch copies
+# its changed logic.
+ECO_DIR = $(BUILD)/eco
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RTL_FILES = $(wildcard rtl/*.sv)
+
+$(STAMPS)/eco_synth.sha: FORCE
+	$(STAMP) $(call SETTING,$(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))) $(ECO_RTL_FILES) \
+	  $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
+
+eco_synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_SYNTH_DIR)
+	set -o pipefail; $(SYNTHESIZE) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+equivalence_eco: SYNTH_DIR = $(ECO_SYNTH_DIR)
+equivalence_eco: $(ECO_NETLIST)
+	$(call EQUIVALENCE,$(ECO_NETLIST),$(BUILD)/equivalence/eco_synth)
+
+# Logic patch
+# Cones of the registers, macros and pads whose inputs changed are copied from the new
+# synthesis, down to nets that the layout already drives with the same function.
+ECO_NAME = eco_1_1
+ECO_PATCH = $(ECO_DIR)/patch.tcl
+ECO_LIBS = $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)
+
+eco_patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_NETLIST) $(STAMPS)/base_equal.ok scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old-synth $(NETLIST) --new-synth $(ECO_NETLIST) --layout $(BASE_FINAL)/6_final.v \
+	  --lib $(ECO_LIBS) --prefix $(ECO_NAME) --patch $@ --report $(ECO_DIR)/patch.rpt
+
+# Apply the patch to release 1.0's final database, place and route it
+FINAL_VARIANT = eco
+FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+
+$(STAMPS)/eco_logic.sha: $(ECO_PATCH) FORCE
+	$(STAMP) flow/scripts/eco_logic.tcl $(ECO_PATCH) $(BASE_FINAL)/6_final.def
+
+eco_logic: $(FINAL)/6_1_fill.odb
+
+$(FINAL)/6_1_fill.odb: $(STAMPS)/eco_logic.sha
+	@mkdir -p $(FINAL)
+	$(call ORFS_RUN,flow/scripts/eco_logic.tcl,eco_logic) FLOW_VARIANT=$(FINAL_VARIANT) \
+	  ECO_START_DB=$(abspath $(BASE_FINAL))/6_final.odb ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	  ECO_RESULTS_DIR=$(abspath $(FINAL)) ECO_FILL_PREFIX=$(ECO_NAME)_FILLER_
+
+eco_finish: $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(STAMPS)/final.sha $(FINAL)/6_1_fill.odb
+	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(FINAL_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
+	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
+
+# Picture of the new cells in place, with their wires
+eco_picture: $(FINAL)/6_final.gds
+	@mkdir -p $(FINAL_REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FINAL))/6_final.def IMAGE_FILE=$(abspath $(FINAL_REPORTS))/eco_cells.png \
+	  IMAGE_CELLS='$(ECO_NAME)_cell_*' IMAGE_NETS='$(ECO_NAME)_net_*' IMAGE_MARGIN=15 \
+	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/eco_picture.tcl
