@@ -94,7 +94,8 @@
       "+test=losclk",
       "+test=resets",
       "+test=framing",
-      "+test=pointer"
+      "+test=pointer",
+      "+test=bist_close"
     ]
   },
   "spec": "doc/specification.rst",

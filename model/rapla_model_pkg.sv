@@ -56,6 +56,22 @@ package rapla_model_pkg;
   localparam int LA_DEC = 10;
   localparam int LA_ES_OVF = 11;
 
+  // SYS_STATUS bits
+  localparam int SS_LOS_CLK = 0;
+  localparam int SS_LINE_RESET = 1;
+  localparam int SS_BUF_EMPTY = 2;
+  localparam int SS_BIST = 3;
+
+  // TAP instructions
+  localparam bit [3:0] IR_BIST = 4'b0011;
+  localparam bit [3:0] IR_BIST_STATUS = 4'b0100;
+
+  // BIST_STATUS of a run without failures, and its done bits
+  localparam bit [15:0] BIST_PASSED = 16'h0015;
+  localparam int BS_DONE = 0;
+  localparam int BS_LINE_DONE = 2;
+  localparam int BS_SYS_DONE = 4;
+
   // Statistics counters
   localparam int ST_RX_GOOD_PKTS      = 0;
   localparam int ST_RX_GOOD_BYTES     = 1;
