@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# Testbench runs in the simulator
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from run_scan_shift import ROOT, stop, prepare_cells, simulate  # noqa: E402
+
+
+def bench_files(design, rtl_dir):
+    """Return the RTL and testbench files of design.json, with the RTL taken from rtl_dir."""
+    files = []
+    for name in design["files"]:
+        path = Path(name)
+        if rtl_dir is not None and path.parts[0] == "rtl":
+            path = Path(rtl_dir) / Path(*path.parts[1:])
+        else:
+            path = ROOT / path
+        if not path.is_file():
+            stop(f"missing source {path}")
+        files.append(path)
+    files += [ROOT / name for name in design["bench"]["files"]]
+    return files
+
+
+def verdict(log):
+    """Judge a run by its log as sign-off judges the bench."""
+    lines = [line.strip() for line in Path(log).read_text(errors="replace").splitlines()]
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+    if failures:
+        return False, f"{len(failures)} BENCH FAIL lines, first: {failures[0]}"
+    if not verdicts or verdicts[-1] != "BENCH PASS":
+        return False, "no BENCH PASS line"
+    return True, "BENCH PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run testbench runs of design.json in the simulator.")
+    parser.add_argument("--run", action="append", required=True,
+                        help="plusargs of one run without the plus signs, separated by commas or spaces, "
+                             "such as 'test=slowsys,sys_period_ps=13200'")
+    parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--rtl", help="folder that replaces rtl/, such as a scratch copy of an older release")
+    parser.add_argument("--period-ns", type=float, help="sys_clk period, default the first clock of design.json")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    args = parser.parse_args()
+
+    design = json.loads((ROOT / "design.json").read_text())
+    period = args.period_ns if args.period_ns else design["clocks"][0]["period_ns"]
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    files = bench_files(design, args.rtl) + prepare_cells(args.pdk_root, work)
+    include_dirs = [ROOT / name for name in design["bench"]["inc"]]
+    if args.rtl:
+        print(f"bench: RTL from {Path(args.rtl).resolve()}")
+
+    failed = 0
+    for run in args.run:
+        name = re.sub(r"\W+", "_", run).strip("_")
+        plusargs = run.replace(",", " ").split() + [f"period_ns={period:g}"]
+        print(f"bench: run {run}")
+        status = simulate(work, files, design["bench"]["top"], work / f"{name}.log", include_dirs=include_dirs,
+                          plusargs=plusargs)
+        passed, reason = verdict(work / f"{name}.log")
+        if status != 0:
+            passed, reason = False, f"simulator exit code {status}, {reason}"
+        print(f"bench: run {run} {'PASS' if passed else 'FAIL'}, {reason}")
+        failed += not passed
+    print(f"bench: {len(args.run) - failed} of {len(args.run)} runs passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
