@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -40,9 +41,80 @@ def shorten_drain(text):
     return connect_pin(text, flop, "D", "1'b0")
 
 
+# Register whose rise closes the packet bus, and the bus output registers
+BIST_EN = "u_mbist_sys.bist_en"
+BUS_REGISTERS = "u_pkt_core.u_pl3_out."
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
+STATE_CELLS = re.compile(r"sg13g2_(s?dfr|dll|slgcp|IOPad)|RM_IHPSG13")
+BUFFER_CELLS = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER_CELLS = re.compile(r"sg13g2_inv_")
+
+
+def read_cells(text):
+    """Return each instance's cell and the nets on its pins."""
+    cells = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        cells[match.group(2).lstrip("\\")] = (match.group(1), {pin: net.strip() for pin, net in pins.items()})
+    return cells
+
+
+def open_bus(text):
+    """Cut bist_en out of the close logic of the bus registers, as release 1.0 had it."""
+    cells = read_cells(text)
+    driver = {}
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+
+    # Collect the logic between the other registers and the D pins of the bus registers
+    cone = set()
+    todo = [pins["D"] for name, (cell, pins) in cells.items()
+            if name.startswith(BUS_REGISTERS) and STATE_CELLS.match(cell) and "D" in pins]
+    while todo:
+        name = driver.get(todo.pop())
+        if name is None or name in cone or STATE_CELLS.match(cells[name][0]):
+            continue
+        cone.add(name)
+        todo += [net for pin, net in cells[name][1].items() if pin not in OUTPUT_PINS]
+
+    # Follow bist_en through buffers and inverters, and tie each gate input on it inactive
+    bist_flop = register_instance(text, BIST_EN)
+    level = {cells[bist_flop][1]["Q"]: 0}
+    todo = list(level)
+    while todo:
+        net = todo.pop()
+        for name in cone:
+            cell, pins = cells[name]
+            output = pins.get("X", pins.get("Y"))
+            if net in pins.values() and output not in level:
+                if BUFFER_CELLS.match(cell):
+                    level[output] = level[net]
+                    todo.append(output)
+                elif INVERTER_CELLS.match(cell):
+                    level[output] = 1 - level[net]
+                    todo.append(output)
+    tied = []
+    for name in sorted(cone):
+        cell, pins = cells[name]
+        if BUFFER_CELLS.match(cell) or INVERTER_CELLS.match(cell):
+            continue
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and net in level:
+                text = connect_pin(text, name, pin, f"1'b{level[net]}")
+                tied.append(f"{name}/{pin}")
+    if not tied:
+        stop(f"{BIST_EN} reaches no register {BUS_REGISTERS}*")
+    print(f"fault: bist_en cut from the bus registers' close logic at {' '.join(tied)}")
+    return text
+
+
 # Flops whose outputs time the engines, by testbench macro
 PROBES = {
     "BIST_START": "u_jtag_tap.bist_start",
+    "BIST_EN": BIST_EN,
     "LINE_DONE": "u_mbist_line.done",
     "SYS_DONE": "u_mbist_sys.done",
 }
@@ -60,15 +132,16 @@ def main():
     parser = argparse.ArgumentParser(description="Run the memory BIST through the TAP on the netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--fault", choices=["stuck_cells", "short_drain"],
-                        help="give two macros a stuck cell, or end the line engine early, so that BIST must fail")
+    parser.add_argument("--fault", choices=["stuck_cells", "short_drain", "open_bus"],
+                        help="give two macros a stuck cell, end the line engine early, or leave the packet bus "
+                             "open during BIST, so that the run must fail")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = Path(args.netlist).resolve()
-    files = [ROOT / "tests/bist/bist_tb.sv"]
+    files = [ROOT / "model/rapla_model_pkg.sv", ROOT / "tests/bist/bist_tb.sv"]
     if args.fault == "stuck_cells":
         netlist_copy = work / "netlist_fault.v"
         netlist_copy.write_text(inject_faults(netlist.read_text()))
@@ -77,6 +150,10 @@ def main():
     elif args.fault == "short_drain":
         netlist_copy = work / "netlist_short_drain.v"
         netlist_copy.write_text(shorten_drain(netlist.read_text()))
+        netlist = netlist_copy
+    elif args.fault == "open_bus":
+        netlist_copy = work / "netlist_open_bus.v"
+        netlist_copy.write_text(open_bus(netlist.read_text()))
         netlist = netlist_copy
     files.append(netlist)
     files += prepare_cells(args.pdk_root, work)

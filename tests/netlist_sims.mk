@@ -30,8 +30,9 @@ scan_shift_fails:
 bist_netlist:
 	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist
 
-# Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS, and a line
-# engine that ends before its last compare to miss the cycle count
+# Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS, a line engine
+# that ends before its last compare to miss the cycle count, and a packet bus whose
+# close logic does not see bist_en, as in release 1.0, to show the rest of the open packet
 bist_netlist_fails:
 	@mkdir -p $(SIM_WORK)
 	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_fault \
@@ -41,7 +42,11 @@ bist_netlist_fails:
 	  --fault short_drain > $(SIM_WORK)/bist_short_drain.log 2>&1; test $$? -eq 1
 	grep "line engine took 10249 line_clk cycles .* 10253 expected" $(SIM_WORK)/bist_short_drain.log
 	grep "FAIL, an engine's cycle count differs" $(SIM_WORK)/bist_short_drain.log
-	@echo "BIST failed on the faulty macros and the short line engine as it must"
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_open_bus \
+	  --fault open_bus > $(SIM_WORK)/bist_open_bus.log 2>&1; test $$? -eq 1
+	grep "fault: bist_en cut from the bus registers' close logic" $(SIM_WORK)/bist_open_bus.log
+	grep "FAIL, pkt_val rose in .* cycles after BIST started" $(SIM_WORK)/bist_open_bus.log
+	@echo "BIST failed on the faulty macros, the short line engine and the open packet bus as it must"
 
 tap_netlist:
 	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/tap

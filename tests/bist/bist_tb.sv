@@ -2,11 +2,13 @@
 `timescale 1ns/10ps
 
 module bist_tb;
+  import rapla_model_pkg::*;
 
   localparam logic [31:0] IDCODE = 32'h1524_6001;
-  localparam logic [15:0] BIST_PASSED = 16'h0015;
   localparam real POLL_INTERVAL = 50_000.0;
   localparam real TIME_LIMIT = 2_000_000.0;
+  localparam real TRAFFIC_LIMIT = 1_000_000.0;
+  localparam int  PACKETS_BEFORE = 3;
 
   // Engine clock edges from the start toggle to done
   // Three edges pass the toggle through the synchronizer and detect it. Each port
@@ -66,6 +68,68 @@ module bist_tb;
   always #5.0 sys_clk = ~sys_clk;
   always #6.43 line_clk = ~line_clk;
   always #20.0 ring_clk = ~ring_clk;
+
+  // Send 1,500-byte packets on the line from rst_n on
+  // BIST is started while one of them is open on the packet bus, so that a bus
+  // that is not closed at the start shows the rest of it.
+  pos_encoder enc;
+  sonet_tx    tx;
+
+  initial begin
+    enc = new(32'h5EED_0B15);
+    enc.profile = TR_FIXED;
+    enc.len_low = 1500;
+    enc.style = P_RANDOM;
+    tx = new(enc, 0, 5);
+    tx.word_index = FRAME_WORDS - 32;
+  end
+
+  always @(posedge line_clk) begin
+    if (rst_n === 1'b1) begin
+      line_data <= tx.next_word();
+    end
+  end
+
+  // Count packets on the bus, then check pkt_val in every cycle from the rise of bist_en
+  // In the cycle after the rise a packet open on the bus may end with one word that
+  // carries pkt_eop and pkt_err. From the next cycle on pkt_val must stay low.
+  int      packets_out = 0;
+  bit      packet_open = 1'b0;
+  int      cycles_since_bist = 0;
+  int      bus_words_in_bist = 0;
+  int      closing_words = 0;
+  realtime first_bus_fault = 0;
+
+  always @(negedge pkt_clk) begin
+    if (rst_n === 1'b1) begin
+      if (`BIST_EN === 1'b1) begin
+        cycles_since_bist++;
+      end
+      if (cycles_since_bist == 2 && pkt_val === 1'b1 && packet_open && pkt_sop === 1'b0 && pkt_eop === 1'b1 &&
+          pkt_err === 1'b1) begin
+        closing_words++;
+        $display("bist: open packet closed with pkt_eop and pkt_err at %0.3f us", $realtime / 1000.0);
+      end else if (cycles_since_bist >= 2 && pkt_val !== 1'b0) begin
+        bus_words_in_bist++;
+        if (first_bus_fault == 0) begin
+          first_bus_fault = $realtime;
+          $display("bist: pkt_val %b sop %b eop %b err %b at %0.3f us, %0d cycles after bist_en rose", pkt_val,
+                   pkt_sop, pkt_eop, pkt_err, $realtime / 1000.0, cycles_since_bist - 1);
+        end
+      end
+      if (pkt_val === 1'b1) begin
+        if (pkt_sop === 1'b1) begin
+          packet_open = 1'b1;
+        end
+        if (pkt_eop === 1'b1) begin
+          packet_open = 1'b0;
+          if (cycles_since_bist == 0) begin
+            packets_out++;
+          end
+        end
+      end
+    end
+  end
 
   int      line_cycles = 0;
   int      sys_cycles = 0;
@@ -148,7 +212,17 @@ module bist_tb;
       $error("bist: status is not clear before the start");
     end
 
-    // Start both engines and poll the status
+    // Wait for packets on the bus, then start both engines in mid-packet and poll the status
+    started = $realtime;
+    while (!(packets_out >= PACKETS_BEFORE && pkt_val === 1'b1 && pkt_sop === 1'b1) &&
+           $realtime - started < TRAFFIC_LIMIT) begin
+      @(negedge pkt_clk);
+    end
+    $display("bist: %0d packets out by %0.1f us", packets_out, $realtime / 1000.0);
+    if (packets_out < PACKETS_BEFORE) begin
+      $error("bist: FAIL, only %0d packets on the bus %0.0f us after rst_n", packets_out, TRAFFIC_LIMIT / 1000.0);
+      $finish;
+    end
     tap_instruction(4'b0011, captured);
     started = $realtime;
     $display("bist: started at %0.1f us", started / 1000.0);
@@ -166,14 +240,22 @@ module bist_tb;
 
     // Judge the result
     $display("bist: result %s", describe(status));
+    $display("bist: packet bus checked for %0d cycles from the rise of bist_en, %0d closing words, %0d words after them",
+             cycles_since_bist, closing_words, bus_words_in_bist);
     if (status[0] !== 1'b1) begin
       $error("bist: FAIL, not done %0.0f us after the start", TIME_LIMIT / 1000.0);
     end else if (status !== BIST_PASSED) begin
       $error("bist: FAIL, status 0x%04h where a passing run gives 0x%04h", status, BIST_PASSED);
     end else if (line_cycles != engine_cycles(LINE_WORDS, 0) || sys_cycles != engine_cycles(SYS_WORDS, 1)) begin
       $error("bist: FAIL, an engine's cycle count differs from the March C- sequence");
-    end else begin
+    end else if (bus_words_in_bist == 0 && closing_words == 1) begin
       $display("bist: PASS, done within %0.0f us", ($realtime - started) / 1000.0);
+    end
+    if (bus_words_in_bist != 0) begin
+      $error("bist: FAIL, pkt_val rose in %0d cycles after BIST started, first at %0.3f us", bus_words_in_bist,
+             first_bus_fault / 1000.0);
+    end else if (closing_words != 1) begin
+      $error("bist: FAIL, the packet open at the start of BIST did not end with one closing word");
     end
     $finish;
   end
