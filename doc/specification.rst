@@ -1049,3 +1049,13 @@ specification. Each run is selected with ``+test=`` and its name.
    * - ``test=pointer``
      - A single corrupted pointer that is ignored, an NDF to a new value,
        AIS-P, LOP-P and the acceptance of a new pointer that ends LOP.
+   * - ``test=bist_close``
+     - BIST started through the TAP while a packet is open on the bus. The
+       packet ends with one word that carries ``pkt_eop`` and ``pkt_err``,
+       and ``pkt_val`` stays low in every cycle until ``rst_n``, through a
+       system soft reset and a second BIST. ``SYS_STATUS`` bit 3 and
+       ``TX_CUT_PKTS`` are read before ``rst_n`` and found cleared after it.
+       The second BIST runs with ``line_clk`` stopped, and BIST_STATUS shows
+       the line result of the first with ``SYS_STATUS`` bit 0 set. Packets
+       pass again after ``rst_n``, which is followed by an access in its
+       first cycle.
