@@ -150,8 +150,8 @@ the following.
 * Ignore the invalid bytes of the last word. ``pkt_mod`` gives their number,
   and their content is undefined.
 * Treat a packet that ends with ``pkt_err`` as errored. It was either
-  forwarded with a bad FCS or cut by a system soft reset, and a cut packet
-  ends with an extra word of zeros.
+  forwarded with a bad FCS or cut by a system soft reset or by the start of
+  BIST, and a cut packet ends with an extra word of zeros.
 
 Register ring
 -------------
@@ -336,7 +336,7 @@ through the TAP and read their result in BIST_STATUS.
        failure, and bits [12:6] name the failing macros.
    * - 5
      - Apply ``rst_n`` before normal use, because BIST overwrites the
-       memories.
+       memories. The packet bus stays closed until then.
 
 TAP sequences
 ^^^^^^^^^^^^^

@@ -237,9 +237,15 @@ Rules:
 * While ``pkt_val`` is 0, ``pkt_data`` and all control signals are 0.
 * A packet carries the bytes between its flags without the four FCS bytes.
   ``pkt_err`` = 1 marks a packet forwarded with a bad FCS
-  (``SYS_CFG.FWD_ERR`` = 1) or a packet cut by a system soft reset. A cut
-  packet ends with one extra word with ``pkt_eop`` = 1, ``pkt_err`` = 1,
-  ``pkt_mod`` = 0 and ``pkt_data`` = 0.
+  (``SYS_CFG.FWD_ERR`` = 1) or a packet cut by a system soft reset or by the
+  start of BIST. A cut packet ends with one extra word with ``pkt_eop`` = 1,
+  ``pkt_err`` = 1, ``pkt_mod`` = 0 and ``pkt_data`` = 0.
+* From the start of BIST until the next ``rst_n`` the bus is closed. A packet
+  open at the start is cut, then ``pkt_val`` stays 0 while ``pkt_clk`` keeps
+  running, and the packets still in the chip are lost. ``SYS_STATUS`` bit 3
+  shows the close. The ``rst_n`` that reopens the bus also clears
+  ``TX_CUT_PKTS``, so read the counter before you apply it (*Rapla-FRM
+  specification*, section Packet bus during BIST).
 * ``rst_n`` drops all outputs at once, and a packet in progress then ends
   without ``pkt_eop``. The receiver's reset must discard it.
 
@@ -554,7 +560,8 @@ System domain
      - RO
      - status
      - [0] ``LOS_CLK``, no line clock toggle seen for 32 system cycles, [1]
-       line domain in reset, [2] packet buffer empty
+       line domain in reset, [2] packet buffer empty, [3] BIST started since
+       the last ``rst_n``, packet bus closed
    * - 0x202
      - ``SYS_ALARM``
      - RW1C
@@ -649,7 +656,7 @@ counter that is not built reads 0.
        cycle. The 0x7D of an abort is not counted.
    * - 14
      - ``TX_CUT_PKTS``
-     - packets closed by a system soft reset
+     - packets closed by a system soft reset or by the start of BIST
    * - 15
      - ``ES_FLUSHES``
      - elastic store flushes after a line domain reset
@@ -771,7 +778,18 @@ Where requests meet
    * - Both bits of ``SOFT_RESET`` written at once
      - Both domains are reset. The system domain closes its open packet
        first. The order in which the two domains enter reset is free.
-   * - ``rst_n`` during a soft reset or a system packet close
+   * - BIST starts in the cycle in which the first or the last word of a
+       packet would leave
+     - The word is dropped. A packet that loses its last word is cut and
+       counted in ``TX_CUT_PKTS``, and one that loses its first word never
+       appears on the bus.
+   * - BIST starts while a system soft reset closes the open packet
+     - The packet gets one closing word and is counted once in
+       ``TX_CUT_PKTS``.
+   * - System soft reset during or after BIST
+     - The close of the soft reset completes at once, because the bus is
+       already closed, and the bus stays closed after the reset.
+   * - ``rst_n`` during a soft reset, a system packet close or BIST
      - ``rst_n`` wins and resets the whole chip at once.
    * - Frames following each other on the ring
      - Each framer handles them in the order received. An access to a domain
@@ -845,7 +863,8 @@ manufacturer field 0 in [11:1] and 1 in [0]. The BYPASS register captures 0.
      - 0
 
 BIST runs on ``line_clk`` and ``sys_clk``, which must run at their functional
-periods while it does, and the done bits rise when it has finished.
+periods while it does, and the done bits rise when it has finished. Starting
+BIST closes the packet bus until the next ``rst_n`` (section Packet bus).
 
 Test mode
 ---------
@@ -882,6 +901,8 @@ share the line and packet buses as follows.
      - functional
 
 To enter scan, release ``rst_n``, shift 0010 into the instruction register and
-pass Update-IR, then keep ``tms`` low. The chain lengths and the order of flops
-in each chain are listed in the chain description that the layout flow writes
-with the placed netlist (*Rapla-FRM integration*, section Test access).
+pass Update-IR, then keep ``tms`` low. A packet bus closed by an earlier BIST
+does not affect the scan outputs, which take over ``pkt_data[15:0]`` behind
+the packet bus logic. The chain lengths and the order of flops in each chain
+are listed in the chain description that the layout flow writes with the
+placed netlist (*Rapla-FRM integration*, section Test access).

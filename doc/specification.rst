@@ -972,11 +972,48 @@ start pulse is synchronized into each domain). ``mbist_line`` tests the elastic
 store through port A. ``mbist_sys`` then tests it through port B, not while
 port A is under test, and tests the four packet buffer macros and both ports of
 the descriptor FIFO. The BIST_STATUS instruction reads the result. BIST
-overwrites the macros. The packet bus is undefined while BIST runs, because a
-packet that is being read takes its words and lengths from the macros under
-test, so ignore it until ``rst_n`` has been applied. Apply ``rst_n`` before
-you pass traffic again. BIST is
-simulated on the final netlist.
+overwrites the macros, so you must apply ``rst_n`` before you pass traffic
+again. BIST is simulated on the final netlist.
+
+BIST needs ``line_clk``. If you start BIST a second time with ``line_clk``
+stopped, the line engine cannot see the start, and the system engine takes the
+line engine's ``done`` from the earlier run as the signal to test the elastic
+store. BIST_STATUS then reports the line result of the last run that had the
+line clock, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) shows that the clock was
+missing (*Rapla-FRM design review*, E3).
+
+Packet bus during BIST
+^^^^^^^^^^^^^^^^^^^^^^
+
+A packet that is being read takes its words and lengths from the macros under
+test, so the packet bus is closed from the start of BIST until the next
+``rst_n``. The close follows ``bist_en`` of ``mbist_sys``, which rises when
+the system engine detects the start. From the cycle after it rises the bus
+carries no transfer, with one exception. A packet that is open at that moment
+gets one closing word from ``pl3_out``, the same as at a system soft reset
+(``pkt_eop`` = 1, ``pkt_err`` = 1, ``pkt_mod`` = 0, ``pkt_data`` = 0), and is
+counted in ``TX_CUT_PKTS``. After that word ``pkt_val`` stays at 0 and every
+word that the reader passes on is dropped. ``pkt_clk`` keeps running.
+
+Packets held in the buffer when BIST starts are lost. A packet whose last word
+would have left in the first closed cycle is cut like any other open packet,
+and one whose first word would have left then never appears on the bus.
+
+A system soft reset during or after BIST leaves the bus closed. Its close
+handshake completes at once, because the output is already closed, and the
+reset of the system domain does not clear ``bist_en``. ``SYS_STATUS`` bit 3
+reads ``bist_en``, so it shows that the bus is closed for BIST.
+
+Only the ``rst_n`` that ends BIST reopens the bus, and the same ``rst_n``
+clears the statistics counters. ``TX_CUT_PKTS`` can therefore be read only
+before it. After the close, ``TX_PKTS``, ``TX_BYTES``, ``TX_ERR_PKTS`` and
+``TX_GAP_CYCLES`` count nothing. The counters of received frames and packets
+keep counting, but the POS engine then works on data that BIST has written, so
+their counts have no meaning.
+
+The close does not affect test mode, because the scan outputs take over
+``pkt_data[15:0]`` between ``pl3_out`` and the pads (*Rapla-FRM interface*,
+section Test mode).
 
 JTAG
 ~~~~
@@ -1034,6 +1071,11 @@ specification. Each run is selected with ``+test=`` and its name.
        Capture-IR, BYPASS for its own code and an unused one, the reset by
        TMS, and BIST started through the TAP with its result read through
        BIST_STATUS, followed by ``rst_n`` and normal access.
+   * - ``test=bist_close``
+     - BIST started in mid-packet, with the closing word, ``TX_CUT_PKTS`` and
+       ``SYS_STATUS`` bit 3 read before ``rst_n`` and a quiet bus until then,
+       and BIST run a second time with ``line_clk`` stopped, which reports the
+       line result of the first run with ``LOS_CLK`` set.
    * - ``test=losclk``
      - ``line_clk`` stopped in mid-traffic, ``LOS_CLK`` read over the ring,
        the clock restarted and the frame reacquired.
