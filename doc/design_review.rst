@@ -138,3 +138,58 @@ review and S1 to S3 from a second one.
        second request, sent after the first was acknowledged in time, so a
        timed-out write never takes effect.
      - ``test=ring``
+
+Release 1.1
+-----------
+
+The section of the plan on release 1.1 was given, with the requirements and
+the whole plan, to an independent review that worked cases at limits, errors
+and mode changes. It started BIST in mid-packet, in an idle gap, twice, and in
+the same cycle as the start or the end of a packet, during and after a system
+soft reset, with ``rst_n`` asserted or just released, with ``line_clk``
+stopped and with the start reaching the line domain first. It also worked
+scan shift and capture and the size of the ECO. It found the three cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ECO starts from the database of 1.0 rebuilt from the committed
+       files, and that rebuild is to be shown equal to 1.0. The only
+       byte-level record of 1.0 is the checksum of its GDS, but the GDS writer
+       puts the time of writing into the file, so a rebuild that is equal in
+       every shape still gives another checksum.
+     - medium
+     - Equality is judged on the routed DEF and the final netlist. Their
+       checksums from a build of the release commit are committed, and the
+       flow compares them and stops on a mismatch.
+     - ``make base_check`` in ``make signoff``, ``make base_check_fails`` on a
+       changed DEF, and run r13
+   * - E2
+     - BIST cuts an open packet and ``TX_CUT_PKTS`` counts it, but the only
+       way back is ``rst_n``, which clears the counters. Meanwhile nothing on
+       the ring shows that the bus is closed.
+     - low
+     - ``SYS_STATUS`` bit 3 shows ``bist_en``. The interface states that the
+       cut count can be read only before ``rst_n``.
+     - ``test=bist_close``
+   * - E3
+     - A second BIST started with ``line_clk`` stopped lets the system engine
+       pass its wait on the line engine's ``done`` from the earlier run.
+       BIST_STATUS then reports the line result of the last run that had the
+       line clock.
+     - low
+     - None in the RTL. The specification states that BIST needs
+       ``line_clk``, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) shows that the
+       clock was missing. A fix needs a flop and a clock sink in the frozen
+       layout of release 1.0, and BIST is defined at the functional clocks,
+       which the tester provides.
+     - ``test=bist_close``, BIST twice with the second run's ``line_clk``
+       stopped
