@@ -1071,11 +1071,6 @@ specification. Each run is selected with ``+test=`` and its name.
        Capture-IR, BYPASS for its own code and an unused one, the reset by
        TMS, and BIST started through the TAP with its result read through
        BIST_STATUS, followed by ``rst_n`` and normal access.
-   * - ``test=bist_close``
-     - BIST started in mid-packet, with the closing word, ``TX_CUT_PKTS`` and
-       ``SYS_STATUS`` bit 3 read before ``rst_n`` and a quiet bus until then,
-       and BIST run a second time with ``line_clk`` stopped, which reports the
-       line result of the first run with ``LOS_CLK`` set.
    * - ``test=losclk``
      - ``line_clk`` stopped in mid-traffic, ``LOS_CLK`` read over the ring,
        the clock restarted and the frame reacquired.
