@@ -385,7 +385,7 @@ layout_run_named:
 	$(call REQUIRE_RUN,the tester views)
 
 signoff: layout_run_named gds
-	$(MAKE) --no-print-directory base_check_fails eco_picture
+	$(MAKE) --no-print-directory base_check_fails eco_picture eco_wires
 	$(MAKE) --no-print-directory tester_views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def

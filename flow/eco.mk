@@ -1,7 +1,7 @@
 # Functional ECO on release 1.0's database
 
 .PHONY: base_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
-        eco_picture
+        eco_picture eco_wires
 
 # Release 1.0's sources
 # rtl/ holds the current RTL. The base build takes each ECO's change back out of a copy,
@@ -117,3 +117,9 @@ eco_picture: $(FINAL)/6_final.gds
 	  IMAGE_CELLS='$(ECO_NAME)_cell_*' IMAGE_NETS='$(ECO_NAME)_net_*' IMAGE_MARGIN=15 \
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/eco_picture.tcl
+
+# Nets and layers whose wires the ECO changed
+eco_wires: $(FINAL)/6_final.gds
+	@mkdir -p $(FINAL_REPORTS)
+	python3 scripts/eco_wires.py --before $(BASE_FINAL)/6_final.def --after $(FINAL)/6_final.def \
+	  --report $(FINAL_REPORTS)/eco_wires.txt
