@@ -1022,6 +1022,32 @@ The TAP follows IEEE 1149.1 without the optional TRST. It is reset by
 ``rst_n`` and by TMS. Its instructions and data registers are listed in
 *Rapla-FRM interface*, section JTAG.
 
+Layout of release 1.1
+---------------------
+
+Release 1.1 changes the RTL after release 1.0 was signed off, so its layout is
+an ECO on the database of 1.0 and not a new layout. The RTL in ``rtl/`` is that
+of 1.1, and ``eco/packet_bus_bist.patch`` holds the change. The build takes the
+change back out of a copy of the RTL, checks the copy against the checksums of
+1.0's sources, and lays it out with the flow of 1.0. The writer of the GDS puts
+the time into the file, so the rebuilt database is judged equal to 1.0's by its
+final DEF and netlist, whose checksums come from the build of the release
+commit. The build stops if either differs.
+
+The RTL of 1.1 is synthesized on its own, and that netlist is the one that
+sign-off proves the final layout equal to. The patch compares it with 1.0's
+netlist over random patterns, finds the register, macro and pad inputs whose
+function changed, and mends them with as little new logic as it can find. It
+feeds the part of an old net's fan-out that leads only to changed inputs from a
+new net, and copies a gate where that gate also leads to unchanged ones. For
+1.1 it finds two such moves. The loads of ``u_sys_reset.close_request`` in the
+output logic of ``pl3_out`` take ``close_request | bist_en`` (two cells, and a
+copy of one inverter), and one gate input of the read path of
+``reg_rdata[3]`` takes a term with ``bist_en`` from three new cells. The six new cells are placed on free sites beside
+the pins they join, with every cell of 1.0 locked, and only the changed nets are
+routed again. Sign-off's frozen check then holds every cell of 1.0 in place and
+keeps the ports, pins, pad order, outline and clock trees of 1.0.
+
 Verification
 ------------
 
