@@ -414,6 +414,11 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells [dict ke
 report_checks -path_delay min -through [get_pins -of_objects [get_cells [dict keys $new_cells]]] -format full_clock_expanded \
   > $::env(REPORTS_DIR)/eco_logic_hold.rpt
 
+# Stop where the new logic misses timing, since this stage repairs nothing
+if {$setup < 0 || $hold < 0} {
+  error "ECO: the routed patch misses timing (setup $setup ns, hold $hold ns)"
+}
+
 # Check the antennas and fill the rows again
 check_antennas -report_file $::env(REPORTS_DIR)/eco_logic_antennas.log
 filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
