@@ -135,13 +135,6 @@ reason = "read data held by reg_target from its acknowledge toggle to the next r
 name = ["u_pad_pkt_*/pad", "u_pad_ring_out*/pad", "u_pad_tdo*/pad"]
 reason = "the board's load on every output pad (10 pF, 9.5 pF on tdo), inside the pad's delay tables though above its Liberty max_capacitance"
 
-# Mutation
-# Verilator drops one TMS term of the TAP's next state from the mutation build
-# after time zero, so the jtag run fails there with no mutant on.
-[[mutants.keep]]
-module = "jtag_tap"
-reason = "tool: In the flattened netlist the next state of Capture-IR and of Shift-IR is {1'h1, tms ? 2'h2 : 2'h1, ~tms}. Verilator 5.046's DFG pass turns both into one temporary that depends on TMS alone, and because the bench writes TMS only through its virtual interface, that temporary is computed at time zero (TMS = 1) and never again. Both states therefore always go to Exit1-IR, and the instruction register never shifts or updates. The netlist itself is right, because the same build passes the jtag run with -fno-dfg or with TMS passed to the chip by a module process, and Verilator runs the RTL correctly."
-
 # Scan, added by the layout
 [[inserted]]
 hold = { "sg13g2_sdfrbpq_1/SCE" = 0 }
