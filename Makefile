@@ -36,7 +36,7 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g
 include tools/flow.mk
 include tools/sim.mk
 include tests/netlist_sims.mk
-include tests/bench_sims.mk
+include tests/bench.mk
 include flow/handoff.mk
 include flow/tester.mk
 
@@ -368,7 +368,7 @@ signoff_rtl:
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
-ci: tools_present content_stamp_fails signoff_rtl bench_sim bench_sim_fails ci_flow signoff_early netlist_sims
+ci: tools_present content_stamp_fails signoff_rtl bench_fails ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)

@@ -5,6 +5,8 @@ import argparse
 import json
 import os
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -28,6 +30,22 @@ def bench_files(design, rtl_dir):
     return files
 
 
+def faulty_copy(work, patch, reverse):
+    """Copy rtl/ into the work folder and apply a patch to the copy, or take it back out."""
+    patch = (ROOT / patch) if not Path(patch).is_absolute() else Path(patch)
+    if not patch.is_file():
+        stop(f"no patch {patch}")
+    copy = work / "faulty"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    command = ["patch", "-p1", "-d", str(copy), "-i", str(patch)] + (["-R"] if reverse else [])
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout.strip())
+    if result.returncode != 0:
+        stop(f"patch {patch} did not apply: {result.stderr.strip()}")
+    return copy / "rtl"
+
+
 def verdict(log):
     """Judge a run by its log as sign-off judges the bench."""
     lines = [line.strip() for line in Path(log).read_text(errors="replace").splitlines()]
@@ -42,11 +60,13 @@ def verdict(log):
 
 def main():
     parser = argparse.ArgumentParser(description="Run testbench runs of design.json in the simulator.")
-    parser.add_argument("--run", action="append", required=True,
-                        help="plusargs of one run without the plus signs, separated by commas or spaces, "
-                             "such as 'test=slowsys,sys_period_ps=13200'")
+    parser.add_argument("--run", action="append",
+                        help="plusargs of one run, separated by commas or spaces, such as "
+                             "'test=slowsys,sys_period_ps=13200' (default: every run of design.json)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--rtl", help="folder that replaces rtl/, such as a scratch copy of an older release")
+    parser.add_argument("--fault", help="patch applied to a copy of rtl/, which then replaces it")
+    parser.add_argument("--reverse", action="store_true", help="take the patch of --fault back out instead")
     parser.add_argument("--period-ns", type=float, help="sys_clk period, default the first clock of design.json")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
@@ -55,15 +75,17 @@ def main():
     period = args.period_ns if args.period_ns else design["clocks"][0]["period_ns"]
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    files = bench_files(design, args.rtl) + prepare_cells(args.pdk_root, work)
+    rtl = faulty_copy(work, args.fault, args.reverse) if args.fault else args.rtl
+    files = bench_files(design, rtl) + prepare_cells(args.pdk_root, work)
     include_dirs = [ROOT / name for name in design["bench"]["inc"]]
-    if args.rtl:
-        print(f"bench: RTL from {Path(args.rtl).resolve()}")
+    if rtl:
+        print(f"bench: RTL from {Path(rtl).resolve()}")
 
+    runs = args.run or design["bench"]["plusargs"]
     failed = 0
-    for run in args.run:
+    for run in runs:
         name = re.sub(r"\W+", "_", run).strip("_")
-        plusargs = run.replace(",", " ").split() + [f"period_ns={period:g}"]
+        plusargs = [word.lstrip("+") for word in run.replace(",", " ").split()] + [f"period_ns={period:g}"]
         print(f"bench: run {run}")
         status = simulate(work, files, design["bench"]["top"], work / f"{name}.log", include_dirs=include_dirs,
                           plusargs=plusargs)
@@ -72,7 +94,7 @@ def main():
             passed, reason = False, f"simulator exit code {status}, {reason}"
         print(f"bench: run {run} {'PASS' if passed else 'FAIL'}, {reason}")
         failed += not passed
-    print(f"bench: {len(args.run) - failed} of {len(args.run)} runs passed")
+    print(f"bench: {len(runs) - failed} of {len(runs)} runs passed")
     return 1 if failed else 0
 
 

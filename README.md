@@ -95,7 +95,7 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the bist_close run in the simulator with its failing case, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
 | `make synth` | synthesis of the full chip |
 | `make place` | the layout through placement |
 | `make timing` | placed timing reports |
@@ -105,7 +105,8 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 | `make cts grt route finish gds` | clock trees, routing, the ECO and final stage, and the GDS with seal ring and fill |
 | `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
-| `make bench_sim` | testbench runs in the simulator as well (`BENCH_RUNS`, by default `test=bist_close`) |
+| `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
+| `make bench_fails` | the testbench on four faulty copies of the RTL, release 1.0 among them, each failing as it must |
 | `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
 
