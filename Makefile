@@ -37,6 +37,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tests/netlist_sims.mk
 include tests/bench.mk
+include tests/mutants.mk
 include flow/handoff.mk
 include flow/tester.mk
 
@@ -368,7 +369,7 @@ signoff_rtl:
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
-ci: tools_present content_stamp_fails signoff_rtl bench_fails ci_flow signoff_early netlist_sims
+ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)
