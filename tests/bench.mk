@@ -21,7 +21,7 @@ bench_fails:
 	  --run test=giant > $(BENCH_WORK)/bank_write.log 2>&1; test $$? -eq 1
 	grep -m 1 "BENCH FAIL: .* pkt_val dropped after [0-9]* bytes of a packet" $(BENCH_WORK)/bank_write.log
 	$(SIM_ENV) python3 scripts/run_bench.py --work $(BENCH_WORK)/capture_gate --fault tests/cases/bench_capture_gate.patch \
-	  --run test=jtag > $(BENCH_WORK)/capture_gate.log 2>&1; test $$? -eq 1
+	  --run test=long > $(BENCH_WORK)/capture_gate.log 2>&1; test $$? -eq 1
 	grep "BENCH FAIL: .* low words in test mode do not show the capture registers" $(BENCH_WORK)/capture_gate.log
 	$(SIM_ENV) python3 scripts/run_bench.py --work $(BENCH_WORK)/pause_dr --fault tests/cases/bench_pause_dr.patch \
 	  --run test=jtag > $(BENCH_WORK)/pause_dr.log 2>&1; test $$? -eq 1
