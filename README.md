@@ -87,7 +87,8 @@ to 45.9%.
 
 You need the installed tools named in `tools/README.rst` (synthesis, place and
 route, simulation and equivalence), OpenROAD-flow-scripts in `$FLOW_HOME`, the
-IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, and the `signoff`
+IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, Yosys with
+`read_slang`, SymbiYosys and ABC for the mutant proofs, and the `signoff`
 command, which is the project's sign-off. `build/` holds every result and can
 be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
 set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
@@ -95,7 +96,7 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the current RTL's synthesis, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
 | `make synth` | synthesis of the full chip |
 | `make place` | the layout through placement |
 | `make timing` | placed timing reports |
@@ -107,6 +108,7 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on four faulty copies of the RTL, release 1.0 among them, each failing as it must |
+| `make mutant_proofs mutant_proofs_fail` | the equivalence proofs of surviving mutants, and a real difference on which each proof must fail |
 | `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
 
@@ -127,26 +129,10 @@ another run name fails sign-off's `rebuilt` check by design.
   kit's 1024x32 SRAM and 30 mA output pads. The pin table and the maximal rule
   set, which holds the extra rules, were stopped unfinished after 3 hours 27
   minutes, so the extra rules themselves are unjudged (run r11).
-- `jtag_tap` is kept out of mutation. Verilator 5.046, which the mutation
-  flow uses, compiles one term of the TAP's next state in the mutated netlist
-  into a value that is computed only at time zero, because the testbench
-  drives TMS through a virtual interface. With no mutant on, the jtag run then
-  fails there, while the same netlist passes with Verilator's DFG pass off and
-  the RTL passes in Verilator and in four-state simulation. The reason stands
-  in `signoff/rapla_frm.toml` and starts with `tool:`.
-- Eight mutants survive (26 of 30 and 16 of 20 are caught, against bars of
-  85% and 70%). The following is read from the RTL and not shown by a test.
-  Three take the reset from a register that is written before it is read
-  (`pos_descramble.out_flush`, `sram_2p_256x32.a_capture`,
-  `spe_extract.payload_valid`), and one changes test-mode logic that the
-  testbench does not run (the capture gate of `sram_1p_1024x32`). One lets the
-  packet writer also write bank 1 on an even address, which the odd word
-  overwrites a cycle later, so it costs the reader cycles only. Two look
-  equivalent (the B2 counter's increment, which adds zero when there is no
-  error, and the elastic store's read address, which follows the read pointer
-  anyway). One is a gap in the testbench: no run puts J1 into H3 during a
-  negative justification, so inverting `ptr_interp.j1_in_h3` is not seen.
-  None has a better test yet.
+- Six mutants survive (28 of 30 and 16 of 20 are caught, against bars of 85%
+  and 70%). Five have a proof within a scope around them, under the condition
+  that the table in section Mutants gives, and one is explained but not
+  proved.
 - The platform has one extraction rule file, so the three SPEF views are one
   extraction under three names. Sign-off scales it to maximum and minimum RC
   itself.
@@ -162,6 +148,56 @@ another run name fails sign-off's `rebuilt` check by design.
   timing against sign-off).
 - The packet bus is undefined while BIST runs (`doc/specification.rst`,
   section BIST).
+
+### Mutants
+
+The mutation run of sign-off draws 30 mutants over all modules and 20 more in
+control logic. `jtag_tap` is part of the draw again, because the testbench now
+passes TMS to the chip from a module process. Driven straight from the
+interface, one TMS term of the flattened TAP was computed only at time zero by
+Verilator 5.046's DFG pass, and the jtag run failed in the mutation build with
+no mutant on. The table compares `signoff run signoff/rapla_frm.toml --only
+lock,design,bench,coverage,mutants -j 3` at 32e4f32, with `jtag_tap` kept out,
+with the same command at 10c33e0.
+
+| Figure | 32e4f32 | 10c33e0 |
+|---|---|---|
+| Mutants caught, all modules | 26 of 30 (86.7%) | 28 of 30 (93.3%) |
+| Mutants caught, control logic | 16 of 20 (80.0%) | 16 of 20 (80.0%) |
+| Lines covered | 1,848 of 1,877 (98.45%) | 1,852 of 1,877 (98.67%) |
+| Branches covered | 776 of 823 (94.29%) | 798 of 823 (96.96%) |
+| RTL simulation of the 11 runs (`rtl_simulation_s`) | 29.5 s | 31.4 s |
+| Bench, coverage and mutation checks | 115, 112 and 821 s | 112, 116 and 758 s |
+
+The times are wall times on the shared machine with 3 threads and move with its
+load. All 11 runs also pass in the simulator (`make bench_simulator`). CI
+adds `make bench_fails` and the proofs, about a minute each. Sign-off's
+gate-level runs of the bench were not repeated for these changes.
+
+The draw now holds one `jtag_tap` mutant (caught by the jtag run) in place of
+one on the TDO pad's enable (caught before), and is otherwise the same. Its
+numbers from 5 on moved up by one. Two survivors are caught by the new checks
+and six remain, with the numbers of the run at 10c33e0 in the table.
+
+| Mutant | Change | Now |
+|---|---|---|
+| 0 | `pb_arbiter`: `pbw_addr[0]` stuck at 1 in `write_bank1`, so the packet writer also takes bank 1 on an even address | caught by test=hdlc (and test=giant and test=long). The bench fails a packet whose `pkt_val` drops after its first buffer word, since the writer takes one bank at a time and the reader's prefetch then keeps a lost cycle off the bus. The mutant stalls the reader in mid-packet. |
+| 12 | `u_pb_ram1`: `test_mode` stuck at 0 in the capture gate | caught by test=long. At its end the run reads a packet from the buffer in test mode, where every word must show the capture registers, the inverse of the last buffer word written. |
+| 19 | `pos_descramble.out_flush` never reset | proved equal within `es_read`, `pos_descramble` and `hdlc_delin` (case `descrambler_flush_reset`) |
+| 29 | `u_es_ram1.a_capture` never reset | explained, not proved. The register only holds BIST read data and is clocked on every cycle of BIST, which compares no read data in its first cycles. The proof over `mbist_line` and the wrapper gave no answer within 10 minutes and is not kept. |
+| 92 | `u_count_b2`: `increment` stuck at 1 as the condition of the increment | proved equal in `line_counter` while `scan_en` is low (case `b2_count_increment`). With `scan_en` high the clock gate opens and the RTL adds the last error count, but in the netlist the scan flops then shift and ignore their data input. |
+| 97 | `ptr_interp.j1_in_h3` inverted | proved equal within `ptr_interp` behind the frame position counter of `frm_align` (case `pointer_j1_in_h3`). The inversion also feeds the register's own hold path, so the value toggles every cycle and is right again in the H3 word where it is read. test=long does put J1 into H3 with a decrement from pointer 0 and fails when only that read is inverted. |
+| 99 | `es_read`: `read_issue` stuck at 1 as the condition of `es_rd_addr` | proved equal at every output of `es_read`, and `es_rd_addr` in every cycle with a read (case `store_read_address`). In test mode the idle address also reaches the capture registers of both store wrappers, and scan shifts those out, so the mutant stays listed. |
+| 108 | `spe_extract.payload_valid` never reset | proved equal within `ptr_interp`, `spe_extract` and `es_write` (case `payload_valid_reset`) |
+
+The proofs are in `tests/mutants`. Each builds the mutant as the mutation run
+draws it, starts both copies from zero with the reset asserted, merges the
+registers that induction shows equal with ABC and solves the rest by SAT or
+property-directed reachability. Each reset is modelled as lasting at least one
+clock edge, which the domain resets of `reset_sync` always do. Each case also
+runs on a real difference (an inverted read of `j1_in_h3`, the counter with
+`scan_en` free, the read address compared in every cycle, and the two
+registers held through reset), and must fail there.
 
 ## Documents
 
