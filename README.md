@@ -170,7 +170,7 @@ with the same command at 10c33e0.
 | Bench, coverage and mutation checks | 115, 112 and 821 s | 112, 116 and 758 s |
 
 The times are wall times on the shared machine with 3 threads and move with its
-load. All 11 runs also pass in the simulator (`make bench_simulator`). CI
+load. All 11 runs also pass in the simulator (`make bench_sim`). CI
 adds `make bench_fails` and the proofs, about a minute each. Sign-off's
 gate-level runs of the bench were not repeated for these changes.
 
