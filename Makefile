@@ -369,6 +369,9 @@ signoff_rtl:
 signoff_early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
+# The placed netlist of CI is release 1.0's, whose packet bus stays open during BIST, so
+# the BIST run takes the synthesized netlist of the current RTL
+ci: BIST_NETLIST = $(ECO_NETLIST)
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
 
 clean_flow:

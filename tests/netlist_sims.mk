@@ -2,6 +2,7 @@
 
 SIM_NETLIST ?= $(RESULTS)/3_place.v
 SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
+BIST_NETLIST ?= $(SIM_NETLIST)
 SIM_WORK = $(BUILD)/sim
 
 .PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims \
@@ -28,21 +29,21 @@ scan_shift_fails:
 	@echo "scan shift failed on the cut and the swapped chain as it must"
 
 bist_netlist:
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_NETLIST) --work $(SIM_WORK)/bist
 
 # Expect stuck cells in u_es_ram1 and u_pb_ram2 to show in BIST_STATUS, a line engine
 # that ends before its last compare to miss the cycle count, and a packet bus whose
 # close logic does not see bist_en, as in release 1.0, to show the rest of the open packet
 bist_netlist_fails:
 	@mkdir -p $(SIM_WORK)
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_fault \
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_NETLIST) --work $(SIM_WORK)/bist_fault \
 	  --fault stuck_cells > $(SIM_WORK)/bist_fault.log 2>&1; test $$? -eq 1
 	grep "result 0x04bf: .* failing macros: u_es_ram1 u_pb_ram2$$" $(SIM_WORK)/bist_fault.log
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_short_drain \
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_NETLIST) --work $(SIM_WORK)/bist_short_drain \
 	  --fault short_drain > $(SIM_WORK)/bist_short_drain.log 2>&1; test $$? -eq 1
 	grep "line engine took 10249 line_clk cycles .* 10253 expected" $(SIM_WORK)/bist_short_drain.log
 	grep "FAIL, an engine's cycle count differs" $(SIM_WORK)/bist_short_drain.log
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(SIM_NETLIST) --work $(SIM_WORK)/bist_open_bus \
+	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_NETLIST) --work $(SIM_WORK)/bist_open_bus \
 	  --fault open_bus > $(SIM_WORK)/bist_open_bus.log 2>&1; test $$? -eq 1
 	grep "fault: bist_en cut from the bus registers' close logic" $(SIM_WORK)/bist_open_bus.log
 	grep "FAIL, pkt_val rose in .* cycles after BIST started" $(SIM_WORK)/bist_open_bus.log
