@@ -1,7 +1,7 @@
 r12: hand-off timing models in their mode, and the read-back against sign-off
 =============================================================================
 
-The hand-off views were rebuilt at commit 360d93a from the final database of
+The hand-off views were rebuilt at commit 41177aa from the final database of
 the release run r11, which the build folder held with the stamps of that
 checkout. A dry run of ``make handoff`` found every stage stamp unchanged and
 planned only the abstract and the three models. The folders

@@ -121,7 +121,7 @@ of both corners.
      - 0; the kit's contact table clean on the pad ring
      - 33,091 cells, 45.7%
    * - `r12 <r12_handoff_model.rst>`_
-     - 360d93a (database of r11)
+     - 41177aa (database of r11)
      - hand-off models with the scan data checks disabled, read back on the board
      - board +1.827 (pkt_clk), was -9.824 (sys_clk); +0.345 on the rst_n bound in capture and shift from the views, +1.748 in sign-off
      - 0
