@@ -129,3 +129,21 @@ of both corners.
      - not run
      - not run
      - same layout as r11
+   * - `r13 <r13_eco_bist_close.rst>`_
+     - 54eb175
+     - release 1.1 as an ECO on 1.0's rebuilt database, make signoff with the record: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0
+     - 33,097 cells (6 added), 45.7%
+   * - `r14 <r14_kit_decks.rst>`_
+     - GDS of r11 and of r13
+     - the kit's antenna deck in its stricter reading, and its maximal rule set
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - antenna 0 on both; maximal rule set unfinished
+     - as r11 and r13

@@ -1,6 +1,6 @@
 name,figure,value
 rapla_frm,bench_payload_mbps,2396.16
-rapla_frm,cell_area_um2,622960
+rapla_frm,cell_area_um2,623009
 rapla_frm,core_area_um2,3.22414e+06
 rapla_frm,die_area_um2,6.5536e+06
 rapla_frm,excepted_endpoints,24790
@@ -8,8 +8,8 @@ rapla_frm,exceptions,27
 rapla_frm,hold_slack_ns,0.098234
 rapla_frm,max_delays_ns,62.6
 rapla_frm,period_ns,10
-rapla_frm,power_mw,104.371
-rapla_frm,setup_slack_ns,0.668185
-rapla_frm,synth_cells,24528
-rapla_frm,timed_endpoints,88872
-rapla_frm,wire_length_um,2.53165e+06
+rapla_frm,power_mw,104.372
+rapla_frm,setup_slack_ns,0.668184
+rapla_frm,synth_cells,24536
+rapla_frm,timed_endpoints,88792
+rapla_frm,wire_length_um,2.53288e+06

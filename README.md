@@ -9,32 +9,49 @@ configures it and reads its statistics. Full scan, BIST on all seven SRAMs and
 an IEEE 1149.1 TAP make it testable. The design is laid out flat as one level,
 `rapla_frm`, in a ring of 95 pads.
 
-![Layout of run r11, cells shaded by unit](doc/layout.png)
+![Layout of run r13, cells shaded by unit](doc/layout.png)
 
 The picture shows the signed-off layout with fill and routing hidden and the
 cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
+**Release 1.1** closes the packet bus from the start of BIST until the next
+`rst_n`: a packet open at that moment ends with one word that carries
+`pkt_eop` and `pkt_err` and counts in `TX_CUT_PKTS`, and `SYS_STATUS` bit 3
+shows the close (`doc/specification.rst`, section Packet bus during BIST). Its
+layout is an ECO on the database of release 1.0. The build lays out 1.0 again
+from its RTL, with the change taken out, holds the final DEF and netlist to the
+checksums of 1.0's build, and then adds six cells, with no cell of 1.0 moved or
+removed (the specification's section Layout of release 1.1). From a clean
+clone of 54eb175, with an empty build folder and 6 threads, `make signoff
+LAYOUT_RUN=r13 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for `rapla_frm`
+with the frozen check among its 31 checks, and the scan shift, BIST, TAP,
+four-state and clock tree scripts passed on its final netlist and database
+(run r13). The release run under the release bars follows from the commit that
+holds this record.
+
+| ECO of release 1.1 (sign-off's frozen check, run r13) | |
+|---|---|
+| Cells added, removed, resized, moved | 6, 0, 0, 0 |
+| Nets rerouted | 19 (ten with a changed pin, three moved by the router beside them) |
+| Layers whose wires changed | Metal2 to Metal5; none on TopMetal1 or TopMetal2 |
+| Kept from 1.0 | placement, ports, pin shapes, pin order, outline, clock trees |
+
 **Release 1.0** is commit 589a3aa. From a clean checkout of that commit, with
 an empty build folder and 6 threads, `make signoff LAYOUT_RUN=r11
 SIGNOFF_FLAGS=--release` rebuilt the chip from the RTL to the filled GDS and
-gave **SIGNOFF PASS** for `rapla_frm` under the release bars, with every
-figure within 2% of the record (run r11). The scan shift, BIST, TAP,
-four-state and clock tree scripts passed on that run's final netlist and
-database. The record itself comes from run r10 (`make signoff
-SIGNOFF_FLAGS=--record` at 542c536, also SIGNOFF PASS), whose core layout r11
-repeats exactly. r11 differs from r10 only in three mirrored IOVDD pads, which
-the kit's full rule deck required (see below). Later commits change only
-documents.
+gave **SIGNOFF PASS** under the release bars (run r11). Its record comes from
+run r10. Release 1.1's build rebuilds 1.0's database on the way, and holds it
+to r11's final DEF and netlist.
 
 ## Targets and results
 
-All figures are from run r11 (`runs/r11_release.rst`), and equal those of r10
-(`runs/r10_signoff.rst`). Slack is the worst over
-the five modes (func, shift, capture, bist, jtag) at the slow, typical and
-fast corners, with extracted parasitics, 5% derates and the specified
-uncertainty.
+All figures are from run r13 (`runs/r13_eco_bist_close.rst`), the layout of
+release 1.1. Slack is the worst over the five modes (func, shift, capture,
+bist, jtag) at the slow, typical and fast corners, with extracted parasitics,
+5% derates and the specified uncertainty, and equals that of release 1.0
+within a picosecond.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -42,15 +59,16 @@ uncertainty.
 | Hold | 50 ps uncertainty, slow and fast corners | +0.098 ns worst (fast corner) |
 | Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.700 ns, hold +0.322 ns |
 | Modes | func, shift, capture, bist, jtag | all timed and met |
-| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.273 ns, sys_clk 2.799 / 0.284 ns, ring_clk 1.986 / 0.095 ns, tck 2.037 / 0.123 ns (slow corner, from the pad) |
+| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.273 ns, sys_clk 2.799 / 0.284 ns, ring_clk 1.986 / 0.095 ns, tck 2.037 / 0.124 ns (slow corner, from the pad) |
 | Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 8 lockup latches; shift simulated through every chain on the final netlist |
-| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells); IDCODE, BYPASS and tdo high impedance checked |
+| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), with the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
 | Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.7% used |
-| Cells | about 31,000 (limit 62,000) | 24,528 synthesized, 33,091 placed |
+| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,097 placed (6 added by the ECO) |
 | Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
 | Static IR drop | 1.6% at the workload's power | 0.146% (VSS) at 104.4 mW |
-| Routing, LVS, antennas | clean | clean |
-| DRC with density | clean | 0 markers in sign-off; the kit's contact table clean on the pad ring (see Open items for the extra rules) |
+| Routing, LVS | clean | clean |
+| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11 and of r13, with those inputs (run r14) |
+| DRC with density | clean | 0 markers in sign-off; the kit's contact table clean on the pad ring (r11); the extra rules are open (see Open items) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
@@ -96,15 +114,19 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the current RTL's synthesis, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of the placed netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the current RTL's synthesis, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, the scan shift, TAP and four-state simulations of the placed netlist, which is release 1.0's, and the BIST simulation of the current RTL's synthesized netlist |
 | `make synth` | synthesis of the full chip |
 | `make place` | the layout through placement |
 | `make timing` | placed timing reports |
 | `make picture` | placement pictures |
 | `make check_floorplan` | the floorplan, pad, macro, layer and scan chain targets |
 | `make equivalence` | the synthesized and placed netlists against the RTL |
-| `make cts grt route finish gds` | clock trees, routing, the ECO and final stage, and the GDS with seal ring and fill |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
+| `make cts grt route finish` | release 1.0's layout: clock trees, routing, the timing ECO and the final stage |
+| `make base_check base_check_fails` | release 1.0's final DEF and netlist against their checksums, and a moved cell on which the check must stop |
+| `make eco_synth equivalence_eco` | synthesis of the current RTL, proved equal to it |
+| `make eco_patch eco_finish gds` | the logic patch of release 1.1, its ECO on 1.0's database, the final stage, and the GDS with seal ring and fill |
+| `make eco_picture eco_wires` | the picture of the ECO's cells in place, and the nets and layers whose wires it changed |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.1, release 1.0's database on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on four faulty copies of the RTL, release 1.0 among them, each failing as it must |
@@ -114,21 +136,21 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.0, check out 589a3aa, empty `build/` and run
-`make signoff LAYOUT_RUN=r11 SIGNOFF_FLAGS=--release`, as run r11 did. The
-pinout and chain description committed there name run r11, so a rebuild under
-another run name fails sign-off's `rebuilt` check by design.
+release 1.1, check out its commit, empty `build/` and run `make signoff
+LAYOUT_RUN=r13 SIGNOFF_FLAGS=--release`. To repeat release 1.0, check out
+589a3aa, empty `build/` and run `make signoff LAYOUT_RUN=r11
+SIGNOFF_FLAGS=--release`, as run r11 did. The committed pinout and chain
+description name the run of each release, so a rebuild under another run name
+fails sign-off's `rebuilt` check by design.
 
 ## Open items
 
-- The kit's rule deck with its extra rules ran once, on the GDS of r10. Its
-  finished tables found 164 Cnt.b markers where the IOVDD pads abut their
-  neighbours, which r11 fixes by mirroring those pads, and the 1,178 Pad.fR
-  markers where each bond pad meets its pad cell, which sign-off does not
-  count, and 2,528 off-grid Metal1 pin shapes, which r05 found inside the
-  kit's 1024x32 SRAM and 30 mA output pads. The pin table and the maximal rule
-  set, which holds the extra rules, were stopped unfinished after 3 hours 27
-  minutes, so the extra rules themselves are unjudged (run r11).
+- The kit's maximal rule set, which holds the extra rules that sign-off leaves
+  out at this size, has not finished on any GDS of this chip, so the extra
+  rules are unjudged (run r14). Its other tables found, on the GDS of r10, the
+  164 Cnt.b markers that r11 fixed, 1,178 Pad.fR markers where each bond pad
+  meets its pad cell, which sign-off does not count, and 2,528 off-grid Metal1
+  pin shapes inside the kit's 1024x32 SRAM and 30 mA output pads (run r11).
 - Six mutants survive (28 of 30 and 16 of 20 are caught, against bars of 85%
   and 70%). Five have a proof within a scope around them, under the condition
   that the table in section Mutants gives, and one is explained but not
@@ -146,8 +168,14 @@ another run name fails sign-off's `rebuilt` check by design.
   each port net 1.62 pF, which sign-off's extraction leaves out. Which is
   nearer the silicon is not known (Rapla-FRM integration, section Netlist
   timing against sign-off).
-- The packet bus is undefined while BIST runs (`doc/specification.rst`,
-  section BIST).
+- BIST needs `line_clk`. A second BIST started with `line_clk` stopped
+  reports the line result of the earlier run, which is stated as a rule and
+  not fixed (`doc/design_review.rst`, E3). Read from the RTL and not
+  simulated: the line engine sees such a start once its clock returns, and
+  then tests the elastic store's port A while the system engine may be testing
+  port B. Apply `rst_n` before the line clock returns.
+- The bench takes 46 s over its 12 runs (run r13), over the 40 s that sign-off
+  asks for to keep its gate-level runs and mutants short.
 
 ### Mutants
 
@@ -158,26 +186,26 @@ interface, one TMS term of the flattened TAP was computed only at time zero by
 Verilator 5.046's DFG pass, and the jtag run failed in the mutation build with
 no mutant on. The table compares `signoff run signoff/rapla_frm.toml --only
 lock,design,bench,coverage,mutants -j 3` at 32e4f32, with `jtag_tap` kept out,
-with the same command at 10c33e0.
+with the same checks in the record run r13 at 54eb175.
 
-| Figure | 32e4f32 | 10c33e0 |
+| Figure | 32e4f32 | r13 (54eb175) |
 |---|---|---|
 | Mutants caught, all modules | 26 of 30 (86.7%) | 28 of 30 (93.3%) |
 | Mutants caught, control logic | 16 of 20 (80.0%) | 16 of 20 (80.0%) |
 | Lines covered | 1,848 of 1,877 (98.45%) | 1,852 of 1,877 (98.67%) |
 | Branches covered | 776 of 823 (94.29%) | 798 of 823 (96.96%) |
-| RTL simulation of the 11 runs (`rtl_simulation_s`) | 29.5 s | 31.4 s |
-| Bench, coverage and mutation checks | 115, 112 and 821 s | 112, 116 and 758 s |
+| RTL simulation of the runs (`rtl_simulation_s`) | 29.5 s, 11 runs | 46.3 s, 12 runs |
 
-The times are wall times on the shared machine with 3 threads and move with its
-load. All 11 runs also pass in the simulator (`make bench_sim`). CI
-adds `make bench_fails` and the proofs, about a minute each. Sign-off's
-gate-level runs of the bench were not repeated for these changes.
+The times are wall times on the shared machine and move with its load. The 11
+runs of 1.0 passed in the simulator as well (`make bench_sim`), on the
+testbench before the bist_close run was added, and the bist_close run passed
+there on its own. CI adds `make bench_fails` and the proofs, about a minute
+each. Sign-off's gate-level runs of the bench passed in r13.
 
 The draw now holds one `jtag_tap` mutant (caught by the jtag run) in place of
 one on the TDO pad's enable (caught before), and is otherwise the same. Its
 numbers from 5 on moved up by one. Two survivors are caught by the new checks
-and six remain, with the numbers of the run at 10c33e0 in the table.
+and six remain, with the numbers of the run r13 in the table.
 
 | Mutant | Change | Now |
 |---|---|---|
