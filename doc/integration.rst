@@ -476,7 +476,7 @@ The measured counts are printed by ``make bist_netlist``, which counts the
 clock edges between the start toggle and each engine's done flop in the
 netlist simulation, and fails if they differ from the derived ones. The
 figures above come from that run on the final netlist of the signed-off
-layout (runs r10 and r11, which share it), with the periods 12.86 ns and 10 ns. The done bits reach
+layout (runs r10 and r11, and again r13 for release 1.1), with the periods 12.86 ns and 10 ns. The done bits reach
 BIST_STATUS two ``tck`` cycles later through its synchronizers. The system
 engine reaches the elastic store after 92,193 cycles (922 us), so the line
 engine has finished by then unless ``line_clk`` is slower than about 90 ns.
@@ -500,8 +500,10 @@ The views of the chip are built from the final database of the layout with
 lists them. ``make handoff_check`` reads them back. Run r08 records their
 build and read-back from the database of the signed-off run r10, and again
 from that of the release run r11. Run r12 records the timing models as they
-are now written, from the database of r11. Take the views only from a build
-of the signed-off commit.
+are now written, from the database of r11. Run r13 builds them again from the
+database of release 1.1 and reads them back: the abstract is the same, byte for
+byte, as that of release 1.0, and the board read-back of the models gives the
+figures of r12. Take the views only from a build of the signed-off commit.
 
 .. list-table::
    :header-rows: 1

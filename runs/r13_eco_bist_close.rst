@@ -220,3 +220,20 @@ Not run here
 The bench took 46 s over its 12 runs, above the 40 s that sign-off asks for
 to keep the gate-level runs and mutants short, and sign-off noted it. The
 kit's rule deck with its extra rules was not part of this run (run r14).
+
+Hand-off views
+--------------
+
+In the build of this run, ``make handoff handoff_check handoff_check_fails``
+wrote the views of the ECO's final database and read them back, with exit
+code 0. The abstract equals that of r12 byte for byte, so the pins and the
+outline are unchanged. The board that holds the slow model::
+
+    corner group             setup      hold
+    slow   line_clk          3.169     2.249
+    slow   ring_clk         16.564     1.365
+    slow   tck              15.271     0.993
+    slow   pkt_clk           1.827     1.397
+
+These are the figures of r12. Each broken view of ``handoff_check_fails``
+still failed as it must.

@@ -84,7 +84,8 @@ not apply to it.
 | Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
 
 `doc/integration.rst` says what each view is for and what it leaves out.
-Run r08 records the views of the signed-off database and their read-back.
+Run r08 records the views of release 1.0 and their read-back, r12 the timing
+models as they are now written, and r13 the views of release 1.1, read back.
 Sign-off holds the committed pinout and chain description equal to those that
 `make signoff` writes from the final database.
 
