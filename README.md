@@ -174,7 +174,8 @@ fails sign-off's `rebuilt` check by design.
   not fixed (`doc/design_review.rst`, E3). Read from the RTL and not
   simulated: the line engine sees such a start once its clock returns, and
   then tests the elastic store's port A while the system engine may be testing
-  port B. Apply `rst_n` before the line clock returns.
+  port B. Neither this case nor what a later `rst_n` does to it is specified
+  yet.
 - The bench takes 46 s over its 12 runs (run r13), over the 40 s that sign-off
   asks for to keep its gate-level runs and mutants short.
 
