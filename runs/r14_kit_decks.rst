@@ -58,3 +58,25 @@ tables before it::
 The deck derives 578 layers in its first 2,023 lines before the first of its
 272 rules writes a result, and it logs nothing in that part. It used one core most
 of the time whatever thread count it was given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Started
+     - Threads
+     - State when this record was written
+   * - r11, release 1.0
+     - 19:28
+     - 4
+     - still running after 5 h 0 min (5 h 33 min of processor time), with no
+       rule written yet
+   * - r13, release 1.1
+     - 20:51
+     - 2
+     - still running after 3 h 38 min (3 h 49 min of processor time), with
+       no rule written yet
+
+Neither run reached the first of its rules, so no extra rule has been judged
+on any GDS of this chip, and the item stays open in the README. A run to the
+end needs a session of its own, started first.

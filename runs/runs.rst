@@ -147,3 +147,12 @@ of both corners.
      - not run
      - antenna 0 on both; maximal rule set unfinished
      - as r11 and r13
+   * - `r15 <r15_release_1_1.rst>`_
+     - bb44606
+     - release 1.1: make signoff with the release bars: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0
+     - 33,097 cells (6 added), 45.7%

@@ -16,20 +16,22 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
-**Release 1.1** closes the packet bus from the start of BIST until the next
-`rst_n`: a packet open at that moment ends with one word that carries
-`pkt_eop` and `pkt_err` and counts in `TX_CUT_PKTS`, and `SYS_STATUS` bit 3
-shows the close (`doc/specification.rst`, section Packet bus during BIST). Its
-layout is an ECO on the database of release 1.0. The build lays out 1.0 again
-from its RTL, with the change taken out, holds the final DEF and netlist to the
-checksums of 1.0's build, and then adds six cells, with no cell of 1.0 moved or
-removed (the specification's section Layout of release 1.1). From a clean
-clone of 54eb175, with an empty build folder and 6 threads, `make signoff
-LAYOUT_RUN=r13 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for `rapla_frm`
-with the frozen check among its 31 checks, and the scan shift, BIST, TAP,
-four-state and clock tree scripts passed on its final netlist and database
-(run r13). The release run under the release bars follows from the commit that
-holds this record.
+**Release 1.1** is commit bb44606. It closes the packet bus from the start of
+BIST until the next `rst_n`: a packet open at that moment ends with one word
+that carries `pkt_eop` and `pkt_err` and counts in `TX_CUT_PKTS`, and
+`SYS_STATUS` bit 3 shows the close (`doc/specification.rst`, section Packet
+bus during BIST). Its layout is an ECO on the database of release 1.0. The
+build lays out 1.0 again from its RTL, with the change taken out, holds the
+final DEF and netlist to the checksums of 1.0's build, and then adds six cells,
+with no cell of 1.0 moved or removed (the specification's section Layout of
+release 1.1). From a clean clone of bb44606, with an empty build folder and 6
+threads, `make signoff LAYOUT_RUN=r13 SIGNOFF_FLAGS=--release` gave **SIGNOFF
+PASS** for `rapla_frm` under the release bars, with the frozen check among its
+32 checks and every figure equal to the record (run r15). The scan shift,
+BIST, TAP, four-state and clock tree scripts passed on that run's final
+netlist and database. The record comes from run r13 (`make signoff
+SIGNOFF_FLAGS=--record` at 54eb175, also SIGNOFF PASS). Later commits change
+only documents.
 
 | ECO of release 1.1 (sign-off's frozen check, run r13) | |
 |---|---|
