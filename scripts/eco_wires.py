@@ -10,8 +10,9 @@ POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
 def read_nets(path):
-    """Routing text of each signal net, and the DEF's units"""
+    """Routing text of each signal net, the clock nets, and the DEF's units"""
     nets = {}
+    clocks = set()
     units = None
     name = None
     text = []
@@ -35,10 +36,12 @@ def read_nets(path):
                 text = []
                 nets[name] = text
             elif name is not None:
+                if re.match(r"\s*\+ USE CLOCK\b", line):
+                    clocks.add(name)
                 text.append(line.strip())
     if units is None:
         raise SystemExit(f"FAIL, {path} gives no DEF units")
-    return nets, units
+    return nets, clocks, units
 
 
 def segments(lines):
@@ -70,29 +73,41 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    before, units = read_nets(args.before)
-    after, _ = read_nets(args.after)
+    before, clocks, units = read_nets(args.before)
+    after, after_clocks, _ = read_nets(args.after)
+    clocks |= after_clocks
     print(f"eco_wires: {len(before)} nets before, {len(after)} after", flush=True)
     changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
     removed = defaultdict(int)
     added = defaultdict(int)
+    layer_nets = defaultdict(set)
     for name in changed:
         old = set(segments(before.get(name, [])))
         new = set(segments(after.get(name, [])))
         for segment in old - new:
             removed[segment[0]] += length(segment)
+            layer_nets[segment[0]].add(name)
         for segment in new - old:
             added[segment[0]] += length(segment)
+            layer_nets[segment[0]].add(name)
     layers = sorted(set(removed) | set(added))
+    changed_clocks = [name for name in changed if name in clocks]
     with open(args.report, "w") as report:
-        report.write(f"nets whose wires changed: {len(changed)}\n")
+        report.write(f"nets whose wires changed: {len(changed)}, clock nets among them: {len(changed_clocks)}\n")
         for name in changed:
             state = "new" if name not in before else "removed" if name not in after else "rerouted"
-            report.write(f"net {name} {state}\n")
-        report.write("layer, wire removed (um), wire added (um)\n")
+            kind = "clock" if name in clocks else "signal"
+            report.write(f"net {name} {kind} {state}\n")
+        report.write("layer, wire removed (um), wire added (um), signal nets, clock nets\n")
         for layer in layers:
-            report.write(f"layer {layer} {removed[layer] / units:.1f} {added[layer] / units:.1f}\n")
-    print(f"eco_wires: {len(changed)} nets changed, on {', '.join(layers) if layers else 'no layer'}")
+            clock_count = len(layer_nets[layer] & clocks)
+            signal_count = len(layer_nets[layer]) - clock_count
+            report.write(f"layer {layer} {removed[layer] / units:.1f} {added[layer] / units:.1f} {signal_count} {clock_count}\n")
+        for name in changed_clocks:
+            touched = sorted(layer for layer in layers if name in layer_nets[layer])
+            report.write(f"clock net {name} on {', '.join(touched)}\n")
+    print(f"eco_wires: {len(changed)} nets changed ({len(changed_clocks)} clock nets), "
+          f"on {', '.join(layers) if layers else 'no layer'}")
     return 0
 
 
