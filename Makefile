@@ -94,7 +94,7 @@ CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl \
-  $(wildcard flow/scripts/eco_*.tcl)
+  $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
@@ -193,6 +193,23 @@ $(BASE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(BASE_FINAL)/6_1_fill.odb
 	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(BASE_VARIANT)
 
 include flow/eco.mk
+include flow/spare.mk
+
+# Release to build and sign
+# Release 1.2 adds spare cells to release 1.1's database, which is the functional ECO
+# on release 1.0's. RELEASE=1.1 takes the GDS, the views and sign-off to release 1.1.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+FINAL_VARIANT = $(SPARE_VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1_2.toml
+else ifeq ($(RELEASE),1.1)
+FINAL_VARIANT = $(ECO_VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+else
+$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+endif
+FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 
 # Add the kit's seal ring and the fill to the final GDS
 # Both go into the top cell. The kit's own fill of Activ and GatPoly takes far longer
@@ -377,21 +394,26 @@ ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs muta
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
-# Rebuild release 1.0 and its ECO to the filled GDS, then run the whole sign-off and the netlist checks
+# Rebuild release 1.0, its ECO and the spare cells to the filled GDS, then run the whole
+# sign-off and the netlist checks
 # The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# renews runs/signoff.csv. RELEASE=1.1 stops at release 1.1 and signs that.
 # The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
 # the copies in doc/.
 SIGNOFF_FLAGS ?=
+RELEASE_CHECKS = base_check_fails eco_picture eco_wires
+ifeq ($(RELEASE),1.2)
+RELEASE_CHECKS += release_1_1_check_fails spare_report spare_report_fails spare_picture spare_wires
+endif
 
 .PHONY: layout_run_named
 layout_run_named:
 	$(call REQUIRE_RUN,the tester views)
 
 signoff: layout_run_named gds
-	$(MAKE) --no-print-directory base_check_fails eco_picture eco_wires
+	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
 	$(MAKE) --no-print-directory tester_views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
 	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)

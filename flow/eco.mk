@@ -88,38 +88,38 @@ $(ECO_PATCH): $(ECO_NETLIST) $(STAMPS)/base_equal.ok scripts/eco_patch.py
 	  --lib $(ECO_LIBS) --prefix $(ECO_NAME) --patch $@ --report $(ECO_DIR)/patch.rpt
 
 # Apply the patch to release 1.0's final database, place and route it
-FINAL_VARIANT = eco
-FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
-FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
+ECO_VARIANT = eco
+ECO_FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 
 $(STAMPS)/eco_logic.sha: $(ECO_PATCH) FORCE
 	$(STAMP) flow/scripts/eco_logic.tcl $(ECO_PATCH) $(BASE_FINAL)/6_final.def
 
-eco_logic: $(FINAL)/6_1_fill.odb
+eco_logic: $(ECO_FINAL)/6_1_fill.odb
 
-$(FINAL)/6_1_fill.odb: $(STAMPS)/eco_logic.sha
-	@mkdir -p $(FINAL)
-	$(call ORFS_RUN,flow/scripts/eco_logic.tcl,eco_logic) FLOW_VARIANT=$(FINAL_VARIANT) \
+$(ECO_FINAL)/6_1_fill.odb: $(STAMPS)/eco_logic.sha
+	@mkdir -p $(ECO_FINAL)
+	$(call ORFS_RUN,flow/scripts/eco_logic.tcl,eco_logic) FLOW_VARIANT=$(ECO_VARIANT) \
 	  ECO_START_DB=$(abspath $(BASE_FINAL))/6_final.odb ECO_PATCH=$(abspath $(ECO_PATCH)) \
-	  ECO_RESULTS_DIR=$(abspath $(FINAL)) ECO_FILL_PREFIX=$(ECO_NAME)_FILLER_
+	  ECO_RESULTS_DIR=$(abspath $(ECO_FINAL)) ECO_FILL_PREFIX=$(ECO_NAME)_FILLER_
 
-eco_finish: $(FINAL)/6_final.gds
+eco_finish: $(ECO_FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(STAMPS)/final.sha $(FINAL)/6_1_fill.odb
-	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(FINAL_VARIANT)
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-gds
-	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(FINAL_VARIANT)
+$(ECO_FINAL)/6_final.gds: $(STAMPS)/final.sha $(ECO_FINAL)/6_1_fill.odb
+	$(call ORFS_RUN,flow/scripts/final.tcl,final) FLOW_VARIANT=$(ECO_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(ECO_VARIANT)
 
 # Picture of the new cells in place, with their wires
-eco_picture: $(FINAL)/6_final.gds
-	@mkdir -p $(FINAL_REPORTS)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(FINAL))/6_final.def IMAGE_FILE=$(abspath $(FINAL_REPORTS))/eco_cells.png \
+eco_picture: $(ECO_FINAL)/6_final.gds
+	@mkdir -p $(ECO_REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(ECO_FINAL))/6_final.def IMAGE_FILE=$(abspath $(ECO_REPORTS))/eco_cells.png \
 	  IMAGE_CELLS='$(ECO_NAME)_cell_*' IMAGE_NETS='$(ECO_NAME)_net_*' IMAGE_MARGIN=15 \
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/eco_picture.tcl
 
 # Nets and layers whose wires the ECO changed
-eco_wires: $(FINAL)/6_final.gds
-	@mkdir -p $(FINAL_REPORTS)
-	python3 scripts/eco_wires.py --before $(BASE_FINAL)/6_final.def --after $(FINAL)/6_final.def \
-	  --report $(FINAL_REPORTS)/eco_wires.txt
+eco_wires: $(ECO_FINAL)/6_final.gds
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_wires.py --before $(BASE_FINAL)/6_final.def --after $(ECO_FINAL)/6_final.def \
+	  --report $(ECO_REPORTS)/eco_wires.txt
