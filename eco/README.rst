@@ -1,9 +1,11 @@
-Functional ECOs
-===============
+ECOs
+====
 
 Each functional change made after a release is kept here as a patch of the RTL,
 and the layout of the release it starts from is rebuilt by taking the patches
-back out (``flow/eco.mk``).
+back out (``flow/eco.mk``). Release 1.2 changes no RTL. Its spare cells are a
+stage on release 1.1's rebuilt database (``flow/spare.mk``), which is held to
+the checksums below.
 
 ``packet_bus_bist.patch``
    Release 1.1. The packet bus closes from the start of BIST until the next
@@ -20,3 +22,9 @@ back out (``flow/eco.mk``).
    in run r11. ``make base_check`` holds the rebuilt database to them, because
    the GDS carries its write time. Written by ``sha256sum 6_final.def
    6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/final``.
+
+``release_1.1_layout.sha256``
+   Checksums of release 1.1's final DEF and netlist, from the build of bb44606
+   in run r15. ``make release_1_1_check`` holds the rebuilt database to them
+   before the spare cells are added. Written by ``sha256sum 6_final.def
+   6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/eco``.

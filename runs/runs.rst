@@ -156,3 +156,12 @@ of both corners.
      - none
      - 0
      - 33,097 cells (6 added), 45.7%
+   * - `r16 <r16_extra_rules_1_1.rst>`_
+     - GDS of r15 (bb44606)
+     - sign-off's drc check with the kit's extra rules, on release 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 counted; 3 M2.f between pad cells and 1,178 Pad.fR not counted
+     - as r15
