@@ -33,7 +33,7 @@ release_1_1_check_fails: $(ECO_FINAL)/6_final.gds
 # Add the spare clusters with every cell of release 1.1 locked, and route their ties
 SPARE_SCRIPTS = $(addprefix flow/scripts/,spare_cells.tcl spare_common.tcl grt_prepare.tcl)
 
-$(STAMPS)/spare_cells.sha: FORCE
+$(STAMPS)/spare_cells.sha: $(STAMPS)/eco_equal.ok FORCE
 	$(STAMP) $(SPARE_SCRIPTS) $(ECO_FINAL)/6_final.def
 
 spare_cells: $(SPARE_FINAL)/6_1_fill.odb
