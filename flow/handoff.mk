@@ -116,7 +116,7 @@ $(TIMING_CHECKS): handoff_timing_%:
 
 # Expect each broken view to fail the read-back
 handoff_check_fails:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD)/handoff_bad
 	! $(MAKE) --no-print-directory handoff_views_slow HANDOFF_CHECK=$(BUILD)/handoff_bad \
 	  CHECK_LEF=tests/cases/handoff_no_pins.lef > $(BUILD)/handoff_bad_lef.log 2>&1
 	grep "FLW-0238.*which the abstract lacks" $(BUILD)/handoff_bad_lef.log
@@ -129,6 +129,11 @@ handoff_check_fails:
 	! $(MAKE) --no-print-directory handoff_timing_func_fast HANDOFF_CHECK=$(BUILD)/handoff_bad \
 	  CHECK_SDC=tests/cases/handoff_no_clocks.sdc > $(BUILD)/handoff_bad_sdc.log 2>&1
 	grep "FLW-0241" $(BUILD)/handoff_bad_sdc.log
+	{ cat $(HANDOFF)/$(DESIGN)_func.sdc; echo 'set_case_analysis 0 [get_ports ring_clk]'; } \
+	  > $(BUILD)/handoff_bad/func_ring_clock_held.sdc
+	! $(MAKE) --no-print-directory handoff_timing_func_slow HANDOFF_CHECK=$(BUILD)/handoff_bad \
+	  CHECK_SDC=$(BUILD)/handoff_bad/func_ring_clock_held.sdc > $(BUILD)/handoff_bad_clock.log 2>&1
+	grep "FLW-0242.*registers without a clock" $(BUILD)/handoff_bad_clock.log
 	! $(MAKE) --no-print-directory handoff_timing_jtag_slow HANDOFF_CHECK=$(BUILD)/handoff_bad \
 	  CHECK_SPEF=tests/cases/handoff_one_net.spef > $(BUILD)/handoff_bad_spef.log 2>&1
 	grep "FLW-0243" $(BUILD)/handoff_bad_spef.log

@@ -56,13 +56,45 @@ if {![regexp "Found [llength $loadless] unannotated drivers" $annotation]} {
 
 # Require every register clocked once, no loop and sound generated clocks
 # Missing port delays are reported only. The reset and the forwarded clock have none
-# on purpose.
+# on purpose. A register whose clock pin a tie cell holds, as the spare flops' are,
+# has no clock by design and is only counted.
 set setup_report $::env(CHECK_REPORT).setup
-check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+check_setup -verbose -multiple_clock -loops -generated_clocks > $setup_report
 if {[file size $setup_report] > 0} {
   puts [string trim [read [open $setup_report]]]
   utl::error FLW 242 "check_setup finds faults in $mode mode at the $check_corner corner."
 }
+check_setup -verbose -no_clock > $setup_report
+set tied_clocks 0
+set unclocked {}
+foreach line [split [read [open $setup_report]] "\n"] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {![string match "  *" $line] || $pin == ""} {
+    continue
+  }
+  set tied 0
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net != ""} {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $driver]]
+      foreach lib_pin [get_lib_pins -quiet -of_objects $lib_cell] {
+        if {[get_property $lib_pin direction] == "output" && [get_property -quiet $lib_pin function] in {0 1}} {
+          set tied 1
+        }
+      }
+    }
+  }
+  if {$tied} {
+    incr tied_clocks
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0 || ([file size $setup_report] > 0 && $tied_clocks == 0)} {
+  puts [string trim [read [open $setup_report]]]
+  utl::error FLW 242 "check_setup finds registers without a clock in $mode mode at the $check_corner corner."
+}
+puts "Hand-off timing: $tied_clocks register clock pins held by tie cells, unclocked by design."
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints > $setup_report
 set open_ports [regexp -all -line {^  \S} [read [open $setup_report]]]
 
