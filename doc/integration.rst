@@ -503,7 +503,9 @@ from that of the release run r11. Run r12 records the timing models as they
 are now written, from the database of r11. Run r13 builds them again from the
 database of release 1.1 and reads them back: the abstract is the same, byte for
 byte, as that of release 1.0, and the board read-back of the models gives the
-figures of r12. Take the views only from a build of the signed-off commit.
+figures of r12. Run r17 records the same for release 1.2, from a build whose
+final DEF and netlist equal the record run's byte for byte. The abstract is
+again that of release 1.0, and the board figures are within 3 ps of r13's. Take the views only from a build of the signed-off commit.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +631,11 @@ model. It then times the netlist in every mode at every corner from the SDC
 and SPEF views. It fails on a missing or unreadable view, on a pin that the
 abstract and a model do not share, on negative setup or hold slack in any
 group on the board, on a mode without clocks, on a net with a load but no
-parasitics, and on a register without a clock. The netlist's slack is
+parasitics, and on a register without a clock, unless a tie cell holds its
+clock pin as it holds those of the spare flops. The netlist's slack is
 reported but judged only by sign-off. ``make handoff_check_fails`` shows each
-of these faults on a broken view from ``tests/cases/``. Its board fault comes
+of these faults on a broken view from ``tests/cases/``, or on the functional
+constraints with ``ring_clk`` held at 0. Its board fault comes
 from a model written with scan enable held low by case analysis alone, which
 is equal, byte for byte, to the model of r08 and fails setup by 9.824 ns at
 ``line_data[13]`` on the slow board.
