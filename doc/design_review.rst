@@ -193,3 +193,74 @@ below.
        which the tester provides.
      - ``test=bist_close``, BIST twice with the second run's ``line_clk``
        stopped
+
+Release 1.2
+-----------
+
+The section of the plan on release 1.2 was given, with the requirements, to a
+reviewer who also read the project as landed and sign-off's rules for the
+frozen check, the rule decks and the pending list. It found the five cases
+below. Their ids S1 to S5 belong to this section and are not those of the
+second review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The frozen check takes every cell with a clock pin into the clock
+       trees, tied or not, and every new flop as new logic. With
+       ``clock_tree`` and ``logic`` kept and nothing excepted, each spare flop
+       fails the check.
+     - high
+     - ``except`` lists ``spare_*``, with the reason that the spare flops
+       join the trees' cell list and the registers while their clocks,
+       resets and data are tied low. The two output pads that the DRC fix
+       mirrors are listed as well, with that reason.
+     - the frozen check of run r17, which reports 70 allowed changes in
+       ``clock_tree`` and in ``logic``
+   * - S2
+     - A spare of the design's own flop kind is a scan flop. The chain
+       description takes every cell with scan pins for a chain member, finds
+       the spare's tied enable as a second enable net and stops, so
+       ``make signoff`` never reaches sign-off.
+     - high
+     - The spare flops are ``sg13g2_dfrbpq_1``, without scan pins.
+     - ``make signoff`` of r17 writes the chain description unchanged, and
+       the ``rebuilt`` check holds it equal to ``doc/scan_chains.txt``
+   * - S3
+     - A marker of the extra rules cannot stay open. With a pending row the
+       record run is OPEN, and the release run, which leaves the extra rules
+       out, fails the row because nothing fails under it. Without the row the
+       record run fails.
+     - medium
+     - Every marker that sign-off counts is removed in 1.2 at its cause. On
+       1.1's GDS it counts none. The three M2.f markers between pad cells,
+       which it does not count, are removed by mirroring pads in their slots.
+     - run r16 on 1.1's GDS, and the record run r17 with the extra rules
+   * - S4
+     - The rows in the channel between the packet buffer pairs lie more than
+       300 um from any free area outside the channel, its macros and halos,
+       so without a cluster in the channel the 300 um rule fails for the
+       registers there.
+     - medium
+     - The channel gets clusters of its own, at runs of fill long enough for
+       a flop. The stage's report gives the worst distance from a register
+       to a spare flop and fails over 300 um.
+     - the spare report of r17 (281.0 um), and ``make spare_report_fails``,
+       which leaves out the channel's clusters and fails at 742.4 um
+   * - S5
+     - The frozen check compares the trees' cells, not their wires. In 1.1
+       sixteen rerouted nets moved a system clock leaf and the scan enable
+       tree, so routing the ties of some thirty clusters may move clock
+       wires while the check still says that the trees are kept.
+     - low
+     - The nets whose wires changed are listed by layer, clock nets apart.
+       Any clock wire that moves is judged by the clock tree check and
+       sign-off's timing.
+     - ``make spare_wires`` in r17: no clock net changed

@@ -948,7 +948,8 @@ Scan
 
 The flow replaces all flops except those of the TAP with a scan flop
 (``sg13g2_sdfrbpq_1``) and stitches 16 chains in placement order, whose lengths
-differ by eight flops at most. Where a chain passes from one clock tree to
+differ by eight flops at most. The spare flops of release 1.2 are not scan
+flops either (section Spare cells). Where a chain passes from one clock tree to
 another, a lockup latch (``sg13g2_dllrq_1``) follows the last flop on the first
 tree. In ``shift`` each domain keeps its tree from its clock pad, and the hold
 of the crossings closes at the fast corner. The scan pins share the line and
@@ -1047,6 +1048,103 @@ copy of one inverter), and one gate input of the read path of
 the pins they join, with every cell of 1.0 locked, and only the changed nets are
 routed again. Sign-off's frozen check then holds every cell of 1.0 in place and
 keeps the ports, pins, pad order, outline and clock trees of 1.0.
+
+Layout of release 1.2
+---------------------
+
+Release 1.2 has the RTL of release 1.1 and changes no function. Its layout is
+release 1.1's database with spare cells added, so that a later logic fix can
+be made in the metal layers alone. The build lays out release 1.1 again as the
+previous section describes, holds its final DEF and netlist to the checksums
+of the build of release 1.1's commit, and then runs one scripted stage on that
+database. Every cell of 1.1 is locked in that stage, and the spares go only
+into sites that held fill.
+
+The same stage mirrors five pads in their slots. Rule M2.f of the kit asks for
+0.6 um between Metal2 lines where one is wider than 10 um. The IOVSS pad has
+such a plate at one side, and the mirrored IOVDD pad beside it has a line
+0.42 um inside the facing side. The three IOVSS pads are mirrored, and so are
+the 30 mA output pads of ``pkt_data[3]`` and ``pkt_data[21]``, which would
+otherwise face the plate with a line 0.3 um inside their side. No pad moves
+out of its slot, and the pinout is unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters of 17 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Cells
+     - Names
+     - Use
+   * - 2 ``sg13g2_dfrbpq_1``
+     - ``dff0``, ``dff1``
+     - a state bit or a pipeline stage, with asynchronous reset
+   * - 2 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+     - ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - any small function
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - ``aoi``, ``oai``, ``mux``, ``xor``
+     - compact terms, selects, parity and compares
+   * - ``sg13g2_buf_4``
+     - ``buf``
+     - a long wire or a high load
+   * - 4 ``sg13g2_tielo``
+     - ``tie0`` to ``tie3``
+     - the low level on every input of the cluster, eight inputs at most
+       each, the fan-out limit of the library
+
+A spare is named ``spare_<cluster>_<cell>``, with the cluster numbered from
+south to north in bands of 300 um and from west to east in each band. Every
+input, the flops' ``CLK``, ``D`` and ``RESET_B`` included, is tied low, so each
+spare flop is held in reset with ``Q`` low, and its clock pin is on no clock
+tree. Every output is open. The spares are marked dont_touch, so that no
+repair step of a later run sizes or removes them.
+
+The clusters follow the logic. A unit with registers is the first level of the
+cell names, or the second inside ``u_line_core``, ``u_pos_core`` and
+``u_pkt_core``, which only group units. The stage places them in this order:
+
+#. one cluster in the channel between the packet buffer pairs, whose rows lie
+   more than 300 um from any other free area, at the longest run of fill there;
+#. one cluster within 60 um of a register of each unit that has none yet,
+   the smallest units first;
+#. more clusters until every register lies within 280 um (Manhattan) of one,
+   each where it reaches the most registers still uncovered;
+#. then the clusters that the others make redundant are dropped.
+
+No cluster sits in a macro's halo, or in a channel of 150 um or less between
+two halos other than the packet buffer channel. The margin of 20 um below the
+rule of 300 um leaves room for the legalizer. In release 1.2 the rules give 35
+clusters, 595 cells, about one cluster for every 950 placed cells of release
+1.1, and the
+farthest register lies 281.0 um from a spare flop (run r17).
+
+``doc/spare_cells.csv`` lists every spare with its cluster, the cluster's
+middle and nearest unit, its master, place and orientation. It is generated
+from the final database, and sign-off holds it equal to the one that each
+build writes.
+
+The spare flops have no scan pins, so they stand in no scan chain and the
+chains and their description are those of release 1.1. A spare flop that a
+later ECO puts to use is not covered by scan, and neither is logic that only
+it feeds or reads.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A logic fix in a later release takes the nearest cluster from the list and
+changes only the metal and via layers. An input is freed by cutting it from
+its tie net and joined to the logic that it needs, and an output is joined to
+its loads. A spare flop needs a clock leaf of its domain, which adds one load
+to that leaf and is judged by the clock tree check and sign-off's timing, and
+the reset of its domain. The ECO's own sign-off configuration keeps
+``base_layers`` in its frozen check, which holds every cell, fill included, in
+its place. The ties of the spares that stay unused stay in place.
 
 Verification
 ------------

@@ -165,3 +165,12 @@ of both corners.
      - not run
      - 0 counted; 3 M2.f between pad cells and 1,178 Pad.fR not counted
      - as r15
+   * - `r17 <r17_spare_cells.rst>`_
+     - 9021bad
+     - release 1.2, spare cells and mirrored pads on 1.1's rebuilt database, make signoff with the record and the extra rules: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0 with the extra rules
+     - 33,692 cells (595 spares added), 45.9%

@@ -13,3 +13,17 @@ rapla_frm,setup_slack_ns,0.668184
 rapla_frm,synth_cells,24536
 rapla_frm,timed_endpoints,88792
 rapla_frm,wire_length_um,2.53288e+06
+rapla_frm_1_2,bench_payload_mbps,2396.16
+rapla_frm_1_2,cell_area_um2,631137
+rapla_frm_1_2,core_area_um2,3.22414e+06
+rapla_frm_1_2,die_area_um2,6.5536e+06
+rapla_frm_1_2,excepted_endpoints,24790
+rapla_frm_1_2,exceptions,27
+rapla_frm_1_2,hold_slack_ns,0.098234
+rapla_frm_1_2,max_delays_ns,62.6
+rapla_frm_1_2,period_ns,10
+rapla_frm_1_2,power_mw,104.374
+rapla_frm_1_2,setup_slack_ns,0.667525
+rapla_frm_1_2,synth_cells,24536
+rapla_frm_1_2,timed_endpoints,88792
+rapla_frm_1_2,wire_length_um,2.5384e+06

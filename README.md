@@ -9,12 +9,37 @@ configures it and reads its statistics. Full scan, BIST on all seven SRAMs and
 an IEEE 1149.1 TAP make it testable. The design is laid out flat as one level,
 `rapla_frm`, in a ring of 95 pads.
 
-![Layout of run r13, cells shaded by unit](doc/layout.png)
+![Layout of run r17, cells shaded by unit](doc/layout.png)
 
 The picture shows the signed-off layout with fill and routing hidden and the
 cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
+
+**Release 1.2** has the RTL and function of release 1.1 and adds 35 clusters
+of spare cells, so that a later logic fix can be made in the metal layers
+alone (the specification's section Layout of release 1.2, and
+`doc/spare_cells.csv`). Each cluster holds two flops with asynchronous reset,
+two each of INV, NAND2 and NOR2, one each of AOI21, OAI21, MUX2 and XOR2, and
+a buffer of drive 4, with every input tied low and every output open. Every
+register lies within 281.0 um of a spare flop, against a rule of 300 um. The
+build lays out release 1.1 again, holds its final DEF and netlist to the
+checksums of release 1.1's build, and adds the spares with every cell of 1.1
+locked. The same stage mirrors five pads in their slots, which clears three
+M2.f faults of the kit's deck between the IOVDD and IOVSS pads (run r16).
+Sign-off now judges the kit's extra rules in every run that is not under the
+release bars. From a clean clone of 9021bad, `make signoff LAYOUT_RUN=r17
+SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for `rapla_frm_1_2` with the
+extra rules in (run r17), and the scan shift, BIST, TAP, four-state and clock
+tree scripts passed on its final netlist and database.
+
+| Base revision 1.2 (sign-off's frozen check, run r17) | |
+|---|---|
+| Cells added, removed, resized, moved | 595, 0, 0, 2 (the two output pads mirrored in their slots) |
+| Nets rerouted | 240: the 140 new tie nets, and 100 moved by the router beside them; no clock net. The two nets of the mirrored pads' signal pins were routed again and came out as before, since those pins lie in the middle of the pad. |
+| Layers whose wires changed | Metal2 to Metal5; none on TopMetal1 or TopMetal2 |
+| Kept from 1.1 | placement, ports, pin shapes, pin order, outline, clock trees and logic, with `spare_*` and the two pads excepted |
+| Timing against 1.1 | setup +0.668 ns and hold +0.098 ns, each within a picosecond; the largest change, 5 ps on the `rst_n` bound in shift, comes from coupling to the wires of the cluster beside it |
 
 **Release 1.1** is commit bb44606. It closes the packet bus from the start of
 BIST until the next `rst_n`: a packet open at that moment ends with one word
@@ -36,7 +61,7 @@ only documents.
 | ECO of release 1.1 (sign-off's frozen check, run r13) | |
 |---|---|
 | Cells added, removed, resized, moved | 6, 0, 0, 0 |
-| Nets rerouted | 19 (ten with a changed pin, three moved by the router beside them) |
+| Nets rerouted | 19: the six new nets, ten with a changed pin, and three moved by the router beside them |
 | Layers whose wires changed | Metal2 to Metal5; none on TopMetal1 or TopMetal2 |
 | Kept from 1.0 | placement, ports, pin shapes, pin order, outline, clock trees |
 
@@ -44,33 +69,33 @@ only documents.
 an empty build folder and 6 threads, `make signoff LAYOUT_RUN=r11
 SIGNOFF_FLAGS=--release` rebuilt the chip from the RTL to the filled GDS and
 gave **SIGNOFF PASS** under the release bars (run r11). Its record comes from
-run r10. Release 1.1's build rebuilds 1.0's database on the way, and holds it
-to r11's final DEF and netlist.
+run r10. The build of every later release rebuilds 1.0's database on the way,
+and holds it to r11's final DEF and netlist.
 
 ## Targets and results
 
-All figures are from run r13 (`runs/r13_eco_bist_close.rst`), the layout of
-release 1.1. Slack is the worst over the five modes (func, shift, capture,
+All figures are from run r17 (`runs/r17_spare_cells.rst`), the layout of
+release 1.2. Slack is the worst over the five modes (func, shift, capture,
 bist, jtag) at the slow, typical and fast corners, with extracted parasitics,
-5% derates and the specified uncertainty, and equals that of release 1.0
+5% derates and the specified uncertainty, and equals that of release 1.1
 within a picosecond.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.668 ns worst (packet buffer read, slow corner) |
 | Hold | 50 ps uncertainty, slow and fast corners | +0.098 ns worst (fast corner) |
-| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.700 ns, hold +0.322 ns |
+| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.699 ns, hold +0.322 ns |
 | Modes | func, shift, capture, bist, jtag | all timed and met |
-| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.273 ns, sys_clk 2.799 / 0.284 ns, ring_clk 1.986 / 0.095 ns, tck 2.037 / 0.124 ns (slow corner, from the pad) |
+| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.272 ns, sys_clk 2.800 / 0.285 ns, ring_clk 1.986 / 0.095 ns, tck 2.038 / 0.124 ns (slow corner, from the pad) |
 | Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 8 lockup latches; shift simulated through every chain on the final netlist |
 | BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), with the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
-| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.7% used |
-| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,097 placed (6 added by the ECO) |
+| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.9% used |
+| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,692 placed (6 added by the ECO of 1.1, 595 spares in 1.2) |
 | Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
 | Static IR drop | 1.6% at the workload's power | 0.146% (VSS) at 104.4 mW |
 | Routing, LVS | clean | clean |
-| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11 and of r13, with those inputs (run r14) |
-| DRC with density | clean | 0 markers in sign-off; the kit's contact table clean on the pad ring (r11); the extra rules are open (see Open items) |
+| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11, r13 (run r14) and r17, with those inputs |
+| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 1.1's GDS (r16) and on 1.2's (r17) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
@@ -83,13 +108,15 @@ not apply to it.
 | GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make handoff` (read back by `make handoff_check`) | `build/handoff/` |
 | Pinout | `make pinout LAYOUT_RUN=...` | `doc/pinout.rst`, `doc/pinout.csv` |
 | Scan chain description | `make scan_description LAYOUT_RUN=...` | `doc/scan_chains.txt` |
+| Spare cell list, the start of a metal-only ECO | `make spare_report LAYOUT_RUN=... SPARE_LIST=doc/spare_cells.csv` | `doc/spare_cells.csv` |
 | Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
 
 `doc/integration.rst` says what each view is for and what it leaves out.
 Run r08 records the views of release 1.0 and their read-back, r12 the timing
-models as they are now written, and r13 the views of release 1.1, read back.
-Sign-off holds the committed pinout and chain description equal to those that
-`make signoff` writes from the final database.
+models as they are now written, r13 the views of release 1.1, and r17 those of
+release 1.2, each read back.
+Sign-off holds the committed pinout, chain description and spare list equal to
+those that `make signoff` writes from the final database.
 
 ## RTL freeze
 
@@ -129,7 +156,12 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 | `make eco_synth equivalence_eco` | synthesis of the current RTL, proved equal to it |
 | `make eco_patch eco_finish gds` | the logic patch of release 1.1, its ECO on 1.0's database, the final stage, and the GDS with seal ring and fill |
 | `make eco_picture eco_wires` | the picture of the ECO's cells in place, and the nets and layers whose wires it changed |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.1, release 1.0's database on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
+| `make release_1_1_check release_1_1_check_fails` | release 1.1's final DEF and netlist against their checksums, and a renamed cell on which the check must stop |
+| `make spare_cells spare_finish gds` | the stage of release 1.2 on 1.1's database (mirrored pads, spare clusters, their ties routed), the final stage, and the GDS with seal ring and fill |
+| `make spare_report spare_report_fails LAYOUT_RUN=rNN` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
+| `make spare_picture spare_wires` | the picture of the clusters over the placed cells, and the nets and layers whose wires the stage changed, clock nets apart |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.2, the databases of 1.0 and 1.1 on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
+| `make signoff RELEASE=1.1 LAYOUT_RUN=rNN` | the same for release 1.1, with its own sign-off configuration |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on four faulty copies of the RTL, release 1.0 among them, each failing as it must |
@@ -139,21 +171,33 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.1, check out its commit, empty `build/` and run `make signoff
-LAYOUT_RUN=r13 SIGNOFF_FLAGS=--release`. To repeat release 1.0, check out
+release 1.2, check out its commit, empty `build/` and run `make signoff
+LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release`. To repeat release 1.1, check out
+bb44606, empty `build/` and run `make signoff LAYOUT_RUN=r13
+SIGNOFF_FLAGS=--release`, as run r15 did. To repeat release 1.0, check out
 589a3aa, empty `build/` and run `make signoff LAYOUT_RUN=r11
-SIGNOFF_FLAGS=--release`, as run r11 did. The committed pinout and chain
-description name the run of each release, so a rebuild under another run name
-fails sign-off's `rebuilt` check by design.
+SIGNOFF_FLAGS=--release`, as run r11 did. The committed tester views name
+the run of each release, so a rebuild under another run name fails sign-off's
+`rebuilt` check by design.
 
 ## Open items
 
-- The kit's maximal rule set, which holds the extra rules that sign-off leaves
-  out at this size, has not finished on any GDS of this chip, so the extra
-  rules are unjudged (run r14). Its other tables found, on the GDS of r10, the
-  164 Cnt.b markers that r11 fixed, 1,178 Pad.fR markers where each bond pad
-  meets its pad cell, which sign-off does not count, and 2,528 off-grid Metal1
-  pin shapes inside the kit's 1024x32 SRAM and 30 mA output pads (run r11).
+- Sign-off takes the kit's cells as right and counts no marker inside them.
+  The kit's deck, run on the GDS of r10, found 1,178 Pad.fR markers where
+  each bond pad meets its pad cell and 2,528 off-grid Metal1 pin shapes inside
+  the kit's 1024x32 SRAM and 30 mA output pads (run r11). Sign-off's run with
+  the extra rules on 1.1's GDS (r16) also showed three M2.f markers between
+  abutting pad cells, which release 1.2 removes by mirroring pads. The kit's
+  maximal rule set, run whole in KLayout's deep mode, never reached its first
+  rule (r14). Sign-off runs the same rules cut into flat parts, and those
+  finished (r16, r17).
+- The spare flops stand in no scan chain, so a spare flop that a later ECO
+  puts to use, and logic that only it feeds or reads, is not covered by scan.
+  The spares' outputs are open, so no test pattern or simulation reaches
+  their function until an ECO connects them.
+- The placement rules for the spares (one cluster for each of the 39 units
+  with registers, the packet buffer channel, and 280 um from every register to
+  a cluster) need 35 clusters, two more than one for every 1,000 placed cells.
 - Six mutants survive (28 of 30 and 16 of 20 are caught, against bars of 85%
   and 70%). Five have a proof within a scope around them, under the condition
   that the table in section Mutants gives, and one is explained but not
@@ -239,6 +283,7 @@ registers held through reset), and must fail there.
   scan and BIST instructions, and the hand-off views
 - `doc/pinout.rst`: the pinout of the signed-off layout
 - `doc/scan_chains.txt`: the scan chains of the signed-off layout
+- `doc/spare_cells.csv`: the spare cells of the signed-off layout, cluster by cluster
 - `doc/design_review.rst`: the review of the plan and where each case is covered
 - `runs/runs.rst`: the runs and their records
 - `tools/README.rst`: the tools, their versions and which one runs each step
