@@ -1119,10 +1119,11 @@ cell names, or the second inside ``u_line_core``, ``u_pos_core`` and
 
 No cluster sits in a macro's halo, or in a channel of 150 um or less between
 two halos other than the packet buffer channel. The margin of 20 um below the
-rule of 300 um leaves room for the legalizer. In release 1.2 the rules give 35
-clusters, 595 cells, about one cluster for every 950 placed cells of release
-1.1, and the
-farthest register lies 281.0 um from a spare flop (run r17).
+rule of 300 um leaves room for the legalizer, which places each cluster's
+flops first. A cluster in the packet buffer channel goes to the nearest run
+of fill there that takes a flop. In release 1.2 the rules give 35 clusters,
+595 cells, about one cluster for every 950 placed cells of release 1.1, and
+the farthest register lies 281.0 um from a spare flop (run r17).
 
 ``doc/spare_cells.csv`` lists every spare with its cluster, the cluster's
 middle and nearest unit, its master, place and orientation. It is generated
