@@ -174,3 +174,12 @@ of both corners.
      - none
      - 0 with the extra rules
      - 33,692 cells (595 spares added), 45.9%
+   * - `r18 <r18_release_1_2.rst>`_
+     - 22249bf
+     - release 1.2: make signoff with the release bars: SIGNOFF PASS; release 1.1 signed from the same checkout
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.098 (fast)
+     - none
+     - 0
+     - 33,692 cells (595 spares added), 45.9%

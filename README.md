@@ -16,10 +16,10 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
-**Release 1.2** has the RTL and function of release 1.1 and adds 35 clusters
-of spare cells, so that a later logic fix can be made in the metal layers
-alone (the specification's section Layout of release 1.2, and
-`doc/spare_cells.csv`). Each cluster holds two flops with asynchronous reset,
+**Release 1.2** is commit 22249bf. It has the RTL and function of release
+1.1 and adds 35 clusters of spare cells, so that a later logic fix can be made
+in the metal layers alone (the specification's section Layout of release 1.2,
+and `doc/spare_cells.csv`). Each cluster holds two flops with asynchronous reset,
 two each of INV, NAND2 and NOR2, one each of AOI21, OAI21, MUX2 and XOR2, and
 a buffer of drive 4, with every input tied low and every output open. Every
 register lies within 281.0 um of a spare flop, against a rule of 300 um. The
@@ -28,10 +28,14 @@ checksums of release 1.1's build, and adds the spares with every cell of 1.1
 locked. The same stage mirrors five pads in their slots, which clears three
 M2.f faults of the kit's deck between the IOVDD and IOVSS pads (run r16).
 Sign-off now judges the kit's extra rules in every run that is not under the
-release bars. From a clean clone of 9021bad, `make signoff LAYOUT_RUN=r17
-SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for `rapla_frm_1_2` with the
-extra rules in (run r17), and the scan shift, BIST, TAP, four-state and clock
-tree scripts passed on its final netlist and database.
+release bars. From a clean clone of 22249bf, with an empty build folder and 6
+threads, `make signoff LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release` gave **SIGNOFF
+PASS** for `rapla_frm_1_2` under the release bars, with the frozen and record
+checks among its 32 checks (run r18). The record comes from run r17 (`make
+signoff SIGNOFF_FLAGS=--record` at 9021bad), also SIGNOFF PASS and with the
+kit's extra rules in. The scan shift, BIST, TAP, four-state and clock tree
+scripts passed on the final netlist and database of both runs. Later commits
+change only documents.
 
 | Base revision 1.2 (sign-off's frozen check, run r17) | |
 |---|---|
@@ -176,7 +180,10 @@ LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release`. To repeat release 1.1, check out
 bb44606, empty `build/` and run `make signoff LAYOUT_RUN=r13
 SIGNOFF_FLAGS=--release`, as run r15 did. To repeat release 1.0, check out
 589a3aa, empty `build/` and run `make signoff LAYOUT_RUN=r11
-SIGNOFF_FLAGS=--release`, as run r11 did. The committed tester views name
+SIGNOFF_FLAGS=--release`, as run r11 did. From release 1.2's checkout, `make
+signoff RELEASE=1.1 LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release` also gave SIGNOFF
+PASS for release 1.1, whose pinout and chain description are those of 1.2
+(run r18). The committed tester views name
 the run of each release, so a rebuild under another run name fails sign-off's
 `rebuilt` check by design.
 
