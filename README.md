@@ -206,7 +206,7 @@ the run of each release, so a rebuild under another run name fails sign-off's
   with registers, the packet buffer channel, and 280 um from every register to
   a cluster) need 35 clusters, two more than one for every 1,000 placed cells.
 - Six mutants survive (28 of 30 and 16 of 20 are caught, against bars of 85%
-  and 70%). Five have a proof within a scope around them, under the condition
+  and 70%, in r13 and again in r17). Five have a proof within a scope around them, under the condition
   that the table in section Mutants gives, and one is explained but not
   proved.
 - The platform has one extraction rule file, so the three SPEF views are one
@@ -229,8 +229,8 @@ the run of each release, so a rebuild under another run name fails sign-off's
   then tests the elastic store's port A while the system engine may be testing
   port B. Neither this case nor what a later `rst_n` does to it is specified
   yet.
-- The bench takes 46 s over its 12 runs (run r13), over the 40 s that sign-off
-  asks for to keep its gate-level runs and mutants short.
+- The bench takes 48 to 49 s over its 12 runs (runs r17 and r18), over the
+  40 s that sign-off asks for to keep its gate-level runs and mutants short.
 
 ### Mutants
 
