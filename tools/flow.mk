@@ -18,11 +18,13 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 OPENROAD_VIEWER ?= openroad
 
 # Equivalence
+# Arguments: netlist, work folder, and the synthesis folder whose RTL copy and stage hints
+# serve as reference (default SYNTH_DIR)
 EQCHECK ?= eqcheck
 EQCHECK_BUDGET ?= 1800
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQCHECK_BUDGET) \
   LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
-  tools/equivalence.sh $(1) $(2) $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl/*.sv
+  tools/equivalence.sh $(1) $(2) $(or $(3),$(SYNTH_DIR))/stages $(or $(3),$(SYNTH_DIR))/rtl/*.sv
 
 # Check that the machine has every tool the build calls
 REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIMULATOR) $(OPENROAD_VIEWER) signoff verilator klayout python3
