@@ -45,6 +45,7 @@ module mbist_sys (
   logic             start_seen;
   logic             start_last;
   logic             line_done_seen;
+  logic             line_done_cleared;
   logic [2:0]       phase;
   logic [PORTS-1:0] select;
   logic             engine_done;
@@ -66,6 +67,19 @@ module mbist_sys (
     .d     (line_done),
     .q     (line_done_seen)
   );
+
+  // Track the line engine's done since the last start
+  // A done that is still high from an earlier run must fall before HOLD may pass, so
+  // that the elastic store's port B waits for a line run started after this start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_done_cleared <= 1'b0;
+    end else if (!line_done_seen) begin
+      line_done_cleared <= 1'b1;
+    end else if (start_seen != start_last) begin
+      line_done_cleared <= 1'b0;
+    end
+  end
 
   // Map each port to its result bit: es0, es1, pb0..3, df
   assign fail_mask = {select[5] | select[4], select[3:0], select[7:6]};
@@ -112,7 +126,7 @@ module mbist_sys (
             end
           end
           HOLD: begin
-            if (line_done_seen) begin
+            if (line_done_seen && line_done_cleared) begin
               state <= LAUNCH;
             end
           end

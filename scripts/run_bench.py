@@ -30,15 +30,72 @@ def bench_files(design, rtl_dir):
     return files
 
 
+def split_patch(text):
+    """Split a unified diff into its files, as (path without the first folder, text) pairs."""
+    lines = text.splitlines(keepends=True)
+    files = []
+    header = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if not (line.startswith("--- ") and index + 1 < len(lines) and lines[index + 1].startswith("+++ ")):
+            header = [line] if line.startswith("diff ") else header + [line]
+            index += 1
+            continue
+        names = [entry[4:].split("\t")[0].strip() for entry in lines[index:index + 2]]
+        name = names[1] if names[1] != "/dev/null" else names[0]
+        body = header + lines[index:index + 2]
+        header = []
+        index += 2
+
+        # Count each hunk's lines, since a removed line may itself begin with "-- "
+        while index < len(lines) and lines[index].startswith("@@ "):
+            match = re.match(r"@@ -\d+(?:,(\d+))? \+\d+(?:,(\d+))? @@", lines[index])
+            if not match:
+                stop(f"unreadable hunk header in the patch: {lines[index].strip()}")
+            old = int(match.group(1)) if match.group(1) is not None else 1
+            new = int(match.group(2)) if match.group(2) is not None else 1
+            body.append(lines[index])
+            index += 1
+            while index < len(lines) and (old > 0 or new > 0 or lines[index].startswith("\\")):
+                line = lines[index]
+                body.append(line)
+                index += 1
+                if line.startswith("\\"):
+                    continue
+                if line.startswith("-"):
+                    old -= 1
+                elif line.startswith("+"):
+                    new -= 1
+                else:
+                    old -= 1
+                    new -= 1
+        files.append((Path(*Path(name).parts[1:]), "".join(body)))
+    return files
+
+
 def faulty_copy(work, patch, reverse):
-    """Copy rtl/ into the work folder and apply a patch to the copy, or take it back out."""
+    """Copy rtl/ into the work folder and apply the rtl/ part of a patch to the copy, or take it back out."""
     patch = (ROOT / patch) if not Path(patch).is_absolute() else Path(patch)
     if not patch.is_file():
         stop(f"no patch {patch}")
+
+    # Keep the files under rtl/ and leave out the rest, such as the testbench
+    kept = []
+    for name, section in split_patch(patch.read_text()):
+        if name.parts[:1] == ("rtl",):
+            kept.append(section)
+        else:
+            print(f"bench: {name} of {patch.name} left out, outside rtl/")
+    if not kept:
+        stop(f"patch {patch} changes nothing in rtl/")
+    rtl_patch = work / "fault_rtl.patch"
+    rtl_patch.write_text("".join(kept))
+
     copy = work / "faulty"
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", copy / "rtl")
-    command = ["patch", "-p1", "-d", str(copy), "-i", str(patch)] + (["-R"] if reverse else [])
+    command = ["patch", "-p1", "-d", str(copy), "-i", str(rtl_patch)] + (["-R"] if reverse else [])
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout.strip())
     if result.returncode != 0:
@@ -65,7 +122,8 @@ def main():
                              "'test=slowsys,sys_period_ps=13200' (default: every run of design.json)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--rtl", help="folder that replaces rtl/, such as a scratch copy of an older release")
-    parser.add_argument("--fault", help="patch applied to a copy of rtl/, which then replaces it")
+    parser.add_argument("--fault", help="patch applied to a copy of rtl/, which then replaces it; the patch's "
+                                         "changes to files outside rtl/, such as the testbench, are left out")
     parser.add_argument("--reverse", action="store_true", help="take the patch of --fault back out instead")
     parser.add_argument("--period-ns", type=float, help="sys_clk period, default the first clock of design.json")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))

@@ -12,9 +12,11 @@ bench_sim:
 	$(SIM_ENV) python3 scripts/run_bench.py $(addprefix --run ,$(BENCH_RUNS)) --work $(BENCH_WORK)/rtl
 
 # Expect a packet writer that takes both banks, a capture gate that ignores test mode, a
-# Pause-DR that skips Exit2-DR, and release 1.0's packet bus, which stays open during BIST,
-# to fail the runs that check them. Release 1.0's RTL is the current one with the change
-# of release 1.1 taken back out.
+# Pause-DR that skips Exit2-DR, release 1.0's packet bus, which stays open during BIST, and
+# release 1.2's system BIST engine, which passes its wait on a line done left from an earlier
+# run, to fail the runs that check them. Each older release is the current RTL with the
+# change of the next release taken back out, and run_bench.py leaves out the testbench
+# part of that change.
 bench_fails:
 	@mkdir -p $(BENCH_WORK)
 	$(SIM_ENV) python3 scripts/run_bench.py --work $(BENCH_WORK)/bank_write --fault tests/cases/bench_bank_write.patch \
@@ -32,4 +34,13 @@ bench_fails:
 	grep "SYS_STATUS during BIST: register 201 reads .*, expected 00000008 under mask 00000008" $(BENCH_WORK)/bus_open.log
 	grep "during BIST: TX_CUT_PKTS = 0, expected 1" $(BENCH_WORK)/bus_open.log
 	grep "pkt_clk cycles in all with a transfer on the closed bus" $(BENCH_WORK)/bus_open.log
-	@echo "the testbench failed on the bank writer, the capture gate, Pause-DR and release 1.0's open bus as it must"
+	$(SIM_ENV) python3 scripts/run_bench.py --work $(BENCH_WORK)/stale_done --fault eco/bist_line_run.patch --reverse \
+	  --run test=bist_close > $(BENCH_WORK)/stale_done.log 2>&1; test $$? -eq 1
+	grep "BIST with line_clk stopped: BIST_STATUS 0015 [0-9.]* us after the load, done without a line run" \
+	  $(BENCH_WORK)/stale_done.log
+	grep "late line_clk: system done [0-9.]* us before the line done, though port B takes 102.5 us" \
+	  $(BENCH_WORK)/stale_done.log
+	grep "double load with line_clk stopped: BIST_STATUS [0-9a-f]* [0-9.]* us after the load, done without a line run" \
+	  $(BENCH_WORK)/stale_done.log
+	@echo "the testbench failed on the bank writer, the capture gate, Pause-DR, release 1.0's open bus and" \
+	  "release 1.2's stale line done as it must"

@@ -1,7 +1,8 @@
 # Equivalence proofs of surviving mutants
 
 PROOF_WORK = $(BUILD)/mutant_proofs
-MUTANT_PROOFS = pointer_j1_in_h3 b2_count_increment store_read_address descrambler_flush_reset payload_valid_reset
+MUTANT_PROOFS = pointer_j1_in_h3 b2_count_increment store_read_address descrambler_flush_reset payload_valid_reset \
+  bist_wait_reset
 
 .PHONY: mutant_proofs mutant_proofs_fail
 

@@ -56,6 +56,13 @@ CASES = {
         "mutant": ["drop_reset", "u_spe_extract.payload_valid"],
         "difference": ["hold_in_reset", "u_spe_extract.payload_valid"],
     },
+    "bist_wait_reset": {
+        "top": "mbist_sys",
+        "files": ["rtl/mbist_sys.sv", "rtl/mbist_march.sv", "rtl/sync_bit.sv"],
+        "resets": ["rst_n"],
+        "mutant": ["drop_reset", "line_done_cleared"],
+        "difference": ["invert_register", "start_last"],
+    },
 }
 
 
