@@ -94,7 +94,7 @@ CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl \
-  $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl)
+  $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl flow/scripts/metal_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
@@ -194,19 +194,24 @@ $(BASE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(BASE_FINAL)/6_1_fill.odb
 
 include flow/eco.mk
 include flow/spare.mk
+include flow/metal_eco.mk
 
 # Release to build and sign
-# Release 1.2 adds spare cells to release 1.1's database, which is the functional ECO
-# on release 1.0's. RELEASE=1.1 takes the GDS, the views and sign-off to release 1.1.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+# Release 1.3 wires spare cells of release 1.2's database, which adds the spares to
+# release 1.1's, the functional ECO on release 1.0's. RELEASE=1.2 or 1.1 takes the GDS,
+# the views and sign-off to that release.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
+FINAL_VARIANT = $(METAL_VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
+else ifeq ($(RELEASE),1.2)
 FINAL_VARIANT = $(SPARE_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_1_2.toml
 else ifeq ($(RELEASE),1.1)
 FINAL_VARIANT = $(ECO_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 else
-$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
@@ -234,16 +239,21 @@ $(STAMPS)/kit_fill.sha: FORCE
 
 seal: $(FINAL)/$(DESIGN)_sealed.gds
 
-$(FINAL)/$(DESIGN)_sealed.gds: $(STAMPS)/seal.sha $(FINAL)/6_final.gds
-	$(SEAL_RING) -rd input=$(abspath $(FINAL)/6_final.gds) -rd output=$(abspath $@)
-
 gds: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/$(DESIGN)_filled.gds: $(STAMPS)/own_fill.sha $(FINAL)/$(DESIGN)_sealed.gds
-	$(OWN_FILL) -rd input=$(abspath $(FINAL)/$(DESIGN)_sealed.gds) -rd output=$(abspath $@)
+# Any variant's results can be sealed and filled, so that an ECO's GDS can be compared
+# with that of the release it starts from.
+VARIANT_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)
+.PRECIOUS: $(VARIANT_RESULTS)/%/$(DESIGN)_sealed.gds $(VARIANT_RESULTS)/%/$(DESIGN)_filled.gds
 
-$(FINAL)/$(DESIGN).gds: $(STAMPS)/kit_fill.sha $(FINAL)/$(DESIGN)_filled.gds
-	$(KIT_FILL) -rd output_file=$(abspath $@) $(abspath $(FINAL)/$(DESIGN)_filled.gds)
+$(VARIANT_RESULTS)/%/$(DESIGN)_sealed.gds: $(STAMPS)/seal.sha $(VARIANT_RESULTS)/%/6_final.gds
+	$(SEAL_RING) -rd input=$(abspath $(VARIANT_RESULTS)/$*/6_final.gds) -rd output=$(abspath $@)
+
+$(VARIANT_RESULTS)/%/$(DESIGN)_filled.gds: $(STAMPS)/own_fill.sha $(VARIANT_RESULTS)/%/$(DESIGN)_sealed.gds
+	$(OWN_FILL) -rd input=$(abspath $(VARIANT_RESULTS)/$*/$(DESIGN)_sealed.gds) -rd output=$(abspath $@)
+
+$(VARIANT_RESULTS)/%/$(DESIGN).gds: $(STAMPS)/kit_fill.sha $(VARIANT_RESULTS)/%/$(DESIGN)_filled.gds
+	$(KIT_FILL) -rd output_file=$(abspath $@) $(abspath $(VARIANT_RESULTS)/$*/$(DESIGN)_filled.gds)
 
 # Expect a missing input to stop the stamp, and only changed content to replace it
 STAMP_CASE = $(BUILD)/stamp_case
@@ -377,33 +387,38 @@ equivalence_place:
 	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
 
 ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence \
-  equivalence_eco
+  equivalence_eco equivalence_metal_synth
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/$(DESIGN)_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 signoff_early:
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(THREADS)
+	signoff run signoff/$(DESIGN)_1_3.toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # The placed netlist of CI is release 1.0's, whose packet bus stays open during BIST, so
 # the BIST run takes the synthesized netlist of the current RTL
-ci: BIST_NETLIST = $(ECO_NETLIST)
+ci: BIST_NETLIST = $(METAL_NETLIST)
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
-# Rebuild release 1.0, its ECO and the spare cells to the filled GDS, then run the whole
+# Rebuild release 1.0, its ECO, the spare cells and their wiring to the filled GDS, then run the whole
 # sign-off and the netlist checks
 # The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv. RELEASE=1.1 stops at release 1.1 and signs that.
+# renews runs/signoff.csv. RELEASE=1.2 or 1.1 stops at that release and signs it.
 # The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
 # the copies in doc/.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS = base_check_fails eco_picture eco_wires
-ifeq ($(RELEASE),1.2)
+ifneq ($(RELEASE),1.1)
 RELEASE_CHECKS += release_1_1_check_fails spare_report spare_report_fails spare_picture spare_wires
+endif
+RELEASE_SIMS =
+ifeq ($(RELEASE),1.3)
+RELEASE_CHECKS += metal_synth release_1_2_check_fails metal_spares metal_picture metal_wires metal_masks
+RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
 endif
 
 .PHONY: layout_run_named
@@ -415,5 +430,6 @@ signoff: layout_run_named gds
 	$(MAKE) --no-print-directory tester_views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
-	$(MAKE) --no-print-directory netlist_sims SIM_NETLIST=$(FINAL)/6_final.v SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
+	$(MAKE) --no-print-directory netlist_sims $(RELEASE_SIMS) SIM_NETLIST=$(FINAL)/6_final.v \
+	  SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)

@@ -1,17 +1,25 @@
 ECOs
 ====
 
-Each functional change made after a release is kept here as a patch of the RTL,
-and the layout of the release it starts from is rebuilt by taking the patches
-back out (``flow/eco.mk``). Release 1.2 changes no RTL. Its spare cells are a
-stage on release 1.1's rebuilt database (``flow/spare.mk``), which is held to
-the checksums below.
+Each functional change made after a release is kept here as a patch of the RTL
+and testbench, and the layout of the release it starts from is rebuilt by
+taking the patches back out (``flow/eco.mk``). Release 1.2 changes no RTL. Its
+spare cells are a stage on release 1.1's rebuilt database (``flow/spare.mk``).
+Release 1.3 wires some of those spares in the metal layers alone
+(``flow/metal_eco.mk``). Each start database is held to the checksums below.
 
 ``packet_bus_bist.patch``
    Release 1.1. The packet bus closes from the start of BIST until the next
    ``rst_n``, and ``SYS_STATUS`` bit 3 shows the close. It is the RTL change
    between the commit of release 1.0 (589a3aa) and release 1.1, written with
    ``git diff 589a3aa <commit> -- rtl``.
+
+``bist_line_run.patch``
+   Release 1.3. The system BIST engine waits in HOLD for a line run that
+   started after its own start. It is the RTL and testbench change between the
+   commit of release 1.2 (22249bf) and release 1.3, written with
+   ``git diff 22249bf <commit> -- rtl tb``. The builds of releases 1.0, 1.1 and
+   1.2 take it back out of copies of ``rtl/`` and ``tb/``.
 
 ``release_1.0_rtl.sha256``
    Checksums of release 1.0's RTL, which the copy with the patches taken out
@@ -28,3 +36,14 @@ the checksums below.
    in run r15. ``make release_1_1_check`` holds the rebuilt database to them
    before the spare cells are added. Written by ``sha256sum 6_final.def
    6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/eco``.
+
+``release_1.2_rtl.sha256``
+   Checksums of the RTL and testbench of releases 1.1 and 1.2, which the copy
+   with the change of release 1.3 taken out must match. Written by
+   ``sha256sum rtl/*.sv tb/*`` in a checkout of 22249bf.
+
+``release_1.2_layout.sha256``
+   Checksums of release 1.2's final DEF and netlist, from the build of 22249bf
+   in run r18. ``make release_1_2_check`` holds the rebuilt database to them
+   before the spares are wired. Written by ``sha256sum 6_final.def
+   6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/spare``.

@@ -1,26 +1,50 @@
 # Functional ECO on release 1.0's database
 
-.PHONY: base_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
+.PHONY: base_rtl release_1_2_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
         eco_picture eco_wires
 
 # Release 1.0's sources
-# rtl/ holds the current RTL. The base build takes each ECO's change back out of a copy,
-# in reverse order, and holds the copy to the checksums of release 1.0's sources. The
-# flow, whose scripts are those of release 1.0, then lays the copy out again.
-ECO_CHANGES = eco/packet_bus_bist.patch
+# rtl/ and tb/ hold the current sources. The base build takes each ECO's change back out
+# of a copy, in reverse order, and holds the copy to the checksums of release 1.0's RTL.
+# The flow, whose scripts are those of release 1.0, then lays the copy out again.
+ECO_CHANGES = eco/packet_bus_bist.patch eco/bist_line_run.patch
 BASE_SUMS = eco/release_1.0_rtl.sha256
 BASE_DIR = $(BUILD)/release_1.0
 BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(shell sed -n 's/^[0-9a-f]*  //p' $(BASE_SUMS)))
+SOURCES = $(wildcard rtl/*.sv tb/*)
+
+# Take the changes back out of a copy of the sources and check the copy's checksums
+# Arguments: copy folder, changes, checksums, release
+define SOURCE_COPY
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb
+	cp rtl/*.sv $(1)/rtl/
+	cp tb/* $(1)/tb/
+	$(foreach change,$(call REVERSE,$(2)),patch --quiet -R -p1 -d $(1) < $(change) &&) true
+	cd $(1) && sha256sum --strict --quiet -c $(abspath $(3))
+	test "$$(cd $(1) && ls rtl/*.sv)" = "$$(sed -n 's/^[0-9a-f]*  \(rtl\/\)/\1/p' $(3) | sort)"
+	@echo "release $(4) RTL: $$(wc -l < $(3)) files equal to their checksums"
+endef
 
 base_rtl: $(BASE_DIR)/rtl.ok
 
-$(BASE_DIR)/rtl.ok: $(BASE_SUMS) $(ECO_CHANGES) $(wildcard rtl/*.sv)
-	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/rtl
-	cp rtl/*.sv $(BASE_DIR)/rtl/
-	$(foreach change,$(call REVERSE,$(ECO_CHANGES)),patch --quiet -R -p1 -d $(BASE_DIR) < $(change) &&) true
-	cd $(BASE_DIR) && sha256sum --strict --quiet -c $(abspath $(BASE_SUMS))
-	test "$$(cd $(BASE_DIR) && ls rtl/*.sv)" = "$$(sed 's/^[0-9a-f]*  //' $(BASE_SUMS) | sort)"
-	@echo "release 1.0 RTL: $$(wc -l < $(BASE_SUMS)) files equal to their checksums" | tee $@
+$(BASE_DIR)/rtl.ok: $(BASE_SUMS) $(ECO_CHANGES) $(SOURCES)
+	$(call SOURCE_COPY,$(BASE_DIR),$(ECO_CHANGES),$(BASE_SUMS),1.0)
+	touch $@
+
+# Release 1.2's sources
+# Releases 1.1 and 1.2 share their RTL and testbench. Their sign-off configurations read
+# this copy through the design description that it gets, which is design.json with the
+# copy's paths.
+RELEASE_1_2_SUMS = eco/release_1.2_rtl.sha256
+RELEASE_1_2_DIR = $(BUILD)/release_1.2
+RELEASE_1_2_RTL_FILES = $(addprefix $(RELEASE_1_2_DIR)/,$(shell sed -n 's/^[0-9a-f]*  \(rtl\/\)/\1/p' $(RELEASE_1_2_SUMS)))
+
+release_1_2_rtl: $(RELEASE_1_2_DIR)/rtl.ok
+
+$(RELEASE_1_2_DIR)/rtl.ok: $(RELEASE_1_2_SUMS) eco/bist_line_run.patch $(SOURCES) design.json
+	$(call SOURCE_COPY,$(RELEASE_1_2_DIR),eco/bist_line_run.patch,$(RELEASE_1_2_SUMS),1.2)
+	python3 scripts/design_copy.py --design design.json --folder $(RELEASE_1_2_DIR) --output $(RELEASE_1_2_DIR)/design.json
+	touch $@
 
 REVERSE = $(if $(1),$(call REVERSE,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
@@ -50,15 +74,15 @@ base_check_fails: $(BASE_FINAL)/6_final.gds
 	grep -q "6_final.v equals its checksum" $(BASE_CASE)/check.log
 	@echo "release 1.0 check stopped on the moved cell as it must"
 
-# Synthesis of the current RTL
-# Sign-off's equivalence checks compare the final netlist with it, and the patch copies
-# its changed logic.
+# Synthesis of release 1.1's RTL
+# Sign-off's equivalence checks of releases 1.1 and 1.2 compare their final netlists with
+# it, and the patch copies its changed logic.
 ECO_DIR = $(BUILD)/eco
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RTL_FILES = $(wildcard rtl/*.sv)
+ECO_RTL_FILES = $(RELEASE_1_2_RTL_FILES)
 
-$(STAMPS)/eco_synth.sha: FORCE
+$(STAMPS)/eco_synth.sha: $(RELEASE_1_2_DIR)/rtl.ok FORCE
 	$(STAMP) $(call SETTING,$(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))) $(ECO_RTL_FILES) \
 	  $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
 

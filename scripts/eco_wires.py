@@ -36,9 +36,10 @@ def read_nets(path):
                 text = []
                 nets[name] = text
             elif name is not None:
-                if re.match(r"\s*\+ USE CLOCK\b", line):
-                    clocks.add(name)
                 text.append(line.strip())
+            # The writer puts USE CLOCK on the net's first line or on one of its own
+            if name is not None and re.search(r"\+ USE CLOCK\b", line):
+                clocks.add(name)
     if units is None:
         raise SystemExit(f"FAIL, {path} gives no DEF units")
     return nets, clocks, units
@@ -81,6 +82,7 @@ def main():
     removed = defaultdict(int)
     added = defaultdict(int)
     layer_nets = defaultdict(set)
+    net_lengths = {}
     for name in changed:
         old = set(segments(before.get(name, [])))
         new = set(segments(after.get(name, [])))
@@ -90,6 +92,7 @@ def main():
         for segment in new - old:
             added[segment[0]] += length(segment)
             layer_nets[segment[0]].add(name)
+        net_lengths[name] = (sum(map(length, old)), sum(map(length, old - new)), sum(map(length, new - old)))
     layers = sorted(set(removed) | set(added))
     changed_clocks = [name for name in changed if name in clocks]
     with open(args.report, "w") as report:
@@ -97,7 +100,8 @@ def main():
         for name in changed:
             state = "new" if name not in before else "removed" if name not in after else "rerouted"
             kind = "clock" if name in clocks else "signal"
-            report.write(f"net {name} {kind} {state}\n")
+            total, cut, put = (value / units for value in net_lengths[name])
+            report.write(f"net {name} {kind} {state}, {total:.1f} um before, {cut:.1f} um removed, {put:.1f} um added\n")
         report.write("layer, wire removed (um), wire added (um), signal nets, clock nets\n")
         for layer in layers:
             clock_count = len(layer_nets[layer] & clocks)

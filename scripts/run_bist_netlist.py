@@ -135,6 +135,9 @@ def main():
     parser.add_argument("--fault", choices=["stuck_cells", "short_drain", "open_bus"],
                         help="give two macros a stuck cell, end the line engine early, or leave the packet bus "
                              "open during BIST, so that the run must fail")
+    parser.add_argument("--case", choices=["default", "line_stop"], default="default",
+                        help="line_stop runs BIST once with line_clk, then with line_clk stopped and returned, "
+                             "then loads it twice with line_clk stopped and expects it to wait for rst_n")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
@@ -159,9 +162,11 @@ def main():
     files += prepare_cells(args.pdk_root, work)
     write_probes(netlist.read_text(), work / "bist_probes.svh")
 
-    print(f"bist: netlist {netlist}")
-    status = simulate(work, files, "bist_tb", work / "simulation.log", include_dirs=[work, ROOT / "tests/scan"])
-    print("bist netlist:", "PASS" if status == 0 else "FAIL")
+    print(f"bist: netlist {netlist}, case {args.case}")
+    status = simulate(work, files, "bist_tb", work / "simulation.log", include_dirs=[work, ROOT / "tests/scan"],
+                      plusargs=[f"case={args.case}"])
+    label = "bist netlist" if args.case == "default" else f"bist netlist, case {args.case}"
+    print(f"{label}:", "PASS" if status == 0 else "FAIL")
     return 0 if status == 0 else 1
 
 

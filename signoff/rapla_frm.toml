@@ -1,7 +1,9 @@
 # Rapla-FRM sign-off configuration
 
 include = "signoff/rapla_frm.limits.toml"
-design = "design.json"
+# The RTL and testbench of releases 1.1 and 1.2, as the build takes release 1.3's change
+# back out of a copy of rtl/ and tb/ (make release_1_2_rtl), with their own design.json
+design = "$build/release_1.2/design.json"
 patience = 3
 
 [vars]

@@ -5,12 +5,18 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# Find the cells that the ECO added, and the window around them
+# Find the cells that the ECO added or used, and the window around them
 set block [ord::get_db_block]
 set cells {}
 set x0 ""
 foreach inst [$block getInsts] {
-  if {![string match $::env(IMAGE_CELLS) [$inst getName]]} {
+  set wanted 0
+  foreach pattern $::env(IMAGE_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
     continue
   }
   lappend cells [$inst getName]
@@ -38,7 +44,10 @@ set area [list [ord::dbu_to_microns [expr {$cx - $side / 2}]] [ord::dbu_to_micro
   [ord::dbu_to_microns [expr {$cx + $side / 2}]] [ord::dbu_to_microns [expr {$cy + $side / 2}]]]
 
 # Highlight the new cells and their nets, and label each cell
-set marks "select -type Net -name {$::env(IMAGE_NETS)} -highlight 2\n"
+set marks ""
+foreach pattern $::env(IMAGE_NETS) {
+  append marks "select -type Net -name {$pattern} -highlight 2\n"
+}
 foreach name $cells {
   set box [[$block findInst $name] getBBox]
   append marks "gui::highlight_inst {$name} 4\n"

@@ -10,6 +10,14 @@ module bist_tb;
   localparam real TRAFFIC_LIMIT = 1_000_000.0;
   localparam int  PACKETS_BEFORE = 3;
 
+  // Waits of the line_stop case
+  // A stopped wait outlasts the system engine's whole run of 102,440 cycles (1.02 ms).
+  localparam real STOPPED_WAIT = 1_100_000.0;
+  localparam real RUN_LIMIT = 1_100_000.0;
+  localparam real CLOCK_STOP = 1_000.0;
+  localparam real FINISH_POLL = 10_000.0;
+  localparam real REPORT_INTERVAL = 100_000.0;
+
   // Engine clock edges from the start toggle to done
   // Three edges pass the toggle through the synchronizer and detect it. Each port
   // then takes a launch edge, 20 edges a word for the ten March C- operations under
@@ -18,6 +26,11 @@ module bist_tb;
   // store, which has finished long before at the functional clocks.
   localparam int LINE_WORDS [2] = '{256, 256};
   localparam int SYS_WORDS [8] = '{1024, 1024, 1024, 1024, 256, 256, 256, 256};
+
+  // Port B of the elastic store after HOLD
+  // The line engine's done takes two edges through the synchronizer and HOLD one more
+  // edge to pass, so the count from its rise has the form of a run from a toggle.
+  localparam int PORT_B_WORDS [2] = '{256, 256};
 
   function automatic int engine_cycles(input int words [], input int hold);
     int cycles = 3 + hold;
@@ -28,6 +41,7 @@ module bist_tb;
   endfunction
 
   logic        line_clk = 1'b0;
+  logic        line_running = 1'b1;
   logic        sys_clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -65,8 +79,9 @@ module bist_tb;
   `include "bist_probes.svh"
 
   // Run the functional clocks
+  // line_clk stops low while line_running is clear, and keeps its phase on its return.
   always #5.0 sys_clk = ~sys_clk;
-  always #6.43 line_clk = ~line_clk;
+  always #6.43 line_clk = ~line_clk & line_running;
   always #20.0 ring_clk = ~ring_clk;
 
   // Send 1,500-byte packets on the line from rst_n on
@@ -187,11 +202,157 @@ module bist_tb;
     status = value[15:0];
   endtask
 
+  // Load the BIST instruction, which toggles the start
+  task automatic load_bist(input string label);
+    logic [3:0] captured;
+    tap_instruction(4'b0011, captured);
+    $display("bist: %s loaded at %0.1f us, line_clk %s", label, $realtime / 1000.0,
+             line_running ? "running" : "stopped");
+  endtask
+
+  // Poll BIST_STATUS until done is set or the limit passes, and expect a pass
+  task automatic finish_pass(input string label, input realtime started, output logic [15:0] status);
+    logic [15:0] reported = 16'hxxxx;
+    realtime     reported_at = started;
+    realtime     entered = $realtime;
+    do begin
+      #(FINISH_POLL);
+      read_status(status);
+      if (status !== reported || $realtime - reported_at >= REPORT_INTERVAL) begin
+        $display("bist: %0.0f us after the %s, status 0x%04h", ($realtime - started) / 1000.0, label, status);
+        reported = status;
+        reported_at = $realtime;
+      end
+    end while (status[0] !== 1'b1 && $realtime - entered < RUN_LIMIT);
+    $display("bist: %s result %s", label, describe(status));
+    if (status[0] !== 1'b1) begin
+      $error("bist: FAIL, %s not done %0.0f us after it started", label, ($realtime - started) / 1000.0);
+      $finish;
+    end else if (status !== BIST_PASSED) begin
+      $error("bist: FAIL, %s status 0x%04h where a passing run gives 0x%04h", label, status, BIST_PASSED);
+      $finish;
+    end
+  endtask
+
+  // Poll BIST_STATUS for a whole system run and expect done and system done to stay low
+  // The line engine's done and result bits keep the pass of the run before.
+  task automatic stay_waiting(input string label, input realtime started);
+    logic [15:0] status;
+    do begin
+      #(POLL_INTERVAL);
+      read_status(status);
+      $display("bist: %0.0f us after the %s, status 0x%04h, line_clk %s", ($realtime - started) / 1000.0, label,
+               status, line_running ? "running" : "stopped");
+      if (status[0] !== 1'b0 || status[4] !== 1'b0) begin
+        $error("bist: FAIL, %s done %0.0f us after its start with no line run after it, status %s", label,
+               ($realtime - started) / 1000.0, describe(status));
+        $finish;
+      end else if (status !== 16'h0004) begin
+        $error("bist: FAIL, %s status 0x%04h while waiting, 0x0004 expected from the line run before",
+               label, status);
+        $finish;
+      end
+    end while ($realtime - started < STOPPED_WAIT);
+    $display("bist: %s still waiting %0.0f us after its start", label, ($realtime - started) / 1000.0);
+  endtask
+
+  // Count line_clk edges from its return to the line engine's done, then sys_clk edges to the system engine's
+  // Both counts stop at twice the expected run, so that an engine that never starts cannot hang the run.
+  int line_edges = 0;
+  int sys_edges = 0;
+  bit line_done_fell = 1'b0;
+
+  task automatic count_after_return();
+    line_edges = 0;
+    sys_edges = 0;
+    line_done_fell = 1'b0;
+    do begin
+      @(posedge line_clk);
+      line_edges++;
+      #1.0;
+      if (`LINE_DONE === 1'b0) begin
+        line_done_fell = 1'b1;
+      end
+    end while ((`LINE_DONE !== 1'b1 || !line_done_fell) && line_edges < 2 * engine_cycles(LINE_WORDS, 0));
+    $display("bist: line engine done %0d line_clk cycles after line_clk returned", line_edges);
+    do begin
+      @(posedge sys_clk);
+      sys_edges++;
+      #1.0;
+    end while (`SYS_DONE !== 1'b1 && sys_edges < 2 * engine_cycles(PORT_B_WORDS, 0));
+    $display("bist: system engine done %0d sys_clk cycles after the line engine", sys_edges);
+  endtask
+
+  // BIST with line_clk stopped after a run with it, then two loads with it stopped
+  task automatic run_line_stop();
+    logic [15:0] status;
+    realtime     started;
+
+    // Run one BIST with line_clk running, which leaves the line engine's done high
+    load_bist("first BIST");
+    finish_pass("first BIST", $realtime, status);
+
+    // Stop line_clk and load BIST once
+    line_running = 1'b0;
+    #(CLOCK_STOP);
+    load_bist("BIST without line_clk");
+    started = $realtime;
+    stay_waiting("BIST without line_clk", started);
+
+    // Return line_clk and expect a line run from the return, then port B
+    $display("bist: line_clk returns at %0.1f us", $realtime / 1000.0);
+    line_running = 1'b1;
+    fork
+      count_after_return();
+      finish_pass("BIST without line_clk", started, status);
+    join
+    if (!line_done_fell) begin
+      $error("bist: FAIL, the line engine's done never fell after line_clk returned");
+      $finish;
+    end else if (line_edges != engine_cycles(LINE_WORDS, 0) || sys_edges != engine_cycles(PORT_B_WORDS, 0)) begin
+      $error("bist: FAIL, line run of %0d line_clk cycles from the clock's return (%0d expected), %s",
+             line_edges, engine_cycles(LINE_WORDS, 0),
+             $sformatf("port B of %0d sys_clk cycles after it (%0d expected)", sys_edges,
+                       engine_cycles(PORT_B_WORDS, 0)));
+      $finish;
+    end
+    $display("bist: line run started after line_clk returned, and port B followed it");
+
+    // Load BIST twice with line_clk stopped, then return it
+    // The two toggles cancel on the line side, so BIST must wait for rst_n.
+    line_running = 1'b0;
+    #(CLOCK_STOP);
+    load_bist("first of two loads");
+    load_bist("second of two loads");
+    started = $realtime;
+    #(CLOCK_STOP);
+    $display("bist: line_clk returns at %0.1f us", $realtime / 1000.0);
+    line_running = 1'b1;
+    stay_waiting("double load", started);
+
+    // Pulse rst_n, then one load with line_clk running must pass
+    $display("bist: rst_n pulse at %0.1f us", $realtime / 1000.0);
+    rst_n = 1'b0;
+    #200.0 rst_n = 1'b1;
+    #200.0;
+    tap_reset();
+    read_status(status);
+    $display("bist: status after rst_n %s", describe(status));
+    if (status !== 16'h0000) begin
+      $error("bist: FAIL, status 0x%04h after rst_n, not clear", status);
+      $finish;
+    end
+    load_bist("BIST after rst_n");
+    finish_pass("BIST after rst_n", $realtime, status);
+    $display("bist: PASS, BIST waited for a line run after its start, and for rst_n after two loads");
+  endtask
+
   initial begin
     logic [3:0]  captured;
     logic [31:0] value;
     logic [15:0] status;
     realtime     started;
+    string       test_case;
 
     // Reset the chip and the TAP
     $display("bist: reset");
@@ -210,6 +371,16 @@ module bist_tb;
     $display("bist: status before the start %s", describe(status));
     if (status !== 16'h0000) begin
       $error("bist: status is not clear before the start");
+    end
+
+    // Run the line_clk stop case in place of the default one
+    if ($value$plusargs("case=%s", test_case) && test_case != "default") begin
+      if (test_case != "line_stop") begin
+        $error("bist: FAIL, unknown case %s", test_case);
+      end else begin
+        run_line_stop();
+      end
+      $finish;
     end
 
     // Wait for packets on the bus, then start both engines in mid-packet and poll the status
