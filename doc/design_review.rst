@@ -186,13 +186,17 @@ below.
        BIST_STATUS then reports the line result of the last run that had the
        line clock.
      - low
-     - None in the RTL. The specification states that BIST needs
-       ``line_clk``, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) shows that the
-       clock was missing. A fix needs a flop and a clock sink in the frozen
-       layout of release 1.0, and BIST is defined at the functional clocks,
-       which the tester provides.
-     - ``test=bist_close``, BIST twice with the second run's ``line_clk``
-       stopped
+     - Fixed in release 1.3 (section Release 1.3). A register in
+       ``mbist_sys``, ``line_done_cleared``, is set while the line engine's
+       done is low and cleared by the start. The system engine leaves HOLD
+       only when the register and the done are both high, so the wait ends
+       only on a line run that started after this BIST, and without
+       ``line_clk`` BIST does not end. Up to release 1.2 the specification
+       stated that BIST needs ``line_clk``.
+     - ``test=bist_close`` with ``line_clk`` stopped longer than the system
+       run, ``make bench_fails``, in which release 1.2's RTL fails that run
+       (run r19), ``make bist_netlist_line_stop`` on 1.3's final netlist and
+       ``make bist_netlist_line_stop_fails`` on 1.2's
 
 Release 1.2
 -----------
@@ -264,3 +268,110 @@ second review above.
        Any clock wire that moves is judged by the clock tree check and
        sign-off's timing.
      - ``make spare_wires`` in r17: no clock net changed
+
+Release 1.3
+-----------
+
+The section of the plan on release 1.3 was given, with the requirements, the
+whole plan and the RTL of the BIST engines and the TAP as landed in release
+1.2, to two reviewers, each working alone. Their findings overlap, and merged
+they are the six cases below. The plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The start is a toggle. A run ends with ``line_clk`` running, so the
+       line engine's done is 1. ``line_clk`` stops, and the tester loads BIST
+       twice. Each load clears ``line_done_cleared``, and the stale done
+       never sets it. When ``line_clk`` returns, the line engine finds the
+       start as it last saw it and does not start. The system engine reaches
+       HOLD after 92,190 cycles and waits there for ever, with ``LOS_CLK``
+       clear. The same happens after ``rst_n`` with two loads before the
+       clock returns.
+     - high
+     - The specification and the interface state the rule. A second load
+       before the line engine has seen the first waits until ``rst_n`` and
+       never gives a stale pass, and the recovery is ``rst_n`` followed by
+       one load. The interface no longer says that each Update-IR starts
+       both engines.
+     - ``test=bist_close``, with a double load while ``line_clk`` is
+       stopped, a wait, ``rst_n`` and one load that passes, and the same
+       case in ``make bist_netlist_line_stop`` on 1.3's final netlist
+   * - M2
+     - The sign-off configurations of 1.1 and 1.2 name the design
+       description, which lists ``rtl/`` and ``tb/``. Once these move to
+       1.3, 1.2's rtl check finds the exit from HOLD changed by the new
+       register, its gate-level bench fails the changed ``test=bist_close``
+       (done at about 1.02 ms with ``line_clk`` stopped), and its ``rebuilt``
+       check finds marks of used spares in a list that its build does not
+       write.
+     - high
+     - The configurations of 1.1 and 1.2 keep every key but the design
+       description, which names the RTL and bench with the 1.3 patch taken
+       out, as the build makes them. The spare list of 1.3 is a file of its
+       own.
+     - ``make signoff RELEASE=1.2`` and ``RELEASE=1.1`` under the release
+       bars from the 1.3 checkout, run r21
+   * - M3
+     - The clock leaves are cut at the library's fan-out limit of eight, and
+       so is the reset tree. The leaf that clocks the start synchronizer of
+       ``u_mbist_sys`` usually has eight sinks, so a ninth fails sign-off's
+       fan-out check, and a metal-only change cannot add a buffer. The leaf
+       of ``u_mbist_sys.u_march.men[7]`` carries the chip's worst hold
+       (+0.098 ns at the fast corner in shift, run r18).
+     - medium
+     - The ECO script picks by query an ungated leaf of ``sys_clk_core`` with
+       at most seven sinks, near the cluster and away from the endpoints of
+       the worst hold paths, and a branch of the pad reset with at most seven
+       loads. It reports their fan-out, and the skew and hold of their sinks
+       before and after.
+     - the ECO's run record r20, with the chosen nets' fan-out, the clock
+       tree check and sign-off timing
+   * - M4
+     - The ECO step drops the whole wire of each net whose pins change and
+       routes it again on Metal2 to Metal5, and the router moves nets beside
+       it. Run r13 moved a system clock leaf, and in run r17 the spare ties
+       and the nets moved beside them added 305.5 um of Metal4 and 44.2 um of
+       Metal5. A ``layers`` entry for Metal4 or Metal5 would fail the frozen
+       check. Metal1 is not a routing layer here.
+     - medium
+     - ``layers`` keeps TopMetal1, TopMetal2 and their vias, and a lower
+       layer only where the run shows it untouched. The changed layers are
+       recorded as figures. The ECO keeps the existing wires of the nets
+       whose pins change where the router allows, the clock leaf's above
+       all.
+     - the frozen check and the wire report by layer in the ECO's run
+       record r20
+   * - M5
+     - Two windows at the end of a line run. A load that the system engine
+       sees while the line run before it ends, with ``line_clk`` then
+       stopping before the line engine sees it, passes HOLD on the earlier
+       run's done. ``line_clk`` stopping one or two cycles before the
+       end of the line run, followed by a load, gives a done pulse of one or
+       two line cycles when the clock returns, which can release HOLD
+       against the restarted march of port A.
+     - low
+     - None. The specification lists both as limits with their widths, about
+       three and two line cycles of the 10,250 of a line run. Closing them
+       needs the line engine's start echoed back through a synchronizer, two
+       more flops and a new clock crossing, which this fix does not take.
+     - none, found by reasoning and listed as limits
+   * - M6
+     - The plan's figures were short. The line engine's done falls on the
+       third line edge after the toggle (two synchronizer stages and the
+       compare), and the register is set on the third system edge after
+       that. A march takes 20 N cycles, not N.
+     - low
+     - The figures are about 69 ns, at most about 91 ns, from the toggle to
+       the register's set, HOLD reached after 92,190 system cycles
+       (about 922 us), a system run of about 102,440 cycles and a line run
+       of 10,250 line cycles. The specification derives them.
+     - the derivation in the specification (section Timing of the wait),
+       and ``test=bist_close``, which waits longer than the system run

@@ -312,8 +312,9 @@ Two engines test the seven macros through their BIST ports with a March C-
 test, at the functional clocks. ``mbist_line`` runs on ``line_clk`` and tests
 port A of both elastic store macros. ``mbist_sys`` runs on ``sys_clk`` and
 tests the packet buffer, both ports of the descriptor FIFO and then port B of
-the elastic store, once the line engine has finished. You start both engines
-through the TAP and read their result in BIST_STATUS.
+the elastic store, once the line engine has finished a run that started after
+the load. You start both engines through the TAP and read their result in
+BIST_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -323,20 +324,71 @@ through the TAP and read their result in BIST_STATUS.
      - Action
    * - 1
      - Keep ``rst_n`` high, and run ``line_clk`` and ``sys_clk`` at their
-       functional periods.
+       functional periods until step 4.
    * - 2
-     - Load BIST (0011). The engines start at the falling edge of ``tck`` in
-       Update-IR. Every Update-IR with BIST starts them again from the
-       beginning.
+     - Load BIST (0011) once. The engines start at the falling edge of
+       ``tck`` in Update-IR. With both clocks running, a further load starts
+       them again from the beginning.
    * - 3
      - Load BIST_STATUS (0100) and read its 16 bits until bit 0 (done) is 1.
-       At the functional clocks this takes 1.03 ms from step 2.
+       At the functional clocks this takes 1.03 ms from step 2. If bit 0 is
+       still 0 after 2 ms, stop and follow section When done does not rise.
    * - 4
      - Compare the value with 0x0015. Any other value with bit 0 set is a
        failure, and bits [12:6] name the failing macros.
    * - 5
      - Apply ``rst_n`` before normal use, because BIST overwrites the
        memories. The packet bus stays closed until then.
+
+When done does not rise
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The system engine tests the elastic store's port B only after a line engine
+run that started after the load, so BIST never ends without ``line_clk``.
+While it waits, BIST_STATUS bits 0 and 4 are 0, and bits 2 and 3 still hold
+the line engine's earlier result. Read ``SYS_STATUS`` over the register ring
+to find the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``SYS_STATUS`` bit 0 (``LOS_CLK``)
+     - Cause and recovery
+   * - 1
+     - ``line_clk`` is missing. The system engine tests the packet buffer
+       and the descriptor FIFO and then waits. After a single load, BIST goes
+       on when the clock returns and ends about 235 us later (the line run
+       and port B of the elastic store), or 1.03 ms after the load if that is
+       later. If you are not sure of a single load, apply ``rst_n``, restore
+       the clock and load BIST once.
+   * - 0
+     - BIST was loaded twice before the line engine saw the first load, with
+       ``line_clk`` stopped or after ``rst_n`` before the clock returned. The
+       start is a toggle, so the line engine sees only the parity of such
+       loads, and after an even number it does not start. Bit 0 then stays
+       0 until ``rst_n``, and no stale pass is reported. Apply ``rst_n`` and
+       load BIST once with both clocks running.
+
+``rst_n`` ends BIST at any time, and no engine starts when ``line_clk``
+returns after it.
+
+Do not stop ``line_clk`` during a BIST, and above all not near the end of the
+line engine's run, about 132 us after the load. Two narrow windows there can
+give a wrong result (*Rapla-FRM specification*, section Limits at the end of a
+line run):
+
+* A second load within about three line cycles before the line run ends,
+  with ``line_clk`` stopping before the line engine sees it. The system
+  engine passes its wait on the earlier run's done and reports the earlier
+  line result.
+* ``line_clk`` stopping one or two line cycles before the line run ends, and
+  then a load. When the clock returns, a done pulse of one or two line
+  cycles can let the system engine test port B while the line engine tests
+  port A again.
+
+Each needs the clock to stay stopped until the system engine has finished the
+packet buffer and the descriptor FIFO, about 922 us after the load.
 
 TAP sequences
 ^^^^^^^^^^^^^

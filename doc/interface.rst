@@ -825,7 +825,8 @@ sampled on the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
    * - 0011
      - BIST
      - BYPASS, 1 bit
-     - each Update-IR that makes BIST current starts both BIST engines
+     - each Update-IR that makes BIST current toggles the start of both BIST
+       engines (see below)
    * - 0100
      - BIST_STATUS
      - BIST_STATUS, 16 bits
@@ -865,6 +866,23 @@ manufacturer field 0 in [11:1] and 1 in [0]. The BYPASS register captures 0.
 BIST runs on ``line_clk`` and ``sys_clk``, which must run at their functional
 periods while it does, and the done bits rise when it has finished. Starting
 BIST closes the packet bus until the next ``rst_n`` (section Packet bus).
+
+A BIST finishes only after a run of the line engine that started after the
+load. With ``line_clk`` stopped, bits 0 and 4 stay 0, and bits 2 and 3 keep
+the line engine's earlier result (0 after ``rst_n``) until ``line_clk``
+returns and the line engine starts. Bits 1, 6 and 7 can show that earlier
+result too, so read the failure bits only once bit 0 is 1. Without
+``line_clk`` BIST never finishes, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) is 1.
+``rst_n`` ends BIST at any time, and no engine starts when ``line_clk``
+returns after it.
+
+The start is a toggle. The line engine therefore sees only whether the number
+of loads made while ``line_clk`` is stopped is odd or even, and with the clock
+running it sees every load. Two loads before the line engine has seen the
+first, with ``line_clk`` stopped or after ``rst_n`` before the clock returns,
+leave bits 0 and 4 at 0 until the next ``rst_n``, even once ``line_clk``
+returns. To recover, apply ``rst_n`` and load BIST once with ``line_clk``
+running.
 
 Test mode
 ---------

@@ -149,8 +149,8 @@ qualified by a synchronized request and acknowledge toggle.
 Timing is closed at the slow corner (1.08 V, 125 C) for setup and at both the
 slow and the fast corner for hold. The setup uncertainty is 3% of each period
 and the hold uncertainty 50 ps. The line clock comes from the deserializer and
-stops when the deserializer loses lock. No system-side logic waits on it
-without a time-out.
+stops when the deserializer loses lock. Outside BIST, no system-side logic
+waits on it without a time-out (section BIST).
 
 Five modes are timed. ``tck`` is defined in all of them so that the TAP
 registers are always constrained.
@@ -962,26 +962,169 @@ and ring domains pass ``rst_n`` to the reset of every scan flop, and the SRAM
 wrappers replace the read data with a known value. Scan shift through all
 chains is simulated on the final netlist.
 
+Release 1.3 puts one spare flop to use for the system BIST engine's wait on
+the line run (section BIST). It stands in no chain, so the chain description
+is unchanged. Its only load is the HOLD condition of the engine's state
+register, and in capture that condition therefore depends on a flop that the
+tester cannot load. The flop is reset by the pad reset and otherwise follows
+its own logic.
+
 BIST
 ~~~~
 
 BIST runs a March C- test on all seven macros through their BIST ports, at the
 functional clocks. The BIST clock pin of a port is tied to that port's
 functional clock, because the Liberty data give the read timing only from the
-functional clock pin. Loading the BIST instruction starts both engines (the
-start pulse is synchronized into each domain). ``mbist_line`` tests the elastic
-store through port A. ``mbist_sys`` then tests it through port B, not while
-port A is under test, and tests the four packet buffer macros and both ports of
-the descriptor FIFO. The BIST_STATUS instruction reads the result. BIST
+functional clock pin. Each load of the BIST instruction toggles a start bit in
+the TAP, and each engine starts when its own synchronizer shows that bit
+changed (section Start parity). ``mbist_line`` tests the elastic store through
+port A. ``mbist_sys`` tests the four packet buffer macros and both ports of
+the descriptor FIFO, and then the elastic store through port B once the line
+engine has finished. The BIST_STATUS instruction reads the result. BIST
 overwrites the macros, so you must apply ``rst_n`` before you pass traffic
-again. BIST is simulated on the final netlist.
+again. BIST is simulated on the final netlist, with ``line_clk`` running and
+with it stopped.
 
-BIST needs ``line_clk``. If you start BIST a second time with ``line_clk``
-stopped, the line engine cannot see the start, and the system engine takes the
-line engine's ``done`` from the earlier run as the signal to test the elastic
-store. BIST_STATUS then reports the line result of the last run that had the
-line clock, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) shows that the clock was
-missing (*Rapla-FRM design review*, E3).
+Waiting for the line run
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A BIST finishes only after a line engine run that started after it. The
+system engine waits in its state HOLD, before port B of the elastic store,
+until the line engine has finished such a run. With ``line_clk`` running the
+wait costs no time, because the line run ends long before the system engine
+reaches HOLD (section Timing of the wait).
+
+With ``line_clk`` stopped, the system engine tests the packet buffer and the
+descriptor FIFO and then waits. BIST_STATUS bits 0 and 4 stay 0, and bits 2
+and 3 keep the line engine's earlier result (0 after ``rst_n``) until the line
+engine sees the start. Bits 1, 6 and 7 include an earlier line failure as
+well, so the result is valid only once bit 0 is 1. When ``line_clk`` returns,
+the line engine runs, and the system engine then tests port B and raises done
+with results of this run only. The two ports of a store macro are never
+marched at once, apart from the second window in section Limits at the end of
+a line run. A BIST without ``line_clk`` never ends. The tester's time-out and
+``SYS_STATUS`` bit 0 (``LOS_CLK``) tell why (*Rapla-FRM integration*, section
+BIST).
+
+``rst_n`` during the wait ends BIST, as it does at any other time. It clears
+the start bit in the TAP and resets both engines, so no engine starts when
+``line_clk`` returns afterwards.
+
+The wait is made by one register in ``mbist_sys``, ``line_done_cleared``. It
+runs on the system clock and is reset by the pad reset, like the engine. It is
+set in every cycle in which the synchronized done of the line engine is 0, and
+otherwise it is cleared by the system engine's start. HOLD passes only when
+the line engine's done and the register are both 1. A done left at 1 by an
+earlier run must therefore fall, which it does when the line engine sees the
+start, before the end of the new run can release HOLD. The first BIST after
+``rst_n`` sets the register at once, because the line engine's done is 0 from
+reset.
+
+Start parity
+^^^^^^^^^^^^
+
+The start is a toggle, so the line engine sees only the parity of the loads
+made while its clock is stopped. An odd number acts as one load and an even
+number as none. With ``line_clk`` running, every load restarts both engines,
+because two loads lie at least five ``tck`` cycles (200 ns) apart and the line
+engine sees a load within three line cycles.
+
+A second load before the line engine has seen the first leaves BIST waiting in
+HOLD until ``rst_n``, even after ``line_clk`` returns. This happens with
+``line_clk`` stopped, and also after ``rst_n`` with two loads before the clock
+returns. The system engine restarts at each load, but the line engine does not
+start. Its done stays at 1 from the earlier run, which each load has cleared
+from the register, or at 0 from reset. Neither lets HOLD pass, so such a BIST
+never reports a stale pass. To recover, apply ``rst_n`` and then load BIST
+once with ``line_clk`` running.
+
+Timing of the wait
+^^^^^^^^^^^^^^^^^^
+
+The figures follow from the RTL, at 12.86 ns for ``line_clk`` and 10 ns for
+``sys_clk``. An engine detects the start on the third edge of its clock after
+the toggle, two edges for the synchronizer and one for the compare. The line
+engine clears its done on that edge. The register is set on the third system
+edge after the done falls, again two for the synchronizer and one for the
+register. One port of N words takes 20 N + 5 edges of its engine's clock: a
+launch edge, 20 N operations for two passes of ten operations a word, three
+edges that drain the read compare and one in which the sequencer sees the
+port finish. That is 20,485 edges for a 1024-word port and 5,125 for a
+256-word port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 42 26
+
+   * - Event
+     - Edges from the toggle
+     - Time from the toggle
+   * - line engine's done falls
+     - 3 line edges
+     - at most 38.6 ns
+   * - ``line_done_cleared`` set
+     - 3 system edges after the done falls
+     - about 69 ns, at most about 91 ns
+   * - line run ends
+     - 3 + 2 x 5,125 = 10,253 line edges
+     - 131.9 us
+   * - system engine reaches HOLD
+     - 3 + 4 x 20,485 + 2 x 5,125 = 92,193 system edges
+     - 921.9 us
+   * - system run ends
+     - 92,193 + 1 + 2 x 5,125 = 102,444 system edges
+     - 1,024.4 us
+
+The line run itself is thus 10,250 line cycles (about 132 us) and the system
+run about 102,440 cycles (1.02 ms), and the one system edge in HOLD is the
+only cost of the wait. The 69 ns are three cycles of each clock. The 91 ns
+allow each synchronizer one more edge, for a first stage that settles late.
+The netlist simulation of BIST measures 10,253 and 102,444 edges (runs r10,
+r11 and r13, *Rapla-FRM integration*, section Run time).
+
+The register is set at most about 91 ns after the load, and the system engine
+reaches HOLD about 922 us after it, so with ``line_clk`` running the register
+holds its value for this run more than 921 us before HOLD reads it. The line
+run ends about 790 us before HOLD, and the system engine waits there only when
+``line_clk`` is stopped or slower than about 90 ns.
+
+Limits at the end of a line run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two narrow windows at the end of a line run stay open in release 1.3
+(*Rapla-FRM design review*, M5). Each needs a load during a BIST and
+``line_clk`` stopping within a few line cycles of the end of the line run,
+and the clock must then stay stopped until the system engine reaches HOLD.
+The widths are given against a line run of 10,250 line cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Window
+     - Width
+     - Result
+   * - A load that the system engine detects within about three line cycles
+       before the line run ends, and ``line_clk`` stopping after the end but
+       before the line engine sees the load
+     - about 3 line cycles (39 ns)
+     - The register is set because the line engine's done is still 0. The
+       done of the earlier run then rises and releases HOLD. BIST_STATUS
+       reports the earlier line result, and the line engine marches port A
+       once ``line_clk`` returns.
+   * - ``line_clk`` stopping with one or two line edges left in the line run,
+       and then a load
+     - 2 line cycles (26 ns)
+     - The register is set because the done is 0. When ``line_clk`` returns,
+       the line engine finishes the old run, and on the third edge it sees
+       the start and restarts port A. Its done is 1 for one or two line
+       cycles, which can release HOLD, so port B is marched against the
+       restarted march of port A.
+
+Closing them needs the line engine's start echoed back into the system domain
+through a synchronizer, that is two more flops in a second spare cluster and a
+new clock crossing, which release 1.3 does not take. Keep ``line_clk``
+running through a BIST (*Rapla-FRM integration*, section BIST).
 
 Packet bus during BIST
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1147,6 +1290,103 @@ the reset of its domain. The ECO's own sign-off configuration keeps
 ``base_layers`` in its frozen check, which holds every cell, fill included, in
 its place. The ties of the spares that stay unused stay in place.
 
+Layout of release 1.3
+---------------------
+
+Release 1.3 makes the system BIST engine wait for its own line run (section
+BIST) in the metal and via layers alone. The build lays out release 1.2 again
+as the previous sections describe, holds its final DEF and netlist to the
+checksums of the build of release 1.2's commit, and then runs one scripted
+stage on that database. The stage finds the nets and the spares by query,
+moves spare pins from their tie nets to the nets of the change and routes only
+the changed nets. No cell is added, removed, moved or resized, and the ties
+stay in place, also where they lose every load.
+
+The stage takes the cluster nearest the pins that the change joins: the last
+stage of the line done synchronizer, the start synchronizer, ``start_last``
+and the HOLD logic of the engine's state register. That is cluster 28, about
+100 um south-west of them. The layout's own XNOR of ``start_last`` and the
+start synchronizer already drives eight loads, the library's limit, so the
+spare XOR2 makes the start pulse again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 10 38
+
+   * - Function
+     - Cell
+     - Pin
+     - Net
+   * - register ``line_done_cleared``
+     - ``spare_28_dff0``
+     - ``Q``
+     - ``u_mbist_sys.line_done_cleared``
+   * - its clock, an ungated system clock leaf
+     - ``spare_28_dff0``
+     - ``CLK``
+     - ``clknet_leaf_56__00426_``
+   * - its reset, a branch of the engine's pad reset
+     - ``spare_28_dff0``
+     - ``RESET_B``
+     - ``net9058``
+   * - next state, OAI21 of the inverted register, the start pulse and
+       the line done
+     - ``spare_28_oai``
+     - ``A1``, ``A2``, ``B1``, ``Y``
+     - ``eco_1_3_line_done_cleared_n``, ``eco_1_3_start_pulse``,
+       ``u_mbist_sys.u_sync_line_done.stage[1]``, ``eco_1_3_cleared_next``
+   * - register inverted
+     - ``spare_28_inv0``
+     - ``A``, ``Y``
+     - ``u_mbist_sys.line_done_cleared``, ``eco_1_3_line_done_cleared_n``
+   * - start pulse
+     - ``spare_28_xor``
+     - ``A``, ``B``, ``X``
+     - ``u_mbist_sys.u_sync_bist_start.stage[1]``,
+       ``u_mbist_sys.start_last``, ``eco_1_3_start_pulse``
+   * - HOLD exit, the line done once the register is set (``A0`` stays on
+       its tie)
+     - ``spare_28_mux``
+     - ``S``, ``A1``, ``X``
+     - ``u_mbist_sys.line_done_cleared``,
+       ``u_mbist_sys.u_sync_line_done.stage[1]``, ``eco_1_3_hold_exit``
+   * - the HOLD logic's input that took the line done
+     - ``_34495_`` (``sg13g2_a221oi_1``)
+     - ``B2``
+     - ``eco_1_3_hold_exit``
+
+The register's next state is NOT ((NOT register OR start pulse) AND line
+done): it is set while the line done is low, and otherwise cleared by a start
+pulse. The HOLD exit is the line done while the register is set, and low
+otherwise. The line done keeps its scan path to the start synchronizer's
+first stage. The flop's output takes the name of the RTL register, so that
+the equivalence checks can pair the two.
+
+The clock leaf is chosen among the ungated leaves of ``sys_clk_core`` with the
+polarity of the engine's registers and seven sinks or fewer, leaving out every
+leaf that clocks one of the fifty worst hold endpoints, as the one nearest the
+spare flop. The reset branch is the nearest net of the engine's pad reset tree
+with seven loads or fewer. The stage reports both with their fan-out, and the
+arrival and hold slack of the leaf's sinks before and after the change. The
+nets that only gain a pin keep their wires. The router's incremental session
+would drop them, so the stage takes each wire off its net for the session,
+puts it back after it, and the router adds the branch to the new pin.
+
+The stage writes its netlist before routing. The BIST simulation with
+``line_clk`` stopped runs on that netlist, and the route step stops if the
+netlist that it routes differs from the simulated one. The equivalence tool
+gives no answer on routed netlists of this chip, release 1.2's included
+(``tools/README.rst``), so sign-off's equivalence checks of the routed
+netlist prove the change.
+
+Masks
+~~~~~
+
+Only the metal and via layers that the changed nets use, and the metal fill
+near them, differ from release 1.2. ``make metal_masks`` compares each layer
+of the final GDS with release 1.2's and fails if a layer that must stay
+changes. Run r20 gives the layers that changed.
+
 Verification
 ------------
 
@@ -1215,9 +1455,15 @@ specification. Each run is selected with ``+test=`` and its name.
      - BIST started through the TAP while a packet is open on the bus. The
        packet ends with one word that carries ``pkt_eop`` and ``pkt_err``,
        and ``pkt_val`` stays low in every cycle until ``rst_n``, through a
-       system soft reset and a second BIST. ``SYS_STATUS`` bit 3 and
-       ``TX_CUT_PKTS`` are read before ``rst_n`` and found cleared after it.
-       The second BIST runs with ``line_clk`` stopped, and BIST_STATUS shows
-       the line result of the first with ``SYS_STATUS`` bit 0 set. Packets
-       pass again after ``rst_n``, which is followed by an access in its
-       first cycle.
+       system soft reset. ``SYS_STATUS`` bit 3 and ``TX_CUT_PKTS`` are read
+       before ``rst_n`` and found cleared after it. A BIST with ``line_clk``
+       stopped for longer than the system run keeps BIST_STATUS bits 0 and 4
+       at 0 and bits 2 and 3 at the earlier result, with ``SYS_STATUS`` bit 0
+       set, and passes once the clock returns. Two loads with ``line_clk``
+       stopped wait past the clock's return until ``rst_n``, and one load
+       after it passes. ``rst_n`` during the wait, the clock's return and
+       traffic follow, no engine starts and the packets arrive intact.
+       ``line_clk`` returned while the system engine waits before port B
+       gives a pass, and the two ports of a store macro are never marched at
+       once. Packets pass again after ``rst_n``, which is followed by an
+       access in its first cycle.
