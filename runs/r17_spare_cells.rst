@@ -113,10 +113,30 @@ Wires
     layer Metal4 0.0 305.5 32 0
     layer Metal5 0.0 44.2 3 0
 
-140 nets are the new ties. The other 100 are signal nets that the router moved
-beside them. No clock net and nothing on TopMetal1 or TopMetal2 changed. The
-two nets of the mirrored pads' ``c2p`` pins were routed again and came out as
-before, since the pin lies in the middle of the pad.
+140 nets are the new ties. The other 100 are nets that the router moved
+beside them. Nothing on TopMetal1 or TopMetal2 changed. The two nets of the
+mirrored pads' ``c2p`` pins were routed again and came out as before, since
+the pin lies in the middle of the pad.
+
+Correction, found in release 1.3 (run r20): the report above counts no clock
+net, but the script missed every net whose ``USE CLOCK`` the DEF writer puts
+on the net's first line. Run again with the mended script on the same two
+DEFs, it finds 8 clock nets among the 100 moved, on Metal2 and Metal3::
+
+    layer Metal2 2429.6 4627.2 232 8
+    layer Metal3 342.1 3316.5 182 5
+    clock net clknet_leaf_0_u_df_ram_u_gate_a_capture_u_cell_copy3_clock on Metal2, Metal3
+    clock net clknet_leaf_0_u_pb_ram3_u_gate_capture_u_cell_copy3_clock on Metal2, Metal3
+    clock net clknet_leaf_2__00462_ on Metal2
+    clock net clknet_leaf_305_line_clock_logic_root_out on Metal2, Metal3
+    clock net clknet_leaf_310_line_clock_logic_root_out on Metal2, Metal3
+    clock net clknet_leaf_478__00426_ on Metal2, Metal3
+    clock net line_clock_band_4_out on Metal2
+    clock net line_clock_band_5_delay2_out on Metal2
+
+Each lost 4 to 26 um of wire and got about as much back. The clock tree check
+and sign-off's timing of this run, which judge the result, were not affected
+by the fault.
 
 Sign-off
 --------

@@ -183,3 +183,12 @@ of both corners.
      - none
      - 0
      - 33,692 cells (595 spares added), 45.9%
+   * - `r19 <r19_bench_release_1_2.rst>`_
+     - 7d5d72b
+     - release 1.3's test=bist_close on release 1.2's RTL (make bench_fails): fails on the stale pass, the collision of the two marches and the double load
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
