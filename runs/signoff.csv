@@ -27,3 +27,17 @@ rapla_frm_1_2,setup_slack_ns,0.667525
 rapla_frm_1_2,synth_cells,24536
 rapla_frm_1_2,timed_endpoints,88792
 rapla_frm_1_2,wire_length_um,2.5384e+06
+rapla_frm_1_3,bench_payload_mbps,2396.16
+rapla_frm_1_3,cell_area_um2,631137
+rapla_frm_1_3,core_area_um2,3.22414e+06
+rapla_frm_1_3,die_area_um2,6.5536e+06
+rapla_frm_1_3,excepted_endpoints,24794
+rapla_frm_1_3,exceptions,27
+rapla_frm_1_3,hold_slack_ns,0.086415
+rapla_frm_1_3,max_delays_ns,62.6
+rapla_frm_1_3,period_ns,10
+rapla_frm_1_3,power_mw,104.382
+rapla_frm_1_3,setup_slack_ns,0.667525
+rapla_frm_1_3,synth_cells,24536
+rapla_frm_1_3,timed_endpoints,88802
+rapla_frm_1_3,wire_length_um,2.53906e+06
