@@ -26,6 +26,12 @@ EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(T
   LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
   tools/equivalence.sh $(1) $(2) $(or $(3),$(SYNTH_DIR))/stages $(or $(3),$(SYNTH_DIR))/rtl/*.sv
 
+# Netlist against netlist equivalence, with scan held off in both
+# Arguments: golden netlist, candidate netlist, work folder
+EQUIVALENCE_NETLISTS = EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQCHECK_BUDGET) \
+  LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+  tools/equivalence_netlists.sh $(1) $(2) $(3)
+
 # Check that the machine has every tool the build calls
 REQUIRED_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIMULATOR) $(OPENROAD_VIEWER) signoff verilator klayout python3
 tools_present:
