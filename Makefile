@@ -417,7 +417,7 @@ RELEASE_CHECKS += release_1_1_check_fails spare_report spare_report_fails spare_
 endif
 RELEASE_SIMS =
 ifeq ($(RELEASE),1.3)
-RELEASE_CHECKS += metal_synth release_1_2_check_fails metal_spares metal_picture metal_wires metal_masks
+RELEASE_CHECKS += metal_synth metal_proof_fails release_1_2_check_fails metal_spares metal_picture metal_wires metal_masks
 RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
 endif
 

@@ -1,6 +1,6 @@
 # Metal-only ECO on release 1.2's database
 
-.PHONY: release_1_2_check release_1_2_check_fails metal_synth equivalence_metal_synth metal_netlist metal_sim equivalence_metal metal_eco \
+.PHONY: release_1_2_check release_1_2_check_fails metal_synth equivalence_metal_synth metal_netlist metal_sim metal_proof metal_proof_fails equivalence_metal metal_eco \
         metal_finish \
         metal_spares metal_picture metal_wires metal_masks
 
@@ -69,10 +69,6 @@ $(METAL_FINAL)/metal_eco_netlist.v: $(STAMPS)/metal_eco.sha
 	$(call METAL_ECO,netlist)
 
 # Simulate BIST with line_clk stopped, and the double load, on the wired netlist
-# This gates the route step. The equivalence tool leaves two points of the B2 error count
-# undecided on every routed netlist of the chip, release 1.2's included, so its proof of
-# the wired netlist (make equivalence_metal) is run apart and does not gate the route.
-# Sign-off's equivalence checks prove the routed netlist.
 metal_sim: $(STAMPS)/metal_sim.ok
 
 $(STAMPS)/metal_sim.ok: $(METAL_FINAL)/metal_eco_netlist.v
@@ -80,7 +76,36 @@ $(STAMPS)/metal_sim.ok: $(METAL_FINAL)/metal_eco_netlist.v
 	  SIM_WORK=$(BUILD)/sim/metal_eco
 	sha256sum $(METAL_FINAL)/metal_eco_netlist.v > $@
 
-# Prove the wired netlist equal to the current RTL
+# Prove the wired netlist equal to the current RTL, in two steps
+# The current RTL's synthesis is proved equal to the RTL, and the wired netlist equal to
+# that synthesis, netlist against netlist. Against the RTL itself the equivalence tool
+# leaves two points of the B2 error count undecided on every routed netlist of the chip,
+# release 1.2's included (make equivalence_metal, run apart).
+metal_proof: $(STAMPS)/metal_proof.ok
+
+$(STAMPS)/metal_proof.ok: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
+	$(call EQUIVALENCE,$(METAL_NETLIST),$(BUILD)/equivalence/metal_synth,$(METAL_SYNTH_DIR))
+	$(call EQUIVALENCE_NETLISTS,$(METAL_NETLIST),$(METAL_FINAL)/metal_eco_netlist.v,$(BUILD)/equivalence/metal_eco_synth)
+	sha256sum $(METAL_NETLIST) $(METAL_FINAL)/metal_eco_netlist.v > $@
+
+# Expect the wired netlist with the HOLD exit's line done input tied low to fail the proof
+# A real difference can end without an answer as well as with one: only a pass counts.
+METAL_PROOF_CASE = $(BUILD)/equivalence/metal_eco_fault
+
+metal_proof_fails: EQCHECK_BUDGET = 120
+
+metal_proof_fails: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
+	rm -rf $(METAL_PROOF_CASE) && mkdir -p $(METAL_PROOF_CASE)
+	sed '/ spare_28_mux (/,/;/s/\.A1([^)]*)/.A1(spare_28_tie2_low)/' $(METAL_FINAL)/metal_eco_netlist.v \
+	  > $(METAL_PROOF_CASE)/fault.v
+	! cmp -s $(METAL_FINAL)/metal_eco_netlist.v $(METAL_PROOF_CASE)/fault.v
+	! $(call EQUIVALENCE_NETLISTS,$(METAL_NETLIST),$(METAL_PROOF_CASE)/fault.v,$(METAL_PROOF_CASE)/work) \
+	  > $(METAL_PROOF_CASE)/proof.log 2>&1
+	tail -n 1 $(METAL_PROOF_CASE)/proof.log
+	! grep -q "Verdict: EQUIVALENT" $(METAL_PROOF_CASE)/proof.log
+	@echo "wired netlist proof failed on the tied HOLD exit as it must"
+
+# Prove the wired netlist against the current RTL directly
 # The synthesis folder is named in the call, since a target's own SYNTH_DIR would pass to
 # the whole layout chain below it.
 equivalence_metal: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
@@ -89,7 +114,7 @@ equivalence_metal: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
 # Wire the spares again, check the netlist against the simulated one, and route
 metal_eco: $(METAL_FINAL)/6_1_fill.odb
 
-$(METAL_FINAL)/6_1_fill.odb: $(STAMPS)/metal_sim.ok
+$(METAL_FINAL)/6_1_fill.odb: $(STAMPS)/metal_sim.ok $(STAMPS)/metal_proof.ok
 	$(call METAL_ECO,route)
 
 metal_finish: $(METAL_FINAL)/6_final.gds
