@@ -1304,8 +1304,8 @@ stay in place, also where they lose every load.
 
 The stage takes the cluster nearest the pins that the change joins: the last
 stage of the line done synchronizer, the start synchronizer, ``start_last``
-and the HOLD logic of the engine's state register. That is cluster 28, about
-100 um south-west of them. The layout's own XNOR of ``start_last`` and the
+and the HOLD logic of the engine's state register. That is cluster 28, which lies
+about 70 um west and 45 um south of the line done synchronizer. The layout's own XNOR of ``start_last`` and the
 start synchronizer already drives eight loads, the library's limit, so the
 spare XOR2 makes the start pulse again.
 
@@ -1372,20 +1372,41 @@ nets that only gain a pin keep their wires. The router's incremental session
 would drop them, so the stage takes each wire off its net for the session,
 puts it back after it, and the router adds the branch to the new pin.
 
-The stage writes its netlist before routing. The BIST simulation with
-``line_clk`` stopped runs on that netlist, and the route step stops if the
-netlist that it routes differs from the simulated one. The equivalence tool
-gives no answer on routed netlists of this chip, release 1.2's included
-(``tools/README.rst``), so sign-off's equivalence checks of the routed
-netlist prove the change.
+The stage writes its netlist before routing, and two checks of that netlist
+gate the route. The BIST simulation with ``line_clk`` stopped runs on it
+(``make metal_sim``), and the equivalence tool proves it equal to release
+1.3's RTL in two steps (``make metal_proof``): the synthesis of that RTL
+against the RTL, and the wired netlist against that synthesis. Compared with
+the RTL directly, the equivalence tool gives no answer on the routed netlists
+of this chip, release 1.2's included (``tools/README.rst``). The route step
+stops if the netlist that it routes differs from the checked one. Sign-off's
+equivalence checks prove the routed netlist again.
 
 Masks
 ~~~~~
 
-Only the metal and via layers that the changed nets use, and the metal fill
-near them, differ from release 1.2. ``make metal_masks`` compares each layer
-of the final GDS with release 1.2's and fails if a layer that must stay
-changes. Run r20 gives the layers that changed.
+``make metal_masks`` compares every layer of the final GDS with release 1.2's,
+and fails if a base layer, Metal1 or a top metal changes. In run r20 twelve of
+the 57 layers changed, all inside a box of about 100 x 57 um around cluster 28
+and the engine's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Change
+   * - Metal2, Metal3, Metal4, Metal5
+     - the new wires, and their metal fill redrawn beside them
+   * - Via1, Via2, Via3, Via4
+     - the new cuts, Via1 on the spares' pins
+   * - every base layer (Activ, GatPoly, Cont, the wells and implants), Metal1,
+       TopVia1, TopMetal1, TopVia2, TopMetal2, and their fill
+     - unchanged
+
+Metal1 keeps its shapes, but sign-off's frozen check counts the new Via1 cuts
+on the spares' pins as Metal1 changes, so its ``layers`` entry keeps only the
+top metals and their vias.
 
 Verification
 ------------

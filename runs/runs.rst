@@ -192,3 +192,21 @@ of both corners.
      - not run
      - not run
      - not run
+   * - `r20 <r20_metal_eco.rst>`_
+     - 3ffd714
+     - release 1.3, five spares wired in the metal layers of 1.2's rebuilt database, make signoff with the record and the extra rules: SIGNOFF PASS
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.086 (fast)
+     - none
+     - 0 with the extra rules
+     - 33,692 cells (5 spares put to use), 45.9%
+   * - `r21 <r21_release_1_3.rst>`_
+     - 8a3feef
+     - release 1.3: make signoff with the release bars: SIGNOFF PASS; releases 1.2 and 1.1 signed from the same checkout
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.086 (fast)
+     - none
+     - 0
+     - 33,692 cells (5 spares put to use), 45.9%

@@ -16,6 +16,41 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
+**Release 1.3** is commit 8a3feef, the first logic fix made in the metal
+layers alone. A BIST
+started while `line_clk` is stopped no longer reports the earlier run's line
+result as its own: the system engine waits before the elastic store's port B
+until a line run that started after its own start has ended, so the two ports
+of a store macro are never marched at once (the specification's section BIST,
+and review cases E3 and M1 to M6). The fix is one register and four gates,
+made of five spare cells of cluster 28 with only their pins moved from the tie
+nets (the specification's section Layout of release 1.3, and
+`doc/spare_cells_1_3.csv`). The build lays out release 1.2 again, holds its
+final DEF and netlist to the checksums of release 1.2's build (run r18), and
+wires the spares in one scripted stage. The wired netlist is proved equal
+to the RTL by the equivalence tool, through the RTL's synthesis, and
+simulated with `line_clk` stopped before it is routed. From a clean clone of
+8a3feef, with an empty build folder and 6 threads, `make signoff
+LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for
+`rapla_frm_1_3` under the release bars, with the frozen check (`base_layers`
+among its keys) and the record check among its 32 checks (run r21). From the
+same checkout and build, `RELEASE=1.2` and `RELEASE=1.1` gave SIGNOFF PASS for
+`rapla_frm_1_2` and `rapla_frm` under the release bars (run r21). The record
+comes from run r20 (`make signoff SIGNOFF_FLAGS=--record` at 3ffd714), also
+SIGNOFF PASS and with the kit's extra rules in. The commits between 3ffd714
+and 8a3feef record r20's figures and add the proof before routing; the
+layout they build is the same. The scan shift, BIST (with the case of
+`line_clk` stopped), TAP, four-state and clock tree scripts passed on the
+final netlist and database of both runs, each with its failing case.
+
+| Metal-only ECO of release 1.3 (sign-off's frozen check, run r20) | |
+|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0: five spares of cluster 28 (a flop, XOR2, INV, OAI21 and MUX2) have only their pins moved from the tie nets, and the tie cells stay in place |
+| Nets rerouted | 14: the 5 new nets, 4 that only gained a pin and kept all their wire, the line done net, 3 tie nets that lost loads, and one neighbour that the router moved by 24.6 um. One clock net among them: the leaf `clknet_leaf_56__00426_` (3 sinks, now 4) kept its 53.1 um and gained 17.5 um on Metal4 and Metal5 |
+| Masks changed | 12 of the GDS's 57 layers: Metal2 to Metal5 with their fill, and Via1 to Via4, all inside about 104 x 57 um; every base layer, Metal1 and the top metals come out identical (`make metal_masks`) |
+| Kept from 1.2 | placement, base layers, ports, pin shapes, pin order, outline and clock trees, with the used spare flop excepted, and TopMetal1, TopMetal2 and their vias; not the logic, since the function changes |
+| Timing against 1.2 | every setup figure unchanged to the picosecond (+0.668 ns worst); hold +0.086 ns against +0.098 ns, on the new path from the line done synchronizer into the spare flop at the fast corner |
+
 **Release 1.2** is commit 22249bf. It has the RTL and function of release
 1.1 and adds 35 clusters of spare cells, so that a later logic fix can be made
 in the metal layers alone (the specification's section Layout of release 1.2,
@@ -34,13 +69,13 @@ PASS** for `rapla_frm_1_2` under the release bars, with the frozen and record
 checks among its 32 checks (run r18). The record comes from run r17 (`make
 signoff SIGNOFF_FLAGS=--record` at 9021bad), also SIGNOFF PASS and with the
 kit's extra rules in. The scan shift, BIST, TAP, four-state and clock tree
-scripts passed on the final netlist and database of both runs. Later commits
-change only documents.
+scripts passed on the final netlist and database of both runs. The commits
+after it and before the work on release 1.3 change only documents.
 
 | Base revision 1.2 (sign-off's frozen check, run r17) | |
 |---|---|
 | Cells added, removed, resized, moved | 595, 0, 0, 2 (the two output pads mirrored in their slots) |
-| Nets rerouted | 240: the 140 new tie nets, and 100 moved by the router beside them; no clock net. The two nets of the mirrored pads' signal pins were routed again and came out as before, since those pins lie in the middle of the pad. |
+| Nets rerouted | 240: the 140 new tie nets, and 100 moved by the router beside them, 8 clock nets among them (the run record said none, from a fault of the wire report that release 1.3 mends). The two nets of the mirrored pads' signal pins were routed again and came out as before, since those pins lie in the middle of the pad. |
 | Layers whose wires changed | Metal2 to Metal5; none on TopMetal1 or TopMetal2 |
 | Kept from 1.1 | placement, ports, pin shapes, pin order, outline, clock trees and logic, with `spare_*` and the two pads excepted |
 | Timing against 1.1 | setup +0.668 ns and hold +0.098 ns, each within a picosecond; the largest change, 5 ps on the `rst_n` bound in shift, comes from coupling to the wires of the cluster beside it |
@@ -59,8 +94,8 @@ PASS** for `rapla_frm` under the release bars, with the frozen check among its
 32 checks and every figure equal to the record (run r15). The scan shift,
 BIST, TAP, four-state and clock tree scripts passed on that run's final
 netlist and database. The record comes from run r13 (`make signoff
-SIGNOFF_FLAGS=--record` at 54eb175, also SIGNOFF PASS). Later commits change
-only documents.
+SIGNOFF_FLAGS=--record` at 54eb175, also SIGNOFF PASS). The commits after it
+and before the work on release 1.2 change only documents.
 
 | ECO of release 1.1 (sign-off's frozen check, run r13) | |
 |---|---|
@@ -78,28 +113,28 @@ and holds it to r11's final DEF and netlist.
 
 ## Targets and results
 
-All figures are from run r17 (`runs/r17_spare_cells.rst`), the layout of
-release 1.2. Slack is the worst over the five modes (func, shift, capture,
+All figures are from run r20 (`runs/r20_metal_eco.rst`), the layout of
+release 1.3. Slack is the worst over the five modes (func, shift, capture,
 bist, jtag) at the slow, typical and fast corners, with extracted parasitics,
-5% derates and the specified uncertainty, and equals that of release 1.1
-within a picosecond.
+5% derates and the specified uncertainty. Setup equals that of releases 1.1
+and 1.2 to the picosecond; hold lost 12 ps to release 1.3's new register.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.668 ns worst (packet buffer read, slow corner) |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.098 ns worst (fast corner) |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.086 ns worst (fast corner, into release 1.3's register) |
 | Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.699 ns, hold +0.322 ns |
 | Modes | func, shift, capture, bist, jtag | all timed and met |
 | Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.272 ns, sys_clk 2.800 / 0.285 ns, ring_clk 1.986 / 0.095 ns, tck 2.038 / 0.124 ns (slow corner, from the pad) |
 | Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 8 lockup latches; shift simulated through every chain on the final netlist |
 | BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), with the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
 | Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.9% used |
-| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,692 placed (6 added by the ECO of 1.1, 595 spares in 1.2) |
+| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,692 placed (6 added by the ECO of 1.1, 595 spares in 1.2, 5 of them put to use in 1.3) |
 | Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
-| Static IR drop | 1.6% at the workload's power | 0.146% (VSS) at 104.4 mW |
+| Static IR drop | 1.6% at the workload's power | 0.146% (VSS), 1.76 mV, at 104.4 mW |
 | Routing, LVS | clean | clean |
-| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11, r13 (run r14) and r17, with those inputs |
-| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 1.1's GDS (r16) and on 1.2's (r17) |
+| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11, r13 (run r14), r17 and r20, with those inputs |
+| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 1.1's GDS (r16), 1.2's (r17) and 1.3's (r20) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
@@ -112,13 +147,14 @@ not apply to it.
 | GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make handoff` (read back by `make handoff_check`) | `build/handoff/` |
 | Pinout | `make pinout LAYOUT_RUN=...` | `doc/pinout.rst`, `doc/pinout.csv` |
 | Scan chain description | `make scan_description LAYOUT_RUN=...` | `doc/scan_chains.txt` |
-| Spare cell list, the start of a metal-only ECO | `make spare_report LAYOUT_RUN=... SPARE_LIST=doc/spare_cells.csv` | `doc/spare_cells.csv` |
+| Spare cell list of release 1.2, the start of a metal-only ECO | `make spare_report SPARE_LIST=doc/spare_cells.csv` | `doc/spare_cells.csv` |
+| Spare cell list of release 1.3, with the used spares and their nets | `make metal_spares LAYOUT_RUN=... METAL_SPARE_LIST=doc/spare_cells_1_3.csv` | `doc/spare_cells_1_3.csv` |
 | Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
 
 `doc/integration.rst` says what each view is for and what it leaves out.
 Run r08 records the views of release 1.0 and their read-back, r12 the timing
-models as they are now written, r13 the views of release 1.1, and r17 those of
-release 1.2, each read back.
+models as they are now written, r13 the views of release 1.1, r17 those of
+release 1.2 and r20 those of release 1.3, each read back.
 Sign-off holds the committed pinout, chain description and spare list equal to
 those that `make signoff` writes from the final database.
 
@@ -148,7 +184,7 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the current RTL's synthesis, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, the scan shift, TAP and four-state simulations of the placed netlist, which is release 1.0's, and the BIST simulation of the current RTL's synthesized netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the synthesis of release 1.2's RTL and of the current RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, the scan shift, TAP and four-state simulations of the placed netlist, which is release 1.0's, and the BIST simulation of the current RTL's synthesized netlist |
 | `make synth` | synthesis of the full chip |
 | `make place` | the layout through placement |
 | `make timing` | placed timing reports |
@@ -157,35 +193,47 @@ set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 | `make equivalence` | the synthesized and placed netlists against the RTL |
 | `make cts grt route finish` | release 1.0's layout: clock trees, routing, the timing ECO and the final stage |
 | `make base_check base_check_fails` | release 1.0's final DEF and netlist against their checksums, and a moved cell on which the check must stop |
-| `make eco_synth equivalence_eco` | synthesis of the current RTL, proved equal to it |
+| `make release_1_2_rtl` | the copy of `rtl/` and `tb/` with release 1.3's change taken out, held to release 1.2's checksums, with its own `design.json` |
+| `make eco_synth equivalence_eco` | synthesis of release 1.2's RTL, proved equal to it |
 | `make eco_patch eco_finish gds` | the logic patch of release 1.1, its ECO on 1.0's database, the final stage, and the GDS with seal ring and fill |
 | `make eco_picture eco_wires` | the picture of the ECO's cells in place, and the nets and layers whose wires it changed |
 | `make release_1_1_check release_1_1_check_fails` | release 1.1's final DEF and netlist against their checksums, and a renamed cell on which the check must stop |
 | `make spare_cells spare_finish gds` | the stage of release 1.2 on 1.1's database (mirrored pads, spare clusters, their ties routed), the final stage, and the GDS with seal ring and fill |
 | `make spare_report spare_report_fails LAYOUT_RUN=rNN` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
 | `make spare_picture spare_wires` | the picture of the clusters over the placed cells, and the nets and layers whose wires the stage changed, clock nets apart |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.2, the databases of 1.0 and 1.1 on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
-| `make signoff RELEASE=1.1 LAYOUT_RUN=rNN` | the same for release 1.1, with its own sign-off configuration |
+| `make release_1_2_check release_1_2_check_fails` | release 1.2's final DEF and netlist against their checksums, and a moved spare on which the check must stop |
+| `make metal_synth equivalence_metal_synth` | synthesis of the current RTL, proved equal to it |
+| `make metal_netlist metal_sim metal_proof` | the spares of release 1.2's database wired for release 1.3, the BIST simulation of that netlist with `line_clk` stopped, and its proof: the synthesis of the current RTL against the RTL, then the wired netlist against that synthesis |
+| `make metal_proof_fails` | the proof on a copy of the wired netlist whose HOLD exit is tied low, which must fail |
+| `make metal_eco metal_finish gds` | the route of the changed nets, the final stage, and the GDS with seal ring and fill |
+| `make metal_spares metal_picture metal_wires metal_masks LAYOUT_RUN=rNN` | the spare list with the used cells, their picture, the nets and layers whose wires changed, and every GDS layer compared with release 1.2's |
+| `make equivalence_metal` | the equivalence tool on the wired netlist against the RTL directly, which gives no answer (open items) |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.3, the databases of 1.0, 1.1 and 1.2 on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
+| `make signoff RELEASE=1.2 LAYOUT_RUN=rNN` | the same for release 1.2 or 1.1 (`RELEASE=1.1`), each with its own sign-off configuration |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
+| `make bist_netlist_line_stop bist_netlist_line_stop_fails` | the BIST simulation with `line_clk` stopped and with two loads, on a netlist and on release 1.2's, which must fail |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
-| `make bench_fails` | the testbench on four faulty copies of the RTL, release 1.0 among them, each failing as it must |
+| `make bench_fails` | the testbench on five faulty copies of the RTL, releases 1.0 and 1.2 among them, each failing as it must |
 | `make mutant_proofs mutant_proofs_fail` | the equivalence proofs of surviving mutants, and a real difference on which each proof must fail |
 | `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.2, check out its commit, empty `build/` and run `make signoff
-LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release`. To repeat release 1.1, check out
+release 1.3, check out 8a3feef, empty `build/` and run `make signoff
+LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release`, as run r21 did. From the same
+checkout, `RELEASE=1.2` and `RELEASE=1.1` build and sign the earlier releases
+with their own configurations, from a copy of the sources with the change of
+1.3 taken out (run r21). To repeat release 1.2 from its own commit, check out
+22249bf, empty `build/` and run `make signoff LAYOUT_RUN=r17
+SIGNOFF_FLAGS=--release`, as run r18 did. To repeat release 1.1, check out
 bb44606, empty `build/` and run `make signoff LAYOUT_RUN=r13
 SIGNOFF_FLAGS=--release`, as run r15 did. To repeat release 1.0, check out
 589a3aa, empty `build/` and run `make signoff LAYOUT_RUN=r11
-SIGNOFF_FLAGS=--release`, as run r11 did. From release 1.2's checkout, `make
-signoff RELEASE=1.1 LAYOUT_RUN=r17 SIGNOFF_FLAGS=--release` also gave SIGNOFF
-PASS for release 1.1, whose pinout and chain description are those of 1.2
-(run r18). The committed tester views name
-the run of each release, so a rebuild under another run name fails sign-off's
-`rebuilt` check by design.
+SIGNOFF_FLAGS=--release`, as run r11 did. The committed tester views name the
+run of each release, so a rebuild under another run name fails sign-off's
+`rebuilt` check by design. Release 1.2's spare list names run r17 in every
+build, since its database is held equal to that run's.
 
 ## Open items
 
@@ -200,15 +248,15 @@ the run of each release, so a rebuild under another run name fails sign-off's
   finished (r16, r17).
 - The spare flops stand in no scan chain, so a spare flop that a later ECO
   puts to use, and logic that only it feeds or reads, is not covered by scan.
-  The spares' outputs are open, so no test pattern or simulation reaches
-  their function until an ECO connects them.
+  The unused spares' outputs are open, so no test pattern or simulation
+  reaches their function until an ECO connects them.
 - The placement rules for the spares (one cluster for each of the 39 units
   with registers, the packet buffer channel, and 280 um from every register to
   a cluster) need 35 clusters, two more than one for every 1,000 placed cells.
-- Six mutants survive (28 of 30 and 16 of 20 are caught, against bars of 85%
-  and 70%, in r13 and again in r17). Five have a proof within a scope around them, under the condition
-  that the table in section Mutants gives, and one is explained but not
-  proved.
+- Seven mutants survive (28 of 30 and 15 of 20 are caught, against bars of
+  85% and 70%, in r20). Six have a proof within a scope around them, under the
+  condition that the table in section Mutants gives, and one is explained but
+  not proved.
 - The platform has one extraction rule file, so the three SPEF views are one
   extraction under three names. Sign-off scales it to maximum and minimum RC
   itself.
@@ -222,15 +270,28 @@ the run of each release, so a rebuild under another run name fails sign-off's
   each port net 1.62 pF, which sign-off's extraction leaves out. Which is
   nearer the silicon is not known (Rapla-FRM integration, section Netlist
   timing against sign-off).
-- BIST needs `line_clk`. A second BIST started with `line_clk` stopped
-  reports the line result of the earlier run, which is stated as a rule and
-  not fixed (`doc/design_review.rst`, E3). Read from the RTL and not
-  simulated: the line engine sees such a start once its clock returns, and
-  then tests the elastic store's port A while the system engine may be testing
-  port B. Neither this case nor what a later `rst_n` does to it is specified
-  yet.
-- The bench takes 48 to 49 s over its 12 runs (runs r17 and r18), over the
-  40 s that sign-off asks for to keep its gate-level runs and mutants short.
+- Two narrow windows at the end of a line run stay open in release 1.3 (review
+  case M5): a load within about three line cycles before the line run ends,
+  with `line_clk` then stopped before the line engine sees it, and `line_clk`
+  stopped one or two line cycles before the run's end with a load after it.
+  Both can release the system engine's wait on a line run that did not follow
+  the load. They are limits of the specification (section BIST, Limits at the
+  end of a line run), found by reasoning, and no test reaches them.
+- Against the RTL directly, the equivalence tool gives no answer on the
+  routed netlists of this chip, release 1.2's as well as release 1.3's wired
+  netlist: two bits of the B2 error count stay undecided and the clock gate
+  copies find no partner (`tools/README.rst`). The proof of the wired netlist
+  therefore goes through the synthesis of the same RTL, which the tool proves
+  equal to the RTL, and against which it proves the wired netlist in about
+  8 s (`make metal_proof`, run r21). Sign-off's rtl check rests five bits of
+  the same B2 error count on 20,000 random cycles rather than a proof, as its
+  note says (runs r20 and r21).
+- The used spare flop, `spare_28_dff0`, stands in no scan chain. In capture
+  the HOLD condition of the system BIST engine depends on it, and the tester
+  cannot load it.
+- The bench takes 54 to 57 s over its 12 runs since test=bist_close waits
+  through BIST with `line_clk` stopped (runs r19 and r20), over the 40 s that
+  sign-off asks for to keep its gate-level runs and mutants short.
 
 ### Mutants
 
@@ -260,7 +321,9 @@ each. Sign-off's gate-level runs of the bench passed in r13.
 The draw now holds one `jtag_tap` mutant (caught by the jtag run) in place of
 one on the TDO pad's enable (caught before), and is otherwise the same. Its
 numbers from 5 on moved up by one. Two survivors are caught by the new checks
-and six remain, with the numbers of the run r13 in the table.
+and six remain, with the numbers of the run r13 in the table. Release 1.3's
+register adds one survivor in the control draw (107), and the mutants after
+it move up by one.
 
 | Mutant | Change | Now |
 |---|---|---|
@@ -271,7 +334,8 @@ and six remain, with the numbers of the run r13 in the table.
 | 92 | `u_count_b2`: `increment` stuck at 1 as the condition of the increment | proved equal in `line_counter` while `scan_en` is low (case `b2_count_increment`). With `scan_en` high the clock gate opens and the RTL adds the last error count, but in the netlist the scan flops then shift and ignore their data input. |
 | 97 | `ptr_interp.j1_in_h3` inverted | proved equal within `ptr_interp` behind the frame position counter of `frm_align` (case `pointer_j1_in_h3`). The inversion also feeds the register's own hold path, so the value toggles every cycle and is right again in the H3 word where it is read. test=long does put J1 into H3 with a decrement from pointer 0 and fails when only that read is inverted. |
 | 99 | `es_read`: `read_issue` stuck at 1 as the condition of `es_rd_addr` | proved equal at every output of `es_read`, and `es_rd_addr` in every cycle with a read (case `store_read_address`). In test mode the idle address also reaches the capture registers of both store wrappers, and scan shifts those out, so the mutant stays listed. |
-| 108 | `spe_extract.payload_valid` never reset | proved equal within `ptr_interp`, `spe_extract` and `es_write` (case `payload_valid_reset`) |
+| 107 | `mbist_sys.line_done_cleared` never reset (release 1.3) | proved equal within `mbist_sys` (case `bist_wait_reset`). While the pad reset holds the engine, the line done is low and sets the register on the first clock edge, long before HOLD reads it. |
+| 109 | `spe_extract.payload_valid` never reset (108 before release 1.3) | proved equal within `ptr_interp`, `spe_extract` and `es_write` (case `payload_valid_reset`) |
 
 The proofs are in `tests/mutants`. Each builds the mutant as the mutation run
 draws it, starts both copies from zero with the reset asserted, merges the
@@ -280,7 +344,8 @@ property-directed reachability. Each reset is modelled as lasting at least one
 clock edge, which the domain resets of `reset_sync` always do. Each case also
 runs on a real difference (an inverted read of `j1_in_h3`, the counter with
 `scan_en` free, the read address compared in every cycle, and the two
-registers held through reset), and must fail there.
+registers held through reset, and `start_last` inverted in `mbist_sys`), and
+must fail there.
 
 ## Documents
 
@@ -290,7 +355,8 @@ registers held through reset), and must fail there.
   scan and BIST instructions, and the hand-off views
 - `doc/pinout.rst`: the pinout of the signed-off layout
 - `doc/scan_chains.txt`: the scan chains of the signed-off layout
-- `doc/spare_cells.csv`: the spare cells of the signed-off layout, cluster by cluster
+- `doc/spare_cells.csv`: the spare cells of release 1.2, cluster by cluster
+- `doc/spare_cells_1_3.csv`: the spare cells of release 1.3, with the ones in use and their nets
 - `doc/design_review.rst`: the review of the plan and where each case is covered
 - `runs/runs.rst`: the runs and their records
 - `tools/README.rst`: the tools, their versions and which one runs each step
