@@ -1,5 +1,5 @@
 r20: release 1.3, the BIST wait wired from spare cells
-=====================================================
+======================================================
 
 Release 1.3 makes the system BIST engine wait for a line run that started
 after its own start (*Rapla-FRM specification*, sections BIST and Layout of

@@ -180,7 +180,10 @@ IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, Yosys with
 command, which is the project's sign-off. `build/` holds every result and can
 be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
 set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
-(3 unless you set it).
+(3 unless you set it). CI runs `.ci/run`, which installs what is missing and
+calls `make ci`; on a clean clone of 616573f, with an empty HOME and nothing
+else running on the machine, it passed in 13 min 53 s (run r21). It runs no
+layout stage beyond global placement.
 
 | Command | What it does |
 |---|---|
