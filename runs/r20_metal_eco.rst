@@ -55,10 +55,10 @@ trials there shaped it:
   is the start pulse inverted, already drives eight loads, the library's
   limit. The spare XOR2 makes the pulse again.
 - The spares, their tie nets and the clock nets are dont_touch, and the
-  router refused the first pin move (ODB-0370). The script lifts the mark for
+  router refused the first pin move. The script lifts the mark for
   each edit and puts it back.
 - In the first routed trial the router's incremental session dropped the
-  clock leaf's wire (GRT-1278) and routed it anew: 49.1 of its 53.1 um went
+  clock leaf's wire and routed it anew: 49.1 of its 53.1 um went
   and 58.7 um came back. The script now takes the wire of each net that only
   gains a pin off the net for the session and puts it back after it. The
   clock leaf then kept all 53.1 um and gained a branch of 17.5 um.
@@ -70,17 +70,12 @@ trials there shaped it:
       proved netlist .../metal/metal_eco_netlist.v
 
 The equivalence tool was run on the wired netlist against release 1.3's RTL,
-with the 1,800 s budget, then with ``clock_gates: as_enables``, with
-``search: moved``, and on release 1.2's final netlist against its own RTL.
-None gave an answer. Each left two bits of ``frm_bip``'s B2 error count
-undecided and the 234 copies of clock gates without partner::
-
-    diagnosis: registers without partner (clock gates): candidate
-      u_df_ram.u_gate_a_capture.u_cell_copy1, ... and 230 more
-    diagnosis: not decided (no-proof): _6043_[3]:data (722 gates over 34 inputs
-      and registers), _6043_[4]:data (742 gates over 34 inputs and registers)
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-      used up its share at 1514 s; no-proof no relation between the registers was found
+with the 1,800 s budget, then with clock gates read as enables, with the
+search limited to moved registers, and on release 1.2's final netlist against
+its own RTL. None gave an answer (exit code 2). Each left two bits of
+``frm_bip``'s B2 error count (722 and 742 gates over 34 inputs and registers)
+undecided and the 234 copies of clock gates without partner; the tool's own
+lines are in ``tools/README.rst``.
 
 A run with the tool's full budget of 7,200 s and three threads had given no
 answer after 2,700 s when the machine was restarted, and it was not run
@@ -90,11 +85,9 @@ So in this run the route was gated by the BIST simulation of the wired
 netlist alone. After it, in this run's build, the equivalence tool compared
 the wired netlist with the synthesis of 1.3's RTL instead of the RTL, netlist
 against netlist, and proved it in 8 s, clock gate copies and all; ``make
-equivalence_metal_synth`` proved that synthesis equal to the RTL in 9 s::
-
-    equivalence: build/orfs/results/ihp-sg13g2/rapla_frm/metal/metal_eco_netlist.v against build/metal/synth/rapla_frm.v
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-      with registers free (not paired one to one), ...
+equivalence_metal_synth`` proved that synthesis equal to the RTL in 9 s. Both
+ended with exit code 0, the only code that passes, with the registers free to
+be merged or copied and the comparison started from the pad reset.
 
 The same comparison with the HOLD exit's line done input tied low in a copy of
 the wired netlist ended without an answer (exit 2, 101 s of search), and so

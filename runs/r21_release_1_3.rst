@@ -29,15 +29,16 @@ it must, and proved the wired netlist before routing it::
     release 1.1 database: 6_final.def equals its checksum
     release 1.2 database: 6_final.def equals its checksum
     bist netlist, case line_stop: PASS           (wired netlist, make metal_sim)
-    Verdict: EQUIVALENT (exit 0): ...            (synthesis of 1.3's RTL against the RTL)
-    Verdict: EQUIVALENT (exit 0): ...            (wired netlist against that synthesis)
     ECO: netlist to route equals the checked netlist
     wired netlist proof failed on the tied HOLD exit as it must
     release 1.2 check stopped on the moved spare as it must
 
-The lines are in the log's order, shortened, with notes in parentheses; each
-database line stands for both files, the DEF and the netlist. The two
-proofs took 8 s each at 6 threads. The final DEF and netlist of release 1.3
+The lines are in the log's order, shortened, with a note in parentheses;
+each database line stands for both files, the DEF and the netlist. Between
+the simulation and the route, ``make metal_proof`` proved the synthesis of
+1.3's RTL equal to the RTL and the wired netlist equal to that synthesis,
+each with exit code 0 in about 8 s at 6 threads; on the copy with the HOLD
+exit tied low the tool gave no answer (exit code 2), which fails. The final DEF and netlist of release 1.3
 are byte for byte those of r20 (sha256 431e7dec40cead11... and
 5a570c3a44636cea...). The GDS files differ in their bytes, but
 ``scripts/mask_diff.py`` finds all 57 layers identical to r20's.
