@@ -24,10 +24,11 @@ A 50 um channel left 385 edges over by 709 tracks, concentrated at the channel's
 mouth. With 100 um, the excess fell to 336 tracks, all at the south mouth of the
 channel (1,250 to 1,350 um, 700 to 750 um). Adjustments of 0.3 on Metal2 and
 Metal3 and 0.15 on Metal4 and Metal5, set just before global routing
-(``grt_prepare.tcl``) so that the placer keeps its own, took that down to::
-
-    [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1267.2, 705.6) (1296.0, 734.4) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+(``grt_prepare.tcl``) so that the placer keeps its own, took that down to 8
+gcell edges over their adjusted capacity, by 8 tracks in all, each with free
+tracks left. The tightest area, (1267.2, 705.6) to (1296.0, 734.4) um, is at
+102% of what detailed routing can fill, and no part of the die is above 100%
+(the router's lines are in ``tools/README.rst``).
 
 No edge has more wires than tracks, so detailed routing was started from here.
 

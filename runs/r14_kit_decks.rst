@@ -4,10 +4,9 @@ r14: the kit's antenna deck and its maximal rule set on the released GDS
 Sign-off's antenna check reads the pins' antenna areas from the LEF views. The
 LEF of the bond pad, of the 30 mA output pad and of the tri-state pad gives no
 gate area, so the check leaves out the inputs of these cells, and the ECO of
-r13 said so again::
-
-    [WARNING ANT-9312] 123 input pins on signal nets have no ANTENNAGATEAREA or
-    ANTENNADIFFAREA in the LEF (sg13g2_IOPadOut30mA/c2p). They don't count as gates.
+r13 said so again: 123 input pins on signal nets, such as ``c2p`` of
+``sg13g2_IOPadOut30mA``, have neither gate nor diffusion area in the LEF and
+do not count as gates (the router's line is in ``tools/README.rst``).
 
 The kit's own decks read the GDS, in which the gates inside the pad cells are
 drawn. Both were run on two GDS files, each in the background on cores that
