@@ -318,7 +318,7 @@ they are the six cases below. The plan was changed for each.
        out, as the build makes them. The spare list of 1.3 is a file of its
        own.
      - ``make signoff RELEASE=1.2`` and ``RELEASE=1.1`` under the release
-       bars from the 1.3 checkout, run r21
+       bars from the 1.3 checkout, runs r21 and r22
    * - M3
      - The clock leaves are cut at the library's fan-out limit of eight, and
        so is the reset tree. The leaf that clocks the start synchronizer of

@@ -210,3 +210,12 @@ of both corners.
      - none
      - 0
      - 33,692 cells (5 spares put to use), 45.9%
+   * - `r22 <r22_release_1_3.rst>`_
+     - 1aaf81c
+     - release 1.3 again, with its failing proof case judged by exit code alone: make signoff with the release bars: SIGNOFF PASS; releases 1.2 and 1.1 signed from the same checkout
+     - +0.668 (all modes and corners)
+     - 0
+     - +0.086 (fast)
+     - none
+     - 0
+     - 33,692 cells (5 spares put to use), 45.9%

@@ -16,7 +16,7 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
-**Release 1.3** is commit 8a3feef, the first logic fix made in the metal
+**Release 1.3** is commit 1aaf81c, the first logic fix made in the metal
 layers alone. A BIST
 started while `line_clk` is stopped no longer reports the earlier run's line
 result as its own: the system engine waits before the elastic store's port B
@@ -30,18 +30,21 @@ final DEF and netlist to the checksums of release 1.2's build (run r18), and
 wires the spares in one scripted stage. The wired netlist is proved equal
 to the RTL by the equivalence tool, through the RTL's synthesis, and
 simulated with `line_clk` stopped before it is routed. From a clean clone of
-8a3feef, with an empty build folder and 6 threads, `make signoff
+1aaf81c, with an empty build folder and 6 threads, `make signoff
 LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for
 `rapla_frm_1_3` under the release bars, with the frozen check (`base_layers`
-among its keys) and the record check among its 32 checks (run r21). From the
+among its keys) and the record check among its 32 checks (run r22). From the
 same checkout and build, `RELEASE=1.2` and `RELEASE=1.1` gave SIGNOFF PASS for
-`rapla_frm_1_2` and `rapla_frm` under the release bars (run r21). The record
-comes from run r20 (`make signoff SIGNOFF_FLAGS=--record` at 3ffd714), also
-SIGNOFF PASS and with the kit's extra rules in. The commits between 3ffd714
-and 8a3feef record r20's figures and add the proof before routing; the
-layout they build is the same. The scan shift, BIST (with the case of
-`line_clk` stopped), TAP, four-state and clock tree scripts passed on the
-final netlist and database of both runs, each with its failing case.
+`rapla_frm_1_2` and `rapla_frm` under the release bars (run r22). Run r21 had
+done the same at 8a3feef, whose failing proof case still read a line of the
+equivalence tool's output outside `tools/`. The record comes from run r20
+(`make signoff SIGNOFF_FLAGS=--record` at 3ffd714), also SIGNOFF PASS and with
+the kit's extra rules in. The commits between 3ffd714 and 1aaf81c record the
+runs, add the proof before routing and change documents; the layout they
+build is the same. The scan shift, BIST (with the case of `line_clk`
+stopped), TAP, four-state and clock tree scripts passed on the final netlist
+and database of each run, each with its failing case. Later commits change
+only documents.
 
 | Metal-only ECO of release 1.3 (sign-off's frozen check, run r20) | |
 |---|---|
@@ -223,11 +226,11 @@ layout stage beyond global placement.
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.3, check out 8a3feef, empty `build/` and run `make signoff
-LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release`, as run r21 did. From the same
+release 1.3, check out 1aaf81c, empty `build/` and run `make signoff
+LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release`, as run r22 did. From the same
 checkout, `RELEASE=1.2` and `RELEASE=1.1` build and sign the earlier releases
 with their own configurations, from a copy of the sources with the change of
-1.3 taken out (run r21). To repeat release 1.2 from its own commit, check out
+1.3 taken out (runs r21 and r22). To repeat release 1.2 from its own commit, check out
 22249bf, empty `build/` and run `make signoff LAYOUT_RUN=r17
 SIGNOFF_FLAGS=--release`, as run r18 did. To repeat release 1.1, check out
 bb44606, empty `build/` and run `make signoff LAYOUT_RUN=r13
@@ -286,9 +289,9 @@ build, since its database is held equal to that run's.
   copies find no partner (`tools/README.rst`). The proof of the wired netlist
   therefore goes through the synthesis of the same RTL, which the tool proves
   equal to the RTL, and against which it proves the wired netlist in about
-  8 s (`make metal_proof`, run r21). Sign-off's rtl check rests five bits of
+  8 s (`make metal_proof`, runs r21 and r22). Sign-off's rtl check rests five bits of
   the same B2 error count on 20,000 random cycles rather than a proof, as its
-  note says (runs r20 and r21).
+  note says (runs r20 to r22).
 - The used spare flop, `spare_28_dff0`, stands in no scan chain. In capture
   the HOLD condition of the system BIST engine depends on it, and the tester
   cannot load it.
