@@ -8,13 +8,29 @@ export PDK_ROOT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# The layout is built from release 1.0's RTL (flow/eco.mk)
-RTL_FILES ?= $(BASE_RTL_FILES)
+# Release 1.0's layout is built from its RTL (flow/eco.mk), release 2.0's from rtl/
+RELEASE_2_0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_RTL_FILES),$(BASE_RTL_FILES))
 FLOW_SDC ?= flow/constraints/$(DESIGN).sdc
 
+# Release to build and sign
+# Release 2.0 is laid out from the current RTL in folders of its own, with its own flow
+# settings. Releases 1.0 to 1.3 are rebuilt from release 1.0's RTL, each on the one before.
+RELEASE ?= 2.0
+LAYOUT = $(if $(filter 2.0,$(RELEASE)),2.0,1.0)
+
+ifeq ($(LAYOUT),2.0)
+SYNTH_DIR = $(BUILD)/synth_2_0
+ORFS_HOME = $(BUILD)/orfs_2_0
+STAMPS = $(BUILD)/stamps_2_0
+FLOW_CONFIG = flow/config_2_0.mk
+else
 SYNTH_DIR = $(BUILD)/synth
-NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 ORFS_HOME = $(BUILD)/orfs
+STAMPS = $(BUILD)/stamps
+FLOW_CONFIG = flow/config.mk
+endif
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
 
@@ -41,7 +57,7 @@ include tests/mutants.mk
 include flow/handoff.mk
 include flow/tester.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   DESIGN_HOME=$(abspath flow) WORK_HOME=$(abspath $(ORFS_HOME)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(ORFS_TOOLS) \
   -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
@@ -62,7 +78,6 @@ STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 # The stamp recipe is marked to run under make -n as well, so that a dry run sees
 # real stamps and not every stage as out of date. A dry run therefore refreshes the
 # stamps, and skips one whose inputs are not built yet.
-STAMPS = $(BUILD)/stamps
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMP = +@scripts/content_stamp.sh $@ $(if $(DRY_RUN),--dry-run) --strip $(BUILD)/ --strip $(CURDIR)/
 PORTABLE = $(subst $(CURDIR)/,,$(subst $(abspath $(BUILD))/,,$(1)))
@@ -90,15 +105,16 @@ $(NETLIST): $(STAMPS)/synth.sha
 # The flow follows only its own results, not the hooks. Each later stage has its own
 # settings and scripts and restarts from there. The placement stamp takes the netlist
 # by content, so a synthesis that gives the same netlist leaves the layout alone.
+RELEASE_2_0_SCRIPTS = $(wildcard flow/scripts/power_*.tcl)
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
-  line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
+  line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl) $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_SCRIPTS))
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl \
   $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl flow/scripts/metal_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
-FLOW_INPUTS = flow/config.mk flow/pad_order $(wildcard flow/constraints/*.sdc) \
-  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/pad_order $(wildcard flow/constraints/*.sdc) \
+  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) $(RELEASE_2_0_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 
 $(STAMPS)/place.sha: $(NETLIST) FORCE
 	$(STAMP) $(call SETTING,$(filter-out NUM_CORES=%,$(ORFS_TOOLS))) $(FLOW_INPUTS) $(NETLIST)
@@ -196,12 +212,17 @@ include flow/eco.mk
 include flow/spare.mk
 include flow/metal_eco.mk
 
-# Release to build and sign
+include flow/release_2_0.mk
+
+# Release to sign
 # Release 1.3 wires spare cells of release 1.2's database, which adds the spares to
-# release 1.1's, the functional ECO on release 1.0's. RELEASE=1.2 or 1.1 takes the GDS,
-# the views and sign-off to that release.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.3)
+# release 1.1's, the functional ECO on release 1.0's. RELEASE=1.3, 1.2 or 1.1 takes the
+# GDS, the views and sign-off to that release. Release 2.0 adds its spares to its own
+# routed database.
+ifeq ($(RELEASE),2.0)
+FINAL_VARIANT = $(SPARE_VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
+else ifeq ($(RELEASE),1.3)
 FINAL_VARIANT = $(METAL_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
 else ifeq ($(RELEASE),1.2)
@@ -211,7 +232,7 @@ else ifeq ($(RELEASE),1.1)
 FINAL_VARIANT = $(ECO_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 else
-$(error RELEASE is 1.3, 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
@@ -391,14 +412,12 @@ ci_flow: synth place timing picture check_constraints_fails check_floorplan chec
 
 # Run the sign-off checks that every landing needs
 signoff_rtl:
-	signoff run signoff/$(DESIGN)_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/$(DESIGN)_2_0.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 signoff_early:
-	signoff run signoff/$(DESIGN)_1_3.toml --early $(RESULTS)/3_place.def -j $(THREADS)
+	signoff run signoff/$(DESIGN)_2_0.toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
-# The placed netlist of CI is release 1.0's, whose packet bus stays open during BIST, so
-# the BIST run takes the synthesized netlist of the current RTL
-ci: BIST_NETLIST = $(METAL_NETLIST)
+# CI takes release 2.0 to placement and runs the netlist checks on its placed netlist
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
 
 clean_flow:
@@ -411,14 +430,19 @@ clean_flow:
 # The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
 # the copies in doc/.
 SIGNOFF_FLAGS ?=
+RELEASE_SIMS =
+ifeq ($(RELEASE),2.0)
+RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports
+RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
+else
 RELEASE_CHECKS = base_check_fails eco_picture eco_wires
 ifneq ($(RELEASE),1.1)
 RELEASE_CHECKS += release_1_1_check_fails spare_report spare_report_fails spare_picture spare_wires
 endif
-RELEASE_SIMS =
 ifeq ($(RELEASE),1.3)
 RELEASE_CHECKS += metal_synth metal_proof_fails release_1_2_check_fails metal_spares metal_picture metal_wires metal_masks
 RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
+endif
 endif
 
 .PHONY: layout_run_named

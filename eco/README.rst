@@ -6,7 +6,9 @@ and testbench, and the layout of the release it starts from is rebuilt by
 taking the patches back out (``flow/eco.mk``). Release 1.2 changes no RTL. Its
 spare cells are a stage on release 1.1's rebuilt database (``flow/spare.mk``).
 Release 1.3 wires some of those spares in the metal layers alone
-(``flow/metal_eco.mk``). Each start database is held to the checksums below.
+(``flow/metal_eco.mk``). Release 2.0 is a new mask set laid out again from
+its RTL (``flow/release_2_0.mk``), and its frozen check starts from release
+1.3's rebuilt database. Each start database is held to the checksums below.
 
 ``packet_bus_bist.patch``
    Release 1.1. The packet bus closes from the start of BIST until the next
@@ -20,6 +22,13 @@ Release 1.3 wires some of those spares in the metal layers alone
    commit of release 1.2 (22249bf) and release 1.3, written with
    ``git diff 22249bf <commit> -- rtl tb``. The builds of releases 1.0, 1.1 and
    1.2 take it back out of copies of ``rtl/`` and ``tb/``.
+
+``power_2_0.patch``
+   Release 2.0. The packet bus pads take the 16 mA driver, and the registers
+   that hold through steady traffic are clock gated. It is the RTL change
+   between the commit of release 1.3 (1aaf81c) and release 2.0, written with
+   ``git diff 1aaf81c <commit> -- rtl``. The testbench does not change. The
+   builds of releases 1.0 to 1.3 take it back out of copies of ``rtl/``.
 
 ``release_1.0_rtl.sha256``
    Checksums of release 1.0's RTL, which the copy with the patches taken out
@@ -47,3 +56,15 @@ Release 1.3 wires some of those spares in the metal layers alone
    in run r18. ``make release_1_2_check`` holds the rebuilt database to them
    before the spares are wired. Written by ``sha256sum 6_final.def
    6_final.v`` in that build's ``orfs/results/ihp-sg13g2/rapla_frm/spare``.
+
+``release_1.3_rtl.sha256``
+   Checksums of the RTL and testbench of release 1.3, which the copy with the
+   change of release 2.0 taken out must match. Written by
+   ``sha256sum rtl/*.sv tb/*`` in a checkout of 1aaf81c.
+
+``release_1.3_layout.sha256``
+   Checksums of release 1.3's final DEF and netlist, from the build of 1aaf81c
+   in run r22. ``make release_1_3_check`` holds the rebuilt database to them
+   before release 2.0's frozen check starts from it. Written by
+   ``sha256sum 6_final.def 6_final.v`` in that build's
+   ``orfs/results/ihp-sg13g2/rapla_frm/metal``.

@@ -1,13 +1,13 @@
 # Functional ECO on release 1.0's database
 
-.PHONY: base_rtl release_1_2_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
+.PHONY: base_rtl release_1_2_rtl release_1_3_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
         eco_picture eco_wires
 
 # Release 1.0's sources
 # rtl/ and tb/ hold the current sources. The base build takes each ECO's change back out
 # of a copy, in reverse order, and holds the copy to the checksums of release 1.0's RTL.
 # The flow, whose scripts are those of release 1.0, then lays the copy out again.
-ECO_CHANGES = eco/packet_bus_bist.patch eco/bist_line_run.patch
+ECO_CHANGES = eco/packet_bus_bist.patch eco/bist_line_run.patch eco/power_2_0.patch
 BASE_SUMS = eco/release_1.0_rtl.sha256
 BASE_DIR = $(BUILD)/release_1.0
 BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(shell sed -n 's/^[0-9a-f]*  //p' $(BASE_SUMS)))
@@ -41,9 +41,22 @@ RELEASE_1_2_RTL_FILES = $(addprefix $(RELEASE_1_2_DIR)/,$(shell sed -n 's/^[0-9a
 
 release_1_2_rtl: $(RELEASE_1_2_DIR)/rtl.ok
 
-$(RELEASE_1_2_DIR)/rtl.ok: $(RELEASE_1_2_SUMS) eco/bist_line_run.patch $(SOURCES) design.json
-	$(call SOURCE_COPY,$(RELEASE_1_2_DIR),eco/bist_line_run.patch,$(RELEASE_1_2_SUMS),1.2)
+$(RELEASE_1_2_DIR)/rtl.ok: $(RELEASE_1_2_SUMS) eco/bist_line_run.patch eco/power_2_0.patch $(SOURCES) design.json
+	$(call SOURCE_COPY,$(RELEASE_1_2_DIR),eco/bist_line_run.patch eco/power_2_0.patch,$(RELEASE_1_2_SUMS),1.2)
 	python3 scripts/design_copy.py --design design.json --folder $(RELEASE_1_2_DIR) --output $(RELEASE_1_2_DIR)/design.json
+	touch $@
+
+# Release 1.3's sources
+# Release 2.0 changes the RTL alone, so the copy keeps the testbench of rtl/ and tb/ as it is.
+RELEASE_1_3_SUMS = eco/release_1.3_rtl.sha256
+RELEASE_1_3_DIR = $(BUILD)/release_1.3
+RELEASE_1_3_RTL_FILES = $(addprefix $(RELEASE_1_3_DIR)/,$(shell sed -n 's/^[0-9a-f]*  \(rtl\/\)/\1/p' $(RELEASE_1_3_SUMS)))
+
+release_1_3_rtl: $(RELEASE_1_3_DIR)/rtl.ok
+
+$(RELEASE_1_3_DIR)/rtl.ok: $(RELEASE_1_3_SUMS) eco/power_2_0.patch $(SOURCES) design.json
+	$(call SOURCE_COPY,$(RELEASE_1_3_DIR),eco/power_2_0.patch,$(RELEASE_1_3_SUMS),1.3)
+	python3 scripts/design_copy.py --design design.json --folder $(RELEASE_1_3_DIR) --output $(RELEASE_1_3_DIR)/design.json
 	touch $@
 
 REVERSE = $(if $(1),$(call REVERSE,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))

@@ -1,6 +1,6 @@
 # Metal-only ECO on release 1.2's database
 
-.PHONY: release_1_2_check release_1_2_check_fails metal_synth equivalence_metal_synth metal_netlist metal_sim metal_proof metal_proof_fails equivalence_metal metal_eco \
+.PHONY: release_1_2_check release_1_2_check_fails release_1_3_check release_1_3_check_fails metal_synth equivalence_metal_synth metal_netlist metal_sim metal_proof metal_proof_fails equivalence_metal metal_eco \
         metal_finish \
         metal_spares metal_picture metal_wires metal_masks
 
@@ -32,13 +32,13 @@ release_1_2_check_fails: $(SPARE_FINAL)/6_final.gds
 	grep -q "6_final.v equals its checksum" $(SPARE_CASE)/check.log
 	@echo "release 1.2 check stopped on the moved spare as it must"
 
-# Synthesis of the current RTL
+# Synthesis of release 1.3's RTL
 # Release 1.3's sign-off compares its final netlist with it.
 METAL_SYNTH_DIR = $(BUILD)/metal/synth
 METAL_NETLIST = $(METAL_SYNTH_DIR)/$(DESIGN).v
-METAL_RTL_FILES = $(wildcard rtl/*.sv)
+METAL_RTL_FILES = $(RELEASE_1_3_RTL_FILES)
 
-$(STAMPS)/metal_synth.sha: FORCE
+$(STAMPS)/metal_synth.sha: $(RELEASE_1_3_DIR)/rtl.ok FORCE
 	$(STAMP) $(call SETTING,$(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))) $(METAL_RTL_FILES) \
 	  $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
 
@@ -76,8 +76,8 @@ $(STAMPS)/metal_sim.ok: $(METAL_FINAL)/metal_eco_netlist.v
 	  SIM_WORK=$(BUILD)/sim/metal_eco
 	sha256sum $(METAL_FINAL)/metal_eco_netlist.v > $@
 
-# Prove the wired netlist equal to the current RTL, in two steps
-# The current RTL's synthesis is proved equal to the RTL, and the wired netlist equal to
+# Prove the wired netlist equal to release 1.3's RTL, in two steps
+# The RTL's synthesis is proved equal to the RTL, and the wired netlist equal to
 # that synthesis, netlist against netlist. Against the RTL itself the equivalence tool
 # leaves two points of the B2 error count undecided on every routed netlist of the chip,
 # release 1.2's included (make equivalence_metal, run apart).
@@ -104,11 +104,35 @@ metal_proof_fails: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
 	tail -n 1 $(METAL_PROOF_CASE)/proof.log
 	@echo "wired netlist proof failed on the tied HOLD exit as it must"
 
-# Prove the wired netlist against the current RTL directly
+# Prove the wired netlist against release 1.3's RTL directly
 # The synthesis folder is named in the call, since a target's own SYNTH_DIR would pass to
 # the whole layout chain below it.
 equivalence_metal: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
 	$(call EQUIVALENCE,$(METAL_FINAL)/metal_eco_netlist.v,$(BUILD)/equivalence/metal_eco,$(METAL_SYNTH_DIR))
+
+# Release 1.3's layout
+# Release 2.0's frozen check starts from it, so its final DEF and netlist are held to the
+# checksums of release 1.3's build (run r22).
+METAL_LAYOUT_SUMS = eco/release_1.3_layout.sha256
+
+release_1_3_check: $(STAMPS)/metal_equal.ok
+
+$(STAMPS)/metal_equal.ok: $(METAL_FINAL)/6_final.gds $(METAL_LAYOUT_SUMS)
+	$(CHECK_SUMS) $(METAL_FINAL) $(METAL_LAYOUT_SUMS) "release 1.3 database" | tee $@
+
+# Expect a netlist with one spare's pin moved to stop the check
+METAL_CASE = $(BUILD)/metal_case
+
+release_1_3_check_fails: $(METAL_FINAL)/6_final.gds
+	rm -rf $(METAL_CASE) && mkdir -p $(METAL_CASE)
+	cp $(METAL_FINAL)/6_final.def $(METAL_CASE)/
+	sed '/ spare_28_mux (/,/;/s/\.A1([^)]*)/.A1(spare_28_tie2_low)/' $(METAL_FINAL)/6_final.v > $(METAL_CASE)/6_final.v
+	! cmp -s $(METAL_FINAL)/6_final.v $(METAL_CASE)/6_final.v
+	! $(CHECK_SUMS) $(METAL_CASE) $(METAL_LAYOUT_SUMS) "release 1.3 database" > $(METAL_CASE)/check.log 2>&1
+	cat $(METAL_CASE)/check.log
+	grep -q "FAIL release 1.3 database: 6_final.v differs from its checksum" $(METAL_CASE)/check.log
+	grep -q "6_final.def equals its checksum" $(METAL_CASE)/check.log
+	@echo "release 1.3 check stopped on the moved pin as it must"
 
 # Wire the spares again, check the netlist against the simulated one, and route
 metal_eco: $(METAL_FINAL)/6_1_fill.odb

@@ -31,17 +31,20 @@ release_1_1_check_fails: $(ECO_FINAL)/6_final.gds
 	@echo "release 1.1 check stopped on the renamed cell as it must"
 
 # Add the spare clusters with every cell of release 1.1 locked, and route their ties
+# Release 2.0 adds them by the same rules to its own routed database.
 SPARE_SCRIPTS = $(addprefix flow/scripts/,spare_cells.tcl spare_common.tcl grt_prepare.tcl)
+SPARE_START = $(if $(filter 2.0,$(LAYOUT)),$(BASE_FINAL),$(ECO_FINAL))
+SPARE_START_OK = $(if $(filter 2.0,$(LAYOUT)),$(BASE_FINAL)/6_final.gds,$(STAMPS)/eco_equal.ok)
 
-$(STAMPS)/spare_cells.sha: $(STAMPS)/eco_equal.ok FORCE
-	$(STAMP) $(SPARE_SCRIPTS) $(ECO_FINAL)/6_final.def
+$(STAMPS)/spare_cells.sha: $(SPARE_START_OK) FORCE
+	$(STAMP) $(SPARE_SCRIPTS) $(SPARE_START)/6_final.def
 
 spare_cells: $(SPARE_FINAL)/6_1_fill.odb
 
-$(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(STAMPS)/eco_equal.ok
+$(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(SPARE_START_OK)
 	@mkdir -p $(SPARE_FINAL)
 	$(call ORFS_RUN,flow/scripts/spare_cells.tcl,spare_cells) FLOW_VARIANT=$(SPARE_VARIANT) \
-	  SPARE_START_DB=$(abspath $(ECO_FINAL))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
+	  SPARE_START_DB=$(abspath $(SPARE_START))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
 	  SPARE_FILL_PREFIX=fill_1_2_
 
 spare_finish: $(SPARE_FINAL)/6_final.gds
@@ -58,8 +61,8 @@ $(SPARE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(SPARE_FINAL)/6_1_fill.odb
 # The list names run r17, which placed the spares. Later builds hold release 1.2's
 # database equal to that run's, so the list stays as committed with release 1.2.
 SPARE_DISTANCE_LIMIT = 300
-SPARE_LIST ?= $(TESTER_VIEWS)/spare_cells.csv
-SPARE_RUN = r17
+SPARE_LIST ?= $(TESTER_VIEWS)/$(if $(filter 2.0,$(LAYOUT)),spare_cells_2_0.csv,spare_cells.csv)
+SPARE_RUN = $(if $(filter 2.0,$(LAYOUT)),$(LAYOUT_RUN),r17)
 SPARE_REPORT = $(call ORFS_RUN,flow/scripts/spare_report.tcl,spare_report$(1)) FLOW_VARIANT=$(SPARE_VARIANT) \
   SPARE_DATABASE=$(abspath $(SPARE_FINAL))/6_final.odb SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) LAYOUT_RUN=$(SPARE_RUN)
 

@@ -74,8 +74,9 @@ def split_patch(text):
     return files
 
 
-def faulty_copy(work, patch, reverse):
-    """Copy rtl/ into the work folder and apply the rtl/ part of a patch to the copy, or take it back out."""
+def faulty_copy(work, patch, reverse, source=None):
+    """Copy rtl/, or the folder that replaces it, into the work folder and apply the rtl/ part of a patch to the
+    copy, or take it back out."""
     patch = (ROOT / patch) if not Path(patch).is_absolute() else Path(patch)
     if not patch.is_file():
         stop(f"no patch {patch}")
@@ -94,7 +95,7 @@ def faulty_copy(work, patch, reverse):
 
     copy = work / "faulty"
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(Path(source) if source else ROOT / "rtl", copy / "rtl")
     command = ["patch", "-p1", "-d", str(copy), "-i", str(rtl_patch)] + (["-R"] if reverse else [])
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout.strip())
@@ -122,8 +123,8 @@ def main():
                              "'test=slowsys,sys_period_ps=13200' (default: every run of design.json)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--rtl", help="folder that replaces rtl/, such as a scratch copy of an older release")
-    parser.add_argument("--fault", help="patch applied to a copy of rtl/, which then replaces it; the patch's "
-                                         "changes to files outside rtl/, such as the testbench, are left out")
+    parser.add_argument("--fault", help="patch applied to a copy of rtl/ (or of --rtl), which then replaces it; the "
+                                         "patch's changes to files outside rtl/, such as the testbench, are left out")
     parser.add_argument("--reverse", action="store_true", help="take the patch of --fault back out instead")
     parser.add_argument("--period-ns", type=float, help="sys_clk period, default the first clock of design.json")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -133,7 +134,7 @@ def main():
     period = args.period_ns if args.period_ns else design["clocks"][0]["period_ns"]
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    rtl = faulty_copy(work, args.fault, args.reverse) if args.fault else args.rtl
+    rtl = faulty_copy(work, args.fault, args.reverse, args.rtl) if args.fault else args.rtl
     files = bench_files(design, rtl) + prepare_cells(args.pdk_root, work)
     include_dirs = [ROOT / name for name in design["bench"]["inc"]]
     if rtl:

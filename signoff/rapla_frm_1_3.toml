@@ -1,7 +1,7 @@
 # Rapla-FRM sign-off configuration, release 1.3
 
 include = "signoff/rapla_frm.limits.toml"
-design = "design.json"
+design = "$build/release_1.3/design.json"
 patience = 3
 
 [vars]

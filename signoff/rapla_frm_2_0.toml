@@ -147,12 +147,12 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 # Tester views, written by make signoff from the final database
 [[rebuilt]]
 committed = "doc/pinout.csv"
-built = "$build/tester/pinout.csv"
+built = "$build/tester_2_0/pinout.csv"
 
 [[rebuilt]]
 committed = "doc/scan_chains.txt"
-built = "$build/tester/scan_chains.txt"
+built = "$build/tester_2_0/scan_chains.txt"
 
 [[rebuilt]]
 committed = "doc/spare_cells_2_0.csv"
-built = "$build/tester/spare_cells_2_0.csv"
+built = "$build/tester_2_0/spare_cells_2_0.csv"
