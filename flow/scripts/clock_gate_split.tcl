@@ -5,7 +5,7 @@
 # only size the kit has would feed them through a slow tree of its own, which the
 # builder cannot balance against the ungated registers.
 set block [ord::get_db_block]
-set group_size 8
+set group_size [expr {[info exists ::env(CLOCK_GATE_GROUP_SIZE)] ? $::env(CLOCK_GATE_GROUP_SIZE) : 8}]
 
 # The kit's integrated clock gates
 set gate_pattern {^sg13g2_s?lgcp_\d+$}
