@@ -1,0 +1,73 @@
+# Power breakdown and packet bus pad edges
+
+.PHONY: power_breakdown power_breakdown_fails pad_edges pad_edges_fails
+
+# Sign-off's power folder and the database that it measured
+# Name the folder, e.g. POWER_DIR=$(BUILD)/signoff/rapla_frm_2_0/power. POWER_DEF takes
+# the final DEF or the final netlist, which give the same breakdown.
+POWER_DIR ?=
+POWER_DEF ?= $(FINAL)/6_final.v
+POWER_REPORT ?= $(BUILD)/power/power_breakdown.txt
+POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_DEF) --liberty $(POWER_LIBS)
+REQUIRE_POWER_DIR = @test -n "$(POWER_DIR)" || { echo "Name sign-off's power folder, e.g. POWER_DIR=$(BUILD)/signoff/$(DESIGN)_2_0/power."; exit 1; }
+
+power_breakdown:
+	$(REQUIRE_POWER_DIR)
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(POWER_BREAKDOWN) --power-dir $(POWER_DIR) --output $(POWER_REPORT)
+
+# Expect a cut power file and a cell without a model to stop the breakdown
+# Each case runs on a copy beside sign-off's report.json, which the breakdown reads from
+# the folder above the power folder.
+POWER_CASES = $(BUILD)/power/cases
+
+power_breakdown_fails:
+	$(REQUIRE_POWER_DIR)
+	rm -rf $(POWER_CASES)
+	mkdir -p $(POWER_CASES)/cut/power $(POWER_CASES)/unknown/power
+	cp $(POWER_DIR)/../report.json $(POWER_CASES)/cut/
+	cp $(POWER_DIR)/../report.json $(POWER_CASES)/unknown/
+	lines=$$(( $$(wc -l < $(POWER_DIR)/instances.tsv) * 4 / 5 )); \
+	  head -n $$lines $(POWER_DIR)/instances.tsv > $(POWER_CASES)/cut/power/instances.tsv; \
+	  sed -n "$$(( lines + 1 ))p" $(POWER_DIR)/instances.tsv | cut -c 1-40 | tr -d '\n' >> $(POWER_CASES)/cut/power/instances.tsv
+	sed '2s/\tsg13g2_[a-z0-9_]*\t/\tsg13g2_unknown_1\t/' $(POWER_DIR)/instances.tsv > $(POWER_CASES)/unknown/power/instances.tsv
+	$(POWER_BREAKDOWN) --power-dir $(POWER_CASES)/cut/power --output $(POWER_CASES)/cut.txt \
+	  > $(POWER_CASES)/cut.log; test $$? -eq 1
+	cat $(POWER_CASES)/cut.log
+	grep -q "FAIL .*instances.tsv, line [0-9]* cannot be parsed (the line is cut off)" $(POWER_CASES)/cut.log
+	grep -q "FAIL all kinds give .* mW, sign-off's power_mw is" $(POWER_CASES)/cut.log
+	test ! -e $(POWER_CASES)/cut.txt
+	$(POWER_BREAKDOWN) --power-dir $(POWER_CASES)/unknown/power --output $(POWER_CASES)/unknown.txt \
+	  > $(POWER_CASES)/unknown.log; test $$? -eq 1
+	cat $(POWER_CASES)/unknown.log
+	grep -q "FAIL instance .* of cell sg13g2_unknown_1 is unclassified" $(POWER_CASES)/unknown.log
+	test ! -e $(POWER_CASES)/unknown.txt
+	@echo "power breakdown failed on the cut file and the unknown cell as it must"
+
+# Output pad delay, edge and energy into the board load
+# The input edge of 0.25 ns is the typical corner's median at the packet bus pads' c2p
+# pins on release 1.3's final database (run r23).
+PAD_EDGES_SLEW ?= 0.25
+PAD_EDGES_LOAD ?= 10
+PAD_EDGES_REPORT ?= $(BUILD)/power/pad_edges.txt
+PAD_EDGES = python3 scripts/pad_edges.py --slew $(PAD_EDGES_SLEW)
+
+pad_edges:
+	@mkdir -p $(dir $(PAD_EDGES_REPORT))
+	$(PAD_EDGES) --load $(PAD_EDGES_LOAD) --output $(PAD_EDGES_REPORT)
+
+# Expect a load beyond the tables and a cell that the kit lacks to stop the table
+pad_edges_fails:
+	@mkdir -p $(BUILD)/power
+	$(PAD_EDGES) --load 40 > $(BUILD)/power/pad_edges_load.log; test $$? -eq 1
+	cat $(BUILD)/power/pad_edges_load.log
+	grep -q "FAIL slow: sg13g2_IOPadOut30mA: load 40 lies outside the table's 2 to 30" $(BUILD)/power/pad_edges_load.log
+	$(PAD_EDGES) --load $(PAD_EDGES_LOAD) --cells sg13g2_IOPadOut30mA sg13g2_IOPadOut12mA \
+	  > $(BUILD)/power/pad_edges_cell.log; test $$? -eq 1
+	cat $(BUILD)/power/pad_edges_cell.log
+	grep -q "FAIL slow: no cell sg13g2_IOPadOut12mA" $(BUILD)/power/pad_edges_cell.log
+	@echo "pad edge table failed on the load beyond the tables and the missing cell as it must"
