@@ -219,3 +219,12 @@ of both corners.
      - none
      - 0
      - 33,692 cells (5 spares put to use), 45.9%
+   * - `r23 <r23_power_baseline.rst>`_
+     - 4d3335e (database of r22)
+     - sign-off's power check on release 1.3's layout in release 2.0's window (frames 4 to 11): 144.9 mW, 30.3 mW without the pads, both 2.0 goals fail; breakdown by kind and unit, packet bus pad edges
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - same layout as r22
