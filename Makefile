@@ -56,6 +56,7 @@ include tests/bench.mk
 include tests/mutants.mk
 include flow/handoff.mk
 include flow/tester.mk
+include flow/power.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   DESIGN_HOME=$(abspath flow) WORK_HOME=$(abspath $(ORFS_HOME)) \

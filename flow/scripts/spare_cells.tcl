@@ -551,9 +551,12 @@ foreach inst $spares {
     }
   }
 }
+# A layout routed in the free sites can push a flop further, which SPARE_SEED_REACH allows.
+# The spare report still holds every register within its distance of a spare flop.
+set seed_reach [expr {[info exists ::env(SPARE_SEED_REACH)] ? $::env(SPARE_SEED_REACH) : 150}]
 puts [format "SPARE: %d spare cells placed, at most %.1f um from their seeds." [llength $spares] [expr {double($farthest) / $dbu}]]
-if {$farthest > 150 * $dbu} {
-  error "SPARE: a spare cell lies over 150 um from its seed"
+if {$farthest > $seed_reach * $dbu} {
+  error "SPARE: a spare cell lies over $seed_reach um from its seed"
 }
 
 # Route the tie nets
