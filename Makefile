@@ -235,6 +235,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 else
 $(error RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 
@@ -432,9 +433,11 @@ clean_flow:
 # the copies in doc/.
 SIGNOFF_FLAGS ?=
 RELEASE_SIMS =
+RELEASE_AFTER =
 ifeq ($(RELEASE),2.0)
 RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports
 RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
+RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 else
 RELEASE_CHECKS = base_check_fails eco_picture eco_wires
 ifneq ($(RELEASE),1.1)
@@ -458,3 +461,4 @@ signoff: layout_run_named gds
 	$(MAKE) --no-print-directory netlist_sims $(RELEASE_SIMS) SIM_NETLIST=$(FINAL)/6_final.v \
 	  SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)
+	$(if $(RELEASE_AFTER),$(MAKE) --no-print-directory $(RELEASE_AFTER) POWER_DIR=$(BUILD)/signoff/$(SIGNOFF_NAME)/power)

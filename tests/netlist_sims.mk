@@ -3,7 +3,7 @@
 SIM_NETLIST ?= $(RESULTS)/3_place.v
 SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
 BIST_NETLIST ?= $(SIM_NETLIST)
-BIST_STALE_NETLIST ?= $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/spare/6_final.v
+BIST_STALE_NETLIST ?= $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/spare/6_final.v
 SIM_WORK = $(BUILD)/sim
 
 .PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims \
