@@ -12,7 +12,8 @@ POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
-POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_DEF) --liberty $(POWER_LIBS)
+POWER_SCRIPT = python3 scripts/power_breakdown.py --liberty $(POWER_LIBS)
+POWER_BREAKDOWN = $(POWER_SCRIPT) --netlist $(POWER_DEF)
 REQUIRE_POWER_DIR = @test -n "$(POWER_DIR)" || { echo "Name sign-off's power folder, e.g. POWER_DIR=$(BUILD)/signoff/$(DESIGN)_2_0/power."; exit 1; }
 
 power_breakdown:
@@ -20,10 +21,14 @@ power_breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
 	$(POWER_BREAKDOWN) --power-dir $(POWER_DIR) --output $(POWER_REPORT)
 
-# Expect a cut power file and a cell without a model to stop the breakdown
-# Each case runs on a copy beside sign-off's report.json, which the breakdown reads from
-# the folder above the power folder.
+# Expect a cut power file, a cell without a model, a clock tree buffer with its input cut
+# and the test clock's pad shorted to the system clock's to stop the breakdown
+# The first two cases run on copies beside sign-off's report.json, which the breakdown
+# reads from the folder above the power folder. The clock cases edit the Verilog netlist
+# beside the DEF, so that the cut buffer lies in no clock domain and the system clock's
+# tree in two.
 POWER_CASES = $(BUILD)/power/cases
+POWER_CASE_NETLIST ?= $(POWER_DEF:.def=.v)
 
 power_breakdown_fails:
 	$(REQUIRE_POWER_DIR)
@@ -46,7 +51,28 @@ power_breakdown_fails:
 	cat $(POWER_CASES)/unknown.log
 	grep -q "FAIL instance .* of cell sg13g2_unknown_1 is unclassified" $(POWER_CASES)/unknown.log
 	test ! -e $(POWER_CASES)/unknown.txt
-	@echo "power breakdown failed on the cut file and the unknown cell as it must"
+	awk '!done && / clkbuf_leaf_/ { inside = 1 } \
+	  inside && sub(/\.A\([^)]*\)/, ".A(clock_cut)") { done = 1 } /;/ { inside = 0 } 1' \
+	  $(POWER_CASE_NETLIST) > $(POWER_CASES)/clock_cut.v
+	grep -q "(clock_cut)" $(POWER_CASES)/clock_cut.v
+	$(POWER_SCRIPT) --netlist $(POWER_CASES)/clock_cut.v --power-dir $(POWER_DIR) \
+	  --output $(POWER_CASES)/clock_cut.txt > $(POWER_CASES)/clock_cut.log; test $$? -eq 1
+	cat $(POWER_CASES)/clock_cut.log
+	grep -q "FAIL clock tree buffer clkbuf_leaf_.* in no clock domain: its clock input clock_cut is driven by nothing" \
+	  $(POWER_CASES)/clock_cut.log
+	grep -q "FAIL the clock domains hold .* clock tree buffers of .* mW, the kind holds" $(POWER_CASES)/clock_cut.log
+	test ! -e $(POWER_CASES)/clock_cut.txt
+	awk 'FNR == NR { if (/[ \\]u_pad_sys_clk\.u_cell[ (]/) pad = 1; \
+	    if (pad && match($$0, /\.p2c\([^)]*\)/)) net = substr($$0, RSTART, RLENGTH); \
+	    if (/;/) pad = 0; next } \
+	  /[ \\]u_pad_tck\.u_cell[ (]/ { inside = 1 } inside { sub(/\.p2c\([^)]*\)/, net) } /;/ { inside = 0 } 1' \
+	  $(POWER_CASE_NETLIST) $(POWER_CASE_NETLIST) > $(POWER_CASES)/clock_short.v
+	$(POWER_SCRIPT) --netlist $(POWER_CASES)/clock_short.v --power-dir $(POWER_DIR) \
+	  --output $(POWER_CASES)/clock_short.txt > $(POWER_CASES)/clock_short.log; test $$? -eq 1
+	cat $(POWER_CASES)/clock_short.log
+	grep -q "FAIL clock tree buffer .* lies in 2 clock domains: sys_clk, tck" $(POWER_CASES)/clock_short.log
+	test ! -e $(POWER_CASES)/clock_short.txt
+	@echo "power breakdown failed on the cut file, the unknown cell, the cut clock buffer and the shorted clock pads as it must"
 
 # Output pad delay, edge and energy into the board load
 # The input edge of 0.25 ns is the typical corner's median at the packet bus pads' c2p

@@ -258,6 +258,11 @@ def main():
     parser.add_argument("--packet-pad-count", type=int, default=39)
     parser.add_argument("--pad-ring", nargs="*", default=["sg13g2_Corner", "sg13g2_Filler*", "bondpad_*"],
                         help="pad ring cells that have no Liberty model")
+    parser.add_argument("--clock-pads", nargs="+",
+                        default=["u_pad_line_clk", "u_pad_sys_clk", "u_pad_ring_clk", "u_pad_tck"],
+                        help="input pads of the clock domains, each named after its pad less u_pad_")
+    parser.add_argument("--forwarded-clock-pad", default="u_pad_pkt_clk",
+                        help="output pad whose own buffers are counted as a domain of their own")
     parser.add_argument("--tolerance-mw", type=float, default=0.0005)
     parser.add_argument("--output", help="text table to write as well")
     args = parser.parse_args()
@@ -314,6 +319,7 @@ def main():
     drivers = {}
     inputs = {}
     outputs = {}
+    fanout = defaultdict(int)
     for name, (cell, connections) in netlist.items():
         roles = roles_of.get(cell, {})
         for pin, net in connections.items():
@@ -323,8 +329,10 @@ def main():
             if role.direction == "output":
                 drivers[net] = name
                 outputs[name] = net
-            elif role.direction == "input" and kinds.get(name) == "buffer":
-                inputs[name] = net
+            elif role.direction == "input":
+                fanout[net] += 1
+                if kinds.get(name) == "buffer":
+                    inputs[name] = net
     progress(f"found drivers of {len(drivers):,} nets")
 
     # Trace each clock pin back through buffers to a clock gate or the clock's root
@@ -352,6 +360,7 @@ def main():
 
     clock_nets = set()
     clock_buffers = set()
+    gate_clocks = {}
     registers = {}
     for name, (cell, connections) in netlist.items():
         kind = kinds.get(name)
@@ -367,6 +376,8 @@ def main():
                 traced[passed] = (state, source)
             if kind == "register":
                 registers[name] = (state, source)
+            if kind == "gate":
+                gate_clocks[name] = net
             if state != "tied":
                 clock_nets.update(nets)
                 clock_buffers.update(buffers)
@@ -395,6 +406,84 @@ def main():
         fail(f"{len(unclocked)} flops or latches have no clock pin in the netlist, e.g. {unclocked[0]}")
     progress(f"traced {len(registers):,} flops and latches, {len(clock_buffers):,} clock tree buffers "
              f"on {len(clock_nets):,} clock nets")
+
+    # Trace each clock pad forward through buffers, inverters and clock gates
+    clock_inputs = {name: net for name, net in inputs.items() if kinds.get(name) == "clock"}
+    clock_inputs.update(gate_clocks)
+    tree_loads = defaultdict(list)
+    for name, net in clock_inputs.items():
+        tree_loads[net].append(name)
+    domains_of = defaultdict(list)
+    behind_gate = set()
+    roots = {}
+    for pad in args.clock_pads:
+        domain = pad.removeprefix("u_pad_")
+        found = [name for name in netlist if (name == pad or name.startswith(pad + ".")) and kinds.get(name) == "pad"]
+        if len(found) != 1 or found[0] not in outputs:
+            fail(f"clock pad {pad} matches {len(found)} pad cells with a power line, expected one with a core net")
+            continue
+        roots[domain] = found[0]
+        pending = [(outputs[found[0]], False)]
+        seen = set()
+        while pending:
+            net, gated = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name in tree_loads.get(net, []):
+                domains_of[name].append(domain)
+                if gated:
+                    behind_gate.add(name)
+                if name in outputs:
+                    pending.append((outputs[name], gated or kinds[name] == "gate"))
+
+    # Hold every clock tree cell to exactly one domain
+    tree_cells = sorted(name for name, kind in kinds.items() if kind in ("clock", "gate"))
+    tree_kind = {"clock": "clock tree buffer", "gate": "clock gate"}
+    lost = {name for name in tree_cells if not domains_of.get(name)}
+    heads = defaultdict(int)
+    for name in lost:
+        head = name
+        passed = {name}
+        while drivers.get(clock_inputs.get(head)) in lost - passed:
+            head = drivers[clock_inputs[head]]
+            passed.add(head)
+        heads[head] += 1
+    for head, count in sorted(heads.items())[:5]:
+        net = clock_inputs.get(head)
+        behind = f" and the {count - 1:,} cells behind it lie" if count > 1 else " lies"
+        fail(f"{tree_kind[kinds[head]]} {head} ({power[head][0]}){behind} in no clock domain: its clock "
+             f"input {net} is driven by {drivers.get(net) or 'nothing'}")
+    if len(heads) > 5:
+        fail(f"{len(heads) - 5:,} more branches of the clock tree lie in no clock domain")
+    doubled = [name for name in tree_cells if len(domains_of.get(name, [])) > 1]
+    for name in doubled[:5]:
+        fail(f"{tree_kind[kinds[name]]} {name} ({power[name][0]}) lies in {len(domains_of[name])} clock "
+             f"domains: {', '.join(domains_of[name])}")
+    if len(doubled) > 5:
+        fail(f"{len(doubled) - 5:,} more clock tree cells lie in more than one clock domain")
+
+    # Give the buffers that feed only the forwarded clock pad a domain of their own
+    # They hang on the system clock's root net, so the forward trace counts them as sys_clk.
+    order = [pad.removeprefix("u_pad_") for pad in args.clock_pads]
+    labels = {domain: domain for domain in order}
+    forwarded = [name for name in netlist if name == args.forwarded_clock_pad
+                 or name.startswith(args.forwarded_clock_pad + ".")]
+    if len(forwarded) == 1:
+        cell, connections = netlist[forwarded[0]]
+        roles = roles_of.get(cell, {})
+        net = next((net for pin, net in connections.items()
+                    if getattr(roles.get(pin), "direction", "") == "input"), None)
+        domain = args.forwarded_clock_pad.removeprefix("u_pad_")
+        source = None
+        while kinds.get(drivers.get(net)) == "clock" and fanout[net] == 1 and len(domains_of[drivers[net]]) == 1:
+            source = domains_of[drivers[net]][0]
+            domains_of[drivers[net]] = [domain]
+            net = clock_inputs[drivers[net]]
+        if source:
+            order.insert(order.index(source) + 1, domain)
+            labels[domain] = f"{domain} (from {source})"
+    progress(f"traced {len(order)} clock domains forward from their pads")
 
     # Add up by kind
     sums = {key: [0, 0.0, 0.0, 0.0, 0.0] for key, _ in KINDS}
@@ -435,6 +524,44 @@ def main():
             checks.append(f"{what}: {value:.3f} mW, sign-off's {figure} {figures[figure]:.3f} mW")
     progress("compared the sums with sign-off's figures")
 
+    # Add up the clock tree by domain
+    parts = ("free", "gated", "gate")
+    domain_sums = {domain: {part: [0, 0.0] for part in parts + ("wire", "pad")} for domain in order}
+    for name in tree_cells:
+        if len(domains_of.get(name, [])) != 1:
+            continue
+        entry = domain_sums[domains_of[name][0]]
+        part = "gate" if kinds[name] == "gate" else "gated" if name in behind_gate else "free"
+        entry[part][0] += 1
+        entry[part][1] += power[name][4] * 1e3
+        if name in outputs:
+            entry["wire"][0] += 1
+            entry["wire"][1] += power[name][2] * 1e3
+    for domain, pad in roots.items():
+        domain_sums[domain]["pad"] = [1, power[pad][2] * 1e3]
+    domain_checks = []
+    for kind, counted in (("clock", ("free", "gated")), ("gate", ("gate",))):
+        cells_in = sum(entry[part][0] for entry in domain_sums.values() for part in counted)
+        mw = sum(entry[part][1] for entry in domain_sums.values() for part in counted)
+        what = dict(KINDS)[kind]
+        if cells_in != sums[kind][0] or abs(mw - sums[kind][4]) > args.tolerance_mw:
+            fail(f"the clock domains hold {cells_in:,} {what} of {mw:.4f} mW, the kind holds "
+                 f"{sums[kind][0]:,} of {sums[kind][4]:.4f} mW")
+        else:
+            domain_checks.append(f"{what} over the domains: {cells_in:,} cells, {mw:.3f} mW, "
+                                 f"by kind {sums[kind][0]:,} cells, {sums[kind][4]:.3f} mW")
+
+    # Compare the tree with sign-off's clock power, which older reports lack
+    tree_mw = sum(entry[part][1] for entry in domain_sums.values() for part in parts)
+    if "clock_power_mw" not in figures:
+        domain_checks.append(f"the clock tree over the domains: {tree_mw:.3f} mW, sign-off gives no clock_power_mw")
+    elif abs(figures["clock_power_mw"] - tree_mw) > args.tolerance_mw:
+        fail(f"the clock tree over the domains gives {tree_mw:.4f} mW, sign-off's clock_power_mw is "
+             f"{figures['clock_power_mw']:.4f} mW")
+    else:
+        domain_checks.append(f"the clock tree over the domains: {tree_mw:.3f} mW, sign-off's clock_power_mw "
+                             f"{figures['clock_power_mw']:.3f} mW")
+
     # Add up flops by unit
     units = defaultdict(lambda: {"flops": 0, "gated": 0, "free": 0, "tied": 0, "mw": 0.0, "free_mw": 0.0})
     for name, (state, _) in registers.items():
@@ -468,6 +595,30 @@ def main():
                    "lrrrrrr")
     lines += ["", f"Core, all but the pads: {core:.3f} mW"]
     lines += [f"Sum of {check}" for check in checks]
+    domain_rows = []
+    for domain in order + ["total"]:
+        if domain == "total":
+            entry = {part: [sum(domain_sums[name][part][position] for name in order) for position in (0, 1)]
+                     for part in parts + ("wire", "pad")}
+        else:
+            entry = domain_sums[domain]
+        tree = sum(entry[part][1] for part in parts)
+        domain_rows.append([labels.get(domain, domain), *(text for part in parts for text in (
+            f"{entry[part][0]:,}", f"{entry[part][1]:.3f}")), f"{tree:.3f}", f"{entry['wire'][0]:,}",
+            f"{entry['wire'][1]:.3f}", f"{entry['pad'][1]:.3f}" if entry["pad"][0] else "-"])
+    lines += ["", "Clock tree by domain, traced forward from each clock pad through buffers, inverters and "
+              "clock gates (mW)", ""]
+    lines += table(["Domain", "Free buffers", "Free power", "Gated buffers", "Gated power", "Gates", "Gate power",
+                    "Tree", "Nets", "Wire", "Pad net"], domain_rows, "lrrrrrrrrrr")
+    lines += ["",
+              "Buffers and inverters behind a clock gate are gated, the others free-running. Power is internal,",
+              "switching and leakage together. Wire is the switching power of the clock nets that the tree's",
+              "buffers, inverters and gates drive (Nets counts them), as sign-off books it on each net's driver,",
+              "so it is part of the tree and includes the input pins of the loads. Pad net is the switching power",
+              "of the net from the clock pad to the tree, which sign-off books on the pad in the other pads row.",
+              "The power of the registers' and macros' own clock pins stays in the flops and latches and macros",
+              "rows."]
+    lines += [f"Sum of {check}" for check in domain_checks]
     lines += ["", "Flops and latches by unit, with the clock pin traced back through clock tree buffers "
               "to a clock gate (gated), a clock root (free) or a tie (tied); power in mW", ""]
     lines += table(["Unit", "Flops", "Gated", "Free", "Tied", "Power", "Free power"], unit_rows, "lrrrrrr")
