@@ -106,16 +106,17 @@ $(NETLIST): $(STAMPS)/synth.sha
 # The flow follows only its own results, not the hooks. Each later stage has its own
 # settings and scripts and restarts from there. The placement stamp takes the netlist
 # by content, so a synthesis that gives the same netlist leaves the layout alone.
+# Release 2.0's own scripts, whose changes lay it out again from the floorplan
 RELEASE_2_0_SCRIPTS = $(wildcard flow/scripts/power_*.tcl)
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
-  line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl) $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_SCRIPTS))
+  line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
 LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scripts/eco.tcl flow/scripts/final.tcl \
   $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl flow/scripts/metal_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/pad_order $(wildcard flow/constraints/*.sdc) \
-  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) $(RELEASE_2_0_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) $(if $(filter 2.0,$(LAYOUT)),,$(RELEASE_2_0_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 
 $(STAMPS)/place.sha: $(NETLIST) FORCE
 	$(STAMP) $(call SETTING,$(filter-out NUM_CORES=%,$(ORFS_TOOLS))) $(FLOW_INPUTS) $(NETLIST)

@@ -45,7 +45,7 @@ $(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(SPARE_START_OK)
 	@mkdir -p $(SPARE_FINAL)
 	$(call ORFS_RUN,flow/scripts/spare_cells.tcl,spare_cells) FLOW_VARIANT=$(SPARE_VARIANT) \
 	  SPARE_START_DB=$(abspath $(SPARE_START))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
-	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0,$(LAYOUT)),SPARE_SEED_REACH=300)
+	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120)
 
 spare_finish: $(SPARE_FINAL)/6_final.gds
 

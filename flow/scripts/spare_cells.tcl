@@ -381,7 +381,8 @@ foreach seed $seeds {
 
 # Clear fill cells around each seed, outside the halos and channels
 # The box grows until the fill that it frees holds twice the cluster's width, with two
-# runs of free sites that each take a flop.
+# runs of free sites that each take a flop. It grows to 30 um in height, or to
+# SPARE_CLEAR_HEIGHT where a seed may lie in a narrow band between keep-outs.
 set fill_masters $::env(FILL_CELLS)
 set cluster_width 0
 foreach entry $::spare_mix {
@@ -427,6 +428,7 @@ foreach inst [$block getInsts] {
     dict lappend fills "[expr {$centre_x / $fill_bin}] [expr {$centre_y / $fill_bin}]" [list $inst $centre_x $centre_y]
   }
 }
+set clear_height [expr {[info exists ::env(SPARE_CLEAR_HEIGHT)] ? $::env(SPARE_CLEAR_HEIGHT) : 30}]
 set cleared 0
 foreach seed $seeds {
   lassign $seed x y
@@ -434,7 +436,7 @@ foreach seed $seeds {
   set width 0
   for {set half 15} {($width < 2 * $cluster_width || [flop_runs $freed] < 2) && $half <= 400} {incr half 5} {
     set reach_x [expr {$half * $dbu}]
-    set reach_y [expr {min($half, 30) * $dbu / 2}]
+    set reach_y [expr {min($half, $clear_height) * $dbu / 2}]
     for {set bin_x [expr {($x - $reach_x) / $fill_bin}]} {$bin_x <= ($x + $reach_x) / $fill_bin} {incr bin_x} {
       for {set bin_y [expr {($y - $reach_y) / $fill_bin}]} {$bin_y <= ($y + $reach_y) / $fill_bin} {incr bin_y} {
         if {![dict exists $fills "$bin_x $bin_y"]} {
@@ -551,12 +553,9 @@ foreach inst $spares {
     }
   }
 }
-# A layout routed in the free sites can push a flop further, which SPARE_SEED_REACH allows.
-# The spare report still holds every register within its distance of a spare flop.
-set seed_reach [expr {[info exists ::env(SPARE_SEED_REACH)] ? $::env(SPARE_SEED_REACH) : 150}]
 puts [format "SPARE: %d spare cells placed, at most %.1f um from their seeds." [llength $spares] [expr {double($farthest) / $dbu}]]
-if {$farthest > $seed_reach * $dbu} {
-  error "SPARE: a spare cell lies over $seed_reach um from its seed"
+if {$farthest > 150 * $dbu} {
+  error "SPARE: a spare cell lies over 150 um from its seed"
 }
 
 # Route the tie nets
