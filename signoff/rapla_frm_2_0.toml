@@ -146,11 +146,11 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 
 # Tester views, written by make signoff from the final database
 [[rebuilt]]
-committed = "doc/pinout.csv"
+committed = "doc/pinout_2_0.csv"
 built = "$build/tester_2_0/pinout.csv"
 
 [[rebuilt]]
-committed = "doc/scan_chains.txt"
+committed = "doc/scan_chains_2_0.txt"
 built = "$build/tester_2_0/scan_chains.txt"
 
 [[rebuilt]]
