@@ -1166,6 +1166,185 @@ The TAP follows IEEE 1149.1 without the optional TRST. It is reset by
 ``rst_n`` and by TMS. Its instructions and data registers are listed in
 *Rapla-FRM interface*, section JTAG.
 
+Clock gating
+------------
+
+Release 2.0 stops the clock of the registers that hold under steady traffic.
+Each such group of registers sits behind one ``clock_gate``, a wrapper of the
+kit's ``sg13g2_slgcp_1``, in the clock domain that it had before. Release 1.0
+gated the statistics, the line counters, the B2 sums and the macros' capture
+registers. Release 2.0 adds the groups in the second table below. In the
+workload none of them loads on more than about a quarter of the cycles of its
+clock, and most load on none.
+
+Every gate follows these rules:
+
+- The gate's test pin takes ``scan_en``. Scan shift therefore opens every gate,
+  and in capture, with ``scan_en`` low, each gate follows its enable as in
+  functional mode.
+- No gate clocks a synchronizer (``sync_bit``), a reset synchronizer
+  (``reset_sync``), a lockup latch or the TAP (``jtag_tap``).
+- The enable covers every load of its registers, synchronous clears included.
+  In the cycles that it leaves out, the registers would load the value that they
+  already hold, so each register holds the same value as in release 1.3 in
+  every cycle. Asynchronous resets stay on the flops.
+- The registers behind a gate load their data without a hold multiplexer. An
+  enable may include cycles in which a load changes nothing, such as the drain
+  of a March engine, in which its port flops load the values that they hold.
+- The enable is a few gate levels from flops. The gate's clock pin sits
+  upstream of the leaf buffers that it may drive, so the enable has less time
+  than the data of a flop.
+- A gate sits in the module of its registers, with two exceptions. The March
+  engine ``mbist_march`` gives its ``active`` flag to its parent, which gates
+  its clock: ``mbist_line`` itself, and for ``mbist_sys`` the top level
+  (``u_sys_bist_engine_gate``). The equivalence proofs of surviving mutants in
+  ``tests/mutants`` elaborate ``mbist_sys`` and ``mbist_march`` alone, without
+  the gate cell.
+
+Gates of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``stats``
+     - each of the 32 counters
+     - its event, or its clear
+   * - ``regs_line``
+     - each of the 8 line counters
+     - its event, or its clear
+   * - ``frm_bip``
+     - each B2 group sum, the held sums
+     - frame start or the group's own words; frame start
+   * - SRAM wrappers
+     - capture registers of each port
+     - ``test_mode``, or the port's BIST enable
+
+Gates added in release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Unit
+     - Registers
+     - Enable
+     - Why they hold under traffic
+   * - ``mbist_line``
+     - ``state``, ``start_last``, ``phase``, ``es_bist_en``, ``done``,
+       ``fail``
+     - a new start (``start_seen`` differs from ``start_last``), or
+       ``state`` not IDLE
+     - BIST runs only after a load of the BIST instruction
+   * - ``mbist_line``, ``mbist_sys``
+     - every register of the March engine ``u_march``
+     - ``start``, ``running``, or ``drain`` not zero
+     - as above; outside a run the port and compare flops already hold what
+       they would load
+   * - ``reg_target``, both
+     - ``state``, ``ack``, ``bus_rdata``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``
+     - a new request (``req_seen`` differs from ``ack``), or ``state`` not
+       IDLE
+     - an access takes a whole ring frame (3 us), about 300 system cycles
+   * - ``regs_line``
+     - ``cfg_descramble_en``, ``cfg_lof_frames``, ``cfg_los_log2``
+     - write of ``LINE_CFG``
+     - configuration
+   * - ``regs_line``
+     - ``alarm_clear``; ``counter_clear`` (a gate each)
+     - write of ``LINE_ALARM`` or ``CNT_CLEAR``, or the mask not zero
+     - written by the controller only
+   * - ``regs_line``
+     - ``reg_rdata``
+     - ``reg_req``
+     - register accesses
+   * - ``regs_sys``
+     - ``cfg_pos_descramble_en`` and ``cfg_fwd_err``; ``cfg_min_len``;
+       ``cfg_max_len`` (a gate each)
+     - write of ``SYS_CFG``, ``MIN_LEN`` or ``MAX_LEN``
+     - configuration
+   * - ``regs_sys``
+     - ``stat_clear``
+     - write of ``STAT_CLEAR``, or ``stat_clear`` not zero
+     - written by the controller only
+   * - ``regs_sys``
+     - ``reg_rdata``
+     - a read (``reg_req`` and not ``reg_write``)
+     - register accesses
+   * - ``ring_if``
+     - ``scratch``
+     - committed write of ring register 01
+     - written by the controller only
+   * - ``ring_if``
+     - ``is_write``, ``domain``, ``local_addr``
+     - end of the address in a frame that this framer executes
+     - once a frame, and only in the executing framer
+   * - ``ring_if``
+     - ``request``
+     - in a frame, up to the end of the address
+     - 16 of the 78 positions of a frame, and no position between frames
+   * - ``ring_if``
+     - ``data``
+     - read data to insert or to shift out, or the data field of a frame
+     - 32 of the 78 positions of a frame, and no position between frames
+   * - ``ring_channel``, both
+     - ``state``, ``req``, ``done``, ``bus_write``, ``bus_commit``,
+       ``bus_addr``, ``bus_wdata``
+     - ``launch``, or ``state`` not IDLE
+     - register accesses
+   * - ``pkt_read``
+     - ``slot_data`` and ``slot_tag`` of each slot (a gate each)
+     - ``ready_valid`` with ``slot_write_select`` at the slot
+     - each slot takes every second word read from the buffer
+   * - ``pkt_read``
+     - ``hold_data``, ``hold_eop``, ``hold_mod``, ``hold_err``
+     - ``slot_pop`` of a word with bytes in both halves
+     - the workload's minimum packets have no such word
+   * - ``desc_fifo``
+     - ``buffer_desc`` of each head entry (a gate each)
+     - ``fetch_pending`` with ``buffer_write_select`` at the entry
+     - one descriptor a packet, in turn over three entries
+   * - ``pkt_write``
+     - ``min_limit``, ``max_limit``
+     - ``cfg_min_len`` or ``cfg_max_len`` differs from its limit
+     - configuration; a limit always holds a clamped value
+   * - ``pkt_write``
+     - ``half_data``
+     - a single word that starts a pair (``word_valid``, ``word_count`` 1,
+       not ``word_end``, no half held)
+     - the first word of each pair only
+   * - ``pkt_write``
+     - ``free_limit``, ``free_limit_less``
+     - ``pb_free_ptr`` moved (its copy differs from ``free_limit``)
+     - the reader frees words once a packet
+   * - ``pkt_write``
+     - ``pb_wr_ptr``, ``descriptor_fields``
+     - ``store``
+     - once a stored packet
+   * - ``pkt_write``
+     - ``pbw_addr``, ``pbw_data``
+     - ``staged_valid`` or ``write_first``
+     - one 64-bit write for every two data words
+   * - ``frm_align``
+     - ``zero_count``
+     - an all-zero word below the count's stop, or the count not zero
+     - a scrambled line carries no run of zero words
+   * - ``frm_align``
+     - ``bit_offset``
+     - a match while hunting
+     - in frame the framer does not hunt
+
+The registers that load on most cycles under traffic keep a free-running
+clock: the line input, the framing pattern search, the descramblers, the HDLC
+delineator, the FCS check, the packet bus output and the bank arbiter's read
+register. So do the pointer interpreter, the SPE extractor, the elastic store's
+reader and writer and the sequencer of ``mbist_sys``, which the same proofs
+elaborate without the gate cell.
+
 Layout of release 1.1
 ---------------------
 
