@@ -3,6 +3,7 @@
 module mbist_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start_toggle,
 
   output logic        es_bist_en,
@@ -28,9 +29,13 @@ module mbist_line (
   logic            start_seen;
   logic            start_last;
   logic            phase;
+  logic            engine_active;
   logic            engine_done;
   logic            engine_fail;
   logic [31:0]     read_data;
+  logic            sequence_active;
+  logic            sequence_clk;
+  logic            engine_clk;
 
   sync_bit u_sync_bist_start (
     .clk   (clk),
@@ -39,10 +44,20 @@ module mbist_line (
     .q     (start_seen)
   );
 
+  // Clock the sequencer from a start until it is idle again
+  assign sequence_active = (start_seen != start_last) || (state != IDLE);
+
+  clock_gate u_sequence_gate (
+    .clk     (clk),
+    .en      (sequence_active),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
   // Test the two elastic store macros in turn
   // Port A stays on its BIST pins until the next chip reset, so that functional
   // writes cannot disturb the system-side test of the same macros.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       start_last <= 1'b0;
@@ -52,47 +67,49 @@ module mbist_line (
       fail       <= '0;
     end else begin
       start_last <= start_seen;
+
+      // Without a start the gate runs the sequencer only in LAUNCH and WAIT
       if (start_seen != start_last) begin
         state      <= LAUNCH;
         phase      <= 1'b0;
         es_bist_en <= 1'b1;
         done       <= 1'b0;
         fail       <= '0;
-      end else begin
-        case (state)
-          LAUNCH: begin
-            state <= WAIT;
-          end
-          WAIT: begin
-            if (engine_done) begin
-              fail[phase] <= engine_fail;
-              if (phase) begin
-                state <= IDLE;
-                done  <= 1'b1;
-              end else begin
-                phase <= 1'b1;
-                state <= LAUNCH;
-              end
-            end
-          end
-          default: begin
-          end
-        endcase
+      end else if (state == LAUNCH) begin
+        state <= WAIT;
+      end else if (engine_done) begin
+        fail[phase] <= engine_fail;
+        if (phase) begin
+          state <= IDLE;
+          done  <= 1'b1;
+        end else begin
+          phase <= 1'b1;
+          state <= LAUNCH;
+        end
       end
     end
   end
 
   assign read_data = phase ? es1_bist_dout : es0_bist_dout;
 
+  // Clock the March engine only while it runs
+  clock_gate u_engine_gate (
+    .clk     (clk),
+    .en      (engine_active),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
   mbist_march #(
     .ADDR_BITS (8),
     .PORTS     (2)
   ) u_march (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .start       (state == LAUNCH),
     .last_addr   (8'd255),
     .port_select ({phase, !phase}),
+    .active      (engine_active),
     .done        (engine_done),
     .fail        (engine_fail),
     .men         (es_bist_men),

@@ -9,6 +9,7 @@ module mbist_march #(
   input  logic                 start,
   input  logic [ADDR_BITS-1:0] last_addr,
   input  logic [PORTS-1:0]     port_select,
+  output logic                 active,
   output logic                 done,
   output logic                 fail,
 
@@ -49,6 +50,12 @@ module mbist_march #(
                                  : ((element == 3'd2) || (element == 3'd4));
   assign address_end = descending ? (address == '0) : (address == last_addr);
   assign element_end = address_end && (single_op || second_op);
+
+  // Flag the cycles in which any register of the engine can change
+  // Outside them the address, element and background hold, so the port flops
+  // and the compare pipeline already hold what they would load. The parent
+  // gates clk with this flag.
+  assign active = start || running || (drain != 2'd0);
 
   // Step through addresses, elements and backgrounds
   always_ff @(posedge clk or negedge rst_n) begin

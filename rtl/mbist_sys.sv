@@ -6,6 +6,9 @@ module mbist_sys (
   input  logic        start_toggle,
   input  logic        line_done,
 
+  input  logic        engine_clk,
+  output logic        engine_active,
+
   output logic        bist_en,
   output logic        bist_wen,
   output logic        bist_ren,
@@ -150,15 +153,21 @@ module mbist_sys (
     read_data |= es1_b_bist_dout & {32{select[7]}};
   end
 
+  // Run the March engine on engine_clk
+  // The top level gates it with the engine's active flag, so that this module and
+  // mbist_march elaborate without the kit's gate cell, as the mutant proofs read
+  // them. The sequencer stays on clk, since an output that follows start_last at
+  // once would differ in the first step of the proof of the start detector.
   mbist_march #(
     .ADDR_BITS (10),
     .PORTS     (PORTS)
   ) u_march (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .start       (state == LAUNCH),
     .last_addr   ((phase < 3'd4) ? 10'd1023 : 10'd255),
     .port_select (select),
+    .active      (engine_active),
     .done        (engine_done),
     .fail        (engine_fail),
     .men         (engine_men),

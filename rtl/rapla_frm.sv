@@ -179,6 +179,8 @@ module rapla_frm #(
   logic [31:0] es_b_bist_dout [2];
   logic        sys_bist_done;
   logic [6:0]  sys_bist_fail;
+  logic        sys_bist_engine_active;
+  logic        sys_bist_engine_clk;
 
   // South edge, east to west
   pad_in u_pad_line_clk (.pad (line_clk), .core (line_clk_core));
@@ -790,6 +792,7 @@ module rapla_frm #(
   mbist_line u_mbist_line (
     .clk           (line_clk_core),
     .rst_n         (line_pad_rst_n),
+    .scan_en       (scan_en),
     .start_toggle  (bist_start),
     .es_bist_en    (es_bist_en),
     .es_bist_men   (es_bist_men),
@@ -803,11 +806,22 @@ module rapla_frm #(
     .fail          (line_bist_fail)
   );
 
+  // Gate the system engine's March engine on its own flag
+  // The gate stands here, outside mbist_sys, for the reason given there.
+  clock_gate u_sys_bist_engine_gate (
+    .clk     (sys_clk_core),
+    .en      (sys_bist_engine_active),
+    .scan_en (scan_en),
+    .gclk    (sys_bist_engine_clk)
+  );
+
   mbist_sys u_mbist_sys (
     .clk             (sys_clk_core),
     .rst_n           (sys_pad_rst_n),
     .start_toggle    (bist_start),
     .line_done       (line_bist_done),
+    .engine_clk      (sys_bist_engine_clk),
+    .engine_active   (sys_bist_engine_active),
     .bist_en         (sys_bist_en),
     .bist_wen        (sys_bist_wen),
     .bist_ren        (sys_bist_ren),
