@@ -262,6 +262,7 @@ module pkt_core #(
   ) u_regs_sys (
     .sys_clk               (sys_clk),
     .sys_rst_n             (sys_rst_n),
+    .scan_en               (scan_en),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),

@@ -396,6 +396,7 @@ module rapla_frm #(
   ring_if u_ring_if (
     .ring_clk          (ring_clk_core),
     .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
     .ring_in           (ring_in_core),
     .ring_out          (ring_out_core),
     .line_ready        (line_ready),
@@ -422,6 +423,7 @@ module rapla_frm #(
     .clk          (line_clk_core),
     .rst_n        (line_pad_rst_n),
     .domain_rst_n (line_rst_n),
+    .scan_en      (scan_en),
     .req          (line_req),
     .bus_write    (line_write),
     .bus_commit   (line_commit),
@@ -440,6 +442,7 @@ module rapla_frm #(
     .clk          (sys_clk_core),
     .rst_n        (sys_pad_rst_n),
     .domain_rst_n (sys_rst_n),
+    .scan_en      (scan_en),
     .req          (sys_req),
     .bus_write    (sys_write),
     .bus_commit   (sys_commit),

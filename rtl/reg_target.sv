@@ -4,6 +4,7 @@ module reg_target (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        domain_rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        bus_write,
@@ -28,6 +29,8 @@ module reg_target (
 
   target_state_t state;
   logic          req_seen;
+  logic          busy;
+  logic          target_clk;
 
   sync_bit u_sync_request (
     .clk   (clk),
@@ -36,8 +39,19 @@ module reg_target (
     .q     (req_seen)
   );
 
+  // Clock the target only from a new request until it is answered
+  assign busy = (req_seen != ack) || (state != IDLE);
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (busy),
+    .scan_en (scan_en),
+    .gclk    (target_clk)
+  );
+
   // Serve reads, stage writes and commit them on the second request
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate lets IDLE through only with a new request.
+  always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       ack       <= 1'b0;
@@ -53,21 +67,19 @@ module reg_target (
       end else begin
         case (state)
           IDLE: begin
-            if (req_seen != ack) begin
-              if (bus_commit) begin
-                reg_req   <= 1'b1;
-                reg_write <= 1'b1;
-                state     <= ACCESS;
-              end else if (bus_write) begin
-                reg_addr  <= bus_addr;
-                reg_wdata <= bus_wdata;
-                ack       <= req_seen;
-              end else begin
-                reg_req   <= 1'b1;
-                reg_write <= 1'b0;
-                reg_addr  <= bus_addr;
-                state     <= ACCESS;
-              end
+            if (bus_commit) begin
+              reg_req   <= 1'b1;
+              reg_write <= 1'b1;
+              state     <= ACCESS;
+            end else if (bus_write) begin
+              reg_addr  <= bus_addr;
+              reg_wdata <= bus_wdata;
+              ack       <= req_seen;
+            end else begin
+              reg_req   <= 1'b1;
+              reg_write <= 1'b0;
+              reg_addr  <= bus_addr;
+              state     <= ACCESS;
             end
           end
           ACCESS: begin

@@ -54,16 +54,32 @@ module regs_line (
   logic        b2_increment;
   logic        b3_increment;
   logic [31:0] counter [COUNTERS];
+  logic        cfg_load;
+  logic        cfg_clk;
+  logic        alarm_clear_load;
+  logic        alarm_clear_clk;
+  logic        counter_clear_load;
+  logic        counter_clear_clk;
+  logic        read_clk;
 
   assign write_strobe = reg_req && reg_write;
 
   // Hold the configuration
-  always_ff @(posedge line_clk or negedge line_rst_n) begin
+  assign cfg_load = write_strobe && (reg_addr == ADDR_LINE_CFG);
+
+  clock_gate u_cfg_gate (
+    .clk     (line_clk),
+    .en      (cfg_load),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       cfg_descramble_en <= 1'b1;
       cfg_lof_frames    <= 5'd24;
       cfg_los_log2      <= 5'd8;
-    end else if (write_strobe && reg_addr == ADDR_LINE_CFG) begin
+    end else begin
       cfg_descramble_en <= reg_wdata[0];
       cfg_lof_frames    <= reg_wdata[12:8];
       cfg_los_log2      <= reg_wdata[20:16];
@@ -81,12 +97,37 @@ module regs_line (
                       ais, lop, los, lof, oof};
 
   // Register the clear masks first, so that the address decode stays off the counter paths
-  always_ff @(posedge line_clk or negedge line_rst_n) begin
+  // Each mask is clocked on its write and on the cycle after it, which returns
+  // the mask to zero.
+  assign alarm_clear_load = (write_strobe && reg_addr == ADDR_LINE_ALARM) || (alarm_clear != '0);
+  assign counter_clear_load = (write_strobe && reg_addr == ADDR_CNT_CLEAR) || (counter_clear != '0);
+
+  clock_gate u_alarm_clear_gate (
+    .clk     (line_clk),
+    .en      (alarm_clear_load),
+    .scan_en (scan_en),
+    .gclk    (alarm_clear_clk)
+  );
+
+  clock_gate u_counter_clear_gate (
+    .clk     (line_clk),
+    .en      (counter_clear_load),
+    .scan_en (scan_en),
+    .gclk    (counter_clear_clk)
+  );
+
+  always_ff @(posedge alarm_clear_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
-      alarm_clear   <= '0;
+      alarm_clear <= '0;
+    end else begin
+      alarm_clear <= (write_strobe && reg_addr == ADDR_LINE_ALARM) ? reg_wdata[11:0] : 12'd0;
+    end
+  end
+
+  always_ff @(posedge counter_clear_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
       counter_clear <= '0;
     end else begin
-      alarm_clear   <= (write_strobe && reg_addr == ADDR_LINE_ALARM) ? reg_wdata[11:0] : 12'd0;
       counter_clear <= (write_strobe && reg_addr == ADDR_CNT_CLEAR) ? reg_wdata[7:0] : 8'd0;
     end
   end
@@ -182,10 +223,17 @@ module regs_line (
   );
 
   // Return read data one cycle after the request
-  always_ff @(posedge line_clk or negedge line_rst_n) begin
+  clock_gate u_read_gate (
+    .clk     (line_clk),
+    .en      (reg_req),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       reg_rdata <= '0;
-    end else if (reg_req) begin
+    end else begin
       case (reg_addr)
         ADDR_LINE_CFG:    reg_rdata <= {11'd0, cfg_los_log2, 3'd0, cfg_lof_frames, 7'd0, cfg_descramble_en};
         ADDR_LINE_STATUS: reg_rdata <= status_word;

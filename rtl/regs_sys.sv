@@ -5,6 +5,7 @@ module regs_sys #(
 ) (
   input  logic                     sys_clk,
   input  logic                     sys_rst_n,
+  input  logic                     scan_en,
 
   input  logic                     reg_req,
   input  logic                     reg_write,
@@ -48,28 +49,68 @@ module regs_sys #(
   logic [3:0]  alarm_set;
   logic [3:0]  alarm_clear;
   logic [31:0] read_value;
+  logic        cfg_load;
+  logic        cfg_clk;
+  logic        min_len_load;
+  logic        min_len_clk;
+  logic        max_len_load;
+  logic        max_len_clk;
+  logic        clear_load;
+  logic        clear_clk;
+  logic        read_clk;
 
   assign write_strobe = reg_req & reg_write;
   assign read_strobe = reg_req & ~reg_write;
 
-  // Write configuration
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  // Write configuration, each register on its own gated clock
+  assign cfg_load = write_strobe && (reg_addr == SYS_CFG);
+  assign min_len_load = write_strobe && (reg_addr == MIN_LEN);
+  assign max_len_load = write_strobe && (reg_addr == MAX_LEN);
+
+  clock_gate u_cfg_gate (
+    .clk     (sys_clk),
+    .en      (cfg_load),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  clock_gate u_min_len_gate (
+    .clk     (sys_clk),
+    .en      (min_len_load),
+    .scan_en (scan_en),
+    .gclk    (min_len_clk)
+  );
+
+  clock_gate u_max_len_gate (
+    .clk     (sys_clk),
+    .en      (max_len_load),
+    .scan_en (scan_en),
+    .gclk    (max_len_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       cfg_pos_descramble_en <= 1'b1;
       cfg_fwd_err <= 1'b0;
+    end else begin
+      cfg_pos_descramble_en <= reg_wdata[0];
+      cfg_fwd_err <= reg_wdata[1];
+    end
+  end
+
+  always_ff @(posedge min_len_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
       cfg_min_len <= 14'd8;
+    end else begin
+      cfg_min_len <= reg_wdata[13:0];
+    end
+  end
+
+  always_ff @(posedge max_len_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
       cfg_max_len <= 14'd5888;
-    end else if (write_strobe) begin
-      if (reg_addr == SYS_CFG) begin
-        cfg_pos_descramble_en <= reg_wdata[0];
-        cfg_fwd_err <= reg_wdata[1];
-      end
-      if (reg_addr == MIN_LEN) begin
-        cfg_min_len <= reg_wdata[13:0];
-      end
-      if (reg_addr == MAX_LEN) begin
-        cfg_max_len <= reg_wdata[13:0];
-      end
+    end else begin
+      cfg_max_len <= reg_wdata[13:0];
     end
   end
 
@@ -86,7 +127,18 @@ module regs_sys #(
   end
 
   // Pulse counter clears for one cycle
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  // The clock runs on the write and on the cycle after it, which returns the
+  // pulse to zero.
+  assign clear_load = (write_strobe && reg_addr == STAT_CLEAR) || (stat_clear != '0);
+
+  clock_gate u_clear_gate (
+    .clk     (sys_clk),
+    .en      (clear_load),
+    .scan_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       stat_clear <= '0;
     end else if (write_strobe && reg_addr == STAT_CLEAR) begin
@@ -116,10 +168,17 @@ module regs_sys #(
     end
   end
 
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  clock_gate u_read_gate (
+    .clk     (sys_clk),
+    .en      (read_strobe),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       reg_rdata <= '0;
-    end else if (read_strobe) begin
+    end else begin
       reg_rdata <= read_value;
     end
   end

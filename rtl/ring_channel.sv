@@ -3,6 +3,7 @@
 module ring_channel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        launch,
   input  logic        launch_write,
@@ -32,6 +33,8 @@ module ring_channel (
   logic           ack_seen;
   logic           answered;
   logic           done;
+  logic           busy;
+  logic           channel_clk;
 
   sync_bit u_sync_ack (
     .clk   (clk),
@@ -43,10 +46,21 @@ module ring_channel (
   // The domain has answered every request sent so far
   assign answered = (ack_seen == req);
 
+  // Clock the channel only from a launch until it is idle again
+  assign busy = launch || (state != IDLE);
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (busy),
+    .scan_en (scan_en),
+    .gclk    (channel_clk)
+  );
+
   // Run one access and its deadline
   // A write is only staged by its first request. The commit request follows only
   // when the first was answered in time, so a write that timed out never commits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate lets IDLE through only with a launch.
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       req        <= 1'b0;
@@ -58,15 +72,13 @@ module ring_channel (
     end else begin
       case (state)
         IDLE: begin
-          if (launch) begin
-            state      <= WAIT;
-            req        <= ~req;
-            done       <= 1'b0;
-            bus_write  <= launch_write;
-            bus_commit <= 1'b0;
-            bus_addr   <= launch_addr;
-            bus_wdata  <= launch_wdata;
-          end
+          state      <= WAIT;
+          req        <= ~req;
+          done       <= 1'b0;
+          bus_write  <= launch_write;
+          bus_commit <= 1'b0;
+          bus_addr   <= launch_addr;
+          bus_wdata  <= launch_wdata;
         end
         WAIT: begin
           if (answered) begin

@@ -3,6 +3,7 @@
 module ring_if (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
   input  logic        ring_in,
   output logic        ring_out,
 
@@ -120,6 +121,18 @@ module ring_if (
   logic        read_start;
   logic        write_start;
 
+  logic        request_load;
+  logic        request_clk;
+  logic        decode_load;
+  logic        decode_clk;
+  logic        read_local;
+  logic        read_domain;
+  logic        data_window;
+  logic        data_load;
+  logic        data_clk;
+  logic        scratch_load;
+  logic        scratch_clk;
+
   // Sample the ring and delay it by four more stages
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -200,10 +213,19 @@ module ring_if (
   assign hop_received = {pipe[2:0], in_bit};
   assign request_now  = {request, in_bit};
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign request_load = in_frame && (position <= POS_ADDR_END);
+
+  clock_gate u_request_gate (
+    .clk     (ring_clk),
+    .en      (request_load),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= '0;
-    end else if (in_frame && (position <= POS_ADDR_END)) begin
+    end else begin
       request <= request_now[10:0];
     end
   end
@@ -234,13 +256,32 @@ module ring_if (
                         sys_channel_ready && !sys_in_reset) ||
                        (write_start && (domain == DOMAIN_SYS) && domain_ready_now);
 
+  // Keep the command and address of an access for the rest of its frame
+  assign decode_load = at_addr_end && execute;
+
+  clock_gate u_decode_gate (
+    .clk     (ring_clk),
+    .en      (decode_load),
+    .scan_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      is_write   <= 1'b0;
+      domain     <= '0;
+      local_addr <= '0;
+    end else begin
+      is_write   <= request_now[10];
+      domain     <= request_now[9:8];
+      local_addr <= request_now[7:0];
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       hop_shift  <= 4'b0000;
       execute    <= 1'b0;
-      is_write   <= 1'b0;
-      domain     <= '0;
-      local_addr <= '0;
       failed     <= 1'b0;
       insert     <= 1'b0;
       status     <= STATUS_DONE;
@@ -260,10 +301,7 @@ module ring_if (
       end
 
       // Classify the access and start reads at once
-      if (at_addr_end && execute) begin
-        is_write   <= request_now[10];
-        domain     <= request_now[9:8];
-        local_addr <= request_now[7:0];
+      if (decode_load) begin
         if (request_now[11] || (request_now[9:8] == 2'd3)) begin
           failed <= 1'b1;
         end else if (!request_now[10] && (request_now[9:8] != DOMAIN_RING)) begin
@@ -313,17 +351,29 @@ module ring_if (
   assign sys_deadline  = (at_read_load || at_status) && execute && (domain == DOMAIN_SYS);
 
   // Shift write data in and read data out
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign read_local  = at_read_load && execute && !is_write && !failed && (domain == DOMAIN_RING);
+  assign read_domain = at_read_load && execute && !is_write && !failed && domain_complete;
+  assign data_window = in_frame && (position >= POS_DATA_BEG) && (position <= POS_DATA_END);
+  assign data_load   = read_local || read_domain || insert || data_window;
+
+  clock_gate u_data_gate (
+    .clk     (ring_clk),
+    .en      (data_load),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       data <= '0;
     end else begin
-      if (at_read_load && execute && !is_write && !failed && (domain == DOMAIN_RING)) begin
+      if (read_local) begin
         data <= local_rdata;
-      end else if (at_read_load && execute && !is_write && !failed && domain_complete) begin
+      end else if (read_domain) begin
         data <= domain_rdata;
       end else if (insert) begin
         data <= {data[30:0], 1'b0};
-      end else if (in_frame && (position >= POS_DATA_BEG) && (position <= POS_DATA_END)) begin
+      end else begin
         data <= {data[30:0], in_bit};
       end
     end
@@ -339,17 +389,29 @@ module ring_if (
     endcase
   end
 
+  assign scratch_load = write_start && (domain == DOMAIN_RING) && (local_addr == 8'h01);
+
+  clock_gate u_scratch_gate (
+    .clk     (ring_clk),
+    .en      (scratch_load),
+    .scan_en (scan_en),
+    .gclk    (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= data;
+    end
+  end
+
+  // Hold each soft reset request until the domain is seen in reset
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      scratch           <= '0;
       line_soft_request <= 1'b0;
       sys_soft_request  <= 1'b0;
     end else begin
-      if (write_start && (domain == DOMAIN_RING) && (local_addr == 8'h01)) begin
-        scratch <= data;
-      end
-
-      // Hold each soft reset request until the domain is seen in reset
       if (write_start && (domain == DOMAIN_RING) && (local_addr == 8'h02) && data[0]) begin
         line_soft_request <= 1'b1;
       end else if (line_in_reset) begin
@@ -385,6 +447,7 @@ module ring_if (
   ring_channel u_line_channel (
     .clk          (ring_clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .launch       (line_launch),
     .launch_write (write_start),
     .launch_addr  (write_start ? local_addr : request_now[7:0]),
@@ -404,6 +467,7 @@ module ring_if (
   ring_channel u_sys_channel (
     .clk          (ring_clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .launch       (sys_launch),
     .launch_write (write_start),
     .launch_addr  (write_start ? local_addr : request_now[7:0]),
