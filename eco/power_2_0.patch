@@ -1,3 +1,176 @@
+diff --git a/rtl/desc_fifo.sv b/rtl/desc_fifo.sv
+index 40628f3..94ebd4c 100644
+--- a/rtl/desc_fifo.sv
++++ b/rtl/desc_fifo.sv
+@@ -3,6 +3,7 @@
+ module desc_fifo (
+   input  logic        sys_clk,
+   input  logic        sys_rst_n,
++  input  logic        scan_en,
+ 
+   input  logic        df_push,
+   input  logic [15:0] df_desc,
+@@ -42,6 +43,8 @@ module desc_fifo (
+   logic [1:0]  buffer_write_select;
+   logic [1:0]  buffer_read_select;
+   logic [15:0] buffer_desc [3];
++  logic [2:0]  buffer_load;
++  logic [2:0]  buffer_clk;
+ 
+   // Write through the bit mask
+   // Descriptor 2n goes to bits [31:16] of entry n and descriptor 2n+1 to [15:0].
+@@ -107,17 +110,33 @@ module desc_fifo (
+   // Capture the fetched half behind the macro
+   assign fetched_desc = fetch_half ? df_dout[15:0] : df_dout[31:16];
+ 
++  // Clock each head entry only when it takes a fetched descriptor
++  for (genvar entry = 0; entry < 3; entry++) begin : g_buffer
++    assign buffer_load[entry] = fetch_pending && (buffer_write_select == 2'(entry));
++
++    clock_gate u_clock_gate (
++      .clk     (sys_clk),
++      .en      (buffer_load[entry]),
++      .scan_en (scan_en),
++      .gclk    (buffer_clk[entry])
++    );
++
++    always_ff @(posedge buffer_clk[entry] or negedge sys_rst_n) begin
++      if (!sys_rst_n) begin
++        buffer_desc[entry] <= '0;
++      end else begin
++        buffer_desc[entry] <= fetched_desc;
++      end
++    end
++  end
++
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+-      buffer_desc[0] <= '0;
+-      buffer_desc[1] <= '0;
+-      buffer_desc[2] <= '0;
+       buffer_write_select <= '0;
+       buffer_read_select <= '0;
+       buffer_count <= '0;
+     end else begin
+       if (fetch_pending) begin
+-        buffer_desc[buffer_write_select] <= fetched_desc;
+         buffer_write_select <= (buffer_write_select == 2'd2) ? 2'd0 : buffer_write_select + 2'd1;
+       end
+       if (pop_accept) begin
+diff --git a/rtl/frm_align.sv b/rtl/frm_align.sv
+index b44061f..aa4f875 100644
+--- a/rtl/frm_align.sv
++++ b/rtl/frm_align.sv
+@@ -3,6 +3,7 @@
+ module frm_align (
+   input  logic        line_clk,
+   input  logic        line_rst_n,
++  input  logic        scan_en,
+   input  logic [31:0] line_word,
+   input  logic [4:0]  cfg_lof_frames,
+   input  logic [4:0]  cfg_los_log2,
+@@ -54,6 +55,10 @@ module frm_align (
+   logic [13:0] frame_timer;
+   logic [4:0]  state_frames;
+   logic        oof_previous;
++  logic        offset_load;
++  logic        offset_clk;
++  logic        zero_load;
++  logic        zero_clk;
+ 
+   // Keep two words of history
+   always_ff @(posedge line_clk or negedge line_rst_n) begin
+@@ -117,7 +122,6 @@ module frm_align (
+   always_ff @(posedge line_clk or negedge line_rst_n) begin
+     if (!line_rst_n) begin
+       state             <= HUNT;
+-      bit_offset        <= '0;
+       column            <= '0;
+       row               <= '0;
+       error_count       <= '0;
+@@ -137,7 +141,6 @@ module frm_align (
+         HUNT: begin
+           if (match_any) begin
+             state             <= PRESYNC;
+-            bit_offset        <= match_offset;
+             column            <= 11'd13;
+             row               <= 4'd0;
+             last_pattern_good <= 1'b1;
+@@ -167,6 +170,24 @@ module frm_align (
+     end
+   end
+ 
++  // Take the offset of a hunt match on its own gated clock
++  assign offset_load = (state == HUNT) && match_any;
++
++  clock_gate u_offset_gate (
++    .clk     (line_clk),
++    .en      (offset_load),
++    .scan_en (scan_en),
++    .gclk    (offset_clk)
++  );
++
++  always_ff @(posedge offset_clk or negedge line_rst_n) begin
++    if (!line_rst_n) begin
++      bit_offset <= '0;
++    end else begin
++      bit_offset <= match_offset;
++    end
++  end
++
+   // Register the aligned word and its position
+   always_ff @(posedge line_clk or negedge line_rst_n) begin
+     if (!line_rst_n) begin
+@@ -192,16 +213,31 @@ module frm_align (
+     end
+   end
+ 
++  // The count stops at 2^31 and rests at zero between runs, so its clock runs
++  // only in a run below the stop and on the word that ends a run.
++  assign zero_load = zero_word ? !zero_count[31] : (zero_count != '0);
++
++  clock_gate u_zero_gate (
++    .clk     (line_clk),
++    .en      (zero_load),
++    .scan_en (scan_en),
++    .gclk    (zero_clk)
++  );
++
++  always_ff @(posedge zero_clk or negedge line_rst_n) begin
++    if (!line_rst_n) begin
++      zero_count <= '0;
++    end else if (!zero_word) begin
++      zero_count <= '0;
++    end else begin
++      zero_count <= zero_count + 32'd1;
++    end
++  end
++
+   always_ff @(posedge line_clk or negedge line_rst_n) begin
+     if (!line_rst_n) begin
+-      zero_count    <= '0;
+       los_condition <= 1'b0;
+     end else begin
+-      if (!zero_word) begin
+-        zero_count <= '0;
+-      end else if (!zero_count[31]) begin
+-        zero_count <= zero_count + 32'd1;
+-      end
+       los_condition <= |(zero_count & los_mask);
+     end
+   end
+diff --git a/rtl/line_core.sv b/rtl/line_core.sv
+index 00b7999..fdee568 100644
+--- a/rtl/line_core.sv
++++ b/rtl/line_core.sv
+@@ -72,6 +72,7 @@ module line_core (
+   frm_align u_frm_align (
+     .line_clk       (line_clk),
+     .line_rst_n     (line_rst_n),
++    .scan_en        (scan_en),
+     .line_word      (line_word),
+     .cfg_lof_frames (cfg_lof_frames),
+     .cfg_los_log2   (cfg_los_log2),
 diff --git a/rtl/mbist_line.sv b/rtl/mbist_line.sv
 index 716d0b1..5bc5d9e 100644
 --- a/rtl/mbist_line.sv
@@ -204,10 +377,26 @@ index 17ba1a9..bc0881a 100644
 +
 +endmodule
 diff --git a/rtl/pkt_core.sv b/rtl/pkt_core.sv
-index fff2be1..1689582 100644
+index fff2be1..edf6c2d 100644
 --- a/rtl/pkt_core.sv
 +++ b/rtl/pkt_core.sv
-@@ -262,6 +262,7 @@ module pkt_core #(
+@@ -143,6 +143,7 @@ module pkt_core #(
+   desc_fifo u_desc_fifo (
+     .sys_clk    (sys_clk),
+     .sys_rst_n  (sys_rst_n),
++    .scan_en    (scan_en),
+     .df_push    (df_push),
+     .df_desc    (df_desc),
+     .df_full    (df_full),
+@@ -164,6 +165,7 @@ module pkt_core #(
+   pkt_read u_pkt_read (
+     .sys_clk      (sys_clk),
+     .sys_rst_n    (sys_rst_n),
++    .scan_en      (scan_en),
+     .head_valid   (head_valid),
+     .head_desc    (head_desc),
+     .pop          (pop),
+@@ -262,6 +264,7 @@ module pkt_core #(
    ) u_regs_sys (
      .sys_clk               (sys_clk),
      .sys_rst_n             (sys_rst_n),
@@ -215,8 +404,350 @@ index fff2be1..1689582 100644
      .reg_req               (reg_req),
      .reg_write             (reg_write),
      .reg_addr              (reg_addr),
+diff --git a/rtl/pkt_read.sv b/rtl/pkt_read.sv
+index 4137cb8..7d44578 100644
+--- a/rtl/pkt_read.sv
++++ b/rtl/pkt_read.sv
+@@ -3,6 +3,7 @@
+ module pkt_read (
+   input  logic        sys_clk,
+   input  logic        sys_rst_n,
++  input  logic        scan_en,
+ 
+   input  logic        head_valid,
+   input  logic [15:0] head_desc,
+@@ -64,6 +65,8 @@ module pkt_read (
+   logic        slot_write_select;
+   logic        slot_read_select;
+   logic        slot_pop;
++  logic [1:0]  slot_load;
++  logic [1:0]  slot_clk;
+   logic [63:0] head_data;
+   word_tag_t   head_tag;
+   logic [2:0]  reserved;
+@@ -74,6 +77,8 @@ module pkt_read (
+   logic        hold_eop;
+   logic [1:0]  hold_mod;
+   logic        hold_err;
++  logic        hold_load;
++  logic        hold_clk;
+ 
+   // Decode the head descriptor
+   // Only ceil(N/8) words hold packet bytes. A last word that holds FCS bytes
+@@ -162,20 +167,35 @@ module pkt_read (
+     end
+   end
+ 
+-  // Keep two words of prefetch
++  // Keep two words of prefetch, each slot on its own gated clock
++  assign slot_load = {ready_valid & slot_write_select, ready_valid & ~slot_write_select};
++
++  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
++    clock_gate u_clock_gate (
++      .clk     (sys_clk),
++      .en      (slot_load[slot]),
++      .scan_en (scan_en),
++      .gclk    (slot_clk[slot])
++    );
++
++    always_ff @(posedge slot_clk[slot] or negedge sys_rst_n) begin
++      if (!sys_rst_n) begin
++        slot_data[slot] <= '0;
++        slot_tag[slot] <= '0;
++      end else begin
++        slot_data[slot] <= read_data;
++        slot_tag[slot] <= ready_tag;
++      end
++    end
++  end
++
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+-      slot_data[0] <= '0;
+-      slot_data[1] <= '0;
+-      slot_tag[0] <= '0;
+-      slot_tag[1] <= '0;
+       slot_write_select <= 1'b0;
+       slot_read_select <= 1'b0;
+       slot_count <= '0;
+     end else begin
+       if (ready_valid) begin
+-        slot_data[slot_write_select] <= read_data;
+-        slot_tag[slot_write_select] <= ready_tag;
+         slot_write_select <= ~slot_write_select;
+       end
+       if (slot_pop) begin
+@@ -191,17 +211,33 @@ module pkt_read (
+   // Hold the second half of a word
+   // Taking the low half aside frees its slot a cycle early, which keeps a
+   // spare read in the prefetch so that a lost bank cycle is not seen.
++  // slot_pop is only high while no half is held.
++  assign hold_load = slot_pop & ~head_tag.single;
++
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       hold_valid <= 1'b0;
++    end else if (hold_valid) begin
++      hold_valid <= 1'b0;
++    end else if (hold_load) begin
++      hold_valid <= 1'b1;
++    end
++  end
++
++  clock_gate u_hold_gate (
++    .clk     (sys_clk),
++    .en      (hold_load),
++    .scan_en (scan_en),
++    .gclk    (hold_clk)
++  );
++
++  always_ff @(posedge hold_clk or negedge sys_rst_n) begin
++    if (!sys_rst_n) begin
+       hold_data <= '0;
+       hold_eop <= 1'b0;
+       hold_mod <= '0;
+       hold_err <= 1'b0;
+-    end else if (hold_valid) begin
+-      hold_valid <= 1'b0;
+-    end else if (slot_pop & ~head_tag.single) begin
+-      hold_valid <= 1'b1;
++    end else begin
+       hold_data <= head_data[31:0];
+       hold_eop <= head_tag.eop;
+       hold_mod <= head_tag.mod;
+diff --git a/rtl/pkt_write.sv b/rtl/pkt_write.sv
+index 4ab1880..ee9c68c 100644
+--- a/rtl/pkt_write.sv
++++ b/rtl/pkt_write.sv
+@@ -3,6 +3,7 @@
+ module pkt_write (
+   input  logic        sys_clk,
+   input  logic        sys_rst_n,
++  input  logic        scan_en,
+ 
+   input  logic        word_valid,
+   input  logic [1:0]  word_count,
+@@ -106,8 +107,29 @@ module pkt_write (
+   logic [1:0]  frame_count;
+   logic [1:0]  runt_count;
+ 
++  logic        limit_load;
++  logic        limit_clk;
++  logic        half_load;
++  logic        half_clk;
++  logic        free_load;
++  logic        free_clk;
++  logic        port_load;
++  logic        port_clk;
++  logic        store_clk;
++
+   // Clamp the length limits
+-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
++  // A limit always holds a clamped value, so while both settings equal their
++  // limits the load would change nothing, and the clock stops.
++  assign limit_load = (cfg_min_len != min_limit) || (cfg_max_len != max_limit);
++
++  clock_gate u_limit_gate (
++    .clk     (sys_clk),
++    .en      (limit_load),
++    .scan_en (scan_en),
++    .gclk    (limit_clk)
++  );
++
++  always_ff @(posedge limit_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       min_limit <= 14'd8;
+       max_limit <= 14'd5888;
+@@ -161,16 +183,12 @@ module pkt_write (
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       half_valid <= 1'b0;
+-      half_data <= '0;
+       length <= '0;
+     end else if (word_valid) begin
+       if (word_end) begin
+         half_valid <= 1'b0;
+       end else if (word_count == 2'd1) begin
+         half_valid <= ~half_valid;
+-        if (!half_valid) begin
+-          half_data <= word_first;
+-        end
+       end
+       if (word_end | word_head_start) begin
+         length <= {12'd0, word_head_count};
+@@ -180,6 +198,24 @@ module pkt_write (
+     end
+   end
+ 
++  // Keep the first word of a pair on its own gated clock
++  assign half_load = word_valid && !word_end && (word_count == 2'd1) && !half_valid;
++
++  clock_gate u_half_gate (
++    .clk     (sys_clk),
++    .en      (half_load),
++    .scan_en (scan_en),
++    .gclk    (half_clk)
++  );
++
++  always_ff @(posedge half_clk or negedge sys_rst_n) begin
++    if (!sys_rst_n) begin
++      half_data <= '0;
++    end else begin
++      half_data <= word_first;
++    end
++  end
++
+   // Register the paired words and length checks
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+@@ -211,8 +247,18 @@ module pkt_write (
+ 
+   // Track buffer room from the reader's free pointer
+   // The limit is the free pointer plus 2048 words; the registered copy only
+-  // lags the reader, so room is never overstated.
+-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
++  // lags the reader, so room is never overstated. Both copies change only when
++  // the reader frees words.
++  assign free_load = (pb_free_ptr ^ 12'h800) != free_limit;
++
++  clock_gate u_free_gate (
++    .clk     (sys_clk),
++    .en      (free_load),
++    .scan_en (scan_en),
++    .gclk    (free_clk)
++  );
++
++  always_ff @(posedge free_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       free_limit <= 12'h800;
+       free_limit_less <= 12'h7FF;
+@@ -264,14 +310,12 @@ module pkt_write (
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       write_pointer <= '0;
+-      pb_wr_ptr <= '0;
+       room_lost <= 1'b0;
+     end else if (stage_valid) begin
+       if (stage_end) begin
+         room_lost <= 1'b0;
+         if (store) begin
+           write_pointer <= write_pointer_done;
+-          pb_wr_ptr <= write_pointer_done;
+         end else begin
+           write_pointer <= pb_wr_ptr;
+         end
+@@ -282,31 +326,41 @@ module pkt_write (
+     end
+   end
+ 
++  // Commit a stored frame's end pointer and descriptor
++  clock_gate u_store_gate (
++    .clk     (sys_clk),
++    .en      (store),
++    .scan_en (scan_en),
++    .gclk    (store_clk)
++  );
++
++  always_ff @(posedge store_clk or negedge sys_rst_n) begin
++    if (!sys_rst_n) begin
++      pb_wr_ptr <= '0;
++      descriptor_fields <= '0;
++    end else begin
++      pb_wr_ptr <= write_pointer_done;
++      descriptor_fields <= {fcs_bad, stored_length};
++    end
++  end
++
+   // Stage the second write of a frame end
+   // Two writes come only at a frame end, and the cycle after it has at most
+   // one, so a single staging entry is enough.
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       pbw_en <= 1'b0;
+-      pbw_addr <= '0;
+-      pbw_data <= '0;
+       staged_valid <= 1'b0;
+       staged_address <= '0;
+       staged_data <= '0;
+     end else begin
+       if (staged_valid) begin
+         pbw_en <= 1'b1;
+-        pbw_addr <= staged_address;
+-        pbw_data <= staged_data;
+         staged_valid <= write_first;
+         staged_address <= write_pointer[10:0];
+         staged_data <= stage_first_data;
+       end else begin
+         pbw_en <= write_first;
+-        if (write_first) begin
+-          pbw_addr <= write_pointer[10:0];
+-          pbw_data <= stage_first_data;
+-        end
+         staged_valid <= write_second;
+         staged_address <= write_pointer_one[10:0];
+         staged_data <= {stage_second_data, 40'h0};
+@@ -314,16 +368,35 @@ module pkt_write (
+     end
+   end
+ 
++  // Clock the write port's address and data only for a write
++  assign port_load = staged_valid | write_first;
++
++  clock_gate u_port_gate (
++    .clk     (sys_clk),
++    .en      (port_load),
++    .scan_en (scan_en),
++    .gclk    (port_clk)
++  );
++
++  always_ff @(posedge port_clk or negedge sys_rst_n) begin
++    if (!sys_rst_n) begin
++      pbw_addr <= '0;
++      pbw_data <= '0;
++    end else if (staged_valid) begin
++      pbw_addr <= staged_address;
++      pbw_data <= staged_data;
++    end else begin
++      pbw_addr <= write_pointer[10:0];
++      pbw_data <= stage_first_data;
++    end
++  end
++
+   // Push the descriptor
+   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+     if (!sys_rst_n) begin
+       df_push <= 1'b0;
+-      descriptor_fields <= '0;
+     end else begin
+       df_push <= store;
+-      if (store) begin
+-        descriptor_fields <= {fcs_bad, stored_length};
+-      end
+     end
+   end
+ 
+diff --git a/rtl/pos_core.sv b/rtl/pos_core.sv
+index bc35a42..658ef4e 100644
+--- a/rtl/pos_core.sv
++++ b/rtl/pos_core.sv
+@@ -3,6 +3,7 @@
+ module pos_core (
+   input  logic        sys_clk,
+   input  logic        sys_rst_n,
++  input  logic        scan_en,
+ 
+   input  logic        es_valid,
+   input  logic [31:0] es_word,
+@@ -120,6 +121,7 @@ module pos_core (
+   pkt_write u_pkt_write (
+     .sys_clk           (sys_clk),
+     .sys_rst_n         (sys_rst_n),
++    .scan_en           (scan_en),
+     .word_valid        (word_valid),
+     .word_count        (word_count),
+     .word_first        (word_first),
 diff --git a/rtl/rapla_frm.sv b/rtl/rapla_frm.sv
-index 56a317f..2004938 100644
+index 56a317f..96ab6c0 100644
 --- a/rtl/rapla_frm.sv
 +++ b/rtl/rapla_frm.sv
 @@ -179,6 +179,8 @@ module rapla_frm #(
@@ -343,7 +874,15 @@ index 56a317f..2004938 100644
      .req          (sys_req),
      .bus_write    (sys_write),
      .bus_commit   (sys_commit),
-@@ -790,6 +795,7 @@ module rapla_frm #(
+@@ -560,6 +565,7 @@ module rapla_frm #(
+   pos_core u_pos_core (
+     .sys_clk               (sys_clk_core),
+     .sys_rst_n             (sys_rst_n),
++    .scan_en               (scan_en),
+     .es_valid              (es_valid),
+     .es_word               (es_word),
+     .es_flush              (es_flush),
+@@ -790,6 +796,7 @@ module rapla_frm #(
    mbist_line u_mbist_line (
      .clk           (line_clk_core),
      .rst_n         (line_pad_rst_n),
@@ -351,7 +890,7 @@ index 56a317f..2004938 100644
      .start_toggle  (bist_start),
      .es_bist_en    (es_bist_en),
      .es_bist_men   (es_bist_men),
-@@ -803,11 +809,22 @@ module rapla_frm #(
+@@ -803,11 +810,22 @@ module rapla_frm #(
      .fail          (line_bist_fail)
    );
  

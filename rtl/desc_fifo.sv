@@ -3,6 +3,7 @@
 module desc_fifo (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        scan_en,
 
   input  logic        df_push,
   input  logic [15:0] df_desc,
@@ -42,6 +43,8 @@ module desc_fifo (
   logic [1:0]  buffer_write_select;
   logic [1:0]  buffer_read_select;
   logic [15:0] buffer_desc [3];
+  logic [2:0]  buffer_load;
+  logic [2:0]  buffer_clk;
 
   // Write through the bit mask
   // Descriptor 2n goes to bits [31:16] of entry n and descriptor 2n+1 to [15:0].
@@ -107,17 +110,33 @@ module desc_fifo (
   // Capture the fetched half behind the macro
   assign fetched_desc = fetch_half ? df_dout[15:0] : df_dout[31:16];
 
+  // Clock each head entry only when it takes a fetched descriptor
+  for (genvar entry = 0; entry < 3; entry++) begin : g_buffer
+    assign buffer_load[entry] = fetch_pending && (buffer_write_select == 2'(entry));
+
+    clock_gate u_clock_gate (
+      .clk     (sys_clk),
+      .en      (buffer_load[entry]),
+      .scan_en (scan_en),
+      .gclk    (buffer_clk[entry])
+    );
+
+    always_ff @(posedge buffer_clk[entry] or negedge sys_rst_n) begin
+      if (!sys_rst_n) begin
+        buffer_desc[entry] <= '0;
+      end else begin
+        buffer_desc[entry] <= fetched_desc;
+      end
+    end
+  end
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      buffer_desc[0] <= '0;
-      buffer_desc[1] <= '0;
-      buffer_desc[2] <= '0;
       buffer_write_select <= '0;
       buffer_read_select <= '0;
       buffer_count <= '0;
     end else begin
       if (fetch_pending) begin
-        buffer_desc[buffer_write_select] <= fetched_desc;
         buffer_write_select <= (buffer_write_select == 2'd2) ? 2'd0 : buffer_write_select + 2'd1;
       end
       if (pop_accept) begin

@@ -3,6 +3,7 @@
 module frm_align (
   input  logic        line_clk,
   input  logic        line_rst_n,
+  input  logic        scan_en,
   input  logic [31:0] line_word,
   input  logic [4:0]  cfg_lof_frames,
   input  logic [4:0]  cfg_los_log2,
@@ -54,6 +55,10 @@ module frm_align (
   logic [13:0] frame_timer;
   logic [4:0]  state_frames;
   logic        oof_previous;
+  logic        offset_load;
+  logic        offset_clk;
+  logic        zero_load;
+  logic        zero_clk;
 
   // Keep two words of history
   always_ff @(posedge line_clk or negedge line_rst_n) begin
@@ -117,7 +122,6 @@ module frm_align (
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       state             <= HUNT;
-      bit_offset        <= '0;
       column            <= '0;
       row               <= '0;
       error_count       <= '0;
@@ -137,7 +141,6 @@ module frm_align (
         HUNT: begin
           if (match_any) begin
             state             <= PRESYNC;
-            bit_offset        <= match_offset;
             column            <= 11'd13;
             row               <= 4'd0;
             last_pattern_good <= 1'b1;
@@ -167,6 +170,24 @@ module frm_align (
     end
   end
 
+  // Take the offset of a hunt match on its own gated clock
+  assign offset_load = (state == HUNT) && match_any;
+
+  clock_gate u_offset_gate (
+    .clk     (line_clk),
+    .en      (offset_load),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      bit_offset <= '0;
+    end else begin
+      bit_offset <= match_offset;
+    end
+  end
+
   // Register the aligned word and its position
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
@@ -192,16 +213,31 @@ module frm_align (
     end
   end
 
+  // The count stops at 2^31 and rests at zero between runs, so its clock runs
+  // only in a run below the stop and on the word that ends a run.
+  assign zero_load = zero_word ? !zero_count[31] : (zero_count != '0);
+
+  clock_gate u_zero_gate (
+    .clk     (line_clk),
+    .en      (zero_load),
+    .scan_en (scan_en),
+    .gclk    (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      zero_count <= '0;
+    end else if (!zero_word) begin
+      zero_count <= '0;
+    end else begin
+      zero_count <= zero_count + 32'd1;
+    end
+  end
+
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
-      zero_count    <= '0;
       los_condition <= 1'b0;
     end else begin
-      if (!zero_word) begin
-        zero_count <= '0;
-      end else if (!zero_count[31]) begin
-        zero_count <= zero_count + 32'd1;
-      end
       los_condition <= |(zero_count & los_mask);
     end
   end

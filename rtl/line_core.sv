@@ -72,6 +72,7 @@ module line_core (
   frm_align u_frm_align (
     .line_clk       (line_clk),
     .line_rst_n     (line_rst_n),
+    .scan_en        (scan_en),
     .line_word      (line_word),
     .cfg_lof_frames (cfg_lof_frames),
     .cfg_los_log2   (cfg_los_log2),

@@ -143,6 +143,7 @@ module pkt_core #(
   desc_fifo u_desc_fifo (
     .sys_clk    (sys_clk),
     .sys_rst_n  (sys_rst_n),
+    .scan_en    (scan_en),
     .df_push    (df_push),
     .df_desc    (df_desc),
     .df_full    (df_full),
@@ -164,6 +165,7 @@ module pkt_core #(
   pkt_read u_pkt_read (
     .sys_clk      (sys_clk),
     .sys_rst_n    (sys_rst_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_desc    (head_desc),
     .pop          (pop),

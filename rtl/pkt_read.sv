@@ -3,6 +3,7 @@
 module pkt_read (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   input  logic [15:0] head_desc,
@@ -64,6 +65,8 @@ module pkt_read (
   logic        slot_write_select;
   logic        slot_read_select;
   logic        slot_pop;
+  logic [1:0]  slot_load;
+  logic [1:0]  slot_clk;
   logic [63:0] head_data;
   word_tag_t   head_tag;
   logic [2:0]  reserved;
@@ -74,6 +77,8 @@ module pkt_read (
   logic        hold_eop;
   logic [1:0]  hold_mod;
   logic        hold_err;
+  logic        hold_load;
+  logic        hold_clk;
 
   // Decode the head descriptor
   // Only ceil(N/8) words hold packet bytes. A last word that holds FCS bytes
@@ -162,20 +167,35 @@ module pkt_read (
     end
   end
 
-  // Keep two words of prefetch
+  // Keep two words of prefetch, each slot on its own gated clock
+  assign slot_load = {ready_valid & slot_write_select, ready_valid & ~slot_write_select};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    clock_gate u_clock_gate (
+      .clk     (sys_clk),
+      .en      (slot_load[slot]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot] or negedge sys_rst_n) begin
+      if (!sys_rst_n) begin
+        slot_data[slot] <= '0;
+        slot_tag[slot] <= '0;
+      end else begin
+        slot_data[slot] <= read_data;
+        slot_tag[slot] <= ready_tag;
+      end
+    end
+  end
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      slot_data[0] <= '0;
-      slot_data[1] <= '0;
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
       slot_write_select <= 1'b0;
       slot_read_select <= 1'b0;
       slot_count <= '0;
     end else begin
       if (ready_valid) begin
-        slot_data[slot_write_select] <= read_data;
-        slot_tag[slot_write_select] <= ready_tag;
         slot_write_select <= ~slot_write_select;
       end
       if (slot_pop) begin
@@ -191,17 +211,33 @@ module pkt_read (
   // Hold the second half of a word
   // Taking the low half aside frees its slot a cycle early, which keeps a
   // spare read in the prefetch so that a lost bank cycle is not seen.
+  // slot_pop is only high while no half is held.
+  assign hold_load = slot_pop & ~head_tag.single;
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       hold_valid <= 1'b0;
+    end else if (hold_valid) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk     (sys_clk),
+    .en      (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
       hold_data <= '0;
       hold_eop <= 1'b0;
       hold_mod <= '0;
       hold_err <= 1'b0;
-    end else if (hold_valid) begin
-      hold_valid <= 1'b0;
-    end else if (slot_pop & ~head_tag.single) begin
-      hold_valid <= 1'b1;
+    end else begin
       hold_data <= head_data[31:0];
       hold_eop <= head_tag.eop;
       hold_mod <= head_tag.mod;

@@ -3,6 +3,7 @@
 module pkt_write (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   input  logic [1:0]  word_count,
@@ -106,8 +107,29 @@ module pkt_write (
   logic [1:0]  frame_count;
   logic [1:0]  runt_count;
 
+  logic        limit_load;
+  logic        limit_clk;
+  logic        half_load;
+  logic        half_clk;
+  logic        free_load;
+  logic        free_clk;
+  logic        port_load;
+  logic        port_clk;
+  logic        store_clk;
+
   // Clamp the length limits
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  // A limit always holds a clamped value, so while both settings equal their
+  // limits the load would change nothing, and the clock stops.
+  assign limit_load = (cfg_min_len != min_limit) || (cfg_max_len != max_limit);
+
+  clock_gate u_limit_gate (
+    .clk     (sys_clk),
+    .en      (limit_load),
+    .scan_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       min_limit <= 14'd8;
       max_limit <= 14'd5888;
@@ -161,22 +183,36 @@ module pkt_write (
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       half_valid <= 1'b0;
-      half_data <= '0;
       length <= '0;
     end else if (word_valid) begin
       if (word_end) begin
         half_valid <= 1'b0;
       end else if (word_count == 2'd1) begin
         half_valid <= ~half_valid;
-        if (!half_valid) begin
-          half_data <= word_first;
-        end
       end
       if (word_end | word_head_start) begin
         length <= {12'd0, word_head_count};
       end else begin
         length <= length_after;
       end
+    end
+  end
+
+  // Keep the first word of a pair on its own gated clock
+  assign half_load = word_valid && !word_end && (word_count == 2'd1) && !half_valid;
+
+  clock_gate u_half_gate (
+    .clk     (sys_clk),
+    .en      (half_load),
+    .scan_en (scan_en),
+    .gclk    (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      half_data <= '0;
+    end else begin
+      half_data <= word_first;
     end
   end
 
@@ -211,8 +247,18 @@ module pkt_write (
 
   // Track buffer room from the reader's free pointer
   // The limit is the free pointer plus 2048 words; the registered copy only
-  // lags the reader, so room is never overstated.
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  // lags the reader, so room is never overstated. Both copies change only when
+  // the reader frees words.
+  assign free_load = (pb_free_ptr ^ 12'h800) != free_limit;
+
+  clock_gate u_free_gate (
+    .clk     (sys_clk),
+    .en      (free_load),
+    .scan_en (scan_en),
+    .gclk    (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       free_limit <= 12'h800;
       free_limit_less <= 12'h7FF;
@@ -264,14 +310,12 @@ module pkt_write (
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       write_pointer <= '0;
-      pb_wr_ptr <= '0;
       room_lost <= 1'b0;
     end else if (stage_valid) begin
       if (stage_end) begin
         room_lost <= 1'b0;
         if (store) begin
           write_pointer <= write_pointer_done;
-          pb_wr_ptr <= write_pointer_done;
         end else begin
           write_pointer <= pb_wr_ptr;
         end
@@ -282,31 +326,41 @@ module pkt_write (
     end
   end
 
+  // Commit a stored frame's end pointer and descriptor
+  clock_gate u_store_gate (
+    .clk     (sys_clk),
+    .en      (store),
+    .scan_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      pb_wr_ptr <= '0;
+      descriptor_fields <= '0;
+    end else begin
+      pb_wr_ptr <= write_pointer_done;
+      descriptor_fields <= {fcs_bad, stored_length};
+    end
+  end
+
   // Stage the second write of a frame end
   // Two writes come only at a frame end, and the cycle after it has at most
   // one, so a single staging entry is enough.
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       pbw_en <= 1'b0;
-      pbw_addr <= '0;
-      pbw_data <= '0;
       staged_valid <= 1'b0;
       staged_address <= '0;
       staged_data <= '0;
     end else begin
       if (staged_valid) begin
         pbw_en <= 1'b1;
-        pbw_addr <= staged_address;
-        pbw_data <= staged_data;
         staged_valid <= write_first;
         staged_address <= write_pointer[10:0];
         staged_data <= stage_first_data;
       end else begin
         pbw_en <= write_first;
-        if (write_first) begin
-          pbw_addr <= write_pointer[10:0];
-          pbw_data <= stage_first_data;
-        end
         staged_valid <= write_second;
         staged_address <= write_pointer_one[10:0];
         staged_data <= {stage_second_data, 40'h0};
@@ -314,16 +368,35 @@ module pkt_write (
     end
   end
 
+  // Clock the write port's address and data only for a write
+  assign port_load = staged_valid | write_first;
+
+  clock_gate u_port_gate (
+    .clk     (sys_clk),
+    .en      (port_load),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      pbw_addr <= '0;
+      pbw_data <= '0;
+    end else if (staged_valid) begin
+      pbw_addr <= staged_address;
+      pbw_data <= staged_data;
+    end else begin
+      pbw_addr <= write_pointer[10:0];
+      pbw_data <= stage_first_data;
+    end
+  end
+
   // Push the descriptor
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       df_push <= 1'b0;
-      descriptor_fields <= '0;
     end else begin
       df_push <= store;
-      if (store) begin
-        descriptor_fields <= {fcs_bad, stored_length};
-      end
     end
   end
 

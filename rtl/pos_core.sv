@@ -3,6 +3,7 @@
 module pos_core (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        scan_en,
 
   input  logic        es_valid,
   input  logic [31:0] es_word,
@@ -120,6 +121,7 @@ module pos_core (
   pkt_write u_pkt_write (
     .sys_clk           (sys_clk),
     .sys_rst_n         (sys_rst_n),
+    .scan_en           (scan_en),
     .word_valid        (word_valid),
     .word_count        (word_count),
     .word_first        (word_first),

@@ -565,6 +565,7 @@ module rapla_frm #(
   pos_core u_pos_core (
     .sys_clk               (sys_clk_core),
     .sys_rst_n             (sys_rst_n),
+    .scan_en               (scan_en),
     .es_valid              (es_valid),
     .es_word               (es_word),
     .es_flush              (es_flush),
