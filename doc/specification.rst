@@ -1188,6 +1188,12 @@ Every gate follows these rules:
   In the cycles that it leaves out, the registers would load the value that they
   already hold, so each register holds the same value as in release 1.3 in
   every cycle. Asynchronous resets stay on the flops.
+- The enable of every gate added in release 2.0 also holds while its
+  registers' reset is asserted, so that they see clock edges in reset as in
+  release 1.3. A simulator that starts with the reset already asserted sees
+  no reset edge, and a register with a reset value other than zero would
+  otherwise keep its start value behind a closed gate (sign-off's testbench
+  read 0 from ``LINE_CFG`` after reset without it).
 - The registers behind a gate load their data without a hold multiplexer. An
   enable may include cycles in which a load changes nothing, such as the drain
   of a March engine, in which its port flops load the values that they hold.

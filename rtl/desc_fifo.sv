@@ -116,7 +116,7 @@ module desc_fifo (
 
     clock_gate u_clock_gate (
       .clk     (sys_clk),
-      .en      (buffer_load[entry]),
+      .en      (buffer_load[entry] || !sys_rst_n),
       .scan_en (scan_en),
       .gclk    (buffer_clk[entry])
     );

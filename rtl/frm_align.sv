@@ -175,7 +175,7 @@ module frm_align (
 
   clock_gate u_offset_gate (
     .clk     (line_clk),
-    .en      (offset_load),
+    .en      (offset_load || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (offset_clk)
   );
@@ -219,7 +219,7 @@ module frm_align (
 
   clock_gate u_zero_gate (
     .clk     (line_clk),
-    .en      (zero_load),
+    .en      (zero_load || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (zero_clk)
   );

@@ -49,7 +49,7 @@ module mbist_line (
 
   clock_gate u_sequence_gate (
     .clk     (clk),
-    .en      (sequence_active),
+    .en      (sequence_active || !rst_n),
     .scan_en (scan_en),
     .gclk    (sequence_clk)
   );
@@ -95,7 +95,7 @@ module mbist_line (
   // Clock the March engine only while it runs
   clock_gate u_engine_gate (
     .clk     (clk),
-    .en      (engine_active),
+    .en      (engine_active || !rst_n),
     .scan_en (scan_en),
     .gclk    (engine_clk)
   );

@@ -173,7 +173,7 @@ module pkt_read (
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     clock_gate u_clock_gate (
       .clk     (sys_clk),
-      .en      (slot_load[slot]),
+      .en      (slot_load[slot] || !sys_rst_n),
       .scan_en (scan_en),
       .gclk    (slot_clk[slot])
     );
@@ -226,7 +226,7 @@ module pkt_read (
 
   clock_gate u_hold_gate (
     .clk     (sys_clk),
-    .en      (hold_load),
+    .en      (hold_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );

@@ -124,7 +124,7 @@ module pkt_write (
 
   clock_gate u_limit_gate (
     .clk     (sys_clk),
-    .en      (limit_load),
+    .en      (limit_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (limit_clk)
   );
@@ -203,7 +203,7 @@ module pkt_write (
 
   clock_gate u_half_gate (
     .clk     (sys_clk),
-    .en      (half_load),
+    .en      (half_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (half_clk)
   );
@@ -253,7 +253,7 @@ module pkt_write (
 
   clock_gate u_free_gate (
     .clk     (sys_clk),
-    .en      (free_load),
+    .en      (free_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (free_clk)
   );
@@ -329,7 +329,7 @@ module pkt_write (
   // Commit a stored frame's end pointer and descriptor
   clock_gate u_store_gate (
     .clk     (sys_clk),
-    .en      (store),
+    .en      (store || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (store_clk)
   );
@@ -373,7 +373,7 @@ module pkt_write (
 
   clock_gate u_port_gate (
     .clk     (sys_clk),
-    .en      (port_load),
+    .en      (port_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );

@@ -814,7 +814,7 @@ module rapla_frm #(
   // The gate stands here, outside mbist_sys, for the reason given there.
   clock_gate u_sys_bist_engine_gate (
     .clk     (sys_clk_core),
-    .en      (sys_bist_engine_active),
+    .en      (sys_bist_engine_active || !sys_pad_rst_n),
     .scan_en (scan_en),
     .gclk    (sys_bist_engine_clk)
   );

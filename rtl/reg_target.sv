@@ -44,7 +44,7 @@ module reg_target (
 
   clock_gate u_clock_gate (
     .clk     (clk),
-    .en      (busy),
+    .en      (busy || !rst_n),
     .scan_en (scan_en),
     .gclk    (target_clk)
   );

@@ -69,7 +69,7 @@ module regs_line (
 
   clock_gate u_cfg_gate (
     .clk     (line_clk),
-    .en      (cfg_load),
+    .en      (cfg_load || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (cfg_clk)
   );
@@ -104,14 +104,14 @@ module regs_line (
 
   clock_gate u_alarm_clear_gate (
     .clk     (line_clk),
-    .en      (alarm_clear_load),
+    .en      (alarm_clear_load || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (alarm_clear_clk)
   );
 
   clock_gate u_counter_clear_gate (
     .clk     (line_clk),
-    .en      (counter_clear_load),
+    .en      (counter_clear_load || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (counter_clear_clk)
   );
@@ -225,7 +225,7 @@ module regs_line (
   // Return read data one cycle after the request
   clock_gate u_read_gate (
     .clk     (line_clk),
-    .en      (reg_req),
+    .en      (reg_req || !line_rst_n),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );

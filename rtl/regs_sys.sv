@@ -69,21 +69,21 @@ module regs_sys #(
 
   clock_gate u_cfg_gate (
     .clk     (sys_clk),
-    .en      (cfg_load),
+    .en      (cfg_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (cfg_clk)
   );
 
   clock_gate u_min_len_gate (
     .clk     (sys_clk),
-    .en      (min_len_load),
+    .en      (min_len_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (min_len_clk)
   );
 
   clock_gate u_max_len_gate (
     .clk     (sys_clk),
-    .en      (max_len_load),
+    .en      (max_len_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (max_len_clk)
   );
@@ -133,7 +133,7 @@ module regs_sys #(
 
   clock_gate u_clear_gate (
     .clk     (sys_clk),
-    .en      (clear_load),
+    .en      (clear_load || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (clear_clk)
   );
@@ -170,7 +170,7 @@ module regs_sys #(
 
   clock_gate u_read_gate (
     .clk     (sys_clk),
-    .en      (read_strobe),
+    .en      (read_strobe || !sys_rst_n),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );

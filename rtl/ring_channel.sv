@@ -51,7 +51,7 @@ module ring_channel (
 
   clock_gate u_clock_gate (
     .clk     (clk),
-    .en      (busy),
+    .en      (busy || !rst_n),
     .scan_en (scan_en),
     .gclk    (channel_clk)
   );

@@ -217,7 +217,7 @@ module ring_if (
 
   clock_gate u_request_gate (
     .clk     (ring_clk),
-    .en      (request_load),
+    .en      (request_load || !ring_rst_n),
     .scan_en (scan_en),
     .gclk    (request_clk)
   );
@@ -261,7 +261,7 @@ module ring_if (
 
   clock_gate u_decode_gate (
     .clk     (ring_clk),
-    .en      (decode_load),
+    .en      (decode_load || !ring_rst_n),
     .scan_en (scan_en),
     .gclk    (decode_clk)
   );
@@ -358,7 +358,7 @@ module ring_if (
 
   clock_gate u_data_gate (
     .clk     (ring_clk),
-    .en      (data_load),
+    .en      (data_load || !ring_rst_n),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
@@ -393,7 +393,7 @@ module ring_if (
 
   clock_gate u_scratch_gate (
     .clk     (ring_clk),
-    .en      (scratch_load),
+    .en      (scratch_load || !ring_rst_n),
     .scan_en (scan_en),
     .gclk    (scratch_clk)
   );
