@@ -45,7 +45,7 @@ $(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(SPARE_START_OK)
 	@mkdir -p $(SPARE_FINAL)
 	$(call ORFS_RUN,flow/scripts/spare_cells.tcl,spare_cells) FLOW_VARIANT=$(SPARE_VARIANT) \
 	  SPARE_START_DB=$(abspath $(SPARE_START))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
-	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120)
+	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120 SPARE_UNIT_REACH=40)
 
 spare_finish: $(SPARE_FINAL)/6_final.gds
 
@@ -71,6 +71,8 @@ spare_report: $(SPARE_FINAL)/6_final.gds
 	set -o pipefail; $(call SPARE_REPORT,) SPARE_LIST=$(abspath $(SPARE_LIST)) 2>&1 | tee $(SPARE_REPORTS)/spare_report.log
 
 # Expect the report to fail with the clusters of the packet buffer channel left out
+# In release 1.2 that also leaves registers beyond 300 um of a spare flop. Release 2.0's
+# clusters still cover them from beside the channel.
 spare_report_fails: $(SPARE_FINAL)/6_final.gds
 	@mkdir -p $(SPARE_REPORTS)
 	clusters="$$(grep ',packet buffer channel,' $(SPARE_LIST) | cut -d , -f 1 | sort -u | tr '\n' ' ')"; \
@@ -78,7 +80,7 @@ spare_report_fails: $(SPARE_FINAL)/6_final.gds
 	  ! $(call SPARE_REPORT,_fails) SPARE_LEAVE_OUT="$$clusters" > $(SPARE_REPORTS)/spare_report_fails.log 2>&1
 	grep "Spare report\|FAIL" $(SPARE_REPORTS)/spare_report_fails.log
 	grep -q "FAIL no cluster lies in the channel between the packet buffer pairs" $(SPARE_REPORTS)/spare_report_fails.log
-	grep -q "FAIL [0-9]* registers lie over 300.0 um from a spare flop" $(SPARE_REPORTS)/spare_report_fails.log
+	$(if $(filter 2.0,$(LAYOUT)),,grep -q "FAIL [0-9]* registers lie over 300.0 um from a spare flop" $(SPARE_REPORTS)/spare_report_fails.log)
 	@echo "spare report failed with the channel's clusters left out as it must"
 
 # Picture of the clusters over the placed cells

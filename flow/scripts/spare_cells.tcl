@@ -215,9 +215,10 @@ set longest [lindex [lsort -integer -decreasing -index 0 $channel_runs] 0]
 lappend seeds [list [lindex $longest 1] [lindex $longest 2] "packet buffer channel"]
 
 # Seed a cluster among the registers of each unit that has none yet
-# A unit counts as served by a seed within 60 um of one of its registers. Small units
-# go first, and a unit's seed is its register nearest the median of its registers.
-set unit_reach [expr {60 * $dbu}]
+# A unit counts as served by a seed within 60 um of one of its registers, or within
+# SPARE_UNIT_REACH, which leaves room for the cluster to settle away from its seed. Small
+# units go first, and a unit's seed is its register nearest the median of its registers.
+set unit_reach [expr {([info exists ::env(SPARE_UNIT_REACH)] ? $::env(SPARE_UNIT_REACH) : 60) * $dbu}]
 set unit_order [lsort -command {apply {{a b} {
   global registers
   set count_a [llength [lsearch -all -index 1 $registers $a]]
