@@ -413,6 +413,10 @@ module bist_tb;
     $display("bist: result %s", describe(status));
     $display("bist: packet bus checked for %0d cycles from the rise of bist_en, %0d closing words, %0d words after them",
              cycles_since_bist, closing_words, bus_words_in_bist);
+    // Report a wrong cycle count also with a wrong status, since a short run can leave both
+    if (status[0] === 1'b1 && (line_cycles != engine_cycles(LINE_WORDS, 0) || sys_cycles != engine_cycles(SYS_WORDS, 1))) begin
+      $display("bist: FAIL, an engine's cycle count differs from the March C- sequence");
+    end
     if (status[0] !== 1'b1) begin
       $error("bist: FAIL, not done %0.0f us after the start", TIME_LIMIT / 1000.0);
     end else if (status !== BIST_PASSED) begin
