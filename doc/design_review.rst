@@ -375,3 +375,81 @@ they are the six cases below. The plan was changed for each.
        of 10,250 line cycles. The specification derives them.
      - the derivation in the specification (section Timing of the wait),
        and ``test=bist_close``, which waits longer than the system run
+
+Release 2.0
+-----------
+
+The plan of release 2.0 was given, with the requirements, the locked limits
+and the project as landed in release 1.3, to one reviewer, who read it against
+the kit's Liberty files and the RTL. The plan was changed for each of the five
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The plan gave ``ring_out`` and ``tdo`` the weakest driver that meets
+       their 16 ns budgets. The 4 mA pad takes 8.6 ns into 10 pF with a
+       14.2 ns edge at the slow corner, so with 2.0 ns of ``ring_clk``
+       insertion the next framer's ``ring_in`` sees the edge end about
+       18.5 ns after the clock, past its 16 ns, and four times the 3.5 ns for
+       which the kit's input pad is characterized. Sign-off drives
+       ``ring_in`` from a buffer and cannot see it. The saving is at most
+       0.3 mW.
+     - high
+     - ``ring_out`` and ``tdo`` keep the pads of release 1.3. Only the
+       packet bus takes the 16 mA driver.
+     - the pad table of the specification (section Pad drivers), the pinout
+       of release 2.0, and sign-off's port budgets in every mode, run r25
+   * - P2
+     - A fourth lever, a macro port enabled only when it reads or writes,
+       has nothing to act on. ``a_men`` and ``b_men`` already follow the
+       write and read enables in every macro, and the kit's models charge
+       nothing for an enabled idle cycle.
+     - medium
+     - Lever dropped. The specification says why the macros offer nothing.
+     - the macros' row of the power breakdown, 4.04 mW in release 1.3
+       (run r23) and in release 2.0 (run r25)
+   * - P3
+     - Every clock gate was copied down to eight registers, so no tree
+       buffer of its own stood behind a gate, and the leaves already sat at
+       the library's fan-out of eight. Savings behind gates and from wider
+       leaves were zero as written.
+     - medium
+     - A gate may keep more than eight registers on leaves of its own. The
+       layout keeps 16 a gate. With 64 the gated branches took the system
+       clock's insertion to 3.67 ns after routing, over the 3.5 ns limit.
+       The tree's power came down instead from the leaves' slew aim (section
+       Power under traffic). Leaves keep eight sinks at most.
+     - the clock tree check, sign-off's clocks and electrical checks and the
+       hold of shift at the fast corner, runs r24 and r25
+   * - P4
+     - The plan took the pads' rising edges alone (9.6 against 6.0 pJ). The
+       falling edge costs 39.6 pJ on the 30 mA pad and 8.8 pJ on the 16 mA
+       pad into 10 pF, so the driver change alone saves about 25 mW under
+       traffic, and the first goal of 93.0 mW on ``power_mw`` would have
+       passed with the core untouched.
+     - high
+     - The plan states both edges. ``power_mw`` is set so that it needs both
+       the driver change and the core goal: at most 118.0 mW, with the core
+       at most 27.0 mW, against 144.9 and 30.3 mW.
+     - sign-off's goals check on release 1.3's layout, where both goals
+       fail (run r23), and on release 2.0's (run r25)
+   * - P5
+     - The power was averaged over the whole workload, whose first 424 us
+       carry no payload through the POS engine. Registers gated in release
+       2.0 stop there at no cost, so the core goal could pass while the core
+       under traffic stays above it. A configuration could also set its own
+       window.
+     - high
+     - The locked limits fix the window to frames 4 to 11 (500 to
+       1,375 us), with the workload, mode and corner, and an included value
+       cannot be overridden. The baseline is measured in the same window.
+     - sign-off's power check on release 1.3's layout in the window
+       (144.9 mW, core 30.3 mW, run r23) and on release 2.0's (run r25)

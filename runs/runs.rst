@@ -228,3 +228,12 @@ of both corners.
      - not run
      - not run
      - same layout as r22
+   * - `r24 <r24_power_levers.rst>`_
+     - 0dd9940 (L1), 94ec7db (L2, L3)
+     - release 2.0's levers laid out and measured one at a time under the 2.0 limits: 16 mA packet bus pads 119.6 mW (core 30.0), with clock gating 116.0 (26.4), with the clock tree settings 114.0 (24.4)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 33,116, 32,640 and 31,962 cells
