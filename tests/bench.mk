@@ -17,7 +17,7 @@ bench_sim:
 # run, to fail the runs that check them. Each older release is release 1.3's RTL with the
 # change of the next release taken back out, and run_bench.py leaves out the testbench
 # part of that change.
-bench_fails: $(RELEASE_1_3_DIR)/rtl.ok
+bench_fails: release_1_3_rtl
 	@mkdir -p $(BENCH_WORK)
 	$(SIM_ENV) python3 scripts/run_bench.py --work $(BENCH_WORK)/bank_write --fault tests/cases/bench_bank_write.patch \
 	  --run test=giant > $(BENCH_WORK)/bank_write.log 2>&1; test $$? -eq 1
