@@ -1197,12 +1197,14 @@ Every gate follows these rules:
 - The registers behind a gate load their data without a hold multiplexer. An
   enable may include cycles in which a load changes nothing, such as the drain
   of a March engine, in which its port flops load the values that they hold.
-- The enable is a few gate levels from flops. The gate's clock pin sits
-  upstream of the leaf buffers that it may drive, so the enable has less time
-  than the data of a flop.
-- A gate sits in the module of its registers, with two exceptions. The March
-  engine ``mbist_march`` gives its ``active`` flag to its parent, which gates
-  its clock: ``mbist_line`` itself, and for ``mbist_sys`` the top level
+- The enable comes from flops through little logic, because the gate's clock
+  pin sits upstream of the leaf buffers that it may drive, so the enable has
+  less time than the data of a flop. The deepest are the packet writer's
+  ``store`` and write port enables, which follow the outcome of a frame, about
+  as deep as the enables of the B2 sums of release 1.0.
+- A gate sits in the module of its registers, except for the March engine
+  ``mbist_march``. It gives its ``active`` flag to its parent, which gates its
+  clock: ``mbist_line`` itself, and for ``mbist_sys`` the top level
   (``u_sys_bist_engine_gate``). The equivalence proofs of surviving mutants in
   ``tests/mutants`` elaborate ``mbist_sys`` and ``mbist_march`` alone, without
   the gate cell.
