@@ -10,6 +10,11 @@ export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/power_channel_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/scripts/power_channel_release.tcl
 export CHANNEL_DENSITY = 60
 
+# Scan
+# No synchronizer first stage feeds a lockup latch, which sign-off's crossing check
+# counts as a second load of the stage.
+export SCAN_GUARD_LOCKUPS = 1
+
 # Clock trees
 # A clock gate keeps up to 16 registers on leaves of its own behind it, which stop with
 # the registers. With 64, the gated branches took the system clock's insertion to 3.67 ns

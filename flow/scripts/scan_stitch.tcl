@@ -107,6 +107,36 @@ foreach ordered $chains {
 }
 set chains $fixed
 
+# Keep synchronizer first stages from feeding a lockup latch
+# A lockup's data input counts as a second load of the stage in sign-off's crossing check,
+# where a scan input does not. With SCAN_GUARD_LOCKUPS set, such a stage trades places
+# with the flop before it on the same clock.
+proc is_first_stage {flop} {
+  if {[regexp {(^|[./])(pad_)?stage\\?\[0\\?\][^./]*$} [[lindex $flop 0] getName]]} {
+    return 1
+  }
+  return [is_crossing_stage $flop]
+}
+if {[info exists ::env(SCAN_GUARD_LOCKUPS)] && $::env(SCAN_GUARD_LOCKUPS)} {
+  set guarded {}
+  set moved 0
+  foreach ordered $chains {
+    for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+      set flop [lindex $ordered $index]
+      set next [lindex $ordered [expr {$index + 1}]]
+      set before [lindex $ordered [expr {$index - 1}]]
+      if {[lindex $flop 3] != [lindex $next 3] && ![lindex $flop 4] && [is_first_stage $flop]
+          && [lindex $before 3] == [lindex $flop 3] && ![is_first_stage $before]} {
+        set ordered [lreplace $ordered [expr {$index - 1}] $index $flop $before]
+        incr moved
+      }
+    }
+    lappend guarded $ordered
+  }
+  set chains $guarded
+  puts "Scan stitch: $moved synchronizer first stages moved away from a lockup latch."
+}
+
 # Find the scan pads and stubs
 proc pad_output_net {block wrapper} {
   foreach inst [$block getInsts] {
