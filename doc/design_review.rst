@@ -406,7 +406,7 @@ cases below.
      - ``ring_out`` and ``tdo`` keep the pads of release 1.3. Only the
        packet bus takes the 16 mA driver.
      - the pad table of the specification (section Pad drivers), the pinout
-       of release 2.0, and sign-off's port budgets in every mode, run r25
+       of release 2.0, and sign-off's port budgets in every mode, run r26
    * - P2
      - A fourth lever, a macro port enabled only when it reads or writes,
        has nothing to act on. ``a_men`` and ``b_men`` already follow the
@@ -415,7 +415,7 @@ cases below.
      - medium
      - Lever dropped. The specification says why the macros offer nothing.
      - the macros' row of the power breakdown, 4.04 mW in release 1.3
-       (run r23) and in release 2.0 (run r25)
+       (run r23) and in release 2.0 (run r26)
    * - P3
      - Every clock gate was copied down to eight registers, so no tree
        buffer of its own stood behind a gate, and the leaves already sat at
@@ -428,7 +428,7 @@ cases below.
        The tree's power came down instead from the leaves' slew aim (section
        Power under traffic). Leaves keep eight sinks at most.
      - the clock tree check, sign-off's clocks and electrical checks and the
-       hold of shift at the fast corner, runs r24 and r25
+       hold of shift at the fast corner, runs r24 and r26
    * - P4
      - The plan took the pads' rising edges alone (9.6 against 6.0 pJ). The
        falling edge costs 39.6 pJ on the 30 mA pad and 8.8 pJ on the 16 mA
@@ -440,7 +440,7 @@ cases below.
        the driver change and the core goal: at most 118.0 mW, with the core
        at most 27.0 mW, against 144.9 and 30.3 mW.
      - sign-off's goals check on release 1.3's layout, where both goals
-       fail (run r23), and on release 2.0's (run r25)
+       fail (run r23), and on release 2.0's (run r26)
    * - P5
      - The power was averaged over the whole workload, whose first 424 us
        carry no payload through the POS engine. Registers gated in release
@@ -452,4 +452,4 @@ cases below.
        1,375 us), with the workload, mode and corner, and an included value
        cannot be overridden. The baseline is measured in the same window.
      - sign-off's power check on release 1.3's layout in the window
-       (144.9 mW, core 30.3 mW, run r23) and on release 2.0's (run r25)
+       (144.9 mW, core 30.3 mW, run r23) and on release 2.0's (run r26)

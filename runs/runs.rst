@@ -237,3 +237,12 @@ of both corners.
      - none
      - not run
      - 33,116, 32,640 and 31,962 cells
+   * - `r25 <r25_record_crossing.rst>`_
+     - 94ec7db
+     - release 2.0's first record run from a clean clone: 30 checks passed, the crossing check failed on a reset synchronizer's first stage that fed a lockup latch in the scan chain
+     - +0.686 (all modes and corners)
+     - 0
+     - +0.105 (fast)
+     - none
+     - 0
+     - not kept, the layout changed
