@@ -246,3 +246,12 @@ of both corners.
      - none
      - 0
      - not kept, the layout changed
+   * - `r26 <r26_record_2_0.rst>`_
+     - 029e7c1
+     - release 2.0's record run from a clean clone: make signoff with --record, SIGNOFF PASS with the kit's extra rules, 114.3 mW under traffic and 24.7 mW in the core; releases 1.0 to 1.3 rebuilt to their checksums on the way
+     - +0.640 (all modes and corners)
+     - 0
+     - +0.110 (fast)
+     - none
+     - 0
+     - 32,402 cells (36 spare clusters), 45.5%

@@ -41,3 +41,18 @@ rapla_frm_1_3,setup_slack_ns,0.667525
 rapla_frm_1_3,synth_cells,24536
 rapla_frm_1_3,timed_endpoints,88802
 rapla_frm_1_3,wire_length_um,2.53906e+06
+rapla_frm_2_0,bench_payload_mbps,2396.16
+rapla_frm_2_0,cell_area_um2,616504
+rapla_frm_2_0,core_area_um2,3.22414e+06
+rapla_frm_2_0,core_power_mw,24.6793
+rapla_frm_2_0,die_area_um2,6.5536e+06
+rapla_frm_2_0,excepted_endpoints,25098
+rapla_frm_2_0,exceptions,27
+rapla_frm_2_0,hold_slack_ns,0.109656
+rapla_frm_2_0,max_delays_ns,62.6
+rapla_frm_2_0,period_ns,10
+rapla_frm_2_0,power_mw,114.312
+rapla_frm_2_0,setup_slack_ns,0.639706
+rapla_frm_2_0,synth_cells,23643
+rapla_frm_2_0,timed_endpoints,88516
+rapla_frm_2_0,wire_length_um,2.57198e+06
