@@ -153,6 +153,76 @@ the following.
   forwarded with a bad FCS or cut by a system soft reset or by the start of
   BIST, and a cut packet ends with an extra word of zeros.
 
+Packet bus drivers and power
+----------------------------
+
+From release 2.0 the packet bus, ``pkt_clk`` included, is driven by the
+kit's 16 mA output pad. ``ring_out`` keeps the 30 mA pad and ``tdo`` its
+16 mA tri-state pad. Into 10 pF the 16 mA pad is about as fast as the 30 mA
+pad of release 1.3 but has a slower edge. Allow for these at the receiver's
+input (0.25 ns at the pad's core side, from the kit's tables):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Corner
+     - Release
+     - Delay into 10 pF, rise / fall (ns)
+     - Edge 10% to 90%, rise / fall (ns)
+   * - slow
+     - 1.3
+     - 4.17 / 3.91
+     - 2.44 / 2.54
+   * - slow
+     - 2.0
+     - 4.33 / 4.05
+     - 3.75 / 3.55
+   * - typical
+     - 1.3
+     - 2.60 / 2.21
+     - 1.62 / 1.67
+   * - typical
+     - 2.0
+     - 2.67 / 2.28
+     - 2.45 / 2.26
+   * - fast
+     - 1.3
+     - 1.89 / 1.47
+     - 1.18 / 1.22
+   * - fast
+     - 2.0
+     - 1.90 / 1.51
+     - 1.73 / 1.61
+
+``pkt_clk`` leaves through the same kind of pad as its data, so their delays
+change together. The pin timing of *Rapla-FRM interface* holds for both
+releases.
+
+Budget the supply for the chip's power under steady traffic. In the workload
+of the testbench, back-to-back minimum packets at the full line rate, the
+chip draws the following at 1.2 V and 25 C (runs r23 and r26):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - under traffic, frames 4 to 11
+     - 144.9 mW
+     - 114.3 mW
+   * - of which the pads
+     - 114.6 mW
+     - 89.6 mW
+   * - whole run of 1.54 ms, with the frames before the framer is in frame
+     - 104.4 mW
+     - 81.7 mW
+
+Most of the pads' share is the board's 10 pF on each packet bus pin, which
+the chip cannot lower.
+
 Register ring
 -------------
 

@@ -665,6 +665,92 @@ Data flow from the southwest to the northeast.
        ``pkt_mod[1:0]``, ``pkt_err``, ``pkt_clk``, ``sys_clk``, one core and
        one I/O supply pair
 
+Pad drivers
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - Pads
+     - Cell
+     - Count
+   * - ``line_clk``, ``line_data[31:0]``, ``sys_clk``, ``ring_clk``,
+       ``ring_in``, ``rst_n``, ``tck``, ``tms``, ``tdi``
+     - ``sg13g2_IOPadIn``
+     - 40
+   * - ``pkt_data[31:0]``, ``pkt_val``, ``pkt_sop``, ``pkt_eop``,
+       ``pkt_mod[1:0]``, ``pkt_err``, ``pkt_clk``
+     - ``sg13g2_IOPadOut16mA`` (``sg13g2_IOPadOut30mA`` up to release 1.3)
+     - 39
+   * - ``ring_out``
+     - ``sg13g2_IOPadOut30mA``
+     - 1
+   * - ``tdo``
+     - ``sg13g2_IOPadTriOut16mA``
+     - 1
+   * - core supply, I/O supply
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
+       ``sg13g2_IOPadIOVss``
+     - 4, 4, 3, 3
+
+The packet bus switches the board's 10 pF on every edge, and its pads spend
+energy of their own on each edge as well. Into 10 pF at the typical corner the
+30 mA pad spends 9.7 pJ on a rising and 39.6 pJ on a falling edge, and the
+16 mA pad 6.0 and 8.8 pJ. Release 2.0 therefore drives the whole bus, the
+forwarded ``pkt_clk`` included, with the 16 mA pad, so that the clock keeps
+the delay of its data. The 16 mA pad is nearly as fast into 10 pF but has a
+slower edge, which also lowers the current that the outputs draw together
+from the I/O supply on a ``pkt_clk`` edge. ``ring_out`` and ``tdo`` keep
+their pads, because each drives another device's input, the next framer's
+``ring_in`` or a TDI, that must see a complete edge within 16 ns.
+
+The pad tables give, with 0.25 ns at ``c2p`` (``make pad_edges``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Corner
+     - Pad
+     - Delay rise / fall (ns)
+     - Edge rise / fall (ns)
+     - Energy rise / fall (pJ)
+   * - slow
+     - 30 mA
+     - 4.17 / 3.91
+     - 2.44 / 2.54
+     - 7.6 / 29.5
+   * - slow
+     - 16 mA
+     - 4.33 / 4.05
+     - 3.75 / 3.55
+     - 4.8 / 6.8
+   * - typical
+     - 30 mA
+     - 2.60 / 2.21
+     - 1.62 / 1.67
+     - 9.7 / 39.6
+   * - typical
+     - 16 mA
+     - 2.67 / 2.28
+     - 2.45 / 2.26
+     - 6.0 / 8.8
+   * - fast
+     - 30 mA
+     - 1.89 / 1.47
+     - 1.18 / 1.22
+     - 12.1 / 52.7
+   * - fast
+     - 16 mA
+     - 1.90 / 1.51
+     - 1.73 / 1.61
+     - 7.4 / 11.5
+
+Edges are from 10% to 90%. The packet bus budgets (section Packet bus) are
+timed with the 16 mA pads by sign-off in every mode, setup at the slow corner
+and hold at the fast one.
+
 Placement
 ~~~~~~~~~
 
@@ -838,6 +924,107 @@ at the workload's own power is
 
 The chip is a single level, and the whole limit belongs to it. The power is
 taken from the activity of the workload run of the testbench.
+
+Power under traffic
+~~~~~~~~~~~~~~~~~~~
+
+A line card budgets for the power under steady traffic. The workload run of
+the testbench (test=workload) sends packets from the start, but the POS engine
+sees payload only once the framer is in frame with a normal pointer, about
+424 us after the start, and the line is drained after frame 11. The power is
+therefore judged in frames 4 to 11, 500 to 1,375 us after the start, in the
+functional mode at the typical corner, on the final netlist with extracted
+parasitics. Release 2.0 must meet two goals there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Goal
+     - Release 1.3 (run r23)
+     - Release 2.0 (run r26)
+   * - ``power_mw``, the whole chip
+     - at most 118.0 mW
+     - 144.9 mW
+     - 114.3 mW
+   * - ``core_power_mw``, ``power_mw`` less the pads
+     - at most 27.0 mW
+     - 30.3 mW
+     - 24.7 mW
+
+The board's load on the packet bus takes 78.7 mW of switching power under
+traffic, which no change inside the chip lowers. The rest comes from four
+levers, each judged on a routed layout (run r24) and derived as follows:
+
+#. Packet bus drivers. The 39 pads of the packet bus switch on most
+   ``pkt_clk`` edges. The 16 mA pad spends 6.0 and 8.8 pJ of its own on a
+   rising and a falling edge into 10 pF, against 9.7 and 39.6 pJ for the
+   30 mA pad (section Pad drivers), which saves 25.0 mW and leaves the core
+   as it was. ``ring_out`` and ``tdo`` keep their pads.
+#. Clock gating of the registers that hold under traffic (section Clock
+   gating). A free-running flop draws 3.4 to 6.2 uW of clock power and one
+   behind a closed gate about 0.5 uW, so each gated register saves about
+   4 uW. 3,426 registers of 5,669 sit behind gates, against 2,368, which
+   saves 3.6 mW in the core.
+#. Clock tree. The leaves are aimed at 150 ps of slew at the slow corner
+   rather than the library's 84 ps, so that smaller buffers drive the eight
+   sinks of a leaf, and a gate keeps up to 16 registers on leaves of its own.
+   The tree's buffers and gates then draw 1.8 mW less. The slew at the
+   registers stays under 100 ps at the typical corner, where the limit is
+   150 ps, and insertion and skew stay within their limits.
+#. Sizing. Cells on paths with over 0.5 ns of setup slack are sized down
+   after the clock trees, which keeps the worst setup slack above 0.3 ns.
+   It gained nothing that a layout of the same netlist does not move by
+   itself: the record run's core is 0.29 mW above that of the layout without
+   it (run r24, L3), since synthesis and repair already pick small cells.
+
+The macros offer nothing: every port is enabled only in a cycle that reads or
+writes it, and the kit's models charge nothing for an enabled idle cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part (mW)
+     - Release 1.3 (run r23)
+     - Release 2.0 (run r26)
+     - Change
+   * - packet bus pads
+     - 114.33
+     - 89.37
+     - -24.97
+   * - other pads
+     - 0.27
+     - 0.27
+     - -0.00
+   * - flops and latches
+     - 14.97
+     - 11.84
+     - -3.13
+   * - clock tree buffers
+     - 7.12
+     - 4.75
+     - -2.38
+   * - clock gates
+     - 0.51
+     - 0.39
+     - -0.12
+   * - logic and other buffers
+     - 3.61
+     - 3.66
+     - +0.04
+   * - macros
+     - 4.04
+     - 4.04
+     - -0.00
+   * - all
+     - 144.86
+     - 114.31
+     - -30.55
+
+Over the whole workload run, which releases 1.0 to 1.3 quoted, release 1.3
+draws 104.4 mW and release 2.0 81.7 mW (``signoff/rapla_frm_2_0_run.toml``).
 
 Resets
 ------
@@ -1594,6 +1781,46 @@ and the engine's registers:
 Metal1 keeps its shapes, but sign-off's frozen check counts the new Via1 cuts
 on the spares' pins as Metal1 changes, so its ``layers`` entry keeps only the
 top metals and their vias.
+
+Layout of release 2.0
+---------------------
+
+Release 2.0 is a new mask set, laid out again from its RTL by the flow of
+release 1.0 with the settings of ``flow/config_2_0.mk``. It keeps the
+floorplan, the pad ring with its pad order, the power grid and the outline,
+and takes the 16 mA pads of the packet bus (section Pad drivers). Its spare
+clusters follow the rules of release 1.2 (section Spare cells) and are added
+to the routed database by the same stage. Sign-off's frozen check starts from
+release 1.3's final DEF, rebuilt and held to the checksums of run r22, and
+keeps the ports, the pin shapes, the pin order and the outline.
+
+The settings that differ from release 1.0 are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Why
+   * - Cell density at most 60% in the strip between the packet buffer pairs,
+       during global placement only
+     - The strip fills up with the macros' capture registers, and the spare
+       stage needs runs of free sites there after routing.
+   * - Up to 16 registers a clock gate, on leaves of its own
+     - The leaves behind a gate stop with its registers (review P3). With 64
+       the gated branches took the system clock's insertion to 3.67 ns after
+       routing, over its limit of 3.5 ns.
+   * - Clock leaves aimed at 150 ps of slew at the slow corner, against the
+       library's 84 ps
+     - Smaller buffers drive each leaf's eight sinks. The slew stays near
+       90 ps at the typical corner, where sign-off allows 150 ps.
+   * - Power recovery after the clock trees, above 0.5 ns of setup slack
+     - Cells on paths with slack are sized down, and the margin keeps the
+       worst setup slack above 0.3 ns after routing in every mode.
+   * - Spare clusters seated within 40 um of a unit's registers, and fill
+       cleared up to 120 um high around a seed
+     - A cluster settles up to about 45 um from its seed on the routed
+       layout, and a seed may lie in a narrow band between halos.
 
 Verification
 ------------

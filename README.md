@@ -9,12 +9,45 @@ configures it and reads its statistics. Full scan, BIST on all seven SRAMs and
 an IEEE 1149.1 TAP make it testable. The design is laid out flat as one level,
 `rapla_frm`, in a ring of 95 pads.
 
-![Layout of run r17, cells shaded by unit](doc/layout.png)
+![Layout of run r26, release 2.0, cells shaded by unit](doc/layout.png)
 
 The picture shows the signed-off layout with fill and routing hidden and the
 cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
+
+**Release 2.0** is the commit that run r27 signs off, a new mask set that draws less power
+under traffic with the function, pinout and outline of release 1.3. The 39
+pads of the packet bus take the kit's 16 mA driver, 3,426 of the 5,669
+registers now sit behind clock gates (2,368 in release 1.3), and the clock
+tree aims its leaves at a slower edge (the specification's sections Pad
+drivers, Clock gating, Power under traffic and Layout of release 2.0). It is
+laid out again from its RTL with release 1.0's floorplan, pad ring and power
+grid, and its spare clusters follow release 1.2's rules. In frames 4 to 11 of
+the workload, where the packet engine runs at the full line rate, sign-off's
+power check gives:
+
+| Figure (typical corner, frames 4 to 11) | Goal | Release 1.3 (run r23) | Release 2.0 (run r26) |
+|---|---|---|---|
+| `power_mw` | at most 118.0 | 144.9 | 114.3 |
+| `core_power_mw`, without the pads | at most 27.0 | 30.3 | 24.7 |
+| packet bus pads | | 114.3 | 89.4 |
+| flops and latches | | 15.0 | 11.8 |
+| clock tree buffers and gates | | 7.6 | 5.1 |
+| logic, macros and other pads | | 7.9 | 8.0 |
+| whole run of 1.54 ms | | 104.4 (run r20) | 81.7 |
+
+From a clean clone of that commit, with an empty build folder and 6 threads,
+`make signoff LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for
+`rapla_frm_2_0` under the release bars, both power goals met (run r27). From
+the same checkout and build, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`
+gave SIGNOFF PASS for `rapla_frm_1_3`, `rapla_frm_1_2` and `rapla_frm` under
+the release bars (run r27). The record comes from run r26 (`make signoff
+SIGNOFF_FLAGS=--record` at 029e7c1), also SIGNOFF PASS and with the kit's
+extra rules in. The commits between 029e7c1 and that commit record the runs and
+change documents; the layout they build is the same. The scan shift through all 16 chains, BIST with `line_clk` stopped, TAP,
+four-state and clock tree checks passed on the final netlist and database,
+each with its failing case.
 
 **Release 1.3** is commit 1aaf81c, the first logic fix made in the metal
 layers alone. A BIST
@@ -116,28 +149,29 @@ and holds it to r11's final DEF and netlist.
 
 ## Targets and results
 
-All figures are from run r20 (`runs/r20_metal_eco.rst`), the layout of
-release 1.3. Slack is the worst over the five modes (func, shift, capture,
-bist, jtag) at the slow, typical and fast corners, with extracted parasitics,
-5% derates and the specified uncertainty. Setup equals that of releases 1.1
-and 1.2 to the picosecond; hold lost 12 ps to release 1.3's new register.
+All figures are from run r26 (`runs/r26_record_2_0.rst`), the layout of
+release 2.0, unless the row says otherwise. Slack is the worst over the five
+modes (func, shift, capture, bist, jtag) at the slow, typical and fast
+corners, with extracted parasitics, 5% derates and the specified uncertainty.
+Release 1.3's figures are in run r20.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.668 ns worst (packet buffer read, slow corner) |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.086 ns worst (fast corner, into release 1.3's register) |
-| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode; packet bus output setup +1.699 ns, hold +0.322 ns |
+| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.640 ns worst (slow corner), against +0.668 ns in release 1.3 |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.110 ns worst (fast corner) |
+| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode with the 16 mA pads; packet bus output setup +1.651 (func), +1.160 (capture, a chain end) ns, hold +0.343 ns |
 | Modes | func, shift, capture, bist, jtag | all timed and met |
-| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.991 / 0.272 ns, sys_clk 2.800 / 0.285 ns, ring_clk 1.986 / 0.095 ns, tck 2.038 / 0.124 ns (slow corner, from the pad) |
-| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 8 lockup latches; shift simulated through every chain on the final netlist |
-| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), with the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
-| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.9% used |
-| Cells | about 31,000 (limit 62,000) | 24,536 synthesized, 33,692 placed (6 added by the ECO of 1.1, 595 spares in 1.2, 5 of them put to use in 1.3) |
+| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.941 / 0.298 ns, sys_clk 2.563 / 0.194 ns, ring_clk 2.504 / 0.229 ns, tck 2.396 / 0.256 ns (slow corner, from the pad); clock slew 92.8 ps at the typical corner (limit 150) |
+| Power under traffic | at most 118.0 mW, core at most 27.0 mW (frames 4 to 11, typical corner) | 114.3 mW, core 24.7 mW |
+| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 6 lockup latches, the BIST wait register among them; shift simulated through every chain on the final netlist |
+| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), also with `line_clk` stopped, the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
+| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.5% used |
+| Cells | about 31,000 (limit 62,000) | 23,643 synthesized, 32,402 placed with 36 spare clusters |
 | Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
-| Static IR drop | 1.6% at the workload's power | 0.146% (VSS), 1.76 mV, at 104.4 mW |
+| Static IR drop | 1.6% at the workload's power | 0.138% (VSS), 1.65 mV, at 114.3 mW |
 | Routing, LVS | clean | clean |
-| Antennas | clean | sign-off's check clean, without the inputs of the pad cells whose LEF gives no gate area; the kit's antenna deck in its stricter reading clean on the GDS of r11, r13 (run r14), r17 and r20, with those inputs |
-| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 1.1's GDS (r16), 1.2's (r17) and 1.3's (r20) |
+| Antennas | clean | sign-off's check clean; the kit's antenna deck in its stricter reading found no marker on the GDS of r26 (and of r11, r13, r17 and r20 before it) |
+| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 2.0's GDS (r26), and on 1.1's (r16), 1.2's (r17) and 1.3's (r20) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
@@ -148,8 +182,10 @@ not apply to it.
 | View | Built by | Where |
 |---|---|---|
 | GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make handoff` (read back by `make handoff_check`) | `build/handoff/` |
-| Pinout | `make pinout LAYOUT_RUN=...` | `doc/pinout.rst`, `doc/pinout.csv` |
-| Scan chain description | `make scan_description LAYOUT_RUN=...` | `doc/scan_chains.txt` |
+| Pinout of release 2.0 | `make tester_views LAYOUT_RUN=...` | `doc/pinout_2_0.rst`, `doc/pinout_2_0.csv` |
+| Scan chain description of release 2.0 | `make tester_views LAYOUT_RUN=...` | `doc/scan_chains_2_0.txt` |
+| Spare cell list of release 2.0 | `make spare_report LAYOUT_RUN=...` | `doc/spare_cells_2_0.csv` |
+| Pinout and chain description of releases 1.1 to 1.3 | `make tester_views RELEASE=1.3 LAYOUT_RUN=r20` | `doc/pinout.rst`, `doc/pinout.csv`, `doc/scan_chains.txt` |
 | Spare cell list of release 1.2, the start of a metal-only ECO | `make spare_report SPARE_LIST=doc/spare_cells.csv` | `doc/spare_cells.csv` |
 | Spare cell list of release 1.3, with the used spares and their nets | `make metal_spares LAYOUT_RUN=... METAL_SPARE_LIST=doc/spare_cells_1_3.csv` | `doc/spare_cells_1_3.csv` |
 | Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
@@ -157,7 +193,9 @@ not apply to it.
 `doc/integration.rst` says what each view is for and what it leaves out.
 Run r08 records the views of release 1.0 and their read-back, r12 the timing
 models as they are now written, r13 the views of release 1.1, r17 those of
-release 1.2 and r20 those of release 1.3, each read back.
+release 1.2, r20 those of release 1.3 and r26 those of release 2.0, each read
+back. Release 2.0's abstract LEF is byte for byte that of releases 1.0 to
+1.3.
 Sign-off holds the committed pinout, chain description and spare list equal to
 those that `make signoff` writes from the final database.
 
@@ -184,22 +222,26 @@ command, which is the project's sign-off. `build/` holds every result and can
 be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
 set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 (3 unless you set it). CI runs `.ci/run`, which installs what is missing and
-calls `make ci`; on a clean clone of 616573f, with an empty HOME and nothing
-else running on the machine, it passed in 13 min 53 s (run r21). It runs no
-layout stage beyond global placement.
+calls `make ci`, which run r27 times on a clean clone with an empty HOME and
+nothing else running on the machine. It takes release
+2.0 to global placement and runs no later layout stage.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, synthesis, the flow through global placement, the equivalence of both netlists with the RTL, the equivalence of the synthesis of release 1.2's RTL and of the current RTL, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, the scan shift, TAP and four-state simulations of the placed netlist, which is release 1.0's, and the BIST simulation of the current RTL's synthesized netlist |
-| `make synth` | synthesis of the full chip |
-| `make place` | the layout through placement |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, release 2.0's synthesis and layout through global placement, the equivalence of both netlists with the RTL, the equivalence of the synthesis of the RTL of releases 1.2 and 1.3, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of release 2.0's placed netlist |
+| `make synth` | synthesis of release 2.0, or of release 1.0's RTL with `RELEASE=1.3`, `1.2` or `1.1` |
+| `make place` | the layout through placement, of release 2.0 or, with `RELEASE=1.x`, of release 1.0 |
 | `make timing` | placed timing reports |
 | `make picture` | placement pictures |
 | `make check_floorplan` | the floorplan, pad, macro, layer and scan chain targets |
 | `make equivalence` | the synthesized and placed netlists against the RTL |
-| `make cts grt route finish` | release 1.0's layout: clock trees, routing, the timing ECO and the final stage |
+| `make cts grt route finish` | clock trees, routing, the timing ECO and the final stage, of release 2.0 or, with `RELEASE=1.x`, of release 1.0 |
+| `make spare_finish gds` | release 2.0's spare clusters on its routed database, the final stage, and the GDS with seal ring and fill |
+| `make power_breakdown POWER_DIR=...` | sign-off's power by kind, by unit with the gated and free-running flops, and by clock domain, with its failing cases (`make power_breakdown_fails`) |
+| `make pad_edges pad_edges_fails` | the delay, edge and energy of the 30 mA and 16 mA output pads into 10 pF at each corner, and a load beyond the tables and a missing cell on which it must fail |
 | `make base_check base_check_fails` | release 1.0's final DEF and netlist against their checksums, and a moved cell on which the check must stop |
-| `make release_1_2_rtl` | the copy of `rtl/` and `tb/` with release 1.3's change taken out, held to release 1.2's checksums, with its own `design.json` |
+| `make release_1_3_rtl` | the copy of `rtl/` and `tb/` with release 2.0's change taken out, held to release 1.3's checksums, with its own `design.json` |
+| `make release_1_2_rtl` | the copy of `rtl/` and `tb/` with the changes of releases 2.0 and 1.3 taken out, held to release 1.2's checksums, with its own `design.json` |
 | `make eco_synth equivalence_eco` | synthesis of release 1.2's RTL, proved equal to it |
 | `make eco_patch eco_finish gds` | the logic patch of release 1.1, its ECO on 1.0's database, the final stage, and the GDS with seal ring and fill |
 | `make eco_picture eco_wires` | the picture of the ECO's cells in place, and the nets and layers whose wires it changed |
@@ -208,14 +250,15 @@ layout stage beyond global placement.
 | `make spare_report spare_report_fails LAYOUT_RUN=rNN` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
 | `make spare_picture spare_wires` | the picture of the clusters over the placed cells, and the nets and layers whose wires the stage changed, clock nets apart |
 | `make release_1_2_check release_1_2_check_fails` | release 1.2's final DEF and netlist against their checksums, and a moved spare on which the check must stop |
-| `make metal_synth equivalence_metal_synth` | synthesis of the current RTL, proved equal to it |
+| `make metal_synth equivalence_metal_synth` | synthesis of release 1.3's RTL, proved equal to it |
 | `make metal_netlist metal_sim metal_proof` | the spares of release 1.2's database wired for release 1.3, the BIST simulation of that netlist with `line_clk` stopped, and its proof: the synthesis of the current RTL against the RTL, then the wired netlist against that synthesis |
 | `make metal_proof_fails` | the proof on a copy of the wired netlist whose HOLD exit is tied low, which must fail |
 | `make metal_eco metal_finish gds` | the route of the changed nets, the final stage, and the GDS with seal ring and fill |
 | `make metal_spares metal_picture metal_wires metal_masks LAYOUT_RUN=rNN` | the spare list with the used cells, their picture, the nets and layers whose wires changed, and every GDS layer compared with release 1.2's |
 | `make equivalence_metal` | the equivalence tool on the wired netlist against the RTL directly, which gives no answer (open items) |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 1.3, the databases of 1.0, 1.1 and 1.2 on the way, the tester views, the whole sign-off run, the pad order check, the netlist simulations and the clock tree check |
-| `make signoff RELEASE=1.2 LAYOUT_RUN=rNN` | the same for release 1.2 or 1.1 (`RELEASE=1.1`), each with its own sign-off configuration |
+| `make release_1_3_check release_1_3_check_fails RELEASE=1.3` | release 1.3's final DEF and netlist against the checksums of run r22, and a moved spare pin on which the check must stop |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 2.0 and its spare checks, the databases of 1.0 to 1.3 on the way (release 1.3's held to its checksums for the frozen check), the tester views, the whole sign-off run, the pad order check, the netlist simulations, the clock tree check, the power breakdown and the pad edge table |
+| `make signoff RELEASE=1.3 LAYOUT_RUN=rNN` | the same for release 1.3, 1.2 or 1.1 (`RELEASE=1.2`, `RELEASE=1.1`), each with its own sign-off configuration |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
 | `make bist_netlist_line_stop bist_netlist_line_stop_fails` | the BIST simulation with `line_clk` stopped and with two loads, on a netlist and on release 1.2's, which must fail |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
@@ -226,11 +269,14 @@ layout stage beyond global placement.
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 1.3, check out 1aaf81c, empty `build/` and run `make signoff
-LAYOUT_RUN=r20 SIGNOFF_FLAGS=--release`, as run r22 did. From the same
-checkout, `RELEASE=1.2` and `RELEASE=1.1` build and sign the earlier releases
-with their own configurations, from a copy of the sources with the change of
-1.3 taken out (runs r21 and r22). To repeat release 1.2 from its own commit, check out
+release 2.0, check out the commit of run r27, empty `build/` and run `make signoff
+LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release`, as run r27 did. From the same
+checkout, `RELEASE=1.3` (with `LAYOUT_RUN=r20`), `RELEASE=1.2` (`r17`) and
+`RELEASE=1.1` (`r13`) build and sign the earlier releases with their own
+configurations and flow settings, from copies of the sources with the later
+changes taken out (run r27). To repeat release 1.3 from its own commit, check
+out 1aaf81c, empty `build/` and run `make signoff LAYOUT_RUN=r20
+SIGNOFF_FLAGS=--release`, as run r22 did. To repeat release 1.2, check out
 22249bf, empty `build/` and run `make signoff LAYOUT_RUN=r17
 SIGNOFF_FLAGS=--release`, as run r18 did. To repeat release 1.1, check out
 bb44606, empty `build/` and run `make signoff LAYOUT_RUN=r13
@@ -259,10 +305,12 @@ build, since its database is held equal to that run's.
 - The placement rules for the spares (one cluster for each of the 39 units
   with registers, the packet buffer channel, and 280 um from every register to
   a cluster) need 35 clusters, two more than one for every 1,000 placed cells.
-- Seven mutants survive (28 of 30 and 15 of 20 are caught, against bars of
-  85% and 70%, in r20). Six have a proof within a scope around them, under the
-  condition that the table in section Mutants gives, and one is explained but
-  not proved.
+- Six mutants survive in release 2.0's draw (28 of 30 and 16 of 20 are
+  caught, against bars of 85% and 70%, in r26): 18, 29, 91, 95, 97 and 107,
+  the same changes as 19, 29, 92, 97, 99 and 107 of release 1.3's draw in the
+  table below. Five have a proof within a scope around them, under the
+  condition that the table gives, and one is explained but not proved. No
+  mutant on a clock gate's enable survives.
 - The platform has one extraction rule file, so the three SPEF views are one
   extraction under three names. Sign-off scales it to maximum and minimum RC
   itself.
@@ -276,7 +324,7 @@ build, since its database is held equal to that run's.
   each port net 1.62 pF, which sign-off's extraction leaves out. Which is
   nearer the silicon is not known (Rapla-FRM integration, section Netlist
   timing against sign-off).
-- Two narrow windows at the end of a line run stay open in release 1.3 (review
+- Two narrow windows at the end of a line run stay open in releases 1.3 and 2.0 (review
   case M5): a load within about three line cycles before the line run ends,
   with `line_clk` then stopped before the line engine sees it, and `line_clk`
   stopped one or two line cycles before the run's end with a load after it.
@@ -292,12 +340,33 @@ build, since its database is held equal to that run's.
   8 s (`make metal_proof`, runs r21 and r22). Sign-off's rtl check rests five bits of
   the same B2 error count on 20,000 random cycles rather than a proof, as its
   note says (runs r20 to r22).
-- The used spare flop, `spare_28_dff0`, stands in no scan chain. In capture
-  the HOLD condition of the system BIST engine depends on it, and the tester
-  cannot load it.
-- The bench takes 54 to 57 s over its 12 runs since test=bist_close waits
-  through BIST with `line_clk` stopped (runs r19 and r20), over the 40 s that
-  sign-off asks for to keep its gate-level runs and mutants short.
+- In release 1.3 the used spare flop, `spare_28_dff0`, stands in no scan
+  chain. In capture the HOLD condition of the system BIST engine depends on
+  it, and the tester cannot load it. Release 2.0 has that register in its RTL
+  and in a scan chain.
+- The bench takes about 40 s over its 12 runs on release 2.0's RTL (run r26),
+  at the 40 s that sign-off asks for to keep its gate-level runs and mutants
+  short; on release 1.3's it took 54 to 57 s.
+- Release 2.0 gates no register of the elastic store's reader and writer, the
+  pointer interpreter, the SPE extractor or the system BIST engine's
+  sequencer. The mutant proofs in `tests/mutants` elaborate those modules
+  alone, without the clock gate cell, and name lines of `es_read`; gating them
+  needs those proofs changed first. The reader holds on some cycles, worth
+  about 0.3 mW by release 1.3's activity, which release 2.0 leaves unused
+  (the specification's section Clock gating).
+- Release 2.0's power recovery by sizing gained nothing measurable: the core
+  of run r26 is 0.29 mW above that of run r24's layout without it (L3), about
+  what a new build of the trees moves by itself. Synthesis and repair already
+  pick small cells.
+- A clock gate of release 2.0 keeps at most 16 registers on leaves of its own.
+  With 64, the gated branches took the system clock's insertion to 3.67 ns
+  after routing, over its limit (run r24), so a gate's whole register group
+  is not yet under one gate.
+- Release 2.0's scan stitching moves a synchronizer's first stage away from a
+  lockup latch, and its spare stage settles clusters within 40 um of a unit's
+  registers and clears fill up to 120 um high. Release 1.0's stitching and
+  1.2's spare stage keep their settings, so their databases stay equal to
+  their checksums.
 
 ### Mutants
 
@@ -359,8 +428,10 @@ must fail there.
 - `doc/interface.rst`: pins, registers, the ring frame, the packet bus and the test access
 - `doc/integration.rst`: notes for board and test integration, the tester's
   scan and BIST instructions, and the hand-off views
-- `doc/pinout.rst`: the pinout of the signed-off layout
-- `doc/scan_chains.txt`: the scan chains of the signed-off layout
+- `doc/pinout_2_0.rst`: the pinout of release 2.0, with its pad cells
+- `doc/scan_chains_2_0.txt`: the scan chains of release 2.0
+- `doc/spare_cells_2_0.csv`: the spare cells of release 2.0, cluster by cluster
+- `doc/pinout.rst`, `doc/scan_chains.txt`: the pinout and scan chains of releases 1.1 to 1.3
 - `doc/spare_cells.csv`: the spare cells of release 1.2, cluster by cluster
 - `doc/spare_cells_1_3.csv`: the spare cells of release 1.3, with the ones in use and their nets
 - `doc/design_review.rst`: the review of the plan and where each case is covered
