@@ -1364,6 +1364,15 @@ registers. Release 2.0 adds the groups in the second table below. In the
 workload none of them loads on more than about a quarter of the cycles of its
 clock, and most load on none.
 
+The gates are written into the RTL as ``clock_gate`` instances, and
+synthesis keeps them as written. Synthesis could infer gates from the
+registers' enables, but not while it keeps every register of the RTL, which
+sign-off's rtl check and the equivalence proofs need: trials on release 1.3's
+RTL with its gating turned on added no gate, with the registers kept and
+without (*Tools*, section Clock gating in synthesis). Gates in the
+RTL are also seen alike by the testbench, the equivalence proofs and sign-off,
+and each has the enable that the tables below give.
+
 Every gate follows these rules:
 
 - The gate's test pin takes ``scan_en``. Scan shift therefore opens every gate,
