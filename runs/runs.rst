@@ -255,3 +255,12 @@ of both corners.
      - none
      - 0
      - 32,402 cells (36 spare clusters), 45.5%
+   * - `r27 <r27_release_2_0.rst>`_
+     - 843578d
+     - release 2.0's release run from a clean clone: make signoff with --release, SIGNOFF PASS with both power goals met (114.3 mW, core 24.7 mW); releases 1.3, 1.2 and 1.1 signed from the same checkout, SIGNOFF PASS each; CI 11 min 22 s
+     - +0.640 (all modes and corners)
+     - 0
+     - +0.110 (fast)
+     - none
+     - 0
+     - same layout as r26

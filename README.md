@@ -16,7 +16,7 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
-**Release 2.0** is the commit that run r27 signs off, a new mask set that draws less power
+**Release 2.0** is commit 843578d, which run r27 signs off, a new mask set that draws less power
 under traffic with the function, pinout and outline of release 1.3. The 39
 pads of the packet bus take the kit's 16 mA driver, 3,426 of the 5,669
 registers now sit behind clock gates (2,368 in release 1.3), and the clock
@@ -40,12 +40,14 @@ power check gives:
 From a clean clone of that commit, with an empty build folder and 6 threads,
 `make signoff LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for
 `rapla_frm_2_0` under the release bars, both power goals met (run r27). From
-the same checkout and build, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`
-gave SIGNOFF PASS for `rapla_frm_1_3`, `rapla_frm_1_2` and `rapla_frm` under
+the same checkout and build, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`,
+each with `LAYOUT_RUN=r20`, gave SIGNOFF PASS for `rapla_frm_1_3`, `rapla_frm_1_2` and `rapla_frm` under
 the release bars (run r27). The record comes from run r26 (`make signoff
 SIGNOFF_FLAGS=--record` at 029e7c1), also SIGNOFF PASS and with the kit's
-extra rules in. The commits between 029e7c1 and that commit record the runs and
-change documents; the layout they build is the same. The scan shift through all 16 chains, BIST with `line_clk` stopped, TAP,
+extra rules in. The commits between 029e7c1 and 843578d record the runs and
+change documents; the layout they build is the same, and run r27's final DEF
+and netlist are byte for byte those of r26. Later commits change only
+documents. The scan shift through all 16 chains, BIST with `line_clk` stopped, TAP,
 four-state and clock tree checks passed on the final netlist and database,
 each with its failing case.
 
@@ -222,8 +224,8 @@ command, which is the project's sign-off. `build/` holds every result and can
 be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
 set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
 (3 unless you set it). CI runs `.ci/run`, which installs what is missing and
-calls `make ci`, which run r27 times on a clean clone with an empty HOME and
-nothing else running on the machine. It takes release
+calls `make ci`, which passed in 11 min 22 s on a clean clone of 843578d with
+an empty HOME and nothing else running on the machine (run r27). It takes release
 2.0 to global placement and runs no later layout stage.
 
 | Command | What it does |
@@ -269,10 +271,11 @@ nothing else running on the machine. It takes release
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. To repeat
-release 2.0, check out the commit of run r27, empty `build/` and run `make signoff
+release 2.0, check out 843578d, empty `build/` and run `make signoff
 LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release`, as run r27 did. From the same
-checkout, `RELEASE=1.3` (with `LAYOUT_RUN=r20`), `RELEASE=1.2` (`r17`) and
-`RELEASE=1.1` (`r13`) build and sign the earlier releases with their own
+checkout, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`, each with
+`LAYOUT_RUN=r20`, the run that the committed tester views of releases 1.0 to
+1.3 name, build and sign the earlier releases with their own
 configurations and flow settings, from copies of the sources with the later
 changes taken out (run r27). To repeat release 1.3 from its own commit, check
 out 1aaf81c, empty `build/` and run `make signoff LAYOUT_RUN=r20
@@ -367,6 +370,11 @@ build, since its database is held equal to that run's.
   registers and clears fill up to 120 um high. Release 1.0's stitching and
   1.2's spare stage keep their settings, so their databases stay equal to
   their checksums.
+- Two `make` calls in one build folder are not guarded against each other.
+  In run r27, releases 1.3 and 1.2, started side by side, wrote the shared
+  stamp of the kit's fill script in the same second, and 1.3's make stopped
+  at once with exit code 2; started again, it passed. Start a second release
+  once the first has passed its stamps, or give each a build of its own.
 
 ### Mutants
 
