@@ -7,6 +7,10 @@ the deserializer, the packet bus with its forwarded clock, the system clock
 and reset, the register ring and JTAG. Wherever two requests can meet on one
 address or resource, the outcome is stated, or that the order is free.
 
+Rapla-FRM-J, the derivative that stores jumbo packets whole, has the same
+pins, pin timing, bus protocols and register addresses. Where one of its
+values differs, the tables below give it beside that of Rapla-FRM.
+
 Pins
 ----
 
@@ -579,12 +583,14 @@ System domain
      - RW
      - 5,888
      - [13:0] longest packet length L that is kept. Values above 8,195 act as
-       8,195.
+       8,195. Rapla-FRM-J resets to 12,040 and takes every value as written.
    * - 0x205
      - ``BUF_LEVEL``
      - RO
      - status
-     - [11:0] 64-bit buffer words in use, [25:16] descriptors in use
+     - [11:0] 64-bit buffer words in use, [25:16] descriptors in use.
+       Rapla-FRM-J: [12:0] words in use (0 to 4,096), [26:16] descriptors in
+       use (0 to 1,024)
    * - 0x21F
      - ``STAT_CLEAR``
      - W
@@ -678,11 +684,12 @@ counter that is not built reads 0.
      - good packets whose length L equals ``MIN_LEN``
    * - 21
      - ``DESC_HIGH_WATER``
-     - rises of the descriptors in use to 384 (three quarters of 512) or more
+     - rises of the descriptors in use to 384 (three quarters of 512) or more,
+       in Rapla-FRM-J to 768 (three quarters of 1,024) or more
    * - 22
      - ``BUF_HIGH_WATER``
      - rises of the buffer words in use to 1,536 (three quarters of 2,048) or
-       more
+       more, in Rapla-FRM-J to 3,072 (three quarters of 4,096) or more
    * - 23
      - ``TX_GAP_CYCLES``
      - cycles with ``pkt_val`` = 0 inside a packet on the bus
@@ -837,7 +844,9 @@ sampled on the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
      - none
 
 IDCODE is 0x1524_6001: version 1 in [31:28], part number 0x5246 in [27:12],
-manufacturer field 0 in [11:1] and 1 in [0]. The BYPASS register captures 0.
+manufacturer field 0 in [11:1] and 1 in [0]. Rapla-FRM-J has part number
+0x524A and IDCODE 0x1524_A001, so a tester and the board can tell the parts
+apart. The BYPASS register captures 0.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +868,9 @@ manufacturer field 0 in [11:1] and 1 in [0]. The BYPASS register captures 0.
      - system engine failed
    * - [12:6]
      - failure per macro: [6] ``u_es_ram0``, [7] ``u_es_ram1``, [8] to [11]
-       ``u_pb_ram0`` to ``u_pb_ram3``, [12] ``u_df_ram``
+       ``u_pb_ram0`` to ``u_pb_ram3``, [12] ``u_df_ram``. Rapla-FRM-J has
+       five macros: [6] ``u_es_ram0``, [7] ``u_es_ram1``, [8] ``u_pb_ram0``,
+       [9] ``u_pb_ram1``, [10] ``u_df_ram``, and [12:11] are 0
    * - [15:13]
      - 0
 

@@ -28,6 +28,11 @@ one level, ``rapla_frm``, with about 24,500 standard cells from synthesis
 macros. The pins, registers and bus protocols are given in *Rapla-FRM
 interface*.
 
+Rapla-FRM-J, a derivative with a larger packet buffer, stores jumbo packets
+whole. It is built from the same sources with its own top, ``rapla_frm_j``, and
+its own outline. Section Rapla-FRM-J gives every difference. Elsewhere this
+specification describes release 2.0 of Rapla-FRM.
+
 Units
 ~~~~~
 
@@ -1830,6 +1835,353 @@ The settings that differ from release 1.0 are these:
        cleared up to 120 um high around a seed
      - A cluster settles up to about 45 um from its seed on the routed
        layout, and a seed may lie in a narrow band between halos.
+
+Rapla-FRM-J
+-----------
+
+Rapla-FRM-J is a derivative of release 2.0 that stores jumbo packets whole.
+A jumbo packet carries a 9,216-byte information field, so with the PPP header
+and the FCS its length L is 9,224 bytes, and it passes with the part's default
+settings. Rapla-FRM-J has the ports, pad order, clocks, modes, test access,
+register addresses, power budget and every target of Rapla-FRM. Its top cell
+is ``rapla_frm_j``. It is built from the same unit sources as release 2.0,
+with its sizes set by parameters at its top, and release 2.0 stays the part in
+production.
+
+Differences from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.0
+     - Rapla-FRM-J
+   * - Packet buffer
+     - 16 KB, four RM_IHPSG13_1P_1024x32 in two banks of 1024 x 64
+     - 32 KB, two RM_IHPSG13_1P_2048x64, one macro a bank, word n in bank
+       n mod 2
+   * - Words of a packet
+     - ceil(L / 8), FCS included
+     - ceil((L - 4) / 8), no word that holds only FCS bytes
+   * - Read of a buffer word
+     - one cycle
+     - two cycles (section Two-cycle read)
+   * - Descriptor FIFO
+     - RM_IHPSG13_2P_256x32, 512 descriptors, full at 511
+     - RM_IHPSG13_2P_512x32, 1,024 descriptors, full at 1,023
+   * - Descriptor
+     - ``{2'b00, err, length}``, L - 4 in 13 bits
+     - ``{1'b0, err, length}``, L - 4 in 14 bits
+   * - ``MAX_LEN``
+     - default 5,888, values above 8,195 act as 8,195
+     - default 12,040, every value up to 16,383 acts as written
+   * - ``BUF_LEVEL``
+     - words in [11:0], descriptors in [25:16]
+     - words in [12:0], descriptors in [26:16]
+   * - ``DESC_HIGH_WATER``, ``BUF_HIGH_WATER``
+     - 384 descriptors, 1,536 words
+     - 768 descriptors, 3,072 words
+   * - Macros under BIST
+     - seven
+     - five, each through every port
+   * - JTAG IDCODE
+     - 0x1524_6001, part number 0x5246
+     - 0x1524_A001, part number 0x524A
+   * - Die
+     - 2,560 um, set by the pad ring
+     - about 2,704 um, set by 52% utilization (section Outline of
+       Rapla-FRM-J)
+
+The elastic store, the line side, the POS engine, the output bus, the
+register ring and the ring's ``CHIP_ID`` are those of release 2.0. The ring
+therefore cannot tell the two parts apart, and a board that carries both reads
+the IDCODE through the TAP.
+
+Packet store of Rapla-FRM-J
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 4,096 words of 64 bits. Word n lies in bank n mod 2, at row
+n / 2 of the bank's macro. The write, free and read pointers have 13 bits, the
+word address and a wrap bit. A packet starts on a 64-bit word boundary and
+fills ceil((L - 4) / 8) words. The writer does not store a word that would
+hold only FCS bytes, so the next packet starts right after the packet's last
+byte of payload, and two consecutive reads always go to different banks
+(*Rapla-FRM design review*, J1). Release 2.0 reserves such a word and skips
+its read, so that packets of 9 to 12 bytes all start in bank 0.
+
+The descriptor is ``{1'b0, err, length}`` with L - 4 in 14 bits. Two
+descriptors share one 32-bit entry of the 512 x 32 macro through its bit mask,
+as in release 2.0, so the FIFO holds 1,024 descriptors and its full flag rises
+when 1,023 are stored. The push that can be under way when the flag rises
+still finds the last entry. The descriptor memory's read is one cycle into a
+register beside the macro. The 512 x 32 macro reads in 6.56 ns at the slow
+corner.
+
+Buffer and descriptor sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes follow from jumbo traffic at line rate, as in section Runt and giant
+lengths. A jumbo packet occupies ceil(9,220 / 8) = 1,153 words. It leaves only
+when it is complete, and while its 2,305 words of 32 bits go out, the line
+brings 0.749 x 9,220 = 6,906 bytes, or 864 words. Two jumbo packets, or one
+with the minimum packets behind it, must fit together with the 64 cycles of
+latency allowed below. In 2,048 words there is no margin, since two jumbo
+packets alone take 2,306 words, and every short packet rounds up to a whole
+word. With 4,096 words the descriptors decide again.
+
+Behind a packet of G bytes the line brings 0.749 G / 9 minimum packets of
+9 line bytes each, one descriptor each. The writer stops at 1,023 descriptors,
+and the reader pops the long packet's descriptor as it starts to read the
+packet, so all 1,023 are left for the minimum packets. With the 64 system
+cycles allowed for the descriptor's path to the first output word and the lost
+bank cycles, during which 0.749 x 4 x 64 / 9 = 21 minimum packets arrive,
+1,002 descriptors remain and
+
+   G <= 1,002 x 9 / 0.749 = 12,040 bytes,
+
+which is the default ``MAX_LEN`` (1,505 words). The buffer is not the limit
+there, since the long packet and 1,023 minimum packets of one word each fill
+2,528 of the 4,096 words, and a stream of packets at ``MAX_LEN`` holds at most
+two of them, 3,010 words. A jumbo packet of 9,224 bytes lies well inside the
+default. If you raise ``MAX_LEN`` above 12,040, minimum packets that follow a
+longer packet can find no descriptor and are dropped (``DROP_DESC_FULL``).
+
+``MAX_LEN`` takes every value up to 16,383, the top of its 14-bit field, and
+the descriptor carries the L - 4 of such a packet. The writer's length count
+goes on past 16,383, so a frame longer than 16,383 bytes is a giant at any
+setting. A packet of 16,383 bytes fills 2,048 words, half the buffer.
+``MIN_LEN`` keeps its default of 8 and acts as at least 4.
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+The 2048 x 64 macro gives its read data 9.0 ns after its clock at the slow
+corner, against 7.25 ns for the 1024 x 32. With the 0.3 ns of setup
+uncertainty, the capture register's setup, the wire from pins spread over
+784 um and 5% OCV, a read in one system cycle does not close. A read of a bank
+therefore takes two cycles, by three rules:
+
+1. At edge t0 the macro takes the bank's address with ``A_MEN`` and
+   ``A_REN`` high.
+2. At edge t1 the bank starts no access. ``A_DOUT`` changes only on a read or
+   a write-through, so it holds the read data. A write that wants the bank
+   waits in the writer's staging buffer.
+3. At edge t2 the bank's read register loads ``A_DOUT``. It loads at no
+   other edge.
+
+The constraints time every path from a packet buffer macro's ``A_CLK``
+through ``A_DOUT`` over two cycles for setup and one for hold. The exception
+covers the functional read register and the wrapper's BIST capture register
+(*Rapla-FRM design review*, J6), because BIST reads through the macro's BIST
+port, which is as slow, and its March elements leave the cycle after each
+packet buffer read idle. The three rules are written as assertions at each
+bank, in the bank arbiter for functional reads and in the wrapper for BIST
+reads, and every RTL run of the testbench checks them (J4). The netlist runs
+cannot see them, since the netlists keep none of the names. A netlist
+therefore rests on its proof of equivalence with the RTL and on the
+constraint.
+
+Each read holds its bank for two cycles. At the output's full rate the reader
+needs a 64-bit word every second cycle. Consecutive reads alternate between
+the banks, which leaves each bank free for half of the time, against the
+writer's 0.375 words a cycle. The writer has priority at t0 and waits at t1.
+
+A read granted in cycle c is taken by the macro at the end of c (t0), holds
+the bank in c + 1 (t1), loads the bank's read register at the end of c + 2
+(t2) and reaches the reader's prefetch in c + 3, so a word can leave in
+c + 4. From a prefetch slot that empties to the word that refills it is thus
+four cycles, against three in release 2.0. The arbiter gives a bank to the
+writer first at t0, and a write to a bank that is held at t1 waits. The reader
+is refused a bank that is written in the same cycle, a bank that is held, and
+the bank of a word that waits in the writer's staging entry.
+
+The writer's staging buffer is its write port register and one entry. The
+writer of Rapla-FRM-J hands over at most one word a cycle, because the second
+word of a frame end in release 2.0 holds only FCS bytes and is no longer
+stored. A write waits at most one cycle, since a bank held in one cycle cannot
+start a read in the next and the writer goes first. A word that arrives while
+the port waits goes into the entry, and in the next cycle the port writes while
+the reader is kept off the entry's bank, so that word writes one cycle later
+without waiting. The port therefore never waits while the entry is full, at any
+``MIN_LEN`` and in any bank order. Short packets raise the writer's rate above
+the 0.375 words a cycle of long ones (0.57 for L = 13 at 13.2 ns). Without the
+rule that keeps the reader off the entry's bank, a reader at full rate and a
+writer above 0.5 words a cycle lock into a pattern in which every write waits,
+and the queue grows without bound. An assertion in the writer checks that a
+word never finds the port and the entry both taken.
+
+The reader's prefetch holds four words. A read granted when a slot empties must
+be in its slot by the time the N words ahead of it have left. At a packet's
+end those words hold one short tail (1 to 4 bytes, one cycle on the bus) and
+take 2N - 1 cycles, while the read needs four cycles and can lose two issue
+cycles in a row, one to a write of its bank and one to a word in the staging
+entry for that bank. Hence 2N - 1 >= 4 + 2, and N = 4. A third lost cycle in a
+row would need three words from the writer in three cycles, which takes a
+``MIN_LEN`` below 7, and four words still cover it with no slack. With three
+words the reader's lead at a packet's end is one cycle short.
+
+The directed test of this case queues a 9,224-byte packet, so that the reader
+runs at full rate for about 2,300 cycles, and sends back-to-back packets of
+L = 13 to 16 behind it at line rate with ``sys_clk`` at 13.2 ns. The first
+word of such a packet can want the bank that was read in the cycle before,
+waits a cycle, and its tail arrives into the staging entry. Every packet must
+arrive intact, with no drop, no idle cycle inside a packet on the bus and no
+failed assertion, while ``BANK_STALLS`` counts.
+
+From the writer's decision at a frame's end to the first word of the packet
+on the bus takes 10 cycles, or 11 when its first read loses a bank cycle,
+within the 64 cycles allowed in section Buffer and descriptor sizes. A
+packet's last word is written at least three cycles before the reader's first
+read of that packet.
+
+``BUF_LEVEL`` and the high-water marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind a packet at the default ``MAX_LEN``, 1,023 descriptors and the push in
+flight make 1,024, which needs 11 bits, and up to 4,096 words need 13
+(*Rapla-FRM design review*, J5). In Rapla-FRM-J, ``BUF_LEVEL`` keeps its
+address and holds the words in use in bits [12:0] and the descriptors in use
+in bits [26:16]. The other bits read 0. ``DESC_HIGH_WATER`` counts rises of
+the descriptors in use to 768 or more, and ``BUF_HIGH_WATER`` rises of the
+words in use to 3,072 or more, three quarters of each as in release 2.0.
+
+BIST of Rapla-FRM-J
+~~~~~~~~~~~~~~~~~~~
+
+BIST runs the March C- test of release 2.0 on the five macros of
+Rapla-FRM-J, each through every port. ``mbist_line`` is unchanged and tests
+port A of both elastic store macros on ``line_clk``. ``mbist_sys`` tests
+``u_pb_ram0``, ``u_pb_ram1``, port A and port B of ``u_df_ram``, then waits
+in HOLD for a line run that started after the load, and then tests port B of
+``u_es_ram0`` and ``u_es_ram1``. Both backgrounds, all zeros and 0x5555, are
+written and read in whole words, 64 bits in the packet buffer.
+
+A packet buffer read follows the rules of section Two-cycle read. The engine
+starts no access to the macro at the edge after each read, and the wrapper's
+capture register loads ``A_DOUT`` only at t2 of a BIST read. The compare
+follows one edge later than on a one-cycle port. The wrapper's assertions
+check the idle edge, the load at t2 and the absence of any other load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Element
+     - One-cycle port (``u_df_ram``, ``u_es_ram*``)
+     - Packet buffer port
+   * - 1
+     - up (w0)
+     - up (w0)
+   * - 2
+     - up (r0, w1)
+     - up (r0, idle, w1)
+   * - 3
+     - up (r1, w0)
+     - up (r1, idle, w0)
+   * - 4
+     - down (r0, w1)
+     - down (r0, idle, w1)
+   * - 5
+     - down (r1, w0)
+     - down (r1, idle, w0)
+   * - 6
+     - up (r0)
+     - up (r0, idle)
+   * - Edges a word, both backgrounds
+     - 20
+     - 30
+
+A port of N words takes a launch edge, its March operations, three edges that
+drain the read compare and one in which the sequencer sees the port finish,
+that is 30 N + 5 edges for a packet buffer macro and 20 N + 5 for the other
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Port
+     - Words
+     - Edges
+   * - ``u_pb_ram0``, ``u_pb_ram1``
+     - 2,048
+     - 61,445 each
+   * - ``u_df_ram`` port A and port B
+     - 512
+     - 10,245 each
+   * - ``u_es_ram0``, ``u_es_ram1``, port A (line) and port B (system)
+     - 256
+     - 5,125 each
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 42 26
+
+   * - Event
+     - Edges from the toggle
+     - Time from the toggle
+   * - line engine's done falls
+     - 3 line edges
+     - at most 38.6 ns
+   * - ``line_done_cleared`` set
+     - 3 system edges after the done falls
+     - about 69 ns, at most about 91 ns
+   * - line run ends
+     - 3 + 2 x 5,125 = 10,253 line edges
+     - 131.9 us
+   * - system engine reaches HOLD
+     - 3 + 2 x 61,445 + 2 x 10,245 = 143,383 system edges
+     - 1,433.8 us
+   * - system run ends
+     - 143,383 + 1 + 2 x 5,125 = 153,634 system edges
+     - 1,536.3 us
+
+The system run thus takes about 153,630 cycles (1.54 ms, against 1.02 ms in
+release 2.0), and the line run is unchanged. With ``line_clk`` running, the
+line run ends about 1,302 us before HOLD, and the system engine waits there
+only when ``line_clk`` is stopped or slower than about 140 ns. The windows at
+the end of a line run (section Limits at the end of a line run) are on the
+line side and keep their widths. A tester's time-out for BIST must allow more
+than 1.54 ms.
+
+``BIST_STATUS`` keeps its layout. Bits [6] to [10] give the failure of
+``u_es_ram0``, ``u_es_ram1``, ``u_pb_ram0``, ``u_pb_ram1`` and ``u_df_ram``,
+each over all its ports, and bits [15:11] read 0. A BIST without a fault reads
+0x0015, as in release 2.0.
+
+JTAG of Rapla-FRM-J
+~~~~~~~~~~~~~~~~~~~
+
+The IDCODE of Rapla-FRM-J is 0x1524_A001: version 1, part number 0x524A and
+the manufacturer field of release 2.0. The instructions, the other data
+registers and the TAP's behaviour are those of release 2.0.
+
+Outline of Rapla-FRM-J
+~~~~~~~~~~~~~~~~~~~~~~
+
+The five macros of Rapla-FRM-J take 1.326 mm2: two 2048 x 64 of
+784.48 x 626.70 um, the 512 x 32 of 685.49 x 219.77 um and the two
+elastic store macros of 702.83 x 136.97 um. With the standard cells of about
+0.63 mm2 they fill 61% of release 2.0's 1,795.7 um core, so the rule of 52%
+utilization, not the pad ring, sets the outline (*Rapla-FRM design review*,
+J2). A square core at 52% needs about 1,940 um, and with the 382 um that the
+core supply ring, the pads, the bond pads and the seal ring take on each side,
+the die is about 2,704 um. The die is fixed at RTL freeze from the measured
+cell area.
+
+The pads keep their order and sides. Each edge holds 24 slots between the
+corners, as in release 2.0, and the kit's I/O fillers space them evenly over
+the longer edge. The packet buffer pair stands side by side across the north
+half of the core, in R0, so that the pins of both macros face south onto the
+channel that holds the bank ports of ``pkt_write``, ``pkt_read`` and the
+arbiter. The band beside the north pads stays free of macros for the output
+registers of ``pl3_out``. The descriptor FIFO stands on the east side, below
+the channel and near ``pl3_out``. The elastic store row and the line logic
+stay in the south, and the POS engine lies between the store and the channel,
+so data still flow from the southwest to the northeast. Halos, orientations
+and the power grid follow the rules of release 1.0, scaled to the new core.
 
 Verification
 ------------
