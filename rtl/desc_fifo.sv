@@ -1,6 +1,8 @@
 // Descriptor FIFO
 
-module desc_fifo (
+module desc_fifo #(
+  parameter int DESC_ADDRESS_WIDTH = 8
+) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
   input  logic        scan_en,
@@ -12,22 +14,25 @@ module desc_fifo (
   input  logic        pop,
   output logic        head_valid,
   output logic [15:0] head_desc,
-  output logic [9:0]  level,
+  output logic [DESC_ADDRESS_WIDTH+1:0] level,
 
   output logic        df_a_men,
   output logic        df_a_wen,
-  output logic [7:0]  df_a_addr,
+  output logic [DESC_ADDRESS_WIDTH-1:0] df_a_addr,
   output logic [31:0] df_a_din,
   output logic [31:0] df_a_bm,
   output logic        df_b_men,
   output logic        df_b_ren,
-  output logic [7:0]  df_b_addr,
+  output logic [DESC_ADDRESS_WIDTH-1:0] df_b_addr,
   input  logic [31:0] df_dout
 );
 
-  logic [9:0]  write_pointer;
-  logic [9:0]  fetch_pointer;
-  logic [9:0]  level_next;
+  localparam int POINTER_WIDTH = DESC_ADDRESS_WIDTH + 2;
+  localparam logic [POINTER_WIDTH-1:0] DESCRIPTORS = POINTER_WIDTH'(1) << (DESC_ADDRESS_WIDTH + 1);
+
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] fetch_pointer;
+  logic [POINTER_WIDTH-1:0] level_next;
   logic        full;
   logic        one_left;
   logic        accept;
@@ -51,13 +56,13 @@ module desc_fifo (
   assign accept = df_push & ~full;
   assign df_a_men = accept;
   assign df_a_wen = accept;
-  assign df_a_addr = write_pointer[8:1];
+  assign df_a_addr = write_pointer[DESC_ADDRESS_WIDTH:1];
   assign df_a_din = {df_desc, df_desc};
   assign df_a_bm = write_pointer[0] ? 32'h0000_FFFF : 32'hFFFF_0000;
 
   // Count stored descriptors
   assign pop_accept = pop & head_valid;
-  assign level_next = level + {9'd0, accept} - {9'd0, pop_accept};
+  assign level_next = level + {{(POINTER_WIDTH - 1){1'b0}}, accept} - {{(POINTER_WIDTH - 1){1'b0}}, pop_accept};
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -67,11 +72,11 @@ module desc_fifo (
       one_left <= 1'b0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer + 10'd1;
+        write_pointer <= write_pointer + POINTER_WIDTH'(1);
       end
       level <= level_next;
-      full <= level_next == 10'd512;
-      one_left <= level_next == 10'd511;
+      full <= level_next == DESCRIPTORS;
+      one_left <= level_next == DESCRIPTORS - POINTER_WIDTH'(1);
     end
   end
 
@@ -86,12 +91,12 @@ module desc_fifo (
   // judged without this cycle's pop to keep the pop off the macro pins, and
   // three head entries still let the reader pop every cycle.
   assign available = write_pointer != fetch_pointer;
-  assign collision = accept & (write_pointer[8:1] == fetch_pointer[8:1]);
+  assign collision = accept & (write_pointer[DESC_ADDRESS_WIDTH:1] == fetch_pointer[DESC_ADDRESS_WIDTH:1]);
   assign room = ({1'b0, buffer_count} + {2'd0, fetch_pending}) < 3'd3;
   assign fetch = available & room & ~collision;
   assign df_b_men = fetch;
   assign df_b_ren = fetch;
-  assign df_b_addr = fetch_pointer[8:1];
+  assign df_b_addr = fetch_pointer[DESC_ADDRESS_WIDTH:1];
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -100,7 +105,7 @@ module desc_fifo (
       fetch_half <= 1'b0;
     end else begin
       if (fetch) begin
-        fetch_pointer <= fetch_pointer + 10'd1;
+        fetch_pointer <= fetch_pointer + POINTER_WIDTH'(1);
         fetch_half <= fetch_pointer[0];
       end
       fetch_pending <= fetch;

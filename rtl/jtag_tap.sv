@@ -1,6 +1,8 @@
 // JTAG test access port
 
-module jtag_tap (
+module jtag_tap #(
+  parameter logic [31:0] IDCODE_VALUE = 32'h1524_6001
+) (
   input  logic       tck,
   input  logic       tck_rst_n,
   input  logic       tms,
@@ -16,8 +18,6 @@ module jtag_tap (
   input  logic       sys_bist_done,
   input  logic [6:0] sys_bist_fail
 );
-
-  localparam logic [31:0] IDCODE_VALUE = 32'h1524_6001;
 
   localparam logic [3:0] IR_IDCODE      = 4'b0001;
   localparam logic [3:0] IR_SCAN        = 4'b0010;

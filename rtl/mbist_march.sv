@@ -1,8 +1,10 @@
 // March C- engine for one memory port
 
 module mbist_march #(
-  parameter int ADDR_BITS = 10,
-  parameter int PORTS     = 1
+  parameter int ADDR_BITS  = 10,
+  parameter int DATA_BITS  = 32,
+  parameter int PORTS      = 1,
+  parameter int SLOW_PORTS = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -17,8 +19,8 @@ module mbist_march #(
   output logic                 wen,
   output logic                 ren,
   output logic [ADDR_BITS-1:0] addr,
-  output logic [31:0]          din,
-  input  logic [31:0]          read_data
+  output logic [DATA_BITS-1:0] din,
+  input  logic [DATA_BITS-1:0] read_data
 );
 
   // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
@@ -40,7 +42,12 @@ module mbist_march #(
   logic                 check_read [1:2];
   logic                 check_invert [1:2];
   logic                 check_background [1:2];
-  logic [31:0]          expected;
+  logic [DATA_BITS-1:0] expected;
+  logic                 gap;
+  logic                 gap_next;
+  logic                 compare_read;
+  logic                 compare_invert;
+  logic                 compare_background;
 
   // Decode the current operation
   assign descending  = (element == 3'd3) || (element == 3'd4);
@@ -56,6 +63,49 @@ module mbist_march #(
   // and the compare pipeline already hold what they would load. The parent
   // gates clk with this flag.
   assign active = start || running || (drain != 2'd0);
+
+  // Leave the cycle after each read of a slow port idle
+  // A port in SLOW_PORTS reads over two cycles (t0 to t2), so the engine starts no
+  // access to it at t1 and its data are compared one cycle later than a fast port's.
+  if (SLOW_PORTS != 0) begin : g_slow
+    logic slow;
+    logic check_read_late;
+    logic check_invert_late;
+    logic check_background_late;
+
+    assign slow     = |(port_select & PORTS'(SLOW_PORTS));
+    assign gap_next = running && op_read && slow && !gap;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gap <= 1'b0;
+      end else begin
+        gap <= gap_next && !start;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        check_read_late       <= 1'b0;
+        check_invert_late     <= 1'b0;
+        check_background_late <= 1'b0;
+      end else begin
+        check_read_late       <= check_read[2];
+        check_invert_late     <= check_invert[2];
+        check_background_late <= check_background[2];
+      end
+    end
+
+    assign compare_read       = slow ? check_read_late : check_read[2];
+    assign compare_invert     = slow ? check_invert_late : check_invert[2];
+    assign compare_background = slow ? check_background_late : check_background[2];
+  end else begin : g_fast
+    assign gap                = 1'b0;
+    assign gap_next           = 1'b0;
+    assign compare_read       = check_read[2];
+    assign compare_invert     = check_invert[2];
+    assign compare_background = check_background[2];
+  end
 
   // Step through addresses, elements and backgrounds
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,7 +124,7 @@ module mbist_march #(
       second_op  <= 1'b0;
       address    <= '0;
       done       <= 1'b0;
-    end else if (running) begin
+    end else if (running && !gap_next) begin
       if (!single_op && !second_op) begin
         second_op <= 1'b1;
       end else begin
@@ -110,11 +160,11 @@ module mbist_march #(
       addr <= '0;
       din  <= '0;
     end else begin
-      men  <= {PORTS{running}} & port_select;
-      wen  <= running && !op_read;
-      ren  <= running && op_read;
+      men  <= {PORTS{running && !gap}} & port_select;
+      wen  <= running && !gap && !op_read;
+      ren  <= running && !gap && op_read;
       addr <= address;
-      din  <= {16{background ? 2'b01 : 2'b00}} ^ {32{op_invert}};
+      din  <= {(DATA_BITS / 2){background ? 2'b01 : 2'b00}} ^ {DATA_BITS{op_invert}};
     end
   end
 
@@ -138,12 +188,12 @@ module mbist_march #(
       check_background[2] <= check_background[1];
       if (start) begin
         fail <= 1'b0;
-      end else if (check_read[2] && (read_data != expected)) begin
+      end else if (compare_read && (read_data != expected)) begin
         fail <= 1'b1;
       end
     end
   end
 
-  assign expected = {16{check_background[2] ? 2'b01 : 2'b00}} ^ {32{check_invert[2]}};
+  assign expected = {(DATA_BITS / 2){compare_background ? 2'b01 : 2'b00}} ^ {DATA_BITS{compare_invert}};
 
 endmodule

@@ -1,6 +1,12 @@
 // System-side memory BIST
 
-module mbist_sys (
+module mbist_sys #(
+  parameter int PB_MACROS      = 4,
+  parameter int PB_WORDS       = 1024,
+  parameter int PB_BITS        = 32,
+  parameter int PB_READ_CYCLES = 1,
+  parameter int DF_WORDS       = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start_toggle,
@@ -12,14 +18,14 @@ module mbist_sys (
   output logic        bist_en,
   output logic        bist_wen,
   output logic        bist_ren,
-  output logic [9:0]  bist_addr,
-  output logic [31:0] bist_din,
+  output logic [$clog2(PB_WORDS)-1:0] bist_addr,
+  output logic [PB_BITS-1:0]          bist_din,
 
-  output logic [3:0]  pb_bist_men,
-  input  logic [31:0] pb0_bist_dout,
-  input  logic [31:0] pb1_bist_dout,
-  input  logic [31:0] pb2_bist_dout,
-  input  logic [31:0] pb3_bist_dout,
+  output logic [PB_MACROS-1:0] pb_bist_men,
+  input  logic [PB_BITS-1:0]   pb0_bist_dout,
+  input  logic [PB_BITS-1:0]   pb1_bist_dout,
+  input  logic [PB_BITS-1:0]   pb2_bist_dout,
+  input  logic [PB_BITS-1:0]   pb3_bist_dout,
 
   output logic        df_a_bist_men,
   output logic        df_b_bist_men,
@@ -34,8 +40,10 @@ module mbist_sys (
   output logic [6:0]  fail
 );
 
-  // Ports in test order: pb_ram0..3, df_ram A, df_ram B, es_ram0 B, es_ram1 B
-  localparam int PORTS = 8;
+  // Ports in test order: pb_ram0 to pb_ram3 (or pb_ram1), df_ram A, df_ram B, es_ram0 B, es_ram1 B
+  localparam int PORTS = PB_MACROS + 4;
+  localparam int ADDR_BITS = $clog2(PB_WORDS);
+  localparam int ES_WORDS = 256;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -54,7 +62,7 @@ module mbist_sys (
   logic             engine_done;
   logic             engine_fail;
   logic [PORTS-1:0] engine_men;
-  logic [31:0]      read_data;
+  logic [PB_BITS-1:0] read_data;
   logic [6:0]       fail_mask;
 
   sync_bit u_sync_bist_start (
@@ -84,8 +92,8 @@ module mbist_sys (
     end
   end
 
-  // Map each port to its result bit: es0, es1, pb0..3, df
-  assign fail_mask = {select[5] | select[4], select[3:0], select[7:6]};
+  // Map each port to its result bit: es0, es1, pb0 to pb3 (or pb1), df
+  assign fail_mask = 7'({select[PORTS-3] | select[PORTS-4], select[PB_MACROS-1:0], select[PORTS-1:PORTS-2]});
 
   // Test every port in turn
   // The elastic store waits for the line-side run to finish, so that its two
@@ -121,7 +129,7 @@ module mbist_sys (
               if (phase == 3'(PORTS - 1)) begin
                 state <= IDLE;
                 done  <= 1'b1;
-              end else if (phase == 3'd5) begin
+              end else if (phase == 3'(PORTS - 3)) begin
                 state <= HOLD;
               end else begin
                 state <= LAUNCH;
@@ -141,16 +149,20 @@ module mbist_sys (
   end
 
   // Select the read data of the port under test
+  // The March patterns repeat every two bits, so a 32-bit port's data, repeated, read
+  // as the wider packet buffer word would.
   always_comb begin
     read_data = '0;
-    read_data |= pb0_bist_dout & {32{select[0]}};
-    read_data |= pb1_bist_dout & {32{select[1]}};
-    read_data |= pb2_bist_dout & {32{select[2]}};
-    read_data |= pb3_bist_dout & {32{select[3]}};
-    read_data |= df_a_bist_dout & {32{select[4]}};
-    read_data |= df_b_bist_dout & {32{select[5]}};
-    read_data |= es0_b_bist_dout & {32{select[6]}};
-    read_data |= es1_b_bist_dout & {32{select[7]}};
+    read_data |= pb0_bist_dout & {PB_BITS{select[0]}};
+    read_data |= pb1_bist_dout & {PB_BITS{select[1]}};
+    if (PB_MACROS > 2) begin
+      read_data |= pb2_bist_dout & {PB_BITS{select[2]}};
+      read_data |= pb3_bist_dout & {PB_BITS{select[3]}};
+    end
+    read_data |= {(PB_BITS / 32){df_a_bist_dout}} & {PB_BITS{select[PORTS-4]}};
+    read_data |= {(PB_BITS / 32){df_b_bist_dout}} & {PB_BITS{select[PORTS-3]}};
+    read_data |= {(PB_BITS / 32){es0_b_bist_dout}} & {PB_BITS{select[PORTS-2]}};
+    read_data |= {(PB_BITS / 32){es1_b_bist_dout}} & {PB_BITS{select[PORTS-1]}};
   end
 
   // Run the March engine on engine_clk
@@ -159,13 +171,16 @@ module mbist_sys (
   // them. The sequencer stays on clk, since an output that follows start_last at
   // once would differ in the first step of the proof of the start detector.
   mbist_march #(
-    .ADDR_BITS (10),
-    .PORTS     (PORTS)
+    .ADDR_BITS  (ADDR_BITS),
+    .DATA_BITS  (PB_BITS),
+    .PORTS      (PORTS),
+    .SLOW_PORTS ((PB_READ_CYCLES > 1) ? (2 ** PB_MACROS - 1) : 0)
   ) u_march (
     .clk         (engine_clk),
     .rst_n       (rst_n),
     .start       (state == LAUNCH),
-    .last_addr   ((phase < 3'd4) ? 10'd1023 : 10'd255),
+    .last_addr   ((phase < 3'(PB_MACROS)) ? ADDR_BITS'(PB_WORDS - 1) :
+                  (phase < 3'(PB_MACROS + 2)) ? ADDR_BITS'(DF_WORDS - 1) : ADDR_BITS'(ES_WORDS - 1)),
     .port_select (select),
     .active      (engine_active),
     .done        (engine_done),
@@ -178,9 +193,9 @@ module mbist_sys (
     .read_data   (read_data)
   );
 
-  assign pb_bist_men   = engine_men[3:0];
-  assign df_a_bist_men = engine_men[4];
-  assign df_b_bist_men = engine_men[5];
-  assign es_b_bist_men = engine_men[7:6];
+  assign pb_bist_men   = engine_men[PB_MACROS-1:0];
+  assign df_a_bist_men = engine_men[PORTS-4];
+  assign df_b_bist_men = engine_men[PORTS-3];
+  assign es_b_bist_men = engine_men[PORTS-1:PORTS-2];
 
 endmodule

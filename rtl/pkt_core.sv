@@ -1,7 +1,14 @@
 // Packet store, output and statistics
 
 module pkt_core #(
-  parameter int STAT_COUNTERS = 24
+  parameter int STAT_COUNTERS = 24,
+  parameter int BUFFER_ADDRESS_WIDTH = 11,
+  parameter int DESC_ADDRESS_WIDTH = 8,
+  parameter int LENGTH_WIDTH = 13,
+  parameter int MAX_LEN_RESET = 5888,
+  parameter int FCS_WORD_STORED = 1,
+  parameter int BANK_READ_CYCLES = 1,
+  parameter int PREFETCH_WORDS = 2
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
@@ -9,13 +16,14 @@ module pkt_core #(
   input  logic        scan_en,
 
   input  logic        pbw_en,
-  input  logic [10:0] pbw_addr,
+  input  logic [BUFFER_ADDRESS_WIDTH-1:0] pbw_addr,
   input  logic [63:0] pbw_data,
-  input  logic [11:0] pb_wr_ptr,
+  input  logic [1:0]  pbw_staged_bank,
+  input  logic [BUFFER_ADDRESS_WIDTH:0] pb_wr_ptr,
   input  logic        df_push,
   input  logic [15:0] df_desc,
   input  logic        ev_rx_good,
-  input  logic [12:0] ev_rx_bytes,
+  input  logic [LENGTH_WIDTH-1:0] ev_rx_bytes,
   input  logic        ev_rx_fcs_err,
   input  logic        ev_rx_abort,
   input  logic        ev_rx_runt,
@@ -46,24 +54,25 @@ module pkt_core #(
   output logic [3:0]  pb_men,
   output logic [3:0]  pb_wen,
   output logic [3:0]  pb_ren,
-  output logic [9:0]  pb_addr0,
-  output logic [9:0]  pb_addr1,
-  output logic [9:0]  pb_addr2,
-  output logic [9:0]  pb_addr3,
+  output logic [BUFFER_ADDRESS_WIDTH-2:0] pb_addr0,
+  output logic [BUFFER_ADDRESS_WIDTH-2:0] pb_addr1,
+  output logic [BUFFER_ADDRESS_WIDTH-2:0] pb_addr2,
+  output logic [BUFFER_ADDRESS_WIDTH-2:0] pb_addr3,
   output logic [31:0] pb_din0,
   output logic [31:0] pb_din1,
   output logic [31:0] pb_din2,
   output logic [31:0] pb_din3,
   output logic        df_a_men,
   output logic        df_a_wen,
-  output logic [7:0]  df_a_addr,
+  output logic [DESC_ADDRESS_WIDTH-1:0] df_a_addr,
   output logic [31:0] df_a_din,
   output logic [31:0] df_a_bm,
   output logic        df_b_men,
   output logic        df_b_ren,
-  output logic [7:0]  df_b_addr,
+  output logic [DESC_ADDRESS_WIDTH-1:0] df_b_addr,
 
-  output logic [11:0] pb_free_ptr,
+  output logic        pbw_wait,
+  output logic [BUFFER_ADDRESS_WIDTH:0] pb_free_ptr,
   output logic        df_full,
   output logic        cfg_pos_descramble_en,
   output logic        cfg_fwd_err,
@@ -83,9 +92,9 @@ module pkt_core #(
   logic        head_valid;
   logic [15:0] head_desc;
   logic        pop;
-  logic [9:0]  desc_level;
+  logic [DESC_ADDRESS_WIDTH+1:0] desc_level;
   logic        read_request;
-  logic [10:0] read_address;
+  logic [BUFFER_ADDRESS_WIDTH-1:0] read_address;
   logic        read_grant;
   logic [63:0] read_data;
   logic        word_valid;
@@ -96,13 +105,13 @@ module pkt_core #(
   logic        word_err;
   logic        ev_bank_stall;
   logic        ev_tx_pkt;
-  logic [12:0] ev_tx_bytes;
+  logic [LENGTH_WIDTH-1:0] ev_tx_bytes;
   logic        ev_tx_err;
   logic        ev_tx_cut;
   logic        ev_tx_gap;
   logic        los_clk;
   logic        ev_los_clk;
-  logic [11:0] buffer_level;
+  logic [BUFFER_ADDRESS_WIDTH:0] buffer_level;
   logic        buffer_empty;
   logic [STAT_COUNTERS-1:0] stat_clear;
   logic [4:0]  stat_index;
@@ -112,35 +121,43 @@ module pkt_core #(
   // Close the packet bus from the start of BIST until the pad reset
   assign pl3_close = pl3_close_req | bist_en;
 
-  pb_arbiter u_pb_arbiter (
-    .sys_clk       (sys_clk),
-    .sys_rst_n     (sys_rst_n),
-    .pbw_en        (pbw_en),
-    .pbw_addr      (pbw_addr),
-    .pbw_data      (pbw_data),
-    .read_request  (read_request),
-    .read_address  (read_address),
-    .read_grant    (read_grant),
-    .read_data     (read_data),
-    .ev_bank_stall (ev_bank_stall),
-    .pb_men        (pb_men),
-    .pb_wen        (pb_wen),
-    .pb_ren        (pb_ren),
-    .pb_addr0      (pb_addr0),
-    .pb_addr1      (pb_addr1),
-    .pb_addr2      (pb_addr2),
-    .pb_addr3      (pb_addr3),
-    .pb_din0       (pb_din0),
-    .pb_din1       (pb_din1),
-    .pb_din2       (pb_din2),
-    .pb_din3       (pb_din3),
-    .pb_dout0      (pb_dout0),
-    .pb_dout1      (pb_dout1),
-    .pb_dout2      (pb_dout2),
-    .pb_dout3      (pb_dout3)
+  pb_arbiter #(
+    .BUFFER_ADDRESS_WIDTH (BUFFER_ADDRESS_WIDTH),
+    .BANK_READ_CYCLES     (BANK_READ_CYCLES)
+  ) u_pb_arbiter (
+    .sys_clk         (sys_clk),
+    .sys_rst_n       (sys_rst_n),
+    .scan_en         (scan_en),
+    .pbw_en          (pbw_en),
+    .pbw_addr        (pbw_addr),
+    .pbw_data        (pbw_data),
+    .pbw_staged_bank (pbw_staged_bank),
+    .pbw_wait        (pbw_wait),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_grant      (read_grant),
+    .read_word       (read_data),
+    .ev_bank_stall   (ev_bank_stall),
+    .pb_men          (pb_men),
+    .pb_wen          (pb_wen),
+    .pb_ren          (pb_ren),
+    .pb_addr0        (pb_addr0),
+    .pb_addr1        (pb_addr1),
+    .pb_addr2        (pb_addr2),
+    .pb_addr3        (pb_addr3),
+    .pb_din0         (pb_din0),
+    .pb_din1         (pb_din1),
+    .pb_din2         (pb_din2),
+    .pb_din3         (pb_din3),
+    .pb_dout0        (pb_dout0),
+    .pb_dout1        (pb_dout1),
+    .pb_dout2        (pb_dout2),
+    .pb_dout3        (pb_dout3)
   );
 
-  desc_fifo u_desc_fifo (
+  desc_fifo #(
+    .DESC_ADDRESS_WIDTH (DESC_ADDRESS_WIDTH)
+  ) u_desc_fifo (
     .sys_clk    (sys_clk),
     .sys_rst_n  (sys_rst_n),
     .scan_en    (scan_en),
@@ -162,7 +179,13 @@ module pkt_core #(
     .df_dout    (df_dout)
   );
 
-  pkt_read u_pkt_read (
+  pkt_read #(
+    .BUFFER_ADDRESS_WIDTH (BUFFER_ADDRESS_WIDTH),
+    .LENGTH_WIDTH         (LENGTH_WIDTH),
+    .FCS_WORD_STORED      (FCS_WORD_STORED),
+    .BANK_READ_CYCLES     (BANK_READ_CYCLES),
+    .PREFETCH_WORDS       (PREFETCH_WORDS)
+  ) u_pkt_read (
     .sys_clk      (sys_clk),
     .sys_rst_n    (sys_rst_n),
     .scan_en      (scan_en),
@@ -182,7 +205,9 @@ module pkt_core #(
     .word_err     (word_err)
   );
 
-  pl3_out u_pl3_out (
+  pl3_out #(
+    .LENGTH_WIDTH (LENGTH_WIDTH)
+  ) u_pl3_out (
     .sys_clk       (sys_clk),
     .sys_rst_n     (sys_rst_n),
     .word_valid    (word_valid),
@@ -224,10 +249,13 @@ module pkt_core #(
     end
   end
 
-  assign buffer_empty = (buffer_level == 12'd0) & (desc_level == 10'd0);
+  assign buffer_empty = (buffer_level == '0) & (desc_level == '0);
 
   stats #(
-    .STAT_COUNTERS (STAT_COUNTERS)
+    .STAT_COUNTERS        (STAT_COUNTERS),
+    .LENGTH_WIDTH         (LENGTH_WIDTH),
+    .BUFFER_ADDRESS_WIDTH (BUFFER_ADDRESS_WIDTH),
+    .DESC_ADDRESS_WIDTH   (DESC_ADDRESS_WIDTH)
   ) u_stats (
     .sys_clk           (sys_clk),
     .sys_pad_rst_n     (sys_pad_rst_n),
@@ -260,7 +288,10 @@ module pkt_core #(
   );
 
   regs_sys #(
-    .STAT_COUNTERS (STAT_COUNTERS)
+    .STAT_COUNTERS        (STAT_COUNTERS),
+    .MAX_LEN_RESET        (MAX_LEN_RESET),
+    .BUFFER_ADDRESS_WIDTH (BUFFER_ADDRESS_WIDTH),
+    .DESC_ADDRESS_WIDTH   (DESC_ADDRESS_WIDTH)
   ) u_regs_sys (
     .sys_clk               (sys_clk),
     .sys_rst_n             (sys_rst_n),

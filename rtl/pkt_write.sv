@@ -1,6 +1,13 @@
 // Packet buffer writer
 
-module pkt_write (
+module pkt_write #(
+  parameter int BUFFER_ADDRESS_WIDTH = 11,
+  parameter int LENGTH_WIDTH = 13,
+  parameter int MAX_LEN_RESET = 5888,
+  parameter int MAX_LEN_CEILING = 8195,
+  parameter int FCS_WORD_STORED = 1,
+  parameter int BANK_READ_CYCLES = 1
+) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
   input  logic        scan_en,
@@ -22,18 +29,20 @@ module pkt_write (
   input  logic        cfg_fwd_err,
   input  logic [13:0] cfg_min_len,
   input  logic [13:0] cfg_max_len,
-  input  logic [11:0] pb_free_ptr,
+  input  logic [BUFFER_ADDRESS_WIDTH:0] pb_free_ptr,
   input  logic        df_full,
+  input  logic        pbw_wait,
 
   output logic        pbw_en,
-  output logic [10:0] pbw_addr,
+  output logic [BUFFER_ADDRESS_WIDTH-1:0] pbw_addr,
   output logic [63:0] pbw_data,
-  output logic [11:0] pb_wr_ptr,
+  output logic [1:0]  pbw_staged_bank,
+  output logic [BUFFER_ADDRESS_WIDTH:0] pb_wr_ptr,
   output logic        df_push,
   output logic [15:0] df_desc,
 
   output logic        ev_rx_good,
-  output logic [12:0] ev_rx_bytes,
+  output logic [LENGTH_WIDTH-1:0] ev_rx_bytes,
   output logic        ev_rx_fcs_err,
   output logic        ev_rx_abort,
   output logic        ev_rx_runt,
@@ -44,18 +53,20 @@ module pkt_write (
   output logic        ev_rx_frames
 );
 
-  // Bounds the descriptor can carry: L - 4 in 13 bits
+  // Bounds the descriptor can carry: L - 4 in LENGTH_WIDTH bits
   localparam logic [13:0] LENGTH_FLOOR = 14'd4;
-  localparam logic [13:0] LENGTH_CEILING = 14'd8195;
+  localparam logic [13:0] LENGTH_CEILING = 14'(MAX_LEN_CEILING);
+  localparam int POINTER_WIDTH = BUFFER_ADDRESS_WIDTH + 1;
+  localparam logic [POINTER_WIDTH-1:0] BUFFER_WORDS = POINTER_WIDTH'(1) << BUFFER_ADDRESS_WIDTH;
 
   logic [13:0] min_limit;
   logic [13:0] max_limit;
 
   logic [31:0] half_data;
   logic        half_valid;
-  logic [13:0] length;
-  logic [14:0] length_sum;
-  logic [13:0] length_after;
+  logic [LENGTH_WIDTH:0] length;
+  logic [LENGTH_WIDTH+1:0] length_sum;
+  logic [LENGTH_WIDTH:0] length_after;
   logic        first_valid;
   logic [63:0] first_data;
   logic        second_valid;
@@ -69,16 +80,16 @@ module pkt_write (
   logic [63:0] stage_first_data;
   logic        stage_second_valid;
   logic [23:0] stage_second_data;
-  logic [12:0] stage_length;
+  logic [LENGTH_WIDTH-1:0] stage_length;
   logic        stage_giant;
   logic        stage_short;
 
-  logic [11:0] write_pointer;
-  logic [11:0] write_pointer_one;
-  logic [11:0] write_pointer_two;
-  logic [11:0] write_pointer_done;
-  logic [11:0] free_limit;
-  logic [11:0] free_limit_less;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer_one;
+  logic [POINTER_WIDTH-1:0] write_pointer_two;
+  logic [POINTER_WIDTH-1:0] write_pointer_done;
+  logic [POINTER_WIDTH-1:0] free_limit;
+  logic [POINTER_WIDTH-1:0] free_limit_less;
   logic        room_lost;
   logic        room_one;
   logic        room_two;
@@ -96,14 +107,18 @@ module pkt_write (
   logic        write_enable;
   logic        write_first;
   logic        write_second;
-  logic [12:0] stored_length;
-  logic [12:0] counted_length;
+  logic [LENGTH_WIDTH-1:0] stored_length;
+  logic [LENGTH_WIDTH-1:0] counted_length;
+  logic        fcs_word;
+  logic        first_kept;
+  logic        second_kept;
 
   logic        staged_valid;
-  logic [10:0] staged_address;
+  logic [BUFFER_ADDRESS_WIDTH-1:0] staged_address;
   logic [63:0] staged_data;
+  logic        port_hold;
 
-  logic [13:0] descriptor_fields;
+  logic [LENGTH_WIDTH:0] descriptor_fields;
   logic [1:0]  frame_count;
   logic [1:0]  runt_count;
 
@@ -132,7 +147,7 @@ module pkt_write (
   always_ff @(posedge limit_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       min_limit <= 14'd8;
-      max_limit <= 14'd5888;
+      max_limit <= 14'(MAX_LEN_RESET);
     end else begin
       min_limit <= (cfg_min_len < LENGTH_FLOOR) ? LENGTH_FLOOR : cfg_min_len;
       max_limit <= (cfg_max_len > LENGTH_CEILING) ? LENGTH_CEILING : cfg_max_len;
@@ -140,8 +155,8 @@ module pkt_write (
   end
 
   // Count the frame length
-  assign length_sum = {1'b0, length} + {12'd0, word_tail_count};
-  assign length_after = length_sum[14] ? 14'h3FFF : length_sum[13:0];
+  assign length_sum = {1'b0, length} + {{(LENGTH_WIDTH - 1){1'b0}}, word_tail_count};
+  assign length_after = length_sum[LENGTH_WIDTH+1] ? '1 : length_sum[LENGTH_WIDTH:0];
 
   // Pair 32-bit words into 64-bit words
   // Two words come only with a frame end. With a pending half they give two
@@ -191,7 +206,7 @@ module pkt_write (
         half_valid <= ~half_valid;
       end
       if (word_end | word_head_start) begin
-        length <= {12'd0, word_head_count};
+        length <= {{(LENGTH_WIDTH - 1){1'b0}}, word_head_count};
       end else begin
         length <= length_after;
       end
@@ -239,17 +254,17 @@ module pkt_write (
       stage_first_data <= first_data;
       stage_second_valid <= second_valid;
       stage_second_data <= second_data;
-      stage_length <= length_after[12:0];
-      stage_giant <= length_after > max_limit;
-      stage_short <= length_after < min_limit;
+      stage_length <= length_after[LENGTH_WIDTH-1:0];
+      stage_giant <= length_after > (LENGTH_WIDTH + 1)'(max_limit);
+      stage_short <= length_after < (LENGTH_WIDTH + 1)'(min_limit);
     end
   end
 
   // Track buffer room from the reader's free pointer
-  // The limit is the free pointer plus 2048 words; the registered copy only
+  // The limit is the free pointer plus the buffer's words; the registered copy only
   // lags the reader, so room is never overstated. Both copies change only when
   // the reader frees words.
-  assign free_load = (pb_free_ptr ^ 12'h800) != free_limit;
+  assign free_load = (pb_free_ptr ^ BUFFER_WORDS) != free_limit;
 
   clock_gate u_free_gate (
     .clk     (sys_clk),
@@ -260,19 +275,31 @@ module pkt_write (
 
   always_ff @(posedge free_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      free_limit <= 12'h800;
-      free_limit_less <= 12'h7FF;
+      free_limit <= BUFFER_WORDS;
+      free_limit_less <= BUFFER_WORDS - POINTER_WIDTH'(1);
     end else begin
-      free_limit <= pb_free_ptr ^ 12'h800;
-      free_limit_less <= (pb_free_ptr ^ 12'h800) - 12'd1;
+      free_limit <= pb_free_ptr ^ BUFFER_WORDS;
+      free_limit_less <= (pb_free_ptr ^ BUFFER_WORDS) - POINTER_WIDTH'(1);
     end
   end
 
-  assign write_pointer_one = write_pointer + 12'd1;
-  assign write_pointer_two = write_pointer + 12'd2;
+  // Leave out a last word that would hold FCS bytes alone
+  // Such a word starts at or after byte L - 4, which happens when L mod 8 is 1 to 4.
+  // It is always the frame's last word, and it comes with the frame's end.
+  if (FCS_WORD_STORED != 0) begin : g_fcs_word_stored
+    assign fcs_word = 1'b0;
+  end else begin : g_fcs_word_left
+    assign fcs_word = stage_end & (stage_length[2:0] != 3'd0) & (stage_length[2:0] <= 3'd4);
+  end
+
+  assign first_kept = stage_first_valid & ~(fcs_word & ~stage_second_valid);
+  assign second_kept = stage_second_valid & ~fcs_word;
+
+  assign write_pointer_one = write_pointer + POINTER_WIDTH'(1);
+  assign write_pointer_two = write_pointer + POINTER_WIDTH'(2);
   assign room_one = write_pointer != free_limit;
   assign room_two = room_one & (write_pointer != free_limit_less);
-  assign room_ok = stage_second_valid ? room_two : (~stage_first_valid | room_one);
+  assign room_ok = second_kept ? room_two : (~first_kept | room_one);
 
   // Decide the frame outcome
   // The first reason in this order is counted: giant, abort, runt, no buffer
@@ -294,15 +321,15 @@ module pkt_write (
 
   // Write while the frame is kept
   assign write_enable = stage_end ? store : (~stage_giant & ~room_lost & room_ok);
-  assign write_first = write_enable & stage_first_valid;
-  assign write_second = write_enable & stage_second_valid;
+  assign write_first = write_enable & first_kept;
+  assign write_second = write_enable & second_kept;
   assign write_pointer_done = write_second ? write_pointer_two
                             : (write_first ? write_pointer_one : write_pointer);
-  assign stored_length = stage_length - 13'd4;
+  assign stored_length = stage_length - LENGTH_WIDTH'(4);
 
   // Give the length with every outcome that counts bytes
   assign counted_length = (stage_end & (end_good | end_forward | end_fcs_error | end_no_buffer
-                                        | end_no_descriptor)) ? stored_length : 13'd0;
+                                        | end_no_descriptor)) ? stored_length : '0;
 
   // Step the write pointers
   // A frame always starts at the committed pointer, so a dropped frame
@@ -344,9 +371,25 @@ module pkt_write (
     end
   end
 
-  // Stage the second write of a frame end
+  // Hold the write port while its bank is in the second cycle of a read
+  if (BANK_READ_CYCLES == 2) begin : g_port_hold
+    assign port_hold = pbw_wait;
+    assign pbw_staged_bank = {staged_valid & staged_address[0], staged_valid & ~staged_address[0]};
+
+    // A write waits at most one cycle, and the staged word then goes in the next one,
+    // so a word never arrives while the port waits and the staging entry is full.
+    a_staging_room : assert property (@(posedge sys_clk) disable iff (!sys_rst_n)
+      port_hold && staged_valid |-> !write_first && !write_second)
+      else $error("packet writer: a word arrived with the port waiting and the staging entry full");
+  end else begin : g_port_free
+    assign port_hold = 1'b0;
+    assign pbw_staged_bank = 2'b00;
+  end
+
+  // Stage a second write
   // Two writes come only at a frame end, and the cycle after it has at most
-  // one, so a single staging entry is enough.
+  // one, so a single staging entry is enough. It also takes the next word while
+  // the port waits for its bank.
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       pbw_en <= 1'b0;
@@ -354,22 +397,29 @@ module pkt_write (
       staged_address <= '0;
       staged_data <= '0;
     end else begin
-      if (staged_valid) begin
+      if (port_hold) begin
+        pbw_en <= 1'b1;
+        if (!staged_valid) begin
+          staged_valid <= write_first;
+          staged_address <= write_pointer[BUFFER_ADDRESS_WIDTH-1:0];
+          staged_data <= stage_first_data;
+        end
+      end else if (staged_valid) begin
         pbw_en <= 1'b1;
         staged_valid <= write_first;
-        staged_address <= write_pointer[10:0];
+        staged_address <= write_pointer[BUFFER_ADDRESS_WIDTH-1:0];
         staged_data <= stage_first_data;
       end else begin
         pbw_en <= write_first;
         staged_valid <= write_second;
-        staged_address <= write_pointer_one[10:0];
+        staged_address <= write_pointer_one[BUFFER_ADDRESS_WIDTH-1:0];
         staged_data <= {stage_second_data, 40'h0};
       end
     end
   end
 
   // Clock the write port's address and data only for a write
-  assign port_load = staged_valid | write_first;
+  assign port_load = (staged_valid | write_first) & ~port_hold;
 
   clock_gate u_port_gate (
     .clk     (sys_clk),
@@ -386,7 +436,7 @@ module pkt_write (
       pbw_addr <= staged_address;
       pbw_data <= staged_data;
     end else begin
-      pbw_addr <= write_pointer[10:0];
+      pbw_addr <= write_pointer[BUFFER_ADDRESS_WIDTH-1:0];
       pbw_data <= stage_first_data;
     end
   end
@@ -400,7 +450,7 @@ module pkt_write (
     end
   end
 
-  assign df_desc = {2'b00, descriptor_fields};
+  assign df_desc = {{(15 - LENGTH_WIDTH){1'b0}}, descriptor_fields};
 
   // Report the frame outcome
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin

@@ -1,6 +1,8 @@
 // Packet bus output registers
 
-module pl3_out (
+module pl3_out #(
+  parameter int LENGTH_WIDTH = 13
+) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
 
@@ -22,7 +24,7 @@ module pl3_out (
   output logic        pkt_err_o,
 
   output logic        ev_tx_pkt,
-  output logic [12:0] ev_tx_bytes,
+  output logic [LENGTH_WIDTH-1:0] ev_tx_bytes,
   output logic        ev_tx_err,
   output logic        ev_tx_cut,
   output logic        ev_tx_gap
@@ -33,9 +35,9 @@ module pl3_out (
   logic        accept;
   logic        closing;
   logic        accept_eop;
-  logic [10:0] word_count;
-  logic [10:0] words_before;
-  logic [12:0] packet_bytes;
+  logic [LENGTH_WIDTH-3:0] word_count;
+  logic [LENGTH_WIDTH-3:0] words_before;
+  logic [LENGTH_WIDTH-1:0] packet_bytes;
 
   // Pass words unless a close is under way
   // After a close the rest of the cut packet is dropped up to the next sop.
@@ -44,8 +46,8 @@ module pl3_out (
   assign accept_eop = accept & word_eop;
 
   // Count bytes of the packet on the bus
-  assign words_before = word_sop ? 11'd0 : word_count;
-  assign packet_bytes = {words_before, 2'b00} + 13'd4 - {11'd0, word_mod};
+  assign words_before = word_sop ? '0 : word_count;
+  assign packet_bytes = {words_before, 2'b00} + LENGTH_WIDTH'(4) - {{(LENGTH_WIDTH - 2){1'b0}}, word_mod};
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -64,7 +66,7 @@ module pl3_out (
         discard <= 1'b0;
       end
       if (accept) begin
-        word_count <= word_eop ? 11'd0 : words_before + 11'd1;
+        word_count <= word_eop ? '0 : words_before + (LENGTH_WIDTH - 2)'(1);
       end
     end
   end

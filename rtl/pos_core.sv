@@ -1,6 +1,13 @@
 // POS receive engine
 
-module pos_core (
+module pos_core #(
+  parameter int BUFFER_ADDRESS_WIDTH = 11,
+  parameter int LENGTH_WIDTH = 13,
+  parameter int MAX_LEN_RESET = 5888,
+  parameter int MAX_LEN_CEILING = 8195,
+  parameter int FCS_WORD_STORED = 1,
+  parameter int BANK_READ_CYCLES = 1
+) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
   input  logic        scan_en,
@@ -13,18 +20,20 @@ module pos_core (
   input  logic        cfg_fwd_err,
   input  logic [13:0] cfg_min_len,
   input  logic [13:0] cfg_max_len,
-  input  logic [11:0] pb_free_ptr,
+  input  logic [BUFFER_ADDRESS_WIDTH:0] pb_free_ptr,
   input  logic        df_full,
+  input  logic        pbw_wait,
 
   output logic        pbw_en,
-  output logic [10:0] pbw_addr,
+  output logic [BUFFER_ADDRESS_WIDTH-1:0] pbw_addr,
   output logic [63:0] pbw_data,
-  output logic [11:0] pb_wr_ptr,
+  output logic [1:0]  pbw_staged_bank,
+  output logic [BUFFER_ADDRESS_WIDTH:0] pb_wr_ptr,
   output logic        df_push,
   output logic [15:0] df_desc,
 
   output logic        ev_rx_good,
-  output logic [12:0] ev_rx_bytes,
+  output logic [LENGTH_WIDTH-1:0] ev_rx_bytes,
   output logic        ev_rx_fcs_err,
   output logic        ev_rx_abort,
   output logic        ev_rx_runt,
@@ -118,7 +127,14 @@ module pos_core (
   );
 
   // Store frames and push descriptors
-  pkt_write u_pkt_write (
+  pkt_write #(
+    .BUFFER_ADDRESS_WIDTH (BUFFER_ADDRESS_WIDTH),
+    .LENGTH_WIDTH         (LENGTH_WIDTH),
+    .MAX_LEN_RESET        (MAX_LEN_RESET),
+    .MAX_LEN_CEILING      (MAX_LEN_CEILING),
+    .FCS_WORD_STORED      (FCS_WORD_STORED),
+    .BANK_READ_CYCLES     (BANK_READ_CYCLES)
+  ) u_pkt_write (
     .sys_clk           (sys_clk),
     .sys_rst_n         (sys_rst_n),
     .scan_en           (scan_en),
@@ -139,9 +155,11 @@ module pos_core (
     .cfg_max_len       (cfg_max_len),
     .pb_free_ptr       (pb_free_ptr),
     .df_full           (df_full),
+    .pbw_wait          (pbw_wait),
     .pbw_en            (pbw_en),
     .pbw_addr          (pbw_addr),
     .pbw_data          (pbw_data),
+    .pbw_staged_bank   (pbw_staged_bank),
     .pb_wr_ptr         (pb_wr_ptr),
     .df_push           (df_push),
     .df_desc           (df_desc),

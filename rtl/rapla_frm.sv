@@ -119,6 +119,8 @@ module rapla_frm #(
   logic        pbw_en;
   logic [10:0] pbw_addr;
   logic [63:0] pbw_data;
+  logic        pbw_wait;
+  logic [1:0]  pbw_staged_bank;
   logic        df_push;
   logic [15:0] df_desc;
   logic        ev_rx_good;
@@ -578,6 +580,8 @@ module rapla_frm #(
     .pbw_en                (pbw_en),
     .pbw_addr              (pbw_addr),
     .pbw_data              (pbw_data),
+    .pbw_wait              (pbw_wait),
+    .pbw_staged_bank       (pbw_staged_bank),
     .pb_wr_ptr             (pb_wr_ptr),
     .df_push               (df_push),
     .df_desc               (df_desc),
@@ -605,6 +609,8 @@ module rapla_frm #(
     .pbw_en                (pbw_en),
     .pbw_addr              (pbw_addr),
     .pbw_data              (pbw_data),
+    .pbw_wait              (pbw_wait),
+    .pbw_staged_bank       (pbw_staged_bank),
     .pb_wr_ptr             (pb_wr_ptr),
     .df_push               (df_push),
     .df_desc               (df_desc),

@@ -1,7 +1,10 @@
 // System domain registers
 
 module regs_sys #(
-  parameter int STAT_COUNTERS = 24
+  parameter int STAT_COUNTERS = 24,
+  parameter int MAX_LEN_RESET = 5888,
+  parameter int BUFFER_ADDRESS_WIDTH = 11,
+  parameter int DESC_ADDRESS_WIDTH = 8
 ) (
   input  logic                     sys_clk,
   input  logic                     sys_rst_n,
@@ -22,8 +25,8 @@ module regs_sys #(
   input  logic                     line_in_reset_s,
   input  logic                     buffer_empty,
   input  logic                     bist_en,
-  input  logic [11:0]              buffer_level,
-  input  logic [9:0]               desc_level,
+  input  logic [BUFFER_ADDRESS_WIDTH:0] buffer_level,
+  input  logic [DESC_ADDRESS_WIDTH+1:0] desc_level,
 
   input  logic                     ev_drop_buf_full,
   input  logic                     ev_drop_desc_full,
@@ -108,7 +111,7 @@ module regs_sys #(
 
   always_ff @(posedge max_len_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      cfg_max_len <= 14'd5888;
+      cfg_max_len <= 14'(MAX_LEN_RESET);
     end else begin
       cfg_max_len <= reg_wdata[13:0];
     end
@@ -162,7 +165,8 @@ module regs_sys #(
         SYS_ALARM: read_value = {28'd0, alarm};
         MIN_LEN: read_value = {18'd0, cfg_min_len};
         MAX_LEN: read_value = {18'd0, cfg_max_len};
-        BUF_LEVEL: read_value = {6'd0, desc_level, 4'd0, buffer_level};
+        BUF_LEVEL: read_value = {{(14 - DESC_ADDRESS_WIDTH){1'b0}}, desc_level,
+                                 {(15 - BUFFER_ADDRESS_WIDTH){1'b0}}, buffer_level};
         default: read_value = '0;
       endcase
     end

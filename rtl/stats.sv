@@ -1,14 +1,17 @@
 // Statistics counters
 
 module stats #(
-  parameter int STAT_COUNTERS = 24
+  parameter int STAT_COUNTERS = 24,
+  parameter int LENGTH_WIDTH = 13,
+  parameter int BUFFER_ADDRESS_WIDTH = 11,
+  parameter int DESC_ADDRESS_WIDTH = 8
 ) (
   input  logic                     sys_clk,
   input  logic                     sys_pad_rst_n,
   input  logic                     scan_en,
 
   input  logic                     ev_rx_good,
-  input  logic [12:0]              ev_rx_bytes,
+  input  logic [LENGTH_WIDTH-1:0]  ev_rx_bytes,
   input  logic                     ev_rx_fcs_err,
   input  logic                     ev_rx_abort,
   input  logic                     ev_rx_runt,
@@ -19,7 +22,7 @@ module stats #(
   input  logic [1:0]               ev_rx_escape,
   input  logic                     ev_rx_frames,
   input  logic                     ev_tx_pkt,
-  input  logic [12:0]              ev_tx_bytes,
+  input  logic [LENGTH_WIDTH-1:0]  ev_tx_bytes,
   input  logic                     ev_tx_err,
   input  logic                     ev_tx_cut,
   input  logic                     ev_tx_gap,
@@ -28,8 +31,8 @@ module stats #(
   input  logic                     ev_bank_stall,
 
   input  logic [13:0]              cfg_min_len,
-  input  logic [9:0]               desc_level,
-  input  logic [11:0]              buffer_level,
+  input  logic [DESC_ADDRESS_WIDTH+1:0] desc_level,
+  input  logic [BUFFER_ADDRESS_WIDTH:0] buffer_level,
 
   input  logic [STAT_COUNTERS-1:0] clear,
   input  logic [4:0]               read_index,
@@ -71,14 +74,14 @@ module stats #(
   localparam int RX_FWD_ERR_BYTES = 31;
 
   // High-water marks at three quarters of each store
-  localparam logic [9:0] DESC_HIGH_LEVEL = 10'd384;
-  localparam logic [11:0] BUF_HIGH_LEVEL = 12'd1536;
+  localparam logic [DESC_ADDRESS_WIDTH+1:0] DESC_HIGH_LEVEL = (DESC_ADDRESS_WIDTH + 2)'(3) << (DESC_ADDRESS_WIDTH - 1);
+  localparam logic [BUFFER_ADDRESS_WIDTH:0] BUF_HIGH_LEVEL = (BUFFER_ADDRESS_WIDTH + 1)'(3) << (BUFFER_ADDRESS_WIDTH - 2);
 
   logic [31:0] event_next;
   logic [STAT_COUNTERS-1:0] event_q;
-  logic [12:0] rx_bytes_q;
+  logic [LENGTH_WIDTH-1:0] rx_bytes_q;
   logic [1:0]  escapes_q;
-  logic [12:0] tx_bytes_q;
+  logic [LENGTH_WIDTH-1:0] tx_bytes_q;
   logic        desc_high;
   logic        buffer_high;
   logic        desc_high_q;
@@ -88,7 +91,7 @@ module stats #(
 
   // Classify the received length
   // The bins are in frame bytes L, while ev_rx_bytes carries L - 4.
-  assign min_length = ({1'b0, ev_rx_bytes} + 14'd4) == cfg_min_len;
+  assign min_length = ({1'b0, ev_rx_bytes} + (LENGTH_WIDTH + 1)'(4)) == (LENGTH_WIDTH + 1)'(cfg_min_len);
   assign desc_high = desc_level >= DESC_HIGH_LEVEL;
   assign buffer_high = buffer_level >= BUF_HIGH_LEVEL;
 
@@ -118,13 +121,13 @@ module stats #(
     event_next[DESC_HIGH_WATER] = desc_high & ~desc_high_q;
     event_next[BUF_HIGH_WATER] = buffer_high & ~buffer_high_q;
     event_next[TX_GAP_CYCLES] = ev_tx_gap;
-    event_next[RX_PKTS_64] = ev_rx_good & (ev_rx_bytes <= 13'd60);
-    event_next[RX_PKTS_65_127] = ev_rx_good & (ev_rx_bytes >= 13'd61) & (ev_rx_bytes <= 13'd123);
-    event_next[RX_PKTS_128_255] = ev_rx_good & (ev_rx_bytes >= 13'd124) & (ev_rx_bytes <= 13'd251);
-    event_next[RX_PKTS_256_511] = ev_rx_good & (ev_rx_bytes >= 13'd252) & (ev_rx_bytes <= 13'd507);
-    event_next[RX_PKTS_512_1023] = ev_rx_good & (ev_rx_bytes >= 13'd508) & (ev_rx_bytes <= 13'd1019);
-    event_next[RX_PKTS_1024_1518] = ev_rx_good & (ev_rx_bytes >= 13'd1020) & (ev_rx_bytes <= 13'd1514);
-    event_next[RX_PKTS_1519_MAX] = ev_rx_good & (ev_rx_bytes >= 13'd1515);
+    event_next[RX_PKTS_64] = ev_rx_good & (ev_rx_bytes <= LENGTH_WIDTH'(60));
+    event_next[RX_PKTS_65_127] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(61)) & (ev_rx_bytes <= LENGTH_WIDTH'(123));
+    event_next[RX_PKTS_128_255] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(124)) & (ev_rx_bytes <= LENGTH_WIDTH'(251));
+    event_next[RX_PKTS_256_511] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(252)) & (ev_rx_bytes <= LENGTH_WIDTH'(507));
+    event_next[RX_PKTS_512_1023] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(508)) & (ev_rx_bytes <= LENGTH_WIDTH'(1019));
+    event_next[RX_PKTS_1024_1518] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(1020)) & (ev_rx_bytes <= LENGTH_WIDTH'(1514));
+    event_next[RX_PKTS_1519_MAX] = ev_rx_good & (ev_rx_bytes >= LENGTH_WIDTH'(1515));
     event_next[RX_FWD_ERR_BYTES] = ev_rx_fwd_err;
   end
 
@@ -153,7 +156,7 @@ module stats #(
   for (genvar index = 0; index < STAT_COUNTERS; index++) begin : g_counter
     if (index == TX_BYTES) begin : g_tx_bytes
       stat_counter #(
-        .AMOUNT_WIDTH (13)
+        .AMOUNT_WIDTH (LENGTH_WIDTH)
       ) u_counter (
         .clk       (sys_clk),
         .rst_n     (sys_pad_rst_n),
@@ -165,7 +168,7 @@ module stats #(
       );
     end else if (index == RX_GOOD_BYTES || index == RX_FCS_ERR_BYTES || index == DROP_FULL_BYTES || index == RX_FWD_ERR_BYTES) begin : g_rx_bytes
       stat_counter #(
-        .AMOUNT_WIDTH (13)
+        .AMOUNT_WIDTH (LENGTH_WIDTH)
       ) u_counter (
         .clk       (sys_clk),
         .rst_n     (sys_pad_rst_n),
