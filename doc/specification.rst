@@ -2263,3 +2263,51 @@ specification. Each run is selected with ``+test=`` and its name.
        gives a pass, and the two ports of a store macro are never marched at
        once. Packets pass again after ``rst_n``, which is followed by an
        access in its first cycle.
+
+Rapla-FRM-J has the same twelve runs, built with the define ``RAPLA_FRM_J``,
+which makes the testbench instantiate ``rapla_frm_j`` and take the
+derivative's sizes into its model and checks. Sign-off allows no more than
+twelve runs (*Rapla-FRM design review*, J3), so the derivative's cases go
+into the existing runs. Every run of release 2.0 keeps what it checks and
+passes on release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Adds in Rapla-FRM-J
+   * - ``test=long``
+     - Jumbo traffic over eight frames: 9,224-byte packets back to back and
+       between bursts of 250, 800, 60 and 1,500 minimum packets at line rate,
+       through the pointer decrement and increment. It reports ``FIGURE
+       jumbo_mbps``, computed as ``payload_mbps`` is, and any lost or
+       corrupted packet fails the run. The byte counters take the 14-bit
+       lengths.
+   * - ``test=slowsys``
+     - ``BUF_LEVEL`` read through the 9,000 short packets, with
+       ``DROP_DESC_FULL`` and ``DESC_HIGH_WATER`` at 0 (*Rapla-FRM design
+       review*, J1). Then the worst case of section Two-cycle read: a
+       9,224-byte packet followed by 2,000 packets of 13 to 16 bytes, with no
+       drop, no idle cycle inside a packet and ``BANK_STALLS`` at 100 or more.
+       Release 2.0 runs the same case behind a 4,000-byte packet.
+   * - ``test=giant``
+     - ``MAX_LEN`` at 16,383: a packet of that length passes, and frames of
+       16,384, 16,484 and 32,790 bytes are giants. A packet at the default
+       ``MAX_LEN`` followed by minimum packets at line rate with no drop. The
+       descriptor-full drop behind a 16,383-byte packet, with 1,023 or 1,024
+       packets stored before the first drop and ``BUF_LEVEL`` at 1,024
+       descriptors. The buffer-full drop at 13.2 ns, after packets that fill
+       exactly 4,096 words and 1,023 descriptors, with ``BUF_LEVEL`` at 4,096
+       words (J5).
+   * - ``test=jtag``
+     - The IDCODE of Rapla-FRM-J, and the BIST done within 1 us of 153,634
+       system cycles after the load (102,444 in release 2.0).
+   * - ``test=bist_close``
+     - The same cases with the derivative's BIST run time.
+
+Every RTL run of Rapla-FRM-J also checks the assertions of the two-cycle read
+at each bank and of the writer's staging entry (section Two-cycle read). The
+netlist runs cannot see them, because the netlists keep none of the names, so
+a netlist rests on its proof of equivalence with the RTL and on the
+multicycle constraint for these rules (J4).

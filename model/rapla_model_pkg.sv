@@ -1,13 +1,62 @@
 // Rapla-FRM reference model
 package rapla_model_pkg;
 
+  // Sizes of the part under test
+  // Rapla-FRM-J shares the ring's CHIP_ID with release 2.0, so the TAP's IDCODE tells them apart.
+`ifdef RAPLA_FRM_J
+  localparam string     PART_NAME       = "Rapla-FRM-J";
+  localparam bit        PART_J          = 1'b1;
+  localparam bit [31:0] IDCODE_VALUE    = 32'h1524_A001;
+  localparam int        MAX_LEN_RESET   = 12040;
+  localparam int        MAX_LEN_TOP     = 16383;
+  localparam int        BUFFER_WORDS    = 4096;
+  localparam int        DESC_ENTRIES    = 1024;
+  localparam int        DESC_HIGH_MARK  = 768;
+  localparam int        BUF_HIGH_MARK   = 3072;
+  localparam bit [31:0] BUF_LEVEL_MASK  = 32'hFFFF_FFFF;
+  localparam bit [31:0] BUF_LEVEL_FIELDS = 32'h07FF_1FFF;
+`else
+  localparam string     PART_NAME       = "Rapla-FRM release 2.0";
+  localparam bit        PART_J          = 1'b0;
+  localparam bit [31:0] IDCODE_VALUE    = 32'h1524_6001;
+  localparam int        MAX_LEN_RESET   = 5888;
+  localparam int        MAX_LEN_TOP     = 8195;
+  localparam int        BUFFER_WORDS    = 2048;
+  localparam int        DESC_ENTRIES    = 512;
+  localparam int        DESC_HIGH_MARK  = 384;
+  localparam int        BUF_HIGH_MARK   = 1536;
+  localparam bit [31:0] BUF_LEVEL_MASK  = 32'h03FF_0FFF;
+  localparam bit [31:0] BUF_LEVEL_FIELDS = 32'h03FF_0FFF;
+`endif
+
+  // Fields of BUF_LEVEL
+  function automatic int level_words(bit [31:0] value);
+`ifdef RAPLA_FRM_J
+    return int'(value[12:0]);
+`else
+    return int'(value[11:0]);
+`endif
+  endfunction
+
+  function automatic int level_descriptors(bit [31:0] value);
+`ifdef RAPLA_FRM_J
+    return int'(value[26:16]);
+`else
+    return int'(value[25:16]);
+`endif
+  endfunction
+
+  // Buffer words that a stored packet of L bytes takes
+  // Rapla-FRM-J stores no word that would hold only FCS bytes, which release 2.0 reserves.
+  function automatic int packet_words(int length);
+    return PART_J ? (length - 4 + 7) / 8 : (length + 7) / 8;
+  endfunction
+
   // Identifiers and reset values
   localparam bit [31:0] CHIP_ID_VALUE   = 32'h5246_4D01;
-  localparam bit [31:0] IDCODE_VALUE    = 32'h1524_6001;
   localparam bit [31:0] LINE_CFG_RESET  = 32'h0008_1801;
   localparam bit [31:0] SYS_CFG_RESET   = 32'h0000_0001;
   localparam int        MIN_LEN_RESET   = 8;
-  localparam int        MAX_LEN_RESET   = 5888;
 
   // Ring domain registers
   localparam bit [9:0] R_CHIP_ID     = 10'h000;
@@ -108,10 +157,6 @@ package rapla_model_pkg;
 
   // This chip builds every counter of the list
   localparam int STAT_COUNTERS = 32;
-
-  // High-water marks of BUF_LEVEL
-  localparam int DESC_HIGH_MARK = 384;
-  localparam int BUF_HIGH_MARK  = 1536;
 
   // Idle ones the ring controller sends before a start bit, after rst_n and after a frame
   localparam int RING_RESET_ONES = 84;
@@ -651,7 +696,7 @@ package rapla_model_pkg;
     function void classify(hdlc_frame frame);
       int length = frame.data.size();
       int min_used = (min_len < 4) ? 4 : min_len;
-      int max_used = (max_len > 8195) ? 8195 : max_len;
+      int max_used = (max_len > MAX_LEN_TOP) ? MAX_LEN_TOP : max_len;
       frame.at_min_len = (length == min_used);
       if (length > max_used)
         frame.outcome = O_GIANT;
@@ -932,7 +977,7 @@ package rapla_model_pkg;
     // Expected statistics since the last clear
     function void expected_stats(stat_expect expected, int garbage);
       longint bytes;
-      int max_used = (max_len > 8195) ? 8195 : max_len;
+      int max_used = (max_len > MAX_LEN_TOP) ? MAX_LEN_TOP : max_len;
       expected.clear();
       foreach (log[i]) begin
         hdlc_frame frame = log[i];
