@@ -8,19 +8,38 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from run_scan_shift import ROOT, stop, connect_pin, escaped, instance_span, prepare_cells, simulate  # noqa: E402
+from run_scan_shift import (ROOT, DESIGNS, stop, check_design, connect_pin, escaped, instance_span,  # noqa: E402
+                            prepare_cells, simulate)
 from run_four_state import register_instance  # noqa: E402
 
-# Macros that get a stuck cell in the failing case, with the model that has it
+# Macros that get a stuck cell in each failing case, with the model that has it
+# Rapla-FRM-J splits its five macros over two cases, so that each result bit is seen
+# set alone of its neighbours.
+STORE = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "sram_fault_2p_256x32")
 FAULTY = {
-    "u_es_ram1.u_sram": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "sram_fault_2p_256x32"),
-    "u_pb_ram2.u_sram": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "sram_fault_1p_1024x32"),
+    "rapla_frm": {
+        "stuck_cells": {
+            "u_es_ram1.u_sram": STORE,
+            "u_pb_ram2.u_sram": ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "sram_fault_1p_1024x32"),
+        },
+    },
+    "rapla_frm_j": {
+        "stuck_cells": {
+            "u_es_ram1.u_sram": STORE,
+            "u_pb_ram0.u_sram": ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "sram_fault_1p_2048x64"),
+            "u_df_ram.u_sram": ("RM_IHPSG13_2P_512x32_c2_bm_bist", "sram_fault_2p_512x32"),
+        },
+        "other_stuck_cells": {
+            "u_es_ram0.u_sram": STORE,
+            "u_pb_ram1.u_sram": ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "sram_fault_1p_2048x64"),
+        },
+    },
 }
 
 
-def inject_faults(text):
+def inject_faults(text, faulty):
     """Put the stuck-cell models in place of the kit's for a few macros."""
-    for name, (kit_model, fault_model) in FAULTY.items():
+    for name, (kit_model, fault_model) in faulty.items():
         start, _ = instance_span(text, name)
         model_start = start - len(kit_model)
         if text[model_start:start] != kit_model:
@@ -132,22 +151,27 @@ def main():
     parser = argparse.ArgumentParser(description="Run the memory BIST through the TAP on the netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--fault", choices=["stuck_cells", "short_drain", "open_bus"],
-                        help="give two macros a stuck cell, end the line engine early, or leave the packet bus "
-                             "open during BIST, so that the run must fail")
+    parser.add_argument("--fault", choices=["stuck_cells", "other_stuck_cells", "short_drain", "open_bus"],
+                        help="give a few macros a stuck cell (other_stuck_cells: the rest of Rapla-FRM-J's), end "
+                             "the line engine early, or leave the packet bus open during BIST, so that the run must "
+                             "fail")
     parser.add_argument("--case", choices=["default", "line_stop"], default="default",
                         help="line_stop runs BIST once with line_clk, then with line_clk stopped and returned, "
                              "then loads it twice with line_clk stopped and expects it to wait for rst_n")
+    parser.add_argument("--design", default="rapla_frm", choices=sorted(DESIGNS), help="top cell of the netlist")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = Path(args.netlist).resolve()
+    defines = check_design(netlist.read_text(), args.design)
     files = [ROOT / "model/rapla_model_pkg.sv", ROOT / "tests/bist/bist_tb.sv"]
-    if args.fault == "stuck_cells":
+    if args.fault in ("stuck_cells", "other_stuck_cells"):
+        if args.fault not in FAULTY[args.design]:
+            stop(f"{args.design} has no case {args.fault}")
         netlist_copy = work / "netlist_fault.v"
-        netlist_copy.write_text(inject_faults(netlist.read_text()))
+        netlist_copy.write_text(inject_faults(netlist.read_text(), FAULTY[args.design][args.fault]))
         netlist = netlist_copy
         files.append(ROOT / "tests/bist/sram_fault.sv")
     elif args.fault == "short_drain":
@@ -162,9 +186,9 @@ def main():
     files += prepare_cells(args.pdk_root, work)
     write_probes(netlist.read_text(), work / "bist_probes.svh")
 
-    print(f"bist: netlist {netlist}, case {args.case}")
+    print(f"bist: design {args.design}, netlist {netlist}, case {args.case}")
     status = simulate(work, files, "bist_tb", work / "simulation.log", include_dirs=[work, ROOT / "tests/scan"],
-                      plusargs=[f"case={args.case}"])
+                      plusargs=[f"case={args.case}"], defines=defines)
     label = "bist netlist" if args.case == "default" else f"bist netlist, case {args.case}"
     print(f"{label}:", "PASS" if status == 0 else "FAIL")
     return 0 if status == 0 else 1

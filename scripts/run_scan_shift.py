@@ -19,15 +19,30 @@ SRAM = "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 SRAM_MODELS = [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist.v",
     "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
+
+
+# Top cells that the testbenches know, with the defines that select each
+DESIGNS = {"rapla_frm": [], "rapla_frm_j": ["RAPLA_FRM_J"]}
 
 
 def stop(message):
     """End a run that could not be set up, apart from a failed check."""
     print(message, file=sys.stderr)
     sys.exit(2)
+
+
+def check_design(text, design):
+    """Stop unless the netlist holds the top cell that the run was asked for."""
+    if design not in DESIGNS:
+        stop(f"unknown design {design}, not one of {' '.join(DESIGNS)}")
+    if not re.search(r"^module " + design + r"\b", text, flags=re.M):
+        stop(f"no module {design} in the netlist")
+    return DESIGNS[design]
 
 
 def prepare_cells(pdk_root, work):
@@ -47,7 +62,7 @@ def prepare_cells(pdk_root, work):
     return files
 
 
-def simulate(work, files, top, log, include_dirs=(), plusargs=()):
+def simulate(work, files, top, log, include_dirs=(), plusargs=(), defines=()):
     """Run the simulator on a file list and return its exit code."""
     file_list = Path(work) / "files.f"
     lines = [f"+incdir+{directory}" for directory in include_dirs]
@@ -55,6 +70,8 @@ def simulate(work, files, top, log, include_dirs=(), plusargs=()):
     file_list.write_text("\n".join(lines) + "\n")
     command = shlex.split(os.environ.get("SIMULATE", str(ROOT / "tools" / "simulate.sh")))
     command += ["--files", str(file_list), "--top", top, "--log", str(log), "--define", "FUNCTIONAL"]
+    for define in defines:
+        command += ["--define", define]
     for plusarg in plusargs:
         command += ["--plusarg", plusarg]
     start = time.monotonic()
@@ -193,6 +210,7 @@ def main():
     parser.add_argument("--fault", choices=["none", "cut", "swap"], default="none",
                         help="edit the netlist so that the check must fail")
     parser.add_argument("--fault-chain", type=int, default=7)
+    parser.add_argument("--design", default="rapla_frm", choices=sorted(DESIGNS), help="top cell of the netlist")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
 
@@ -209,8 +227,9 @@ def main():
 
     # Edit a copy of the netlist for a failing case
     netlist = Path(args.netlist).resolve()
+    text = netlist.read_text()
+    defines = check_design(text, args.design)
     if args.fault != "none":
-        text = netlist.read_text()
         edit = cut_chain if args.fault == "cut" else swap_flops
         text = edit(text, chains, args.fault_chain)
         netlist = work / f"netlist_{args.fault}.v"
@@ -218,8 +237,9 @@ def main():
 
     write_chain_include(chains, work / "scan_chains.svh")
     files = [ROOT / "tests/scan/scan_shift_tb.sv", netlist] + prepare_cells(args.pdk_root, work)
+    print(f"scan: design {args.design}, netlist {netlist}")
     status = simulate(work, files, "scan_shift_tb", work / "simulation.log",
-                      include_dirs=[work, ROOT / "tests/scan"])
+                      include_dirs=[work, ROOT / "tests/scan"], defines=defines)
     print("scan shift:", "PASS" if status == 0 else "FAIL")
     return 0 if status == 0 else 1
 

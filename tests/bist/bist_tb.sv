@@ -4,16 +4,26 @@
 module bist_tb;
   import rapla_model_pkg::*;
 
+`ifdef RAPLA_FRM_J
+  localparam logic [31:0] IDCODE = 32'h1524_A001;
+`else
   localparam logic [31:0] IDCODE = 32'h1524_6001;
+`endif
   localparam real POLL_INTERVAL = 50_000.0;
   localparam real TIME_LIMIT = 2_000_000.0;
   localparam real TRAFFIC_LIMIT = 1_000_000.0;
   localparam int  PACKETS_BEFORE = 3;
 
   // Waits of the line_stop case
-  // A stopped wait outlasts the system engine's whole run of 102,440 cycles (1.02 ms).
+  // A stopped wait outlasts the system engine's whole run of 102,440 cycles (1.02 ms),
+  // or 153,630 cycles (1.54 ms) in Rapla-FRM-J.
+`ifdef RAPLA_FRM_J
+  localparam real STOPPED_WAIT = 1_650_000.0;
+  localparam real RUN_LIMIT = 1_650_000.0;
+`else
   localparam real STOPPED_WAIT = 1_100_000.0;
   localparam real RUN_LIMIT = 1_100_000.0;
+`endif
   localparam real CLOCK_STOP = 1_000.0;
   localparam real FINISH_POLL = 10_000.0;
   localparam real REPORT_INTERVAL = 100_000.0;
@@ -22,23 +32,37 @@ module bist_tb;
   // Three edges pass the toggle through the synchronizer and detect it. Each port
   // then takes a launch edge, 20 edges a word for the ten March C- operations under
   // two backgrounds, three edges to drain the read compare and one edge to see done.
-  // The system engine waits one more edge for the line engine before the elastic
-  // store, which has finished long before at the functional clocks.
+  // A packet buffer port of Rapla-FRM-J takes 30 edges a word, because each of the
+  // word's ten reads is followed by an idle edge. The system engine
+  // waits one more edge for the line engine before the elastic store, which has
+  // finished long before at the functional clocks.
   localparam int LINE_WORDS [2] = '{256, 256};
+  localparam int LINE_WORD_EDGES [2] = '{20, 20};
+`ifdef RAPLA_FRM_J
+  localparam int SYS_WORDS [6] = '{2048, 2048, 512, 512, 256, 256};
+  localparam int SYS_WORD_EDGES [6] = '{30, 30, 20, 20, 20, 20};
+`else
   localparam int SYS_WORDS [8] = '{1024, 1024, 1024, 1024, 256, 256, 256, 256};
+  localparam int SYS_WORD_EDGES [8] = '{20, 20, 20, 20, 20, 20, 20, 20};
+`endif
 
   // Port B of the elastic store after HOLD
   // The line engine's done takes two edges through the synchronizer and HOLD one more
   // edge to pass, so the count from its rise has the form of a run from a toggle.
   localparam int PORT_B_WORDS [2] = '{256, 256};
+  localparam int PORT_B_WORD_EDGES [2] = '{20, 20};
 
-  function automatic int engine_cycles(input int words [], input int hold);
+  function automatic int engine_cycles(input int words [], input int word_edges [], input int hold);
     int cycles = 3 + hold;
     foreach (words[i]) begin
-      cycles += 20 * words[i] + 5;
+      cycles += word_edges[i] * words[i] + 5;
     end
     return cycles;
   endfunction
+
+  int line_run = engine_cycles(LINE_WORDS, LINE_WORD_EDGES, 0);
+  int sys_run = engine_cycles(SYS_WORDS, SYS_WORD_EDGES, 1);
+  int port_b_run = engine_cycles(PORT_B_WORDS, PORT_B_WORD_EDGES, 0);
 
   logic        line_clk = 1'b0;
   logic        line_running = 1'b1;
@@ -54,7 +78,11 @@ module bist_tb;
   wire  [1:0]  pkt_mod;
   wire         pkt_clk, pkt_val, pkt_sop, pkt_eop, pkt_err, ring_out, tdo;
 
+`ifdef RAPLA_FRM_J
+  rapla_frm_j dut (
+`else
   rapla_frm dut (
+`endif
     .line_clk  (line_clk),
     .line_data (line_data),
     .sys_clk   (sys_clk),
@@ -179,16 +207,23 @@ module bist_tb;
     join
   end
 
+  // Result bits of the macros from bit 6 on
+`ifdef RAPLA_FRM_J
+  localparam string MACROS [5] = '{"u_es_ram0", "u_es_ram1", "u_pb_ram0", "u_pb_ram1", "u_df_ram"};
+`else
+  localparam string MACROS [7] = '{"u_es_ram0", "u_es_ram1", "u_pb_ram0", "u_pb_ram1", "u_pb_ram2", "u_pb_ram3",
+                                   "u_df_ram"};
+`endif
+
   function automatic string describe(input logic [15:0] status);
     string text;
     string macros;
-    string names [7] = '{"u_es_ram0", "u_es_ram1", "u_pb_ram0", "u_pb_ram1", "u_pb_ram2", "u_pb_ram3", "u_df_ram"};
     text = $sformatf("0x%04h: done %b, fail %b, line done %b, line failed %b, system done %b, system failed %b",
                      status, status[0], status[1], status[2], status[3], status[4], status[5]);
     macros = "";
-    for (int m = 0; m < 7; m++) begin
+    for (int m = 0; m < $size(MACROS); m++) begin
       if (status[6 + m] !== 1'b0) begin
-        macros = {macros, " ", names[m]};
+        macros = {macros, " ", MACROS[m]};
       end
     end
     return {text, ", failing macros:", (macros == "") ? " none" : macros};
@@ -273,13 +308,13 @@ module bist_tb;
       if (`LINE_DONE === 1'b0) begin
         line_done_fell = 1'b1;
       end
-    end while ((`LINE_DONE !== 1'b1 || !line_done_fell) && line_edges < 2 * engine_cycles(LINE_WORDS, 0));
+    end while ((`LINE_DONE !== 1'b1 || !line_done_fell) && line_edges < 2 * line_run);
     $display("bist: line engine done %0d line_clk cycles after line_clk returned", line_edges);
     do begin
       @(posedge sys_clk);
       sys_edges++;
       #1.0;
-    end while (`SYS_DONE !== 1'b1 && sys_edges < 2 * engine_cycles(PORT_B_WORDS, 0));
+    end while (`SYS_DONE !== 1'b1 && sys_edges < 2 * port_b_run);
     $display("bist: system engine done %0d sys_clk cycles after the line engine", sys_edges);
   endtask
 
@@ -309,11 +344,11 @@ module bist_tb;
     if (!line_done_fell) begin
       $error("bist: FAIL, the line engine's done never fell after line_clk returned");
       $finish;
-    end else if (line_edges != engine_cycles(LINE_WORDS, 0) || sys_edges != engine_cycles(PORT_B_WORDS, 0)) begin
+    end else if (line_edges != line_run || sys_edges != port_b_run) begin
       $error("bist: FAIL, line run of %0d line_clk cycles from the clock's return (%0d expected), %s",
-             line_edges, engine_cycles(LINE_WORDS, 0),
+             line_edges, line_run,
              $sformatf("port B of %0d sys_clk cycles after it (%0d expected)", sys_edges,
-                       engine_cycles(PORT_B_WORDS, 0)));
+                       port_b_run));
       $finish;
     end
     $display("bist: line run started after line_clk returned, and port B followed it");
@@ -405,23 +440,23 @@ module bist_tb;
 
     // Compare the engine run times with the March C- sequence
     $display("bist: line engine took %0d line_clk cycles (%0.1f us) from the start toggle, %0d expected",
-             line_cycles, (line_done_at - toggled) / 1000.0, engine_cycles(LINE_WORDS, 0));
+             line_cycles, (line_done_at - toggled) / 1000.0, line_run);
     $display("bist: system engine took %0d sys_clk cycles (%0.1f us) from the start toggle, %0d expected",
-             sys_cycles, (sys_done_at - toggled) / 1000.0, engine_cycles(SYS_WORDS, 1));
+             sys_cycles, (sys_done_at - toggled) / 1000.0, sys_run);
 
     // Judge the result
     $display("bist: result %s", describe(status));
     $display("bist: packet bus checked for %0d cycles from the rise of bist_en, %0d closing words, %0d words after them",
              cycles_since_bist, closing_words, bus_words_in_bist);
     // Report a wrong cycle count also with a wrong status, since a short run can leave both
-    if (status[0] === 1'b1 && (line_cycles != engine_cycles(LINE_WORDS, 0) || sys_cycles != engine_cycles(SYS_WORDS, 1))) begin
+    if (status[0] === 1'b1 && (line_cycles != line_run || sys_cycles != sys_run)) begin
       $display("bist: FAIL, an engine's cycle count differs from the March C- sequence");
     end
     if (status[0] !== 1'b1) begin
       $error("bist: FAIL, not done %0.0f us after the start", TIME_LIMIT / 1000.0);
     end else if (status !== BIST_PASSED) begin
       $error("bist: FAIL, status 0x%04h where a passing run gives 0x%04h", status, BIST_PASSED);
-    end else if (line_cycles != engine_cycles(LINE_WORDS, 0) || sys_cycles != engine_cycles(SYS_WORDS, 1)) begin
+    end else if (line_cycles != line_run || sys_cycles != sys_run) begin
       $error("bist: FAIL, an engine's cycle count differs from the March C- sequence");
     end else if (bus_words_in_bist == 0 && closing_words == 1) begin
       $display("bist: PASS, done within %0.0f us", ($realtime - started) / 1000.0);

@@ -3,7 +3,11 @@
 
 module four_state_tb;
 
+`ifdef RAPLA_FRM_J
+  localparam logic [31:0] IDCODE = 32'h1524_A001;
+`else
   localparam logic [31:0] IDCODE = 32'h1524_6001;
+`endif
 
   logic        line_clk = 1'b0;
   logic        sys_clk = 1'b0;
@@ -18,7 +22,11 @@ module four_state_tb;
   wire  [1:0]  pkt_mod;
   wire         pkt_clk, pkt_val, pkt_sop, pkt_eop, pkt_err, ring_out, tdo;
 
+`ifdef RAPLA_FRM_J
+  rapla_frm_j dut (
+`else
   rapla_frm dut (
+`endif
     .line_clk  (line_clk),
     .line_data (line_data),
     .sys_clk   (sys_clk),

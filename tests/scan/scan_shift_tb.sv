@@ -18,7 +18,11 @@ module scan_shift_tb;
   wire  [1:0]  pkt_mod;
   wire         pkt_clk, pkt_val, pkt_sop, pkt_eop, pkt_err, ring_out, tdo;
 
+`ifdef RAPLA_FRM_J
+  rapla_frm_j dut (
+`else
   rapla_frm dut (
+`endif
     .line_clk  (line_clk),
     .line_data (line_data),
     .sys_clk   (sys_clk),

@@ -3,7 +3,11 @@
 
 module tap_tb;
 
+`ifdef RAPLA_FRM_J
+  localparam logic [31:0] IDCODE = 32'h1524_A001;
+`else
   localparam logic [31:0] IDCODE = 32'h1524_6001;
+`endif
   localparam logic [3:0]  IR_CAPTURE = 4'b0001;
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
@@ -23,7 +27,11 @@ module tap_tb;
   wire  [1:0]  pkt_mod;
   wire         pkt_clk, pkt_val, pkt_sop, pkt_eop, pkt_err, ring_out, tdo;
 
+`ifdef RAPLA_FRM_J
+  rapla_frm_j dut (
+`else
   rapla_frm dut (
+`endif
     .line_clk  (line_clk),
     .line_data (line_data),
     .sys_clk   (sys_clk),
