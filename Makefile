@@ -1,6 +1,14 @@
 # Rapla-FRM build
 
-DESIGN = rapla_frm
+# Release to build and sign
+# Release 2.0 is laid out from the current RTL in folders of its own, with its own flow
+# settings. Releases 1.0 to 1.3 are rebuilt from release 1.0's RTL, each on the one before.
+# Release 3.0 is the derivative Rapla-FRM-J, with its own top, outline and folders.
+RELEASE ?= 2.0
+LAYOUT = $(if $(filter 3.0,$(RELEASE)),j,$(if $(filter 2.0,$(RELEASE)),2.0,1.0))
+
+DESIGN = $(if $(filter j,$(LAYOUT)),rapla_frm_j,rapla_frm)
+LAYOUT_SUFFIX = $(if $(filter j,$(LAYOUT)),_j,$(if $(filter 2.0,$(LAYOUT)),_2_0))
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -8,18 +16,27 @@ export PDK_ROOT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Release 1.0's layout is built from its RTL (flow/eco.mk), release 2.0's from rtl/
-RELEASE_2_0_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES ?= $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_RTL_FILES),$(BASE_RTL_FILES))
+# Release 1.0's layout is built from its RTL (flow/eco.mk), releases 2.0 and 3.0 from rtl/
+DESIGN_FILES = $(shell test -f $(1) && \
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RELEASE_2_0_RTL_FILES = $(call DESIGN_FILES,design.json)
+RELEASE_J_RTL_FILES = $(call DESIGN_FILES,design_j.json)
+RTL_FILES ?= $(if $(filter j,$(LAYOUT)),$(RELEASE_J_RTL_FILES),\
+  $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_RTL_FILES),$(BASE_RTL_FILES)))
 FLOW_SDC ?= flow/constraints/$(DESIGN).sdc
 
-# Release to build and sign
-# Release 2.0 is laid out from the current RTL in folders of its own, with its own flow
-# settings. Releases 1.0 to 1.3 are rebuilt from release 1.0's RTL, each on the one before.
-RELEASE ?= 2.0
-LAYOUT = $(if $(filter 2.0,$(RELEASE)),2.0,1.0)
+# Files of release 3.0 alone
+# Its own constraint files, scripts and settings end in _j. The earlier releases leave them
+# out of the wildcards that stamp their inputs, so that adding them reruns nothing there.
+J_ONLY = %_j.sdc %_j.tcl %_j.mk
+RELEASE_FILES = $(if $(filter j,$(LAYOUT)),$(1),$(filter-out $(J_ONLY),$(1)))
 
-ifeq ($(LAYOUT),2.0)
+ifeq ($(LAYOUT),j)
+SYNTH_DIR = $(BUILD)/synth_j
+ORFS_HOME = $(BUILD)/orfs_j
+STAMPS = $(BUILD)/stamps_j
+FLOW_CONFIG = flow/config_j.mk
+else ifeq ($(LAYOUT),2.0)
 SYNTH_DIR = $(BUILD)/synth_2_0
 ORFS_HOME = $(BUILD)/orfs_2_0
 STAMPS = $(BUILD)/stamps_2_0
@@ -36,14 +53,24 @@ REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
 
 STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
 BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+# Memories
+# Release 3.0 keeps the elastic store's 2P_256x32, with a 2P_512x32 descriptor FIFO and
+# one 1P_2048x64 for each packet buffer bank.
+ifeq ($(LAYOUT),j)
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+else
+SRAM_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
             $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+endif
 
 # Pads, scan flops and the platform's own exclusions stay out of synthesis
 SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
@@ -69,7 +96,7 @@ STAGES = 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 .DELETE_ON_ERROR:
 
 .PHONY: cts grt route eco finish seal gds layout_drc stage_report stage_picture clock_tree_report clock_tree_report_fails
-.PHONY: signoff synth floorplan place defs picture timing check_constraints check_constraints_fails check_floorplan \
+.PHONY: signoff synth floorplan place defs picture congestion timing check_constraints check_constraints_fails check_floorplan \
         check_floorplan_fails equivalence equivalence_synth equivalence_place ci_flow signoff_rtl signoff_early ci clean_flow tools_present
 
 # Stamp each stage's inputs by content
@@ -90,7 +117,8 @@ FORCE:
 # Synthesis
 # Its settings are the synthesis command as the tool layer expands it, less the thread
 # count and the folders.
-SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(if $(filter j,$(LAYOUT)),design_j.json) $(FLOW_SDC) \
+  $(call RELEASE_FILES,$(wildcard $(dir $(FLOW_SDC))*.sdc)) tools/synth.tcl
 SYNTH_SETTINGS = $(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))
 
 $(STAMPS)/synth.sha: FORCE
@@ -115,8 +143,9 @@ LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scri
   $(wildcard flow/scripts/eco_*.tcl flow/scripts/spare_*.tcl flow/scripts/metal_*.tcl)
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
-FLOW_INPUTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/pad_order $(wildcard flow/constraints/*.sdc) \
-  $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) $(if $(filter 2.0,$(LAYOUT)),,$(RELEASE_2_0_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
+FLOW_INPUTS = $(sort flow/config.mk $(if $(filter j,$(LAYOUT)),flow/config_2_0.mk) $(FLOW_CONFIG)) flow/pad_order \
+  $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc) $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) \
+  $(if $(filter 2.0 j,$(LAYOUT)),,$(RELEASE_2_0_SCRIPTS)),$(wildcard flow/scripts/*.tcl)))
 
 $(STAMPS)/place.sha: $(NETLIST) FORCE
 	$(STAMP) $(call SETTING,$(filter-out NUM_CORES=%,$(ORFS_TOOLS))) $(FLOW_INPUTS) $(NETLIST)
@@ -221,7 +250,10 @@ include flow/release_2_0.mk
 # release 1.1's, the functional ECO on release 1.0's. RELEASE=1.3, 1.2 or 1.1 takes the
 # GDS, the views and sign-off to that release. Release 2.0 adds its spares to its own
 # routed database.
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),3.0)
+FINAL_VARIANT = $(SPARE_VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+else ifeq ($(RELEASE),2.0)
 FINAL_VARIANT = $(SPARE_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
 else ifeq ($(RELEASE),1.3)
@@ -234,7 +266,7 @@ else ifeq ($(RELEASE),1.1)
 FINAL_VARIANT = $(ECO_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 else
-$(error RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.0, 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
@@ -247,7 +279,7 @@ FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 # Each step's stamp holds its command line, die size included, and its script.
 KLAYOUT_KIT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
+DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' $(if $(filter j,$(LAYOUT)),flow/config_j.mk,flow/config.mk)))
 SEAL_RING = $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE)
 OWN_FILL = $(KLAYOUT_KIT) -r flow/scripts/gds_fill.py
 KIT_FILL = $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal
@@ -337,14 +369,17 @@ clock_tree_report_fails:
 	@echo "clock tree report failed on the broken limits as it must"
 
 # Report the flow's constraints and the functional mode alone
-FUNC_SDC = $(addprefix $(abspath flow/constraints)/,func.sdc clocks.sdc line_port.sdc packet_port.sdc ring_jtag.sdc \
-  crossings.sdc scan_chain.sdc)
+# Release 3.0 reports every mode, each with the files that sign-off reads for it.
+MODE_FILES = clocks.sdc line_port.sdc packet_port.sdc ring_jtag.sdc crossings.sdc scan_chain.sdc \
+  $(if $(filter j,$(LAYOUT)),buffer_read_j.sdc forwarded_clock_j.sdc)
+TIMING_MODE_SDC = $(addprefix $(abspath flow/constraints)/,$(1).sdc $(MODE_FILES))
+TIMING_MODES = $(if $(filter j,$(LAYOUT)),func shift capture bist jtag,func)
 
 timing:
 	$(call ORFS_RUN,flow/scripts/report_timing.tcl,report_timing_flow) ODB_NAME=3_place TIMING_NAME=flow \
 	  TIMING_SDC=$(abspath $(FLOW_SDC))
-	$(call ORFS_RUN,flow/scripts/report_timing.tcl,report_timing_func) ODB_NAME=3_place TIMING_NAME=func \
-	  TIMING_SDC="$(FUNC_SDC)"
+	$(foreach mode,$(TIMING_MODES),$(call ORFS_RUN,flow/scripts/report_timing.tcl,report_timing_$(mode)) \
+	  ODB_NAME=3_place TIMING_NAME=$(mode) TIMING_SDC="$(call TIMING_MODE_SDC,$(mode))" &&) true
 
 check_constraints:
 	$(call ORFS_RUN,flow/scripts/check_constraints.tcl,check_constraints)
@@ -371,6 +406,17 @@ $(REPORTS)/placement.png: $(RESULTS)/3_place.def
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
 
+# Route the placed design globally and draw its congestion
+congestion: $(REPORTS)/3_place_congestion.png
+
+$(REPORTS)/3_place_congestion.png: $(RESULTS)/3_place.def flow/scripts/report_congestion.tcl flow/scripts/grt_prepare.tcl
+	@mkdir -p $(REPORTS)
+	set -o pipefail; QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  CONGESTION_REPORT=$(abspath $(REPORTS))/3_place_congestion.rpt \
+	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/report_congestion.tcl \
+	  2>&1 | tee $(REPORTS)/3_place_congestion.log
+
 # Draw a later stage, with its wires once it is routed
 PICTURE_WIRES ?= $(if $(filter 5_route 6_final,$(STAGE)),1,0)
 
@@ -383,9 +429,11 @@ stage_picture:
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/picture.tcl
 
 FLOORPLAN_LEFS = $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+J_FLOORPLAN_LEFS = $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(addprefix $(SRAM_DIR)/lef/,RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.lef RM_IHPSG13_1P_2048x64_c2_bm_bist.lef)
 
 check_floorplan:
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config $(FLOW_CONFIG) --plan $(DESIGN) \
 	  --pads flow/pad_order --lef $(FLOORPLAN_LEFS) --chains $(RESULTS)/scan_chains.txt --utilization 52
 
 # Expect the broken case to fail on each of its faults
@@ -399,7 +447,14 @@ check_floorplan_fails:
 	    "band beside the pads" "leave Metal1 to Metal5" "more than 8 apart" "are in no chain"; do \
 	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_bad.log || { echo "missed fault: $$fault"; exit 1; }; \
 	done
-	@echo "floorplan check failed on the broken case as it must"
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_j_bad.def --config flow/config_j.mk --plan rapla_frm_j \
+	  --pads flow/pad_order --lef $(J_FLOORPLAN_LEFS) --utilization 52 > $(BUILD)/check_floorplan_j_bad.log; test $$? -eq 1
+	cat $(BUILD)/check_floorplan_j_bad.log
+	for fault in "is larger than both" "is not the pad ring's minimum" "not side by side in R0 across the northern half" \
+	    "do not face a channel" "descriptor FIFO is not on the east side"; do \
+	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_j_bad.log || { echo "missed fault: $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check failed on the broken cases as it must"
 
 equivalence: equivalence_synth equivalence_place
 
@@ -418,7 +473,8 @@ signoff_rtl:
 	signoff run signoff/$(DESIGN)_2_0.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 signoff_early:
-	signoff run signoff/$(DESIGN)_2_0.toml --early $(RESULTS)/3_place.def -j $(THREADS)
+	signoff run $(if $(filter j,$(LAYOUT)),$(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early,\
+	  signoff/$(DESIGN)_2_0.toml) --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # CI takes release 2.0 to placement and runs the netlist checks on its placed netlist
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
@@ -435,7 +491,11 @@ clean_flow:
 SIGNOFF_FLAGS ?=
 RELEASE_SIMS =
 RELEASE_AFTER =
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),3.0)
+RELEASE_CHECKS = release_2_0_layout spare_report spare_report_fails spare_picture
+RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
+RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
+else ifeq ($(RELEASE),2.0)
 RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports
 RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
 RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
@@ -457,7 +517,8 @@ layout_run_named:
 signoff: layout_run_named gds
 	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
 	$(MAKE) --no-print-directory tester_views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(if $(filter j,$(LAYOUT)),--out $(BUILD)/signoff/$(SIGNOFF_NAME)) \
+	  -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
 	$(MAKE) --no-print-directory netlist_sims $(RELEASE_SIMS) SIM_NETLIST=$(FINAL)/6_final.v \
 	  SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt

@@ -30,6 +30,16 @@ its RTL (``flow/release_2_0.mk``), and its frozen check starts from release
    ``git diff 1aaf81c <commit> -- rtl``. The testbench does not change. The
    builds of releases 1.0 to 1.3 take it back out of copies of ``rtl/``.
 
+``rapla_frm_j.patch``
+   Rapla-FRM-J. The derivative's change to the shared units, its own top and
+   memory wrappers, and the testbench and model that serve both parts. It is
+   the change of ``rtl/``, ``tb/`` and ``model/`` since the commit of release
+   2.0 (843578d), written by ``make derivative_patch`` (``git diff 843578d --
+   rtl tb model``). Release 2.0 is laid out from ``rtl/`` itself, with its
+   default parameters, and the copy of release 2.0's sources with this patch
+   taken out must match ``release_2.0_rtl.sha256``. The builds of releases 1.0
+   to 1.3 take it out first.
+
 ``release_1.0_rtl.sha256``
    Checksums of release 1.0's RTL, which the copy with the patches taken out
    must match. Written by ``sha256sum rtl/*.sv`` in a checkout of 589a3aa.
@@ -68,3 +78,15 @@ its RTL (``flow/release_2_0.mk``), and its frozen check starts from release
    before release 2.0's frozen check starts from it. Written by
    ``sha256sum 6_final.def 6_final.v`` in that build's
    ``orfs/results/ihp-sg13g2/rapla_frm/metal``.
+
+``release_2.0_rtl.sha256``
+   Checksums of the RTL, testbench and model of release 2.0, which the copy
+   with the derivative's change taken out must match (``make
+   release_2_0_rtl``). Written by ``sha256sum`` of ``rtl/*.sv``, ``tb/*`` and
+   ``model/*`` as committed at 843578d.
+
+``release_2.0_layout.sha256``
+   Checksums of release 2.0's final DEF and netlist, from the build of 843578d
+   in run r27. ``make release_2_0_check`` holds the rebuilt database to them.
+   Written by ``sha256sum 6_final.def 6_final.v`` in that build's
+   ``orfs_2_0/results/ihp-sg13g2/rapla_frm/spare``.

@@ -1,24 +1,26 @@
 # Functional ECO on release 1.0's database
 
-.PHONY: base_rtl release_1_2_rtl release_1_3_rtl base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
+.PHONY: base_rtl release_1_2_rtl release_1_3_rtl release_2_0_rtl derivative_patch base_check base_check_fails eco_synth eco_patch eco_logic eco_finish equivalence_eco \
         eco_picture eco_wires
 
 # Release 1.0's sources
 # rtl/ and tb/ hold the current sources. The base build takes each ECO's change back out
 # of a copy, in reverse order, and holds the copy to the checksums of release 1.0's RTL.
 # The flow, whose scripts are those of release 1.0, then lays the copy out again.
-ECO_CHANGES = eco/packet_bus_bist.patch eco/bist_line_run.patch eco/power_2_0.patch
+# rtl/, tb/ and model/ also carry Rapla-FRM-J, whose change comes out first.
+ECO_CHANGES = eco/packet_bus_bist.patch eco/bist_line_run.patch eco/power_2_0.patch eco/rapla_frm_j.patch
 BASE_SUMS = eco/release_1.0_rtl.sha256
 BASE_DIR = $(BUILD)/release_1.0
 BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(shell sed -n 's/^[0-9a-f]*  //p' $(BASE_SUMS)))
-SOURCES = $(wildcard rtl/*.sv tb/*)
+SOURCES = $(wildcard rtl/*.sv tb/* model/*)
 
 # Take the changes back out of a copy of the sources and check the copy's checksums
 # Arguments: copy folder, changes, checksums, release
 define SOURCE_COPY
-	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb $(1)/model
 	cp rtl/*.sv $(1)/rtl/
 	cp tb/* $(1)/tb/
+	cp model/* $(1)/model/
 	$(foreach change,$(call REVERSE,$(2)),patch --quiet -R -p1 -d $(1) < $(change) &&) true
 	cd $(1) && sha256sum --strict --quiet -c $(abspath $(3))
 	test "$$(cd $(1) && ls rtl/*.sv)" = "$$(sed -n 's/^[0-9a-f]*  \(rtl\/\)/\1/p' $(3) | sort)"
@@ -41,8 +43,9 @@ RELEASE_1_2_RTL_FILES = $(addprefix $(RELEASE_1_2_DIR)/,$(shell sed -n 's/^[0-9a
 
 release_1_2_rtl: $(RELEASE_1_2_DIR)/rtl.ok
 
-$(RELEASE_1_2_DIR)/rtl.ok: $(RELEASE_1_2_SUMS) eco/bist_line_run.patch eco/power_2_0.patch $(SOURCES) design.json
-	$(call SOURCE_COPY,$(RELEASE_1_2_DIR),eco/bist_line_run.patch eco/power_2_0.patch,$(RELEASE_1_2_SUMS),1.2)
+$(RELEASE_1_2_DIR)/rtl.ok: $(RELEASE_1_2_SUMS) eco/bist_line_run.patch eco/power_2_0.patch eco/rapla_frm_j.patch $(SOURCES) \
+  design.json
+	$(call SOURCE_COPY,$(RELEASE_1_2_DIR),eco/bist_line_run.patch eco/power_2_0.patch eco/rapla_frm_j.patch,$(RELEASE_1_2_SUMS),1.2)
 	python3 scripts/design_copy.py --design design.json --folder $(RELEASE_1_2_DIR) --output $(RELEASE_1_2_DIR)/design.json
 	touch $@
 
@@ -54,14 +57,36 @@ RELEASE_1_3_RTL_FILES = $(addprefix $(RELEASE_1_3_DIR)/,$(shell sed -n 's/^[0-9a
 
 release_1_3_rtl: $(RELEASE_1_3_DIR)/rtl.ok
 
-$(RELEASE_1_3_DIR)/rtl.ok: $(RELEASE_1_3_SUMS) eco/power_2_0.patch $(SOURCES) design.json
-	$(call SOURCE_COPY,$(RELEASE_1_3_DIR),eco/power_2_0.patch,$(RELEASE_1_3_SUMS),1.3)
+$(RELEASE_1_3_DIR)/rtl.ok: $(RELEASE_1_3_SUMS) eco/power_2_0.patch eco/rapla_frm_j.patch $(SOURCES) design.json
+	$(call SOURCE_COPY,$(RELEASE_1_3_DIR),eco/power_2_0.patch eco/rapla_frm_j.patch,$(RELEASE_1_3_SUMS),1.3)
 	python3 scripts/design_copy.py --design design.json --folder $(RELEASE_1_3_DIR) --output $(RELEASE_1_3_DIR)/design.json
 	touch $@
 
+# Release 2.0's sources
+# The copy with the derivative's change taken out must equal release 2.0's sources, which
+# shows that the change is all in the patch that the earlier releases' copies take out.
+RELEASE_2_0_SUMS = eco/release_2.0_rtl.sha256
+RELEASE_2_0_DIR = $(BUILD)/release_2.0
+
+release_2_0_rtl: $(RELEASE_2_0_DIR)/rtl.ok
+
+$(RELEASE_2_0_DIR)/rtl.ok: $(RELEASE_2_0_SUMS) eco/rapla_frm_j.patch $(SOURCES)
+	$(call SOURCE_COPY,$(RELEASE_2_0_DIR),eco/rapla_frm_j.patch,$(RELEASE_2_0_SUMS),2.0)
+	touch $@
+
+# Write the derivative's change
+# The patch holds every change of rtl/, tb/ and model/ since release 2.0's commit, new
+# files included once git knows them (git add -N).
+derivative_patch:
+	git diff 843578d -- rtl tb model > eco/rapla_frm_j.patch
+	@echo "eco/rapla_frm_j.patch: $$(grep -c '^diff --git' eco/rapla_frm_j.patch) files changed since release 2.0"
+
 REVERSE = $(if $(1),$(call REVERSE,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
+# Releases 2.0 and 3.0 synthesize rtl/ itself
+ifeq ($(LAYOUT),1.0)
 $(STAMPS)/synth.sha: $(BASE_DIR)/rtl.ok
+endif
 
 # Release 1.0's layout
 # The GDS holds its write time, so the rebuilt database is judged by its final DEF and
@@ -72,7 +97,7 @@ CHECK_SUMS = scripts/check_sums.sh
 base_check: $(STAMPS)/base_equal.ok
 
 $(STAMPS)/base_equal.ok: $(BASE_FINAL)/6_final.gds $(BASE_LAYOUT_SUMS)
-	$(CHECK_SUMS) $(BASE_FINAL) $(BASE_LAYOUT_SUMS) "release 1.0 database" | tee $@
+	set -o pipefail; $(CHECK_SUMS) $(BASE_FINAL) $(BASE_LAYOUT_SUMS) "release 1.0 database" | tee $@
 
 # Expect a DEF with one cell moved by one site to stop the ECO
 BASE_CASE = $(BUILD)/base_case
@@ -97,7 +122,7 @@ ECO_RTL_FILES = $(RELEASE_1_2_RTL_FILES)
 
 $(STAMPS)/eco_synth.sha: $(RELEASE_1_2_DIR)/rtl.ok FORCE
 	$(STAMP) $(call SETTING,$(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))) $(ECO_RTL_FILES) \
-	  $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
+	  $(FLOW_SDC) $(call RELEASE_FILES,$(wildcard $(dir $(FLOW_SDC))*.sdc)) tools/synth.tcl
 
 eco_synth: $(ECO_NETLIST)
 

@@ -49,7 +49,7 @@ $(HANDOFF)/$(DESIGN).lef: $$(HANDOFF_FROM)/6_final.odb flow/scripts/handoff_lef.
 	  HANDOFF_ODB=$(abspath $<) HANDOFF_LEF=$(abspath $@)
 
 # Join each mode's constraint files in the order that sign-off reads them
-$(HANDOFF)/$(DESIGN)_%.sdc: signoff/$(DESIGN).toml $(wildcard flow/constraints/*.sdc)
+$(HANDOFF)/$(DESIGN)_%.sdc: signoff/$(DESIGN).toml $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc))
 	@mkdir -p $(HANDOFF)
 	@test -n "$(call MODE_SDC,$*)" || { echo "no constraint files for mode $*"; exit 1; }
 	{ echo "# $(DESIGN) $* mode, joined by make handoff from $(call MODE_SDC,$*)"; \

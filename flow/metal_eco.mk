@@ -16,7 +16,7 @@ SPARE_LAYOUT_SUMS = eco/release_1.2_layout.sha256
 release_1_2_check: $(STAMPS)/spare_equal.ok
 
 $(STAMPS)/spare_equal.ok: $(SPARE_FINAL)/6_final.gds $(SPARE_LAYOUT_SUMS)
-	$(CHECK_SUMS) $(SPARE_FINAL) $(SPARE_LAYOUT_SUMS) "release 1.2 database" | tee $@
+	set -o pipefail; $(CHECK_SUMS) $(SPARE_FINAL) $(SPARE_LAYOUT_SUMS) "release 1.2 database" | tee $@
 
 # Expect a DEF with one spare moved by one site to stop the ECO
 SPARE_CASE = $(BUILD)/spare_case
@@ -40,7 +40,7 @@ METAL_RTL_FILES = $(RELEASE_1_3_RTL_FILES)
 
 $(STAMPS)/metal_synth.sha: $(RELEASE_1_3_DIR)/rtl.ok FORCE
 	$(STAMP) $(call SETTING,$(call PORTABLE,$(subst THREADS=$(THREADS) ,,$(SYNTHESIZE)))) $(METAL_RTL_FILES) \
-	  $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) tools/synth.tcl
+	  $(FLOW_SDC) $(call RELEASE_FILES,$(wildcard $(dir $(FLOW_SDC))*.sdc)) tools/synth.tcl
 
 metal_synth: $(METAL_NETLIST)
 
@@ -118,7 +118,7 @@ METAL_LAYOUT_SUMS = eco/release_1.3_layout.sha256
 release_1_3_check: $(STAMPS)/metal_equal.ok
 
 $(STAMPS)/metal_equal.ok: $(METAL_FINAL)/6_final.gds $(METAL_LAYOUT_SUMS)
-	$(CHECK_SUMS) $(METAL_FINAL) $(METAL_LAYOUT_SUMS) "release 1.3 database" | tee $@
+	set -o pipefail; $(CHECK_SUMS) $(METAL_FINAL) $(METAL_LAYOUT_SUMS) "release 1.3 database" | tee $@
 
 # Expect a netlist with one spare's pin moved to stop the check
 METAL_CASE = $(BUILD)/metal_case

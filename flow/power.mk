@@ -10,8 +10,9 @@ POWER_DEF ?= $(FINAL)/6_final.v
 POWER_REPORT ?= $(BUILD)/power/power_breakdown.txt
 POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+              $(if $(filter j,$(LAYOUT)),$(SRAM_SLOW_LIBS:_slow_1p08V_125C.lib=_typ_1p20V_25C.lib),\
               $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-              $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib)
 POWER_SCRIPT = python3 scripts/power_breakdown.py --liberty $(POWER_LIBS)
 POWER_BREAKDOWN = $(POWER_SCRIPT) --netlist $(POWER_DEF)
 REQUIRE_POWER_DIR = @test -n "$(POWER_DIR)" || { echo "Name sign-off's power folder, e.g. POWER_DIR=$(BUILD)/signoff/$(DESIGN)_2_0/power."; exit 1; }

@@ -15,7 +15,7 @@ ECO_LAYOUT_SUMS = eco/release_1.1_layout.sha256
 release_1_1_check: $(STAMPS)/eco_equal.ok
 
 $(STAMPS)/eco_equal.ok: $(ECO_FINAL)/6_final.gds $(ECO_LAYOUT_SUMS)
-	$(CHECK_SUMS) $(ECO_FINAL) $(ECO_LAYOUT_SUMS) "release 1.1 database" | tee $@
+	set -o pipefail; $(CHECK_SUMS) $(ECO_FINAL) $(ECO_LAYOUT_SUMS) "release 1.1 database" | tee $@
 
 # Expect a netlist with one cell renamed to stop the spare stage
 ECO_CASE = $(BUILD)/eco_case
@@ -31,10 +31,14 @@ release_1_1_check_fails: $(ECO_FINAL)/6_final.gds
 	@echo "release 1.1 check stopped on the renamed cell as it must"
 
 # Add the spare clusters with every cell of release 1.1 locked, and route their ties
-# Release 2.0 adds them by the same rules to its own routed database.
-SPARE_SCRIPTS = $(addprefix flow/scripts/,spare_cells.tcl spare_common.tcl grt_prepare.tcl)
-SPARE_START = $(if $(filter 2.0,$(LAYOUT)),$(BASE_FINAL),$(ECO_FINAL))
-SPARE_START_OK = $(if $(filter 2.0,$(LAYOUT)),$(BASE_FINAL)/6_final.gds,$(STAMPS)/eco_equal.ok)
+# Releases 2.0 and 3.0 add them by the same rules to their own routed databases. Release
+# 3.0 runs the scripts through spare_j.tcl, which finds its packet buffer channel.
+SPARE_SCRIPTS = $(addprefix flow/scripts/,spare_cells.tcl spare_common.tcl grt_prepare.tcl \
+  $(if $(filter j,$(LAYOUT)),spare_j.tcl))
+SPARE_START = $(if $(filter 2.0 j,$(LAYOUT)),$(BASE_FINAL),$(ECO_FINAL))
+SPARE_START_OK = $(if $(filter 2.0 j,$(LAYOUT)),$(BASE_FINAL)/6_final.gds,$(STAMPS)/eco_equal.ok)
+SPARE_RUN_SCRIPT = $(if $(filter j,$(LAYOUT)),flow/scripts/spare_j.tcl,flow/scripts/$(1))
+SPARE_RUN_ARGUMENT = $(if $(filter j,$(LAYOUT)),SPARE_SCRIPT=$(1))
 
 $(STAMPS)/spare_cells.sha: $(SPARE_START_OK) FORCE
 	$(STAMP) $(SPARE_SCRIPTS) $(SPARE_START)/6_final.def
@@ -43,9 +47,10 @@ spare_cells: $(SPARE_FINAL)/6_1_fill.odb
 
 $(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(SPARE_START_OK)
 	@mkdir -p $(SPARE_FINAL)
-	$(call ORFS_RUN,flow/scripts/spare_cells.tcl,spare_cells) FLOW_VARIANT=$(SPARE_VARIANT) \
+	$(call ORFS_RUN,$(call SPARE_RUN_SCRIPT,spare_cells.tcl),spare_cells) $(call SPARE_RUN_ARGUMENT,spare_cells.tcl) \
+	  FLOW_VARIANT=$(SPARE_VARIANT) \
 	  SPARE_START_DB=$(abspath $(SPARE_START))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
-	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120 SPARE_UNIT_REACH=40)
+	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0 j,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120 SPARE_UNIT_REACH=40)
 
 spare_finish: $(SPARE_FINAL)/6_final.gds
 
@@ -61,9 +66,10 @@ $(SPARE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(SPARE_FINAL)/6_1_fill.odb
 # The list names run r17, which placed the spares. Later builds hold release 1.2's
 # database equal to that run's, so the list stays as committed with release 1.2.
 SPARE_DISTANCE_LIMIT = 300
-SPARE_LIST ?= $(TESTER_VIEWS)/$(if $(filter 2.0,$(LAYOUT)),spare_cells_2_0.csv,spare_cells.csv)
-SPARE_RUN = $(if $(filter 2.0,$(LAYOUT)),$(LAYOUT_RUN),r17)
-SPARE_REPORT = $(call ORFS_RUN,flow/scripts/spare_report.tcl,spare_report$(1)) FLOW_VARIANT=$(SPARE_VARIANT) \
+SPARE_LIST ?= $(TESTER_VIEWS)/spare_cells$(LAYOUT_SUFFIX).csv
+SPARE_RUN = $(if $(filter 2.0 j,$(LAYOUT)),$(LAYOUT_RUN),r17)
+SPARE_REPORT = $(call ORFS_RUN,$(call SPARE_RUN_SCRIPT,spare_report.tcl),spare_report$(1)) \
+  $(call SPARE_RUN_ARGUMENT,spare_report.tcl) FLOW_VARIANT=$(SPARE_VARIANT) \
   SPARE_DATABASE=$(abspath $(SPARE_FINAL))/6_final.odb SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) LAYOUT_RUN=$(SPARE_RUN)
 
 spare_report: $(SPARE_FINAL)/6_final.gds
@@ -80,7 +86,7 @@ spare_report_fails: $(SPARE_FINAL)/6_final.gds
 	  ! $(call SPARE_REPORT,_fails) SPARE_LEAVE_OUT="$$clusters" > $(SPARE_REPORTS)/spare_report_fails.log 2>&1
 	grep "Spare report\|FAIL" $(SPARE_REPORTS)/spare_report_fails.log
 	grep -q "FAIL no cluster lies in the channel between the packet buffer pairs" $(SPARE_REPORTS)/spare_report_fails.log
-	$(if $(filter 2.0,$(LAYOUT)),,grep -q "FAIL [0-9]* registers lie over 300.0 um from a spare flop" $(SPARE_REPORTS)/spare_report_fails.log)
+	$(if $(filter 2.0 j,$(LAYOUT)),,grep -q "FAIL [0-9]* registers lie over 300.0 um from a spare flop" $(SPARE_REPORTS)/spare_report_fails.log)
 	@echo "spare report failed with the channel's clusters left out as it must"
 
 # Picture of the clusters over the placed cells

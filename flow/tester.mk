@@ -73,7 +73,7 @@ ci_tester:
 
 # Write the pinout and the chain description of the final layout into the build
 # Sign-off compares them with the committed copies in doc/.
-TESTER_VIEWS = $(BUILD)/tester$(if $(filter 2.0,$(LAYOUT)),_2_0)
+TESTER_VIEWS = $(BUILD)/tester$(LAYOUT_SUFFIX)
 
 tester_views:
 	$(MAKE) --no-print-directory pinout PINOUT_RST=$(TESTER_VIEWS)/pinout.rst PINOUT_CSV=$(TESTER_VIEWS)/pinout.csv

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -10,6 +11,7 @@ PAD_DEPTH = 180.0
 PAD_WIDTH = 80.0
 BOND_AND_SEAL = 140.0
 SUPPLY_RING_ROOM = 60.0
+DIE_GRID_SLACK = 5.0
 PAD_BAND = 60.0
 PIN_HALO = 40.0
 SIDE_HALO = 10.0
@@ -17,6 +19,7 @@ ROW_HEIGHT = 3.78
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 8
+PLAN_MACROS = {"rapla_frm": 7, "rapla_frm_j": 5}
 EDGE_PADS = {"south": 24, "west": 23, "north": 24, "east": 24}
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -35,6 +38,11 @@ def passed(message):
 def read_makefile_settings(path):
     settings = {}
     for line in open(path):
+        # Read a settings file that this one includes from its own folder
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_makefile_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -130,15 +138,10 @@ def check_core(design, settings, sizes, target):
         passed(f"core of {width:.2f} x {height:.2f} um is square")
     if abs(die_width - die_height) > 1.0:
         fault(f"die of {die_width:.0f} x {die_height:.0f} um is not square")
-
-    # Hold the die to what the pad ring needs
     most_pads = max(EDGE_PADS.values())
     ring_die = 2 * (BOND_AND_SEAL + PAD_DEPTH) + most_pads * PAD_WIDTH
-    if abs(die_width - ring_die) > 1.0:
-        fault(f"die of {die_width:.0f} um is not the pad ring's minimum of {ring_die:.0f} um")
-    else:
-        passed(f"die of {die_width:.0f} um is the pad ring's minimum of {ring_die:.0f} um")
-    ring_core = die_width - 2 * (BOND_AND_SEAL + PAD_DEPTH + SUPPLY_RING_ROOM)
+    ring_depth = BOND_AND_SEAL + PAD_DEPTH + SUPPLY_RING_ROOM
+    ring_core = ring_die - 2 * ring_depth
 
     # Compare the area with the utilization target
     cell_area = 0.0
@@ -161,6 +164,23 @@ def check_core(design, settings, sizes, target):
         fault(f"core of {side:.0f} um is larger than both {needed:.0f} um and the pad ring's {ring_core:.0f} um")
     else:
         passed(f"core side {side:.0f} um is the larger of {needed:.0f} um and {ring_core:.0f} um")
+
+    # Hold the die to the pad ring's minimum, or around a core that needs more
+    # A core that the pad ring cannot hold sets the die, with the supply ring, the pads, the
+    # bond pads and the seal ring around it, and fillers then space the pads.
+    if needed <= ring_core + 2 * ROW_HEIGHT:
+        if abs(die_width - ring_die) > 1.0:
+            fault(f"die of {die_width:.0f} um is not the pad ring's minimum of {ring_die:.0f} um")
+        else:
+            passed(f"die of {die_width:.0f} um is the pad ring's minimum of {ring_die:.0f} um")
+    else:
+        core_die = needed + 2 * ring_depth
+        if abs(die_width - core_die) > 2 * ROW_HEIGHT + DIE_GRID_SLACK:
+            fault(f"die of {die_width:.0f} um is not the {core_die:.0f} um around the core that "
+                  f"{target:.0f} % utilization needs")
+        else:
+            passed(f"die of {die_width:.0f} um holds the {needed:.0f} um core that {target:.0f} % utilization "
+                   f"needs, beyond the pad ring's minimum of {ring_die:.0f} um")
     return core
 
 
@@ -220,7 +240,7 @@ def check_pads(design, order, sizes):
     passed("pad order follows the plan's edges")
 
 
-def check_macros(design, sizes, core):
+def check_macros(design, sizes, core, plan):
     print("Checking the macros")
     macros = [c for c in design["components"] if c["master"].startswith("RM_IHPSG13")]
     boxes = {}
@@ -254,8 +274,9 @@ def check_macros(design, sizes, core):
             gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
             if gap < SIDE_HALO - 0.01:
                 fault(f"{first['name']} and {second['name']} are {gap:.1f} um apart, less than {SIDE_HALO:.0f} um")
-    if len(macros) != 7:
-        fault(f"{len(macros)} macros placed, the plan has seven")
+    count = PLAN_MACROS[plan]
+    if len(macros) != count:
+        fault(f"{len(macros)} macros placed, the plan has {count}")
     if not [f for f in faults if "macro" in f or "halo" in f or "band" in f]:
         passed(f"{len(macros)} macros in R0 or MX with their halos, clear of the pad bands")
 
@@ -265,7 +286,10 @@ def check_macros(design, sizes, core):
             if re.match(wrapper + r"[./]", macro["name"]):
                 return macro, boxes[macro["name"]]
         return None, None
-    if core is None or len(macros) != 7:
+    if core is None or len(macros) != count:
+        return
+    if plan == "rapla_frm_j":
+        check_macros_j(core, find)
         return
     middle_x = (core[0] + core[2]) / 2
     middle_y = (core[1] + core[3]) / 2
@@ -286,6 +310,35 @@ def check_macros(design, sizes, core):
     if DEF_ORIENT[df["orient"]] not in ("R0", "MX") or df_box[0] < middle_x or df_box[1] < middle_y:
         fault("the descriptor FIFO is not in the northeast")
     passed("macros stand where the plan puts them")
+
+
+def check_macros_j(core, find):
+    # Rapla-FRM-J: the two banks side by side across the north, pins south onto the channel,
+    # the descriptor FIFO on the east below it, and the elastic store row in the south
+    earlier = len(faults)
+    middle_x = (core[0] + core[2]) / 2
+    middle_y = (core[1] + core[3]) / 2
+    es = [find(f"u_es_ram{index}") for index in range(2)]
+    pb = [find(f"u_pb_ram{index}") for index in range(2)]
+    df, df_box = find("u_df_ram")
+    if None in [macro for macro, _ in es + pb] or df is None:
+        fault("the macros are not u_es_ram0/1, u_pb_ram0/1 and u_df_ram")
+        return
+    if any(DEF_ORIENT[m["orient"]] != "MX" for m, _ in es) or es[0][1][1] != es[1][1][1] or es[0][1][3] > middle_y:
+        fault("the elastic store macros are not side by side in MX in the southern half")
+    pb_boxes = [box for _, box in pb]
+    if any(DEF_ORIENT[m["orient"]] != "R0" for m, _ in pb) or pb_boxes[0][1] != pb_boxes[1][1] \
+            or min(box[1] for box in pb_boxes) < middle_y:
+        fault("the packet buffer macros are not side by side in R0 across the northern half")
+    channel_floor = min(box[1] for box in pb_boxes) - 2 * PIN_HALO
+    below = [box for _, box in es] + [df_box]
+    if any(box[3] > channel_floor and box[0] < max(b[2] for b in pb_boxes) and box[2] > min(b[0] for b in pb_boxes)
+           for box in below):
+        fault("the packet buffer macros do not face a channel of their pin halos")
+    if df_box[0] < middle_x or df_box[3] > channel_floor or df_box[1] < max(box[3] for _, box in es):
+        fault("the descriptor FIFO is not on the east side between the packet buffer channel and the elastic store")
+    if len(faults) == earlier:
+        passed("macros stand where the plan puts them")
 
 
 def check_layers(design, settings):
@@ -347,6 +400,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--plan", choices=sorted(PLAN_MACROS), default="rapla_frm")
     arguments = parser.parse_args()
 
     settings = read_makefile_settings(arguments.config)
@@ -356,7 +410,7 @@ def main():
 
     core = check_core(design, settings, sizes, arguments.utilization)
     check_pads(design, order, sizes)
-    check_macros(design, sizes, core)
+    check_macros(design, sizes, core, arguments.plan)
     check_layers(design, settings)
     if arguments.chains:
         check_chains(design, arguments.chains)

@@ -8,14 +8,14 @@ from pathlib import Path
 
 
 def moved(path, folder):
-    """Point a path under rtl/ or tb/ into the copy."""
-    if path == "tb" or path.startswith(("rtl/", "tb/")):
+    """Point a path under rtl/, tb/ or model/ into the copy."""
+    if path == "tb" or path.startswith(("rtl/", "tb/", "model/")):
         return f"{folder}/{path}"
     return path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write design.json for a copy of rtl/ and tb/.")
+    parser = argparse.ArgumentParser(description="Write design.json for a copy of rtl/, tb/ and model/.")
     parser.add_argument("--design", required=True)
     parser.add_argument("--folder", required=True, help="copy folder, relative to the project's root")
     parser.add_argument("--output", required=True)
