@@ -1,7 +1,8 @@
 // Descriptor FIFO
 
 module desc_fifo #(
-  parameter int DESC_ADDRESS_WIDTH = 8
+  parameter int DESC_ADDRESS_WIDTH = 8,
+  parameter int FLAGS_FROM_LEVEL = 0
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
@@ -35,6 +36,8 @@ module desc_fifo #(
   logic [POINTER_WIDTH-1:0] level_next;
   logic        full;
   logic        one_left;
+  logic        full_next;
+  logic        one_left_next;
   logic        accept;
   logic        pop_accept;
   logic        available;
@@ -75,9 +78,31 @@ module desc_fifo #(
         write_pointer <= write_pointer + POINTER_WIDTH'(1);
       end
       level <= level_next;
-      full <= level_next == DESCRIPTORS;
-      one_left <= level_next == DESCRIPTORS - POINTER_WIDTH'(1);
+      full <= full_next;
+      one_left <= one_left_next;
     end
+  end
+
+  // Decode the full flags
+  // The pop comes late in the cycle from the reader. Taking the flags from the stored
+  // level and the two requests, rather than from the sum, keeps the pop off the adder.
+  if (FLAGS_FROM_LEVEL != 0) begin : g_flags_from_level
+    logic at_full;
+    logic at_one_left;
+    logic at_two_left;
+    logic grow;
+    logic shrink;
+
+    assign at_full = level == DESCRIPTORS;
+    assign at_one_left = level == DESCRIPTORS - POINTER_WIDTH'(1);
+    assign at_two_left = level == DESCRIPTORS - POINTER_WIDTH'(2);
+    assign grow = accept & ~pop_accept;
+    assign shrink = pop_accept & ~accept;
+    assign full_next = (at_full & ~shrink) | (at_one_left & grow);
+    assign one_left_next = (at_one_left & ~grow & ~shrink) | (at_two_left & grow) | (at_full & shrink);
+  end else begin : g_flags_from_sum
+    assign full_next = level_next == DESCRIPTORS;
+    assign one_left_next = level_next == DESCRIPTORS - POINTER_WIDTH'(1);
   end
 
   // Flag full one entry early

@@ -8,7 +8,8 @@ module pkt_core #(
   parameter int MAX_LEN_RESET = 5888,
   parameter int FCS_WORD_STORED = 1,
   parameter int BANK_READ_CYCLES = 1,
-  parameter int PREFETCH_WORDS = 2
+  parameter int PREFETCH_WORDS = 2,
+  parameter int FLAGS_FROM_LEVEL = 0
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
@@ -156,7 +157,8 @@ module pkt_core #(
   );
 
   desc_fifo #(
-    .DESC_ADDRESS_WIDTH (DESC_ADDRESS_WIDTH)
+    .DESC_ADDRESS_WIDTH (DESC_ADDRESS_WIDTH),
+    .FLAGS_FROM_LEVEL   (FLAGS_FROM_LEVEL)
   ) u_desc_fifo (
     .sys_clk    (sys_clk),
     .sys_rst_n  (sys_rst_n),

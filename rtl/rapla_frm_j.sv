@@ -28,7 +28,8 @@ module rapla_frm_j #(
 
   // Sizes of the derivative
   // A 4,096-word buffer in two single-macro banks that read over two cycles, a
-  // 1,024-descriptor FIFO, L - 4 in 14 bits and no word that holds FCS bytes alone.
+  // 1,024-descriptor FIFO whose full flags come from its stored level, L - 4 in 14 bits
+  // and no word that holds FCS bytes alone.
   localparam int BUFFER_ADDRESS_WIDTH = 12;
   localparam int DESC_ADDRESS_WIDTH = 9;
   localparam int LENGTH_WIDTH = 14;
@@ -37,6 +38,7 @@ module rapla_frm_j #(
   localparam int FCS_WORD_STORED = 0;
   localparam int BANK_READ_CYCLES = 2;
   localparam int PREFETCH_WORDS = 4;
+  localparam int FLAGS_FROM_LEVEL = 1;
   localparam int PB_WORDS = 2048;
   localparam int PB_BITS = 64;
   localparam int DF_WORDS = 512;
@@ -632,7 +634,8 @@ module rapla_frm_j #(
     .MAX_LEN_RESET        (MAX_LEN_RESET),
     .FCS_WORD_STORED      (FCS_WORD_STORED),
     .BANK_READ_CYCLES     (BANK_READ_CYCLES),
-    .PREFETCH_WORDS       (PREFETCH_WORDS)
+    .PREFETCH_WORDS       (PREFETCH_WORDS),
+    .FLAGS_FROM_LEVEL     (FLAGS_FROM_LEVEL)
   ) u_pkt_core (
     .sys_clk               (sys_clk_core),
     .sys_rst_n             (sys_rst_n),
