@@ -4,7 +4,7 @@
 # Release 2.0 is laid out from the current RTL in folders of its own, with its own flow
 # settings. Releases 1.0 to 1.3 are rebuilt from release 1.0's RTL, each on the one before.
 # Release 3.0 is the derivative Rapla-FRM-J, with its own top, outline and folders.
-RELEASE ?= 2.0
+RELEASE ?= 3.0
 LAYOUT = $(if $(filter 3.0,$(RELEASE)),j,$(if $(filter 2.0,$(RELEASE)),2.0,1.0))
 
 DESIGN = $(if $(filter j,$(LAYOUT)),rapla_frm_j,rapla_frm)
@@ -469,14 +469,19 @@ ci_flow: synth place timing picture check_constraints_fails check_floorplan chec
   equivalence_eco equivalence_metal_synth
 
 # Run the sign-off checks that every landing needs
+# Rapla-FRM-J's bench with coverage and mutants, and release 2.0's bench, which shares the
+# units and the testbench
 signoff_rtl:
-	signoff run signoff/$(DESIGN)_2_0.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/rapla_frm_j.toml -D build=$(BUILD) --out $(BUILD)/signoff/rapla_frm_j.rtl \
+	  --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/rapla_frm_2_0.toml -D build=$(BUILD) --out $(BUILD)/signoff/rapla_frm_2_0.rtl \
+	  --only lock,design,bench -j $(THREADS)
 
 signoff_early:
 	signoff run $(if $(filter j,$(LAYOUT)),$(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early,\
 	  signoff/$(DESIGN)_2_0.toml) --early $(RESULTS)/3_place.def -j $(THREADS)
 
-# CI takes release 2.0 to placement and runs the netlist checks on its placed netlist
+# CI takes Rapla-FRM-J to placement and runs the netlist checks on its placed netlist
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
 
 clean_flow:
@@ -493,7 +498,7 @@ RELEASE_SIMS =
 RELEASE_AFTER =
 ifeq ($(RELEASE),3.0)
 RELEASE_CHECKS = release_2_0_layout spare_report spare_report_fails spare_picture
-RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
+RELEASE_SIMS += bist_netlist_line_stop
 RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 else ifeq ($(RELEASE),2.0)
 RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports

@@ -3,7 +3,7 @@
 SIM_NETLIST ?= $(RESULTS)/3_place.v
 SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
 BIST_NETLIST ?= $(SIM_NETLIST)
-BIST_STALE_NETLIST ?= $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/spare/6_final.v
+BIST_STALE_NETLIST ?= $(BUILD)/orfs/results/ihp-sg13g2/rapla_frm/spare/6_final.v
 SIM_WORK = $(BUILD)/sim
 
 # Top cell of the netlist, and what its failing cases must report
