@@ -453,3 +453,107 @@ cases below.
        cannot be overridden. The baseline is measured in the same window.
      - sign-off's power check on release 1.3's layout in the window
        (144.9 mW, core 30.3 mW, run r23) and on release 2.0's (run r26)
+
+Rapla-FRM-J
+-----------
+
+The plan of Rapla-FRM-J was given, with the requirements, the locked limits,
+the project as landed in release 2.0 and the kit's memory datasheets, models,
+Liberty and LEF files, to one reviewer, who worked the derivative's cases by
+hand. The plan was changed for each of the six cases below, the sixth taken
+from the reviewer's lesser notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - Release 2.0 reserves a packet's last word when it holds only FCS
+       bytes, so packets of 9 to 12 bytes all start at an even word and every
+       read goes to bank 0. In ``test=slowsys`` (13.2 ns, L = 10, a packet
+       every 2.78 cycles) bank 0 would carry a write and a two-cycle read per
+       packet, 108% of its time. The descriptors in use pass 768 after about
+       7,050 of the run's 9,000 packets, and ``DROP_DESC_FULL`` starts near
+       9,400.
+     - high
+     - The writer stores no word that would hold only FCS bytes, so a packet
+       takes ceil((L - 4) / 8) words and consecutive reads always change
+       bank. The specification derives the staging and prefetch depths for
+       the worst case at a packet's end.
+     - ``test=slowsys`` on Rapla-FRM-J, with ``DROP_DESC_FULL`` and
+       ``DESC_HIGH_WATER`` at 0, and its worst packet-end case behind a jumbo
+       packet; the assertion of the writer's staging entry; faulty copies
+       ``bench_j_fcs_word`` and ``bench_j_staged_bank``
+   * - J2
+     - The plan kept release 2.0's outline. Cells of about 0.63 mm2 and
+       macros of 1.33 mm2 fill 61% of the 1,796 um core, while the
+       requirements size the core for 52% or the pad ring's minimum,
+       whichever is larger. The floorplan check at 52% fails at the first
+       placement, and 52% needs a core of about 1,940 um and a die of about
+       2,704 um, past release 2.0's die goal.
+     - high
+     - Rapla-FRM-J gets its own outline, sized at RTL freeze for 52% from the
+       measured area, with the pads in their order spaced by I/O fillers. Its
+       limits restate the chip's without release 2.0's die goal, and its own
+       die goal joins them at freeze. The frozen check keeps the ports and
+       the pin order.
+     - the floorplan check at 52% in CI, the outline at RTL freeze
+       (README), and sign-off's frozen check against release 2.0's final DEF,
+       run r29
+   * - J3
+     - Release 2.0's design description already has twelve bench runs,
+       sign-off's maximum, so a thirteenth run for jumbo traffic fails the
+       bench check and ``bench_jumbo_mbps`` never exists for its goal.
+     - high
+     - The jumbo traffic goes into one of Rapla-FRM-J's twelve runs, which
+       prints ``FIGURE jumbo_mbps``.
+     - sign-off's bench and goals checks on Rapla-FRM-J, with
+       ``bench_jumbo_mbps`` from ``test=long``, run r29
+   * - J4
+     - The two-cycle read rules concern ``A_MEN``, ``A_REN`` and the read
+       register's enable inside the chip. The testbench may not reach inside
+       the design, and the netlists keep none of these names, so the
+       testbench cannot check them as the plan wrote it.
+     - medium
+     - The rules are RTL assertions at each bank, checked in every RTL run.
+       The documents say that the netlist runs cannot see them and that the
+       netlists rest on equivalence and the multicycle constraint.
+     - the assertions ``a_read_t0``, ``a_read_t1`` and ``a_read_t2`` in
+       every RTL run of Rapla-FRM-J, and the faulty copy
+       ``bench_j_read_enable``, which fails on ``a_read_t2``
+   * - J5
+     - ``BUF_LEVEL`` holds descriptors in [25:16] and words in [11:0].
+       Behind a packet at the new default ``MAX_LEN``, 1,023 descriptors and
+       the push in flight make 1,024, which reads as 0, and up to 4,096 words
+       need 13 bits.
+     - medium
+     - The fields widen into the reserved bits at the same address, and the
+       high-water marks scale with them.
+     - ``BUF_LEVEL`` read at 4,096 words and 1,024 descriptors in
+       ``test=giant``, and the faulty copies ``bench_j_level_words`` and
+       ``bench_j_level_descriptors``
+   * - J6
+     - The wrapper's BIST capture register loads ``A_DOUT`` in every cycle
+       and was timed in one cycle in func and bist. The 9.03 ns read, 5% OCV,
+       0.3 ns of uncertainty and its setup make about 10.0 ns, so it fails
+       the slow corner like the read register.
+     - high
+     - The multicycle from the macro's ``A_CLK`` through ``A_DOUT`` covers
+       the BIST capture register too, which loads only at t2 of a BIST read,
+       and the March elements leave the cycle after each read idle.
+     - sign-off's timing in func and bist at the slow corner (runs r28
+       and r29), the wrapper's assertions with the faulty copies
+       ``bench_j_bist_capture`` and ``bench_j_bist_gap``, and BIST on the
+       final netlist with a stuck cell in each macro, run r29
+
+The lesser notes were all taken into the plan: the drain brings 864 words,
+not 865; the core of release 2.0 is 3.224 mm2; the 14-bit ``MAX_LEN`` field
+stops at 16,383. The reviewer put the macros' power at 155 pJ a write and
+122 pJ a read for one 2048 x 64, against 118 and 97 pJ for two 1024 x 32, so
+that even 1.32 times release 2.0's macro power keeps the core at about
+26.0 mW, within 27.0.
