@@ -8,9 +8,10 @@
 # trails their edge by at least 1.5 ns. Without this latency the placed design reads about
 # 2 ns of false setup misses on the packet bus and the placer repairs paths that need
 # nothing. The flow carries constraints from stage to stage, so once the tree is built
-# and every latency is propagated, the estimate is set back to zero.
+# the estimate is removed, and the forwarded clock takes its latency from the path it
+# propagates through. A latency of zero would replace that path's 5 ns.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_clock_latency -source 0.0 [get_clocks pkt_clk]
+  unset_clock_latency -source [get_clocks pkt_clk]
 } else {
   set_clock_latency -source 1.5 [get_clocks pkt_clk]
 }
