@@ -39,3 +39,30 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
   > $::env(REPORTS_DIR)/$::env(ODB_NAME)_$::env(TIMING_NAME)_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 \
   >> $::env(REPORTS_DIR)/$::env(ODB_NAME)_$::env(TIMING_NAME)_paths.rpt
+
+# Report the worst read path out of each memory port into each register it loads
+set memory_report $::env(REPORTS_DIR)/$::env(ODB_NAME)_$::env(TIMING_NAME)_memory_paths.rpt
+set memory [open $memory_report w]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach port {A B} {
+    set pins [get_pins -quiet [get_full_name $macro]/${port}_DOUT*]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set worst [dict create]
+    foreach path [find_timing_paths -through $pins -path_delay max -corner slow -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set register [regsub {(\[[0-9]+\])*\$.*$} [get_full_name [get_property [get_property $path endpoint] instance]] ""]
+      if {![dict exists $worst $register]} {
+        dict set worst $register [get_property $path slack]
+      }
+    }
+    dict for {register slack} $worst {
+      set line [format "%-5s %-22s %s_DOUT  slack %7.3f ns  to %s" $::env(TIMING_NAME) [get_full_name $macro] $port \
+        $slack $register]
+      puts $line
+      puts $memory $line
+    }
+  }
+}
+close $memory
