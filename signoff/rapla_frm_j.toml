@@ -146,3 +146,12 @@ reason = "the layout swaps the flops for scan flops and rewires the scan-out stu
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to another"
+
+# Outline, fixed at RTL freeze
+# The placed cells (604,544 um2) and the five macros (1,326,451 um2) need a square core of
+# 1,927 um at 52% utilization, larger than the pad ring's 1,800 um. The core is 1,926.24 x
+# 1,927.80 um on the site and row grid, and with 382 um of supply ring, pads, bond pads and
+# seal ring on each side the die is 2,691 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 7241481.0
