@@ -466,7 +466,12 @@ equivalence_place:
 	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
 
 ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence \
-  equivalence_eco equivalence_metal_synth
+  equivalence_releases
+
+# Prove the synthesis of the RTL copies of releases 1.2 and 1.3 equal to that RTL
+.PHONY: equivalence_releases
+equivalence_releases:
+	$(MAKE) --no-print-directory RELEASE=1.3 equivalence_eco equivalence_metal_synth
 
 # Run the sign-off checks that every landing needs
 # Rapla-FRM-J's bench with coverage and mutants, and release 2.0's bench, which shares the

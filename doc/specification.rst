@@ -2299,7 +2299,10 @@ passes on release 2.0.
        packets stored before the first drop and ``BUF_LEVEL`` at 1,024
        descriptors. The buffer-full drop at 13.2 ns, after packets that fill
        exactly 4,096 words and 1,023 descriptors, with ``BUF_LEVEL`` at 4,096
-       words (J5).
+       words (J5). At 13.2 ns and ``MIN_LEN`` 4, the ends of three short
+       packets in three consecutive words at the FIFO's top: 1,023 or 1,024
+       packets are stored, every one arrives, and no packet arrives after an
+       earlier one was dropped.
    * - ``test=jtag``
      - The IDCODE of Rapla-FRM-J, and the BIST done within 1 us of 153,634
        system cycles after the load (102,444 in release 2.0).

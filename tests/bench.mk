@@ -54,8 +54,8 @@ bench_fails_2_0: release_1_3_rtl
 # which must print BENCH_SAYS_NAME. The read register's enable must fail the RTL assertion
 # at the bank, since only the timing of the macro's output would show it in silicon.
 BENCH_J_FAULTS = j_read_enable j_staged_bank j_ready_bank j_room_spare j_length_count j_fcs_word j_read_length \
-  j_desc_full j_desc_address j_level_words j_level_descriptors j_byte_count j_tx_bytes j_idcode j_bist_capture \
-  j_scan_observe j_bist_words j_bist_gap j_bist_compare
+  j_desc_full j_desc_address j_desc_grow j_level_words j_level_descriptors j_byte_count j_tx_bytes j_idcode \
+  j_bist_capture j_scan_observe j_bist_words j_bist_gap j_bist_compare
 
 # Bank arbiter: read register loaded at t1, reader let onto the staged word's bank, words
 # taken from the wrong bank's register
@@ -79,11 +79,14 @@ BENCH_SAYS_j_fcs_word = BENCH FAIL: .* packet mismatch
 BENCH_RUN_j_read_length = test=long
 BENCH_SAYS_j_read_length = BENCH FAIL: .* packet mismatch: expected frame [0-9]* (L=12040,
 
-# Descriptor FIFO and its macro: full at 1,022, and the top address bit lost
+# Descriptor FIFO and its macro: full at 1,022, the top address bit lost, and a push at
+# 1,022 stored descriptors that leaves the early full flag low
 BENCH_RUN_j_desc_full = test=giant
 BENCH_SAYS_j_desc_full = BENCH FAIL: .* 1022 packets stored behind a 16383-byte packet before the first drop
 BENCH_RUN_j_desc_address = test=giant
 BENCH_SAYS_j_desc_address = BENCH FAIL: .* \(packet mismatch\|pkt_val unknown\)
+BENCH_RUN_j_desc_grow = test=giant
+BENCH_SAYS_j_desc_grow = BENCH FAIL: .* packet [0-9]* behind the 9224-byte packet arrived though packet [0-9]* was dropped
 
 # System registers and counters: BUF_LEVEL's fields at release 2.0's widths, byte counts in 13 bits
 BENCH_RUN_j_level_words = test=giant
