@@ -504,7 +504,7 @@ RELEASE_AFTER =
 ifeq ($(RELEASE),3.0)
 RELEASE_CHECKS = release_2_0_layout spare_report spare_report_fails spare_picture
 RELEASE_SIMS += bist_netlist_line_stop
-RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
+RELEASE_AFTER += check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 else ifeq ($(RELEASE),2.0)
 RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports
 RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails

@@ -78,3 +78,29 @@ TESTER_VIEWS = $(BUILD)/tester$(LAYOUT_SUFFIX)
 tester_views:
 	$(MAKE) --no-print-directory pinout PINOUT_RST=$(TESTER_VIEWS)/pinout.rst PINOUT_CSV=$(TESTER_VIEWS)/pinout.csv
 	$(MAKE) --no-print-directory scan_description SCAN_DESCRIPTION=$(TESTER_VIEWS)/scan_chains.txt
+
+# Hold the pins of Rapla-FRM-J to those of release 2.0
+# Each pad's number, signal, direction, pad cell and edge must equal the committed pinout
+# of release 2.0, so that the two parts share their ports and their pad order. Sign-off's
+# frozen check cannot judge this, because it reads its start under the derivative's top.
+PINOUT_PARENT = doc/pinout_2_0.csv
+PINS_CSV ?= $(TESTER_VIEWS)/pinout.csv
+PINOUT_KEYS = grep -v '^\#' $(1) | cut -d , -f 1-5
+
+.PHONY: check_pins_2_0 check_pins_2_0_fails
+check_pins_2_0:
+	@mkdir -p $(BUILD)/pins_2_0
+	$(call PINOUT_KEYS,$(PINOUT_PARENT)) > $(BUILD)/pins_2_0/parent.csv
+	$(call PINOUT_KEYS,$(PINS_CSV)) > $(BUILD)/pins_2_0/part.csv
+	test $$(wc -l < $(BUILD)/pins_2_0/parent.csv) -eq 96
+	diff $(BUILD)/pins_2_0/parent.csv $(BUILD)/pins_2_0/part.csv
+	@echo "pins: 95 pads of $(PINS_CSV) equal release 2.0's in number, signal, direction, pad cell and edge"
+
+# Expect two swapped signals to fail the check
+check_pins_2_0_fails:
+	@mkdir -p $(BUILD)/pins_2_0
+	sed 's/,line_data\[3\],/,SWAP,/; s/,line_data\[4\],/,line_data[3],/; s/,SWAP,/,line_data[4],/' $(PINS_CSV) \
+	  > $(BUILD)/pins_2_0/swapped.csv
+	! $(MAKE) --no-print-directory check_pins_2_0 PINS_CSV=$(BUILD)/pins_2_0/swapped.csv > $(BUILD)/pins_2_0/swapped.log 2>&1
+	grep -q "line_data\[4\]" $(BUILD)/pins_2_0/swapped.log
+	@echo "pin check failed on the swapped signals as it must"
