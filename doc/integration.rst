@@ -401,11 +401,14 @@ BIST_STATUS.
        them again from the beginning.
    * - 3
      - Load BIST_STATUS (0100) and read its 16 bits until bit 0 (done) is 1.
-       At the functional clocks this takes 1.03 ms from step 2. If bit 0 is
-       still 0 after 2 ms, stop and follow section When done does not rise.
+       At the functional clocks this takes 1.03 ms from step 2 (1.54 ms on
+       Rapla-FRM-J). If bit 0 is still 0 after 2 ms, stop and follow section
+       When done does not rise.
    * - 4
      - Compare the value with 0x0015. Any other value with bit 0 set is a
-       failure, and bits [12:6] name the failing macros.
+       failure, and bits [12:6] name the failing macros (bits [10:6] on
+       Rapla-FRM-J, whose five macros are listed in *Rapla-FRM interface*,
+       section JTAG).
    * - 5
      - Apply ``rst_n`` before normal use, because BIST overwrites the
        memories. The packet bus stays closed until then.
@@ -613,6 +616,19 @@ netlist simulation of ``make bist_netlist_fails`` reads 0x04BF. Bits [5:0]
 are all set, so both engines have failed, and bits [7] and [10] name the two
 macros. In that run the cell at word 0x5A, bit 13 of ``u_es_ram1`` and the
 cell at word 0x2A7, bit 13 of ``u_pb_ram2`` always read 1.
+
+Rapla-FRM-J on the board
+------------------------
+
+Rapla-FRM-J goes onto the same boards as release 2.0. Its pins, pin timing,
+supplies, power under traffic and register addresses are those of release
+2.0, and its die is larger (2,691 um square against 2,560 um). Software can
+tell the parts apart only through the TAP, whose IDCODE is 0x1524_A001 on
+Rapla-FRM-J, because the ring's ``CHIP_ID`` is the same. On Rapla-FRM-J,
+read ``BUF_LEVEL`` with its wider fields, expect ``MAX_LEN`` to reset to
+12,040, and allow 1.54 ms for BIST. Packets of up to 16,383 bytes can be
+kept when you raise ``MAX_LEN``, and minimum packets that follow a packet
+longer than 12,040 bytes can then find no descriptor.
 
 Hand-off views
 --------------

@@ -2166,14 +2166,20 @@ The five macros of Rapla-FRM-J take 1.326 mm2: two 2048 x 64 of
 elastic store macros of 702.83 x 136.97 um. With the standard cells of about
 0.63 mm2 they fill 61% of release 2.0's 1,795.7 um core, so the rule of 52%
 utilization, not the pad ring, sets the outline (*Rapla-FRM design review*,
-J2). A square core at 52% needs about 1,940 um, and with the 382 um that the
-core supply ring, the pads, the bond pads and the seal ring take on each side,
-the die is about 2,704 um. The die is fixed at RTL freeze from the measured
-cell area.
+J2). The outline is fixed at RTL freeze from the placed trial (run r28). The
+placed cells, with the scan flops, lockup latches and the placer's repairs,
+take 604,544 um2 and the macros 1,326,451 um2, 1,930,994 um2 in all, which
+at 52% needs a square core of 1,927.0 um. The core is 4,013 sites by 510
+rows, 1,926.24 x 1,927.80 um, 52.0% full, with its lower left corner on
+release 2.0's grid at (382.08, 381.78) um. With the 382 um that the core
+supply ring, the pads, the bond pads and the seal ring take on each side,
+the die is 2,691 um square, against 2,560 um for release 2.0 and the plan's
+first estimate of 2,704 um.
 
-The pads keep their order and sides. Each edge holds 24 slots between the
-corners, as in release 2.0, and the kit's I/O fillers space them evenly over
-the longer edge. The packet buffer pair stands side by side across the north
+The pads keep their order and sides. Each pad row is 2,051 um long between
+the corners, and the kit's I/O fillers of 5, 2 and 1 um close the gaps: about
+5.2 um between the 24 pads of the south, north and east edges and 8.8 um
+between the 23 of the west edge, so that no two pads abut. The packet buffer pair stands side by side across the north
 half of the core, in R0, so that the pins of both macros face south onto the
 channel that holds the bank ports of ``pkt_write``, ``pkt_read`` and the
 arbiter. The band beside the north pads stays free of macros for the output
@@ -2182,6 +2188,12 @@ the channel and near ``pl3_out``. The elastic store row and the line logic
 stay in the south, and the POS engine lies between the store and the channel,
 so data still flow from the southwest to the northeast. Halos, orientations
 and the power grid follow the rules of release 1.0, scaled to the new core.
+The descriptor FIFO stands below the ``sys_clk`` pad's input pin with its
+halo, because in front of it the system tree grew from 14 to 20 levels and
+missed its 3.5 ns insertion after routing (3.532 ns). The elastic store row
+stands at 302 um from the core's south edge, 38 um lower than in release 2.0,
+so that the channel between it and the FIFO is wide enough for spare
+clusters.
 
 Verification
 ------------

@@ -264,3 +264,21 @@ of both corners.
      - none
      - 0
      - same layout as r26
+   * - `r28 <r28_trial_j.rst>`_
+     - a98cc36
+     - Rapla-FRM-J's placed trial at its own 2,691 um outline: setup met at the slow corner in every mode with ideal clocks, the descriptor FIFO's full flag taken from its stored level (fe6422f) after a first trial missed by 0.382 ns
+     - +0.432 (pkt_clk ports), +0.828 (sys_clk), every mode
+     - 0
+     - not judged (ideal clocks)
+     - 0 at global route
+     - not run
+     - 30,634 placed cells, 604,544 um2 and 1,326,451 um2 of macros, 52.0%
+   * - `r29 <r29_first_pass_j.rst>`_
+     - a98cc36
+     - Rapla-FRM-J's first full pass, make signoff to the filled GDS: 29 checks passed, frozen (the check reads release 2.0's layout under the derivative's top, a tool row) and record (none yet) failed; both power goals met (115.1 mW, core 25.4 mW); releases 2.0 and 1.3 rebuilt from a clean clone of e2a2611 to their checksums
+     - +1.085 (all modes and corners)
+     - 0
+     - +0.110 (fast)
+     - none
+     - 0
+     - 34,306 cells (36 spare clusters), 53.2%

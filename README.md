@@ -16,7 +16,29 @@ cells shaded by unit: line core green, elastic store reader blue, POS engine
 yellow, packet core cyan, register ring and register blocks magenta, TAP and
 BIST red.
 
-**Release 2.0** is commit 843578d, which run r27 signs off, a new mask set that draws less power
+**Rapla-FRM-J** (`RELEASE=3.0`, the default of `make`) is a derivative in
+development that stores jumbo packets whole: 32 KB of packet buffer in two
+2048 x 64 macros read over two cycles, 1,024 descriptors in one 512 x 32
+macro, a default `MAX_LEN` of 12,040 bytes, settable to 16,383, and its own
+IDCODE, top cell `rapla_frm_j` and outline (the specification's section
+Rapla-FRM-J). It keeps the ports, pad order, clocks, modes, test access,
+register addresses and targets of release 2.0, and is built from the same
+unit sources with its sizes set at its top. Its RTL is frozen at fe6422f,
+with a die of 2,691 um that 52% utilization gives (section RTL freeze). The
+placed trial met setup at the slow corner in every mode (run r28). The first
+full pass, from synthesis to the filled GDS, ran every check of sign-off
+(run r29): 29 passed, among them timing in every mode and corner (setup
++1.085 ns, hold +0.110 ns), DRC, LVS, IR drop, equivalence, the bench with
+`bench_jumbo_mbps` at 2,396.2 and both power goals (115.1 mW, core 25.4 mW).
+Two failed and stand in `signoff/pending`: the frozen check, which cannot
+read release 2.0's layout under the derivative's top (a tool row, with
+`make check_pins_2_0` in its place), and the record, which waits for the
+release. The figures of both runs come from commit a98cc36, whose RTL is
+that of fe6422f. Rapla-FRM-J is not signed off; closure and release come
+next. From a clean clone of the same RTL, the builds of releases 2.0 and 1.3
+came out equal to the checksums of their release builds (run r29).
+
+**Release 2.0** stays the released part. It is commit 843578d, which run r27 signs off, a new mask set that draws less power
 under traffic with the function, pinout and outline of release 1.3. The 39
 pads of the packet bus take the kit's 16 mA driver, 3,426 of the 5,669
 registers now sit behind clock gates (2,368 in release 1.3), and the clock
@@ -151,30 +173,31 @@ and holds it to r11's final DEF and netlist.
 
 ## Targets and results
 
-All figures are from run r26 (`runs/r26_record_2_0.rst`), the layout of
-release 2.0, unless the row says otherwise. Slack is the worst over the five
-modes (func, shift, capture, bist, jtag) at the slow, typical and fast
+Release 2.0's figures are from run r26 (`runs/r26_record_2_0.rst`) and
+Rapla-FRM-J's from its first full pass, run r29 (`runs/r29_first_pass_j.rst`,
+commit a98cc36), unless the row says otherwise. Slack is the worst over the
+five modes (func, shift, capture, bist, jtag) at the slow, typical and fast
 corners, with extracted parasitics, 5% derates and the specified uncertainty.
 Release 1.3's figures are in run r20.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.640 ns worst (slow corner), against +0.668 ns in release 1.3 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.110 ns worst (fast corner) |
-| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode with the 16 mA pads; packet bus output setup +1.651 (func), +1.160 (capture, a chain end) ns, hold +0.343 ns |
-| Modes | func, shift, capture, bist, jtag | all timed and met |
-| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.941 / 0.298 ns, sys_clk 2.563 / 0.194 ns, ring_clk 2.504 / 0.229 ns, tck 2.396 / 0.256 ns (slow corner, from the pad); clock slew 92.8 ps at the typical corner (limit 150) |
-| Power under traffic | at most 118.0 mW, core at most 27.0 mW (frames 4 to 11, typical corner) | 114.3 mW, core 24.7 mW |
-| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 6 lockup latches, the BIST wait register among them; shift simulated through every chain on the final netlist |
-| BIST and TAP | all seven macros, through the TAP | BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), also with `line_clk` stopped, the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked |
-| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.5% used |
-| Cells | about 31,000 (limit 62,000) | 23,643 synthesized, 32,402 placed with 36 spare clusters |
-| Throughput | 2,396 Mb/s of payload | 2,396.2 Mb/s |
-| Static IR drop | 1.6% at the workload's power | 0.138% (VSS), 1.65 mV, at 114.3 mW |
-| Routing, LVS | clean | clean |
-| Antennas | clean | sign-off's check clean; the kit's antenna deck in its stricter reading found no marker on the GDS of r26 (and of r11, r13, r17 and r20 before it) |
-| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 2.0's GDS (r26), and on 1.1's (r16), 1.2's (r17) and 1.3's (r20) |
-| Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad |
+| Target | Specification | Release 2.0 (r26) | Rapla-FRM-J (r29, not signed off) |
+|---|---|---|---|
+| Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.640 ns worst (slow corner), against +0.668 ns in release 1.3 | +1.085 ns worst (slow corner, the descriptor FIFO's read); the packet buffer reads over two cycles |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.110 ns worst (fast corner) | +0.110 ns worst (fast corner) |
+| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode with the 16 mA pads; packet bus output setup +1.651 (func), +1.160 (capture, a chain end) ns, hold +0.343 ns | met in every mode; packet bus output setup +1.494 ns (func and capture), hold +0.357 ns |
+| Modes | func, shift, capture, bist, jtag | all timed and met | all timed and met |
+| Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.941 / 0.298 ns, sys_clk 2.563 / 0.194 ns, ring_clk 2.504 / 0.229 ns, tck 2.396 / 0.256 ns (slow corner, from the pad); clock slew 92.8 ps at the typical corner (limit 150) | line_clk 3.185 / 0.240 ns, sys_clk 3.056 / 0.199 ns, ring_clk 2.078 / 0.140 ns, tck 2.371 / 0.261 ns; clock slew 88.5 ps |
+| Power under traffic | at most 118.0 mW, core at most 27.0 mW (frames 4 to 11, typical corner) | 114.3 mW, core 24.7 mW | 115.1 mW, core 25.4 mW |
+| Scan | 16 chains within 8 flops, lockups at tree crossings | 16 chains of 344 or 345 flops, 6 lockup latches, the BIST wait register among them; shift simulated through every chain on the final netlist | 16 chains of 362 or 363 flops, 7 lockup latches; shift simulated through every chain on the final netlist |
+| BIST and TAP | every macro, through the TAP | all seven macros: BIST_STATUS 0x0015 on the final netlist (0x04bf with stuck cells), also with `line_clk` stopped, the packet bus quiet after its closing word; IDCODE, BYPASS and tdo high impedance checked | all five macros: 0x0015 in 1,537 us on the final netlist, a stuck cell in each macro found (0x05bf, 0x027f), also with `line_clk` stopped; IDCODE 0x1524_A001 |
+| Die and core | 95 pads, square core at 52% or the ring's minimum | die 2,560 x 2,560 um (the ring's minimum), core 1,795.68 x 1,795.50 um, 45.5% used | die 2,691 x 2,691 um (52% of the placed area at RTL freeze), core 1,926.24 x 1,927.80 um, 53.2% used after the trees and repair |
+| Cells | about 31,000 (limit 62,000) | 23,643 synthesized, 32,402 placed with 36 spare clusters | 24,568 synthesized, 34,306 placed with 36 spare clusters |
+| Throughput | 2,396 Mb/s of payload, and of jumbo packets | 2,396.2 Mb/s | 2,396.2 Mb/s, jumbo 2,396.2 Mb/s |
+| Static IR drop | 1.6% at the workload's power | 0.138% (VSS), 1.65 mV, at 114.3 mW | 0.144% (VSS), 1.73 mV, at 115.1 mW |
+| Routing, LVS | clean | clean | clean |
+| Antennas | clean | sign-off's check clean; the kit's antenna deck in its stricter reading found no marker on the GDS of r26 (and of r11, r13, r17 and r20 before it) | sign-off's check clean; the stricter deck not run |
+| DRC with density | clean | 0 markers in sign-off with the kit's extra rules, on 2.0's GDS (r26), and on 1.1's (r16), 1.2's (r17) and 1.3's (r20) | 0 markers in sign-off's run of 863 rules of the kit's deck with density |
+| Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad | met |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
 not apply to it.
@@ -203,6 +226,22 @@ those that `make signoff` writes from the final database.
 
 ## RTL freeze
 
+### Rapla-FRM-J
+
+The RTL of Rapla-FRM-J is frozen at commit fe6422f, the last commit that
+changes `rtl/`. At its placed trial (run r28) the standard cells take
+604,544 um2 (30,634 placed cells with scan, lockup latches and the placer's
+repairs) and the five macros 1,326,451 um2, 1,930,994 um2 together. At 52%
+utilization that needs a square core of 1,927.0 um, larger than the 1,800 um
+inside the pad ring, so the 52% rule decides. The core is 1,926.24 x
+1,927.80 um on the site and row grid (52.0% full), and with 382 um of supply
+ring, pads, bond pads and seal ring on each side the die is 2,691 um square,
+7,241,481 um2, which `signoff/rapla_frm_j.toml` holds as a goal. The pads
+keep their order and sides, spaced by the kit's I/O fillers. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+### Rapla-FRM
+
 The RTL is frozen. The first synthesis gave 24,470 cells with
 `STAT_COUNTERS` at 32, the top of its range (run r01), so the design's planned
 size is about 24,500 synthesized cells, or about 33,200 placed with scan,
@@ -223,27 +262,34 @@ IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, Yosys with
 command, which is the project's sign-off. `build/` holds every result and can
 be a link to a folder elsewhere. The tools use `THREADS` threads (6 unless you
 set it, as in `make ci THREADS=2`), and the netlist simulations `SIM_THREADS`
-(3 unless you set it). CI runs `.ci/run`, which installs what is missing and
-calls `make ci`, which passed in 11 min 22 s on a clean clone of 843578d with
-an empty HOME and nothing else running on the machine (run r27). It takes release
-2.0 to global placement and runs no later layout stage.
+(3 unless you set it). `RELEASE` picks the part: 3.0 (the default) is
+Rapla-FRM-J, and 2.0, 1.3, 1.2 and 1.1 the releases of Rapla-FRM. CI runs
+`.ci/run`, which installs what is missing and calls `make ci`. It takes
+Rapla-FRM-J to global placement, runs no later layout stage, and runs release
+2.0's testbench beside it. On a clean clone of c504621, with an empty HOME
+and nothing else running on the machine, it passed in 20 min 19 s (run r29's
+record).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks, the testbench on its faulty copies of the RTL in the simulator, the mutant proofs with their failing cases, release 2.0's synthesis and layout through global placement, the equivalence of both netlists with the RTL, the equivalence of the synthesis of the RTL of releases 1.2 and 1.3, the floorplan, constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of release 2.0's placed netlist |
-| `make synth` | synthesis of release 2.0, or of release 1.0's RTL with `RELEASE=1.3`, `1.2` or `1.1` |
-| `make place` | the layout through placement, of release 2.0 or, with `RELEASE=1.x`, of release 1.0 |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks of Rapla-FRM-J and its design and testbench checks of release 2.0, the testbench on its faulty copies of the RTL in the simulator (5 of release 2.0's units and older releases, 20 of Rapla-FRM-J's), the mutant proofs with their failing cases, Rapla-FRM-J's synthesis and layout through global placement, the equivalence of both netlists with the RTL, the equivalence of the synthesis of the RTL of releases 1.2 and 1.3, the floorplan check at 52%, the constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of Rapla-FRM-J's placed netlist |
+| `make synth` | synthesis of Rapla-FRM-J, of release 2.0 with `RELEASE=2.0`, or of release 1.0's RTL with `RELEASE=1.3`, `1.2` or `1.1` |
+| `make place` | the layout through placement, of Rapla-FRM-J, of release 2.0 with `RELEASE=2.0` or, with `RELEASE=1.x`, of release 1.0 |
+| `make congestion` | the global route of the placed design with its congestion map and report |
+| `make release_2_0_rtl` | the copy of `rtl/`, `tb/` and `model/` with Rapla-FRM-J's change (`eco/rapla_frm_j.patch`) taken out, held to release 2.0's checksums |
+| `make derivative_patch` | writes `eco/rapla_frm_j.patch` anew from the checkout, after any change of `rtl/`, `tb/` or `model/` |
+| `make release_2_0_check release_2_0_check_fails RELEASE=2.0` | release 2.0's final DEF and netlist against the checksums of run r27, and a moved spare on which the check must stop |
 | `make timing` | placed timing reports |
 | `make picture` | placement pictures |
 | `make check_floorplan` | the floorplan, pad, macro, layer and scan chain targets |
 | `make equivalence` | the synthesized and placed netlists against the RTL |
-| `make cts grt route finish` | clock trees, routing, the timing ECO and the final stage, of release 2.0 or, with `RELEASE=1.x`, of release 1.0 |
-| `make spare_finish gds` | release 2.0's spare clusters on its routed database, the final stage, and the GDS with seal ring and fill |
+| `make cts grt route finish` | clock trees, routing, the timing ECO and the final stage, of Rapla-FRM-J, of release 2.0 with `RELEASE=2.0` or, with `RELEASE=1.x`, of release 1.0 |
+| `make spare_finish gds` | the spare clusters of Rapla-FRM-J (or of release 2.0 with `RELEASE=2.0`) on its routed database, the final stage, and the GDS with seal ring and fill |
 | `make power_breakdown POWER_DIR=...` | sign-off's power by kind, by unit with the gated and free-running flops, and by clock domain, with its failing cases (`make power_breakdown_fails`) |
 | `make pad_edges pad_edges_fails` | the delay, edge and energy of the 30 mA and 16 mA output pads into 10 pF at each corner, and a load beyond the tables and a missing cell on which it must fail |
 | `make base_check base_check_fails` | release 1.0's final DEF and netlist against their checksums, and a moved cell on which the check must stop |
-| `make release_1_3_rtl` | the copy of `rtl/` and `tb/` with release 2.0's change taken out, held to release 1.3's checksums, with its own `design.json` |
-| `make release_1_2_rtl` | the copy of `rtl/` and `tb/` with the changes of releases 2.0 and 1.3 taken out, held to release 1.2's checksums, with its own `design.json` |
+| `make release_1_3_rtl` | the copy of `rtl/`, `tb/` and `model/` with the changes of Rapla-FRM-J and release 2.0 taken out, held to release 1.3's checksums, with its own `design.json` |
+| `make release_1_2_rtl` | the copy of `rtl/`, `tb/` and `model/` with the changes of Rapla-FRM-J and releases 2.0 and 1.3 taken out, held to release 1.2's checksums, with its own `design.json` |
 | `make eco_synth equivalence_eco` | synthesis of release 1.2's RTL, proved equal to it |
 | `make eco_patch eco_finish gds` | the logic patch of release 1.1, its ECO on 1.0's database, the final stage, and the GDS with seal ring and fill |
 | `make eco_picture eco_wires` | the picture of the ECO's cells in place, and the nets and layers whose wires it changed |
@@ -259,7 +305,8 @@ an empty HOME and nothing else running on the machine (run r27). It takes releas
 | `make metal_spares metal_picture metal_wires metal_masks LAYOUT_RUN=rNN` | the spare list with the used cells, their picture, the nets and layers whose wires changed, and every GDS layer compared with release 1.2's |
 | `make equivalence_metal` | the equivalence tool on the wired netlist against the RTL directly, which gives no answer (open items) |
 | `make release_1_3_check release_1_3_check_fails RELEASE=1.3` | release 1.3's final DEF and netlist against the checksums of run r22, and a moved spare pin on which the check must stop |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of release 2.0 and its spare checks, the databases of 1.0 to 1.3 on the way (release 1.3's held to its checksums for the frozen check), the tester views, the whole sign-off run, the pad order check, the netlist simulations, the clock tree check, the power breakdown and the pad edge table |
+| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of Rapla-FRM-J and its spare checks, release 2.0's database on the way (held to run r27's checksums for the frozen check), the tester views, the whole sign-off run, the pad order check, the netlist simulations, the clock tree check, the power breakdown and the pad edge table |
+| `make signoff RELEASE=2.0 LAYOUT_RUN=rNN` | the same for release 2.0, with the databases of 1.0 to 1.3 on the way (release 1.3's held to its checksums for the frozen check) |
 | `make signoff RELEASE=1.3 LAYOUT_RUN=rNN` | the same for release 1.3, 1.2 or 1.1 (`RELEASE=1.2`, `RELEASE=1.1`), each with its own sign-off configuration |
 | `make netlist_sims` | scan shift, BIST, TAP and four-state simulations on a netlist |
 | `make bist_netlist_line_stop bist_netlist_line_stop_fails` | the BIST simulation with `line_clk` stopped and with two loads, on a netlist and on release 1.2's, which must fail |
@@ -270,10 +317,14 @@ an empty HOME and nothing else running on the machine (run r27). It takes releas
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
 
 Each stage restarts only when the content of its inputs changes (run r09), so
-a fresh checkout over a restored build redoes only what changed. To repeat
-release 2.0, check out 843578d, empty `build/` and run `make signoff
-LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release`, as run r27 did. From the same
-checkout, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`, each with
+a fresh checkout over a restored build redoes only what changed. From this
+checkout, `make release_2_0_check RELEASE=2.0` builds release 2.0 from the
+shared sources with their default parameters, and from an empty build its
+final DEF and netlist equal run r27's (run r29), as release 1.3's equal run
+r22's with `make release_1_3_check RELEASE=1.3`. To
+repeat release 2.0 from its own commit, check out 843578d, empty `build/`
+and run `make signoff LAYOUT_RUN=r26 SIGNOFF_FLAGS=--release`, as run r27
+did. From that checkout, `RELEASE=1.3`, `RELEASE=1.2` and `RELEASE=1.1`, each with
 `LAYOUT_RUN=r20`, the run that the committed tester views of releases 1.0 to
 1.3 name, build and sign the earlier releases with their own
 configurations and flow settings, from copies of the sources with the later
@@ -291,6 +342,43 @@ run of each release, so a rebuild under another run name fails sign-off's
 build, since its database is held equal to that run's.
 
 ## Open items
+
+Rapla-FRM-J, after its first pass (run r29):
+
+- Sign-off's frozen check cannot hold Rapla-FRM-J to release 2.0: it reads
+  its start, release 2.0's final DEF, under the derivative's top and stops
+  with "Module `rapla_frm_j' not found". It stands in `signoff/pending` as a
+  tool row, and `make check_pins_2_0`, which `make signoff` runs with its
+  failing case, holds each pad's number, signal, direction, pad cell and
+  edge to release 2.0's pinout, and `make check_pinout` the pad order.
+- `runs/signoff.csv` has no record of Rapla-FRM-J; its record run comes with
+  its release, and the row stands in `signoff/pending`.
+- The twelve runs of Rapla-FRM-J's bench take 45 to 53 s together, over the
+  40 s that sign-off asks for, mostly from the longer BIST (1.54 ms against
+  1.02 ms) in two runs; `design_j.json` gives 50 s.
+- Mutant 93 of Rapla-FRM-J's draw survives: `u_pb_ram1.bist_men` stuck at 1
+  in the wrapper's BIST read tracking makes the capture register load the
+  idle macro's output while another macro is under test. Every such load is
+  overwritten at the macro's own first read or cleared by `rst_n`, and no
+  port shows it; it is explained, not proved. The other survivors of the
+  draw are release 2.0's six, with the proofs below; CI at c504621 caught 28
+  of 30 and 15 of 20. Mutant 1, a missed full flag at the descriptor FIFO's
+  top, survived run r29 and is caught by the bench since ad5e069, in a case
+  that needs three packet ends in three consecutive words;
+  `make bench_fault_j_desc_grow` shows whether it still has them.
+- With the default `MIN_LEN` of 8 the descriptor FIFO never holds 1,024
+  descriptors in the bench; only the case with `MIN_LEN` at 4 reaches it, so
+  that case alone catches a 10-bit descriptor field in `BUF_LEVEL`.
+- The ring's `CHIP_ID` is the same on both parts, as the plan keeps every
+  register; software tells them apart by the IDCODE.
+- The 2048x64 wrapper follows each BIST read with two flops on the free
+  clock, so that scan leaves them clear, at a cost of two toggling flops.
+- The tester views, hand-off views and stricter antenna deck of Rapla-FRM-J
+  were not made or run; its placed trial reads the packet bus with an
+  estimate of the forwarded clock's latency until the tree is built
+  (`flow/constraints/forwarded_clock_j.sdc`).
+
+Rapla-FRM:
 
 - Sign-off takes the kit's cells as right and counts no marker inside them.
   The kit's deck, run on the GDS of r10, found 1,178 Pad.fR markers where
