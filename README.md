@@ -369,6 +369,11 @@ Rapla-FRM-J, after its first pass (run r29):
 - With the default `MIN_LEN` of 8 the descriptor FIFO never holds 1,024
   descriptors in the bench; only the case with `MIN_LEN` at 4 reaches it, so
   that case alone catches a 10-bit descriptor field in `BUF_LEVEL`.
+- `rtl/rapla_frm_j.sv` repeats the pad ring, resets and domain wiring of
+  `rtl/rapla_frm.sv`, and `rtl/sram_2p_512x32.sv` repeats
+  `rtl/sram_2p_256x32.sv` around another macro. Folding either into one
+  parameterized module puts release 2.0's instances under new names, which
+  changes its synthesis, and that is held byte for byte to run r27.
 - The ring's `CHIP_ID` is the same on both parts, as the plan keeps every
   register; software tells them apart by the IDCODE.
 - The 2048x64 wrapper follows each BIST read with two flops on the free
