@@ -213,6 +213,24 @@ folders with 6 threads, ``make release_2_0_check RELEASE=2.0`` rebuilt release
 7 min 34 s, each equal to the checksums of its release build. Both checks
 stopped on their broken cases as they must.
 
+Again at c504621 (run r30)
+--------------------------
+
+With the 1024x32 view in ``[platform]`` and the two rows in
+``signoff/pending``, ``make signoff RELEASE=3.0 LAYOUT_RUN=r30 THREADS=6`` at
+c504621 reused r29's layout, whose stamps were unchanged, and ran sign-off
+again in 71 minutes, exit 0::
+
+    SIGNOFF OPEN rapla_frm_j (not signed off): 29 passed; open: frozen, record;
+    not applicable: rebuilt, levels, faults
+
+Every figure equals r29's, the goals check now holds the die of 7,241,481 um2
+among its five goals, and the mutation run caught 28 of 30 and 15 of 20, with
+mutant 1 caught by the case of ad5e069. The frozen check stops where it reads
+its start under the top ``rapla_frm_j``, as above. The netlist simulations,
+clock tree check, pin check against release 2.0, power breakdown and pad edge
+table passed after it, each with its failing case.
+
 CI
 --
 

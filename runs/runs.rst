@@ -282,3 +282,12 @@ of both corners.
      - none
      - 0
      - 34,306 cells (36 spare clusters), 53.2%
+   * - `r30 <r29_first_pass_j.rst>`_
+     - c504621
+     - Rapla-FRM-J's sign-off again on r29's layout, with the misses listed: SIGNOFF OPEN, 29 passed, frozen (tool row) and record open; the die goal met
+     - +1.085 (all modes and corners)
+     - 0
+     - +0.110 (fast)
+     - none
+     - 0
+     - same layout as r29

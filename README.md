@@ -33,7 +33,9 @@ full pass, from synthesis to the filled GDS, ran every check of sign-off
 Two failed and stand in `signoff/pending`: the frozen check, which cannot
 read release 2.0's layout under the derivative's top (a tool row, with
 `make check_pins_2_0` in its place), and the record, which waits for the
-release. The figures of both runs come from commit a98cc36, whose RTL is
+release. Run again at c504621 with both listed, sign-off gave SIGNOFF OPEN
+with the same figures and the die goal met (run r30). The figures of r28 and
+r29 come from commit a98cc36, whose RTL is
 that of fe6422f. Rapla-FRM-J is not signed off; closure and release come
 next. From a clean clone of the same RTL, the builds of releases 2.0 and 1.3
 came out equal to the checksums of their release builds (run r29).
