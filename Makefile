@@ -1,14 +1,20 @@
 # Rapla-FRM build
 
 # Release to build and sign
-# Release 2.0 is laid out from the current RTL in folders of its own, with its own flow
-# settings. Releases 1.0 to 1.3 are rebuilt from release 1.0's RTL, each on the one before.
 # Release 3.0 is the derivative Rapla-FRM-J, with its own top, outline and folders.
+# Release 2.1 is Rapla-FRM, laid out from the same RTL with release 2.0's flow settings.
+# Releases 1.0 to 2.0 are built at commit 7fb10ec (README).
 RELEASE ?= 3.0
-LAYOUT = $(if $(filter 3.0,$(RELEASE)),j,$(if $(filter 2.0,$(RELEASE)),2.0,1.0))
+ifeq ($(RELEASE),3.0)
+LAYOUT = j
+else ifeq ($(RELEASE),2.1)
+LAYOUT = 2.1
+else
+$(error RELEASE is 3.0 or 2.1, not $(RELEASE); releases 1.0 to 2.0 are built at commit 7fb10ec)
+endif
 
 DESIGN = $(if $(filter j,$(LAYOUT)),rapla_frm_j,rapla_frm)
-LAYOUT_SUFFIX = $(if $(filter j,$(LAYOUT)),_j,$(if $(filter 2.0,$(LAYOUT)),_2_0))
+LAYOUT_SUFFIX = $(if $(filter j,$(LAYOUT)),_j,_2_1)
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -16,18 +22,15 @@ export PDK_ROOT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Release 1.0's layout is built from its RTL (flow/eco.mk), releases 2.0 and 3.0 from rtl/
+# Each part's RTL, as its design description lists it
 DESIGN_FILES = $(shell test -f $(1) && \
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-RELEASE_2_0_RTL_FILES = $(call DESIGN_FILES,design.json)
-RELEASE_J_RTL_FILES = $(call DESIGN_FILES,design_j.json)
-RTL_FILES ?= $(if $(filter j,$(LAYOUT)),$(RELEASE_J_RTL_FILES),\
-  $(if $(filter 2.0,$(LAYOUT)),$(RELEASE_2_0_RTL_FILES),$(BASE_RTL_FILES)))
+RTL_FILES ?= $(call DESIGN_FILES,$(if $(filter j,$(LAYOUT)),design_j.json,design.json))
 FLOW_SDC ?= flow/constraints/$(DESIGN).sdc
 
 # Files of release 3.0 alone
-# Its own constraint files, scripts and settings end in _j. The earlier releases leave them
-# out of the wildcards that stamp their inputs, so that adding them reruns nothing there.
+# Its own constraint files, scripts and settings end in _j. Release 2.1 leaves them out of
+# the wildcards that stamp its inputs, so that changing them reruns nothing there.
 J_ONLY = %_j.sdc %_j.tcl %_j.mk
 RELEASE_FILES = $(if $(filter j,$(LAYOUT)),$(1),$(filter-out $(J_ONLY),$(1)))
 
@@ -36,16 +39,11 @@ SYNTH_DIR = $(BUILD)/synth_j
 ORFS_HOME = $(BUILD)/orfs_j
 STAMPS = $(BUILD)/stamps_j
 FLOW_CONFIG = flow/config_j.mk
-else ifeq ($(LAYOUT),2.0)
-SYNTH_DIR = $(BUILD)/synth_2_0
-ORFS_HOME = $(BUILD)/orfs_2_0
-STAMPS = $(BUILD)/stamps_2_0
-FLOW_CONFIG = flow/config_2_0.mk
 else
-SYNTH_DIR = $(BUILD)/synth
-ORFS_HOME = $(BUILD)/orfs
-STAMPS = $(BUILD)/stamps
-FLOW_CONFIG = flow/config.mk
+SYNTH_DIR = $(BUILD)/synth_2_1
+ORFS_HOME = $(BUILD)/orfs_2_1
+STAMPS = $(BUILD)/stamps_2_1
+FLOW_CONFIG = flow/config_2_0.mk
 endif
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
@@ -134,8 +132,6 @@ $(NETLIST): $(STAMPS)/synth.sha
 # The flow follows only its own results, not the hooks. Each later stage has its own
 # settings and scripts and restarts from there. The placement stamp takes the netlist
 # by content, so a synthesis that gives the same netlist leaves the layout alone.
-# Release 2.0's own scripts, whose changes lay it out again from the floorplan
-RELEASE_2_0_SCRIPTS = $(wildcard flow/scripts/power_*.tcl)
 CTS_INPUTS = flow/clock_tree.mk $(addprefix flow/scripts/,cts_prepare.tcl region_release.tcl clock_gate_split.tcl \
   line_clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
 ROUTE_INPUTS = flow/route.mk flow/scripts/grt_prepare.tcl flow/scripts/port_pins.tcl
@@ -144,8 +140,8 @@ LATER_SCRIPTS = $(filter flow/scripts/%,$(CTS_INPUTS) $(ROUTE_INPUTS)) flow/scri
 REPORT_SCRIPTS = $(addprefix flow/scripts/,write_def.tcl write_netlist.tcl picture.tcl report_%.tcl \
   check_constraints.tcl scan_description.tcl handoff_%.tcl)
 FLOW_INPUTS = $(sort flow/config.mk $(if $(filter j,$(LAYOUT)),flow/config_2_0.mk) $(FLOW_CONFIG)) flow/pad_order \
-  $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc) $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS) \
-  $(if $(filter 2.0 j,$(LAYOUT)),,$(RELEASE_2_0_SCRIPTS)),$(wildcard flow/scripts/*.tcl)))
+  $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc) $(filter-out $(LATER_SCRIPTS) $(REPORT_SCRIPTS),\
+  $(wildcard flow/scripts/*.tcl)))
 
 $(STAMPS)/place.sha: $(NETLIST) FORCE
 	$(STAMP) $(call SETTING,$(filter-out NUM_CORES=%,$(ORFS_TOOLS))) $(FLOW_INPUTS) $(NETLIST)
@@ -220,9 +216,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(call WRITE_DEF,5_route)
 	$(MAKE) --no-print-directory stage_report STAGE=5_route
 
-# Take the routed design through the timing ECO into release 1.0's final database
+# Take the routed design through the timing ECO into its final database
 # Its results are a flow variant of their own, so that the ECO never overwrites the
-# routed database it starts from. The functional ECO of flow/eco.mk starts from them.
+# routed database it starts from. The spare cells start from them.
 BASE_VARIANT = final
 BASE_FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(BASE_VARIANT)
 
@@ -239,35 +235,13 @@ $(BASE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(BASE_FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) do-gds
 	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(BASE_VARIANT)
 
-include flow/eco.mk
 include flow/spare.mk
-include flow/metal_eco.mk
-
 include flow/release_2_0.mk
 
 # Release to sign
-# Release 1.3 wires spare cells of release 1.2's database, which adds the spares to
-# release 1.1's, the functional ECO on release 1.0's. RELEASE=1.3, 1.2 or 1.1 takes the
-# GDS, the views and sign-off to that release. Release 2.0 adds its spares to its own
-# routed database.
-ifeq ($(RELEASE),3.0)
+# Each part adds its spare cells to its own routed database and signs the result.
 FINAL_VARIANT = $(SPARE_VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-else ifeq ($(RELEASE),2.0)
-FINAL_VARIANT = $(SPARE_VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN)_2_0.toml
-else ifeq ($(RELEASE),1.3)
-FINAL_VARIANT = $(METAL_VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
-else ifeq ($(RELEASE),1.2)
-FINAL_VARIANT = $(SPARE_VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN)_1_2.toml
-else ifeq ($(RELEASE),1.1)
-FINAL_VARIANT = $(ECO_VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-else
-$(error RELEASE is 3.0, 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
-endif
+SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(filter 2.1,$(LAYOUT)),_2_1).toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 FINAL_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
@@ -465,26 +439,20 @@ equivalence_place:
 	$(call ORFS_RUN,flow/scripts/write_netlist.tcl,write_netlist) ODB_NAME=3_place
 	$(call EQUIVALENCE,$(RESULTS)/3_place.v,$(BUILD)/equivalence/place)
 
-ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence \
-  equivalence_releases
-
-# Prove the synthesis of the RTL copies of releases 1.2 and 1.3 equal to that RTL
-.PHONY: equivalence_releases
-equivalence_releases:
-	$(MAKE) --no-print-directory RELEASE=1.3 equivalence_eco equivalence_metal_synth
+ci_flow: synth place timing picture check_constraints_fails check_floorplan check_floorplan_fails ci_tester equivalence
 
 # Run the sign-off checks that every landing needs
-# Rapla-FRM-J's bench with coverage and mutants, and release 2.0's bench, which shares the
+# Rapla-FRM-J's bench with coverage and mutants, and release 2.1's bench, which shares the
 # units and the testbench
 signoff_rtl:
 	signoff run signoff/rapla_frm_j.toml -D build=$(BUILD) --out $(BUILD)/signoff/rapla_frm_j.rtl \
 	  --only lock,design,bench,coverage,mutants -j $(THREADS)
-	signoff run signoff/rapla_frm_2_0.toml -D build=$(BUILD) --out $(BUILD)/signoff/rapla_frm_2_0.rtl \
+	signoff run signoff/rapla_frm_2_1.toml -D build=$(BUILD) --out $(BUILD)/signoff/rapla_frm_2_1.rtl \
 	  --only lock,design,bench -j $(THREADS)
 
 signoff_early:
-	signoff run $(if $(filter j,$(LAYOUT)),$(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early,\
-	  signoff/$(DESIGN)_2_0.toml) --early $(RESULTS)/3_place.def -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early \
+	  --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # CI takes Rapla-FRM-J to placement and runs the netlist checks on its placed netlist
 ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
@@ -492,33 +460,16 @@ ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs muta
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
-# Rebuild release 1.0, its ECO, the spare cells and their wiring to the filled GDS, then run the whole
-# sign-off and the netlist checks
-# The scan shift follows the chains as traced in the final database. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv. RELEASE=1.2 or 1.1 stops at that release and signs it.
-# The tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds them equal to
-# the copies in doc/.
+# Lay the part out to the filled GDS, then run the whole sign-off and the netlist checks
+# The frozen check of each part starts from release 2.0's final database, which
+# flow/release_2_0.mk builds at its own commit. The scan shift follows the chains as
+# traced in the final database. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
+# tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds release 2.1's
+# equal to the copies in doc/.
 SIGNOFF_FLAGS ?=
-RELEASE_SIMS =
-RELEASE_AFTER =
-ifeq ($(RELEASE),3.0)
 RELEASE_CHECKS = release_2_0_layout spare_report spare_report_fails spare_picture
-RELEASE_SIMS += bist_netlist_line_stop
-RELEASE_AFTER += check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
-else ifeq ($(RELEASE),2.0)
-RELEASE_CHECKS = release_1_3_layout spare_report spare_report_fails spare_picture release_2_0_reports
-RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
-RELEASE_AFTER += power_breakdown power_breakdown_fails pad_edges pad_edges_fails
-else
-RELEASE_CHECKS = base_check_fails eco_picture eco_wires
-ifneq ($(RELEASE),1.1)
-RELEASE_CHECKS += release_1_1_check_fails spare_report spare_report_fails spare_picture spare_wires
-endif
-ifeq ($(RELEASE),1.3)
-RELEASE_CHECKS += metal_synth metal_proof_fails release_1_2_check_fails metal_spares metal_picture metal_wires metal_masks
-RELEASE_SIMS += bist_netlist_line_stop bist_netlist_line_stop_fails
-endif
-endif
+RELEASE_SIMS = bist_netlist_line_stop
+RELEASE_AFTER = check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 
 .PHONY: layout_run_named
 layout_run_named:
@@ -527,10 +478,9 @@ layout_run_named:
 signoff: layout_run_named gds
 	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
 	$(MAKE) --no-print-directory tester_views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(if $(filter j,$(LAYOUT)),--out $(BUILD)/signoff/$(SIGNOFF_NAME)) \
-	  -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
 	$(MAKE) --no-print-directory netlist_sims $(RELEASE_SIMS) SIM_NETLIST=$(FINAL)/6_final.v \
 	  SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)
-	$(if $(RELEASE_AFTER),$(MAKE) --no-print-directory $(RELEASE_AFTER) POWER_DIR=$(BUILD)/signoff/$(SIGNOFF_NAME)/power)
+	$(MAKE) --no-print-directory $(RELEASE_AFTER) POWER_DIR=$(BUILD)/signoff/$(SIGNOFF_NAME)/power

@@ -1,14 +1,20 @@
 ECOs
 ====
 
-Each functional change made after a release is kept here as a patch of the RTL
-and testbench, and the layout of the release it starts from is rebuilt by
-taking the patches back out (``flow/eco.mk``). Release 1.2 changes no RTL. Its
-spare cells are a stage on release 1.1's rebuilt database (``flow/spare.mk``).
+Each functional change made after a release up to release 2.0 is kept here as
+a patch of the RTL and testbench, and the layout of the release it starts from
+is rebuilt by taking the patches back out (``flow/eco.mk``). Release 1.2
+changes no RTL. Its spare cells are a stage on release 1.1's rebuilt database.
 Release 1.3 wires some of those spares in the metal layers alone
 (``flow/metal_eco.mk``). Release 2.0 is a new mask set laid out again from
-its RTL (``flow/release_2_0.mk``), and its frozen check starts from release
-1.3's rebuilt database. Each start database is held to the checksums below.
+its RTL, and its frozen check starts from release 1.3's rebuilt database. Each
+start database is held to the checksums below.
+
+These builds run at commit 7fb10ec, with ``make signoff RELEASE=2.0``, ``1.3``,
+``1.2`` or ``1.1`` there. Releases 2.1 and 3.0 are laid out from ``rtl/`` and
+need none of them, so the Makefile no longer includes ``flow/eco.mk`` or
+``flow/metal_eco.mk``, and CI runs none of them. ``flow/release_2_0.mk``
+builds release 2.0 at that commit for the frozen checks of both parts.
 
 ``packet_bus_bist.patch``
    Release 1.1. The packet bus closes from the start of BIST until the next

@@ -3,7 +3,7 @@
 .PHONY: power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 
 # Sign-off's power folder and the database that it measured
-# Name the folder, e.g. POWER_DIR=$(BUILD)/signoff/rapla_frm_2_0/power. POWER_DEF takes
+# Name the folder, e.g. POWER_DIR=$(BUILD)/signoff/rapla_frm_2_1/power. POWER_DEF takes
 # the final DEF or the final netlist, which give the same breakdown.
 POWER_DIR ?=
 POWER_DEF ?= $(FINAL)/6_final.v
@@ -15,7 +15,7 @@ POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib)
 POWER_SCRIPT = python3 scripts/power_breakdown.py --liberty $(POWER_LIBS)
 POWER_BREAKDOWN = $(POWER_SCRIPT) --netlist $(POWER_DEF)
-REQUIRE_POWER_DIR = @test -n "$(POWER_DIR)" || { echo "Name sign-off's power folder, e.g. POWER_DIR=$(BUILD)/signoff/$(DESIGN)_2_0/power."; exit 1; }
+REQUIRE_POWER_DIR = @test -n "$(POWER_DIR)" || { echo "Name sign-off's power folder, e.g. POWER_DIR=$(BUILD)/signoff/$(SIGNOFF_NAME)/power."; exit 1; }
 
 power_breakdown:
 	$(REQUIRE_POWER_DIR)

@@ -1,42 +1,18 @@
-# Spare cells on release 1.1's database
+# Spare cells on the routed database
 
-.PHONY: release_1_1_check release_1_1_check_fails spare_cells spare_finish spare_report spare_report_fails \
-        spare_picture spare_wires
+.PHONY: spare_cells spare_finish spare_report spare_report_fails spare_picture
 
 SPARE_VARIANT = spare
 SPARE_FINAL = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/$(SPARE_VARIANT)
 SPARE_REPORTS = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(SPARE_VARIANT)
 
-# Release 1.1's layout
-# Its final DEF and netlist are held to the checksums of a build of release 1.1's commit
-# (run r15).
-ECO_LAYOUT_SUMS = eco/release_1.1_layout.sha256
-
-release_1_1_check: $(STAMPS)/eco_equal.ok
-
-$(STAMPS)/eco_equal.ok: $(ECO_FINAL)/6_final.gds $(ECO_LAYOUT_SUMS)
-	set -o pipefail; $(CHECK_SUMS) $(ECO_FINAL) $(ECO_LAYOUT_SUMS) "release 1.1 database" | tee $@
-
-# Expect a netlist with one cell renamed to stop the spare stage
-ECO_CASE = $(BUILD)/eco_case
-
-release_1_1_check_fails: $(ECO_FINAL)/6_final.gds
-	rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
-	cp $(ECO_FINAL)/6_final.def $(ECO_CASE)/
-	sed '0,/ eco_1_1_cell_0 /s// eco_1_1_cell_x /' $(ECO_FINAL)/6_final.v > $(ECO_CASE)/6_final.v
-	! $(CHECK_SUMS) $(ECO_CASE) $(ECO_LAYOUT_SUMS) "release 1.1 database" > $(ECO_CASE)/check.log 2>&1
-	cat $(ECO_CASE)/check.log
-	grep -q "FAIL release 1.1 database: 6_final.v differs from its checksum" $(ECO_CASE)/check.log
-	grep -q "6_final.def equals its checksum" $(ECO_CASE)/check.log
-	@echo "release 1.1 check stopped on the renamed cell as it must"
-
-# Add the spare clusters with every cell of release 1.1 locked, and route their ties
-# Releases 2.0 and 3.0 add them by the same rules to their own routed databases. Release
-# 3.0 runs the scripts through spare_j.tcl, which finds its packet buffer channel.
+# Add the spare clusters with every cell of the routed database locked, and route their ties
+# Both parts add them by release 1.2's rules. Release 3.0 runs the scripts through
+# spare_j.tcl, which finds its packet buffer channel.
 SPARE_SCRIPTS = $(addprefix flow/scripts/,spare_cells.tcl spare_common.tcl grt_prepare.tcl \
   $(if $(filter j,$(LAYOUT)),spare_j.tcl))
-SPARE_START = $(if $(filter 2.0 j,$(LAYOUT)),$(BASE_FINAL),$(ECO_FINAL))
-SPARE_START_OK = $(if $(filter 2.0 j,$(LAYOUT)),$(BASE_FINAL)/6_final.gds,$(STAMPS)/eco_equal.ok)
+SPARE_START = $(BASE_FINAL)
+SPARE_START_OK = $(BASE_FINAL)/6_final.gds
 SPARE_RUN_SCRIPT = $(if $(filter j,$(LAYOUT)),flow/scripts/spare_j.tcl,flow/scripts/$(1))
 SPARE_RUN_ARGUMENT = $(if $(filter j,$(LAYOUT)),SPARE_SCRIPT=$(1))
 
@@ -50,7 +26,7 @@ $(SPARE_FINAL)/6_1_fill.odb: $(STAMPS)/spare_cells.sha $(SPARE_START_OK)
 	$(call ORFS_RUN,$(call SPARE_RUN_SCRIPT,spare_cells.tcl),spare_cells) $(call SPARE_RUN_ARGUMENT,spare_cells.tcl) \
 	  FLOW_VARIANT=$(SPARE_VARIANT) \
 	  SPARE_START_DB=$(abspath $(SPARE_START))/6_final.odb SPARE_RESULTS_DIR=$(abspath $(SPARE_FINAL)) \
-	  SPARE_FILL_PREFIX=fill_1_2_ $(if $(filter 2.0 j,$(LAYOUT)),SPARE_CLEAR_HEIGHT=120 SPARE_UNIT_REACH=40)
+	  SPARE_FILL_PREFIX=fill_1_2_ SPARE_CLEAR_HEIGHT=120 SPARE_UNIT_REACH=40
 
 spare_finish: $(SPARE_FINAL)/6_final.gds
 
@@ -63,11 +39,10 @@ $(SPARE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(SPARE_FINAL)/6_1_fill.odb
 # The report fails on a register over SPARE_DISTANCE_LIMIT from a spare flop, a unit with
 # registers and no cluster among them, a cluster in a halo or channel, and a spare that
 # is not tied and left open as the mix says.
-# The list names run r17, which placed the spares. Later builds hold release 1.2's
-# database equal to that run's, so the list stays as committed with release 1.2.
+# The list names the layout run that placed the spares.
 SPARE_DISTANCE_LIMIT = 300
 SPARE_LIST ?= $(TESTER_VIEWS)/spare_cells$(LAYOUT_SUFFIX).csv
-SPARE_RUN = $(if $(filter 2.0 j,$(LAYOUT)),$(LAYOUT_RUN),r17)
+SPARE_RUN = $(LAYOUT_RUN)
 SPARE_REPORT = $(call ORFS_RUN,$(call SPARE_RUN_SCRIPT,spare_report.tcl),spare_report$(1)) \
   $(call SPARE_RUN_ARGUMENT,spare_report.tcl) FLOW_VARIANT=$(SPARE_VARIANT) \
   SPARE_DATABASE=$(abspath $(SPARE_FINAL))/6_final.odb SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) LAYOUT_RUN=$(SPARE_RUN)
@@ -77,8 +52,6 @@ spare_report: $(SPARE_FINAL)/6_final.gds
 	set -o pipefail; $(call SPARE_REPORT,) SPARE_LIST=$(abspath $(SPARE_LIST)) 2>&1 | tee $(SPARE_REPORTS)/spare_report.log
 
 # Expect the report to fail with the clusters of the packet buffer channel left out
-# In release 1.2 that also leaves registers beyond 300 um of a spare flop. Release 2.0's
-# clusters still cover them from beside the channel.
 spare_report_fails: $(SPARE_FINAL)/6_final.gds
 	@mkdir -p $(SPARE_REPORTS)
 	clusters="$$(grep ',packet buffer channel,' $(SPARE_LIST) | cut -d , -f 1 | sort -u | tr '\n' ' ')"; \
@@ -86,7 +59,6 @@ spare_report_fails: $(SPARE_FINAL)/6_final.gds
 	  ! $(call SPARE_REPORT,_fails) SPARE_LEAVE_OUT="$$clusters" > $(SPARE_REPORTS)/spare_report_fails.log 2>&1
 	grep "Spare report\|FAIL" $(SPARE_REPORTS)/spare_report_fails.log
 	grep -q "FAIL no cluster lies in the channel between the packet buffer pairs" $(SPARE_REPORTS)/spare_report_fails.log
-	$(if $(filter 2.0 j,$(LAYOUT)),,grep -q "FAIL [0-9]* registers lie over 300.0 um from a spare flop" $(SPARE_REPORTS)/spare_report_fails.log)
 	@echo "spare report failed with the channel's clusters left out as it must"
 
 # Picture of the clusters over the placed cells
@@ -96,9 +68,3 @@ spare_picture: $(SPARE_FINAL)/6_final.gds
 	  IMAGE_FILE=$(abspath $(SPARE_REPORTS))/spare_cells.png \
 	  LEF_FILES="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	  $(OPENROAD_VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/spare_picture.tcl
-
-# Nets and layers whose wires the spares changed, clock nets apart
-spare_wires: $(SPARE_FINAL)/6_final.gds
-	@mkdir -p $(SPARE_REPORTS)
-	python3 scripts/eco_wires.py --before $(ECO_FINAL)/6_final.def --after $(SPARE_FINAL)/6_final.def \
-	  --report $(SPARE_REPORTS)/spare_wires.txt

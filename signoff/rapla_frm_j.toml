@@ -15,7 +15,7 @@ gds = "$build/orfs_j/results/ihp-sg13g2/rapla_frm_j/spare/rapla_frm_j.gds"
 
 # The derivative keeps release 2.0's ports and pad order on an outline of its own
 [frozen]
-start = "$build/orfs_2_0/results/ihp-sg13g2/rapla_frm/spare/6_final.def"
+start = "$build/release_2_0/build/orfs_2_0/results/ihp-sg13g2/rapla_frm/spare/6_final.def"
 keep = ["ports", "pin_order"]
 
 [[macro]]

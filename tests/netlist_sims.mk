@@ -3,7 +3,6 @@
 SIM_NETLIST ?= $(RESULTS)/3_place.v
 SIM_CHAINS ?= $(RESULTS)/scan_chains.txt
 BIST_NETLIST ?= $(SIM_NETLIST)
-BIST_STALE_NETLIST ?= $(BUILD)/orfs/results/ihp-sg13g2/rapla_frm/spare/6_final.v
 SIM_WORK = $(BUILD)/sim
 
 # Top cell of the netlist, and what its failing cases must report
@@ -29,7 +28,7 @@ STUCK_CELL_CASE = $(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIS
   grep "result $(STUCK_RESULT_$(1))$$" $(SIM_WORK)/$(STUCK_LOG_$(1)).log
 
 .PHONY: scan_shift scan_shift_fails bist_netlist bist_netlist_fails four_state four_state_fails netlist_sims \
-        tap_netlist tap_netlist_fails bist_netlist_line_stop bist_netlist_line_stop_fails
+        tap_netlist tap_netlist_fails bist_netlist_line_stop
 
 netlist_sims: scan_shift scan_shift_fails four_state four_state_fails tap_netlist tap_netlist_fails \
   bist_netlist bist_netlist_fails
@@ -79,16 +78,6 @@ endif
 bist_netlist_line_stop:
 	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_NETLIST) $(SIM_ARGS) \
 	  --work $(SIM_WORK)/bist_line_stop --case line_stop
-
-# Expect release 1.2's netlist to report done for a BIST started with line_clk stopped,
-# on the line engine's done left high by the run before
-bist_netlist_line_stop_fails:
-	@mkdir -p $(SIM_WORK)
-	$(SIM_ENV) python3 scripts/run_bist_netlist.py --netlist $(BIST_STALE_NETLIST) \
-	  --work $(SIM_WORK)/bist_line_stop_stale --case line_stop > $(SIM_WORK)/bist_line_stop_stale.log 2>&1; \
-	  test $$? -eq 1
-	grep "FAIL, BIST without line_clk done .* with no line run after it" $(SIM_WORK)/bist_line_stop_stale.log
-	@echo "BIST with line_clk stopped failed on release 1.2's stale pass as it must"
 
 tap_netlist:
 	$(SIM_ENV) python3 scripts/run_tap_netlist.py --netlist $(SIM_NETLIST) $(SIM_ARGS) --work $(SIM_WORK)/tap

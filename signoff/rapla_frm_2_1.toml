@@ -1,0 +1,157 @@
+# Rapla-FRM sign-off configuration, release 2.1
+
+include = "signoff/rapla_frm_2_0.limits.toml"
+name = "rapla_frm_2_1"
+design = "design.json"
+patience = 3
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth_2_1/rapla_frm.v"
+def = "$build/orfs_2_1/results/ihp-sg13g2/rapla_frm/spare/6_final.def"
+gds = "$build/orfs_2_1/results/ihp-sg13g2/rapla_frm/spare/rapla_frm.gds"
+
+# A new mask set keeps the pinout and outline of release 2.0
+[frozen]
+start = "$build/release_2_0/build/orfs_2_0/results/ihp-sg13g2/rapla_frm/spare/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Pads and bond pads join the kit's cell views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Pad cells' timing views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Timing modes
+# The first mode is the main one. Each reads its own case analysis first, because
+# clocks.sdc and the port files take the mode's periods and budgets from it.
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/bist.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["flow/constraints/jtag.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+
+# Clock-domain crossings
+# Test mode bypasses the reset synchronizers and puts the chain ends on pkt_data[15:0], so
+# the scan modes have entries of their own, which come first there.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode routes rst_n past the reset synchronizers to every register, and the tester changes it only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["pkt_data"]
+modes = ["capture"]
+reason = "in scan mode pkt_data[15:0] show the chain ends, which lie on any clock tree; the tester reads them only in shift, where the clocks run in phase"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist", "jtag"]
+reason = "chip reset pin; each domain's reset_sync asserts it at once through its flops' clears and releases it on its own clock after its synchronizer flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_core.u_es_write.es_wr_gray", "u_es_read.es_rd_gray"]
+reason = "Gray-coded elastic store pointers, each bit through its own sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.u_line_channel.req", "u_ring_if.u_sys_channel.req", "u_line_target.ack", "u_sys_target.ack"]
+reason = "request and acknowledge toggles of the register handshakes between the ring and the line and system domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_reset.ready", "u_sys_reset.ready", "u_ring_if.line_soft_request", "u_ring_if.sys_soft_request", "u_line_core.u_line_in.line_heartbeat"]
+reason = "domain reset states, soft reset requests held until the domain is seen in reset, and the line heartbeat toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_start", "u_mbist_line.done", "u_mbist_line.fail", "u_mbist_sys.done", "u_mbist_sys.fail"]
+reason = "BIST start toggle from the TAP, and BIST done and fail flags that hold until the next start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_line_channel.bus_write", "u_ring_if.u_line_channel.bus_commit", "u_ring_if.u_line_channel.bus_addr", "u_ring_if.u_line_channel.bus_wdata"]
+reason = "command, address and write data held by the ring from its request toggle to the acknowledge; reg_target samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_sys_channel.bus_write", "u_ring_if.u_sys_channel.bus_commit", "u_ring_if.u_sys_channel.bus_addr", "u_ring_if.u_sys_channel.bus_wdata"]
+reason = "command, address and write data held by the ring from its request toggle to the acknowledge; reg_target samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_target.bus_rdata", "u_sys_target.bus_rdata"]
+reason = "read data held by reg_target from its acknowledge toggle to the next request; the ring loads it only after the synchronized acknowledge"
+
+# Board load on the output pads
+# The board loads of the specification lie above the Liberty max_capacitance of the output pads
+# (2.6 pF for the 30 mA pad at the slow corner) but inside their tables, which reach 30 pF.
+
+[[timing.macro_pin]]
+name = ["u_pad_pkt_*/pad", "u_pad_ring_out*/pad", "u_pad_tdo*/pad"]
+reason = "the board's load on every output pad (10 pF, 9.5 pF on tdo), inside the pad's delay tables though above its Liberty max_capacitance"
+
+# Scan, added by the layout
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0 }
+ports = ["pkt_data[0]", "pkt_data[1]", "pkt_data[2]", "pkt_data[3]", "pkt_data[4]", "pkt_data[5]", "pkt_data[6]", "pkt_data[7]", "pkt_data[8]", "pkt_data[9]", "pkt_data[10]", "pkt_data[11]", "pkt_data[12]", "pkt_data[13]", "pkt_data[14]", "pkt_data[15]"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and rewires the scan-out stubs of pkt_data[15:0] to the chain ends; functional mode holds every scan enable low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to another"
+
+# Tester views, written by make signoff from the final database
+[[rebuilt]]
+committed = "doc/pinout_2_1.csv"
+built = "$build/tester_2_1/pinout.csv"
+
+[[rebuilt]]
+committed = "doc/scan_chains_2_1.txt"
+built = "$build/tester_2_1/scan_chains.txt"
+
+[[rebuilt]]
+committed = "doc/spare_cells_2_1.csv"
+built = "$build/tester_2_1/spare_cells_2_1.csv"
