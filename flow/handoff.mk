@@ -14,7 +14,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
 MODE_SDC = $(shell python3 -c 'import sys, tomllib; \
   modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
   print(" ".join(next((mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]), [])))' \
-  signoff/$(DESIGN).toml $(1))
+  $(SIGNOFF_CONFIG) $(1))
 
 # Find the final stage's files when the rules are used
 # The final folder is named further down the Makefile than this file is included.
@@ -49,7 +49,7 @@ $(HANDOFF)/$(DESIGN).lef: $$(HANDOFF_FROM)/6_final.odb flow/scripts/handoff_lef.
 	  HANDOFF_ODB=$(abspath $<) HANDOFF_LEF=$(abspath $@)
 
 # Join each mode's constraint files in the order that sign-off reads them
-$(HANDOFF)/$(DESIGN)_%.sdc: signoff/$(DESIGN).toml $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc))
+$(HANDOFF)/$(DESIGN)_%.sdc: $$(SIGNOFF_CONFIG) $(call RELEASE_FILES,$(wildcard flow/constraints/*.sdc))
 	@mkdir -p $(HANDOFF)
 	@test -n "$(call MODE_SDC,$*)" || { echo "no constraint files for mode $*"; exit 1; }
 	{ echo "# $(DESIGN) $* mode, joined by make handoff from $(call MODE_SDC,$*)"; \
