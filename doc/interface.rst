@@ -736,7 +736,11 @@ Where requests meet
    * - Writer and reader of the packet buffer need the same bank in one cycle
      - The writer gets the bank. The reader loses that cycle and repeats the
        read in the next one, and ``BANK_STALLS`` counts the lost cycle. The
-       output bus sees no gap while the reader's prefetch holds a word.
+       reader's prefetch keeps the lost cycle off the output bus, except in a
+       packet that starts in the cycle after the previous packet's
+       ``pkt_eop``. There it can show as one cycle with ``pkt_val`` = 0 after
+       the packet's second word, counted in ``TX_GAP_CYCLES``. Rapla-FRM-J
+       shows no such cycle.
    * - Packet buffer word read and written in one cycle
      - Cannot occur. The reader reads only words of packets whose descriptor
        has been pushed, and the writer writes only words that the reader has

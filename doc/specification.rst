@@ -440,8 +440,15 @@ read but is released with the packet. On average the writer and the reader each
 use a bank every second cycle. At packet ends, however, a short tail and the
 first word of the following packet can both need one bank. The writer always
 gets the bank, from a small staging buffer, and does not stall. The reader
-loses that cycle (counted in ``BANK_STALLS``), and its two-word prefetch keeps
-the loss off the output bus.
+loses that cycle (counted in ``BANK_STALLS``), and its two-word prefetch
+normally keeps the loss off the output bus. The exception is a packet that
+starts in the cycle after the previous packet's ``pkt_eop``. Counted as in
+section Two-cycle read, two prefetched words that include a one-cycle tail last
+three cycles on the bus, while a read that loses its bank cycle needs four. The
+lost cycle can then reach the bus as one cycle with ``pkt_val`` = 0 after the
+packet's second word, which ``TX_GAP_CYCLES`` counts. A testbench run with
+``sys_clk`` at 10 ns and back-to-back packets of L = 13 to 16 at line rate gave
+41 such cycles in 4,709 packets, with 3,327 counts in ``BANK_STALLS``.
 
 Runt and giant lengths
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2302,7 +2309,8 @@ passes on release 2.0.
        review*, J1). Then the worst case of section Two-cycle read: a
        9,224-byte packet followed by 2,000 packets of 13 to 16 bytes, with no
        drop, no idle cycle inside a packet and ``BANK_STALLS`` at 100 or more.
-       Release 2.0 runs the same case behind a 4,000-byte packet.
+       Release 2.0 runs the same case behind a 4,000-byte packet, where the
+       short packets may show the one-cycle gap of section Packet store.
    * - ``test=giant``
      - ``MAX_LEN`` at 16,383: a packet of that length passes, and frames of
        16,384, 16,484 and 32,790 bytes are giants. A packet at the default

@@ -505,7 +505,7 @@ it move up by one.
 
 | Mutant | Change | Now |
 |---|---|---|
-| 0 | `pb_arbiter`: `pbw_addr[0]` stuck at 1 in `write_bank1`, so the packet writer also takes bank 1 on an even address | caught by test=hdlc (and test=giant and test=long). The bench fails a packet whose `pkt_val` drops after its first buffer word, since the writer takes one bank at a time and the reader's prefetch then keeps a lost cycle off the bus. The mutant stalls the reader in mid-packet. |
+| 0 | `pb_arbiter`: `pbw_addr[0]` stuck at 1 in `write_bank1`, so the packet writer also takes bank 1 on an even address | caught by test=hdlc (and test=giant and test=long). The bench fails a packet whose `pkt_val` drops after more than 8 bytes, its first buffer word, since the writer takes one bank at a time and by then the reader's prefetch keeps a lost cycle off the bus. The mutant stalls the reader in mid-packet. |
 | 12 | `u_pb_ram1`: `test_mode` stuck at 0 in the capture gate | caught by test=long. At its end the run reads a packet from the buffer in test mode, where every word must show the capture registers, the inverse of the last buffer word written. |
 | 19 | `pos_descramble.out_flush` never reset | proved equal within `es_read`, `pos_descramble` and `hdlc_delin` (case `descrambler_flush_reset`) |
 | 29 | `u_es_ram1.a_capture` never reset | explained, not proved. The register only holds BIST read data and is clocked on every cycle of BIST, which compares no read data in its first cycles. The proof over `mbist_line` and the wrapper gave no answer within 10 minutes and is not kept. |
