@@ -310,8 +310,8 @@ sequence below. The TAP samples ``tms`` and ``tdi`` on the rising edge of
    * - 6 to 9
      - 0, 0, 0, 1
      - 0, 1, 0, 0
-     - Shift-IR, then Exit1-IR after edge 9. ``tdo`` shows 1, 0, 0, 0
-       before these edges.
+     - Shift-IR, then Exit1-IR after edge 9. The tester strobes 1, 0, 0, 0
+       on ``tdo`` at the falling edges that follow these edges.
    * - 10
      - 1
      - 0
@@ -466,9 +466,15 @@ packet buffer and the descriptor FIFO, about 922 us after the load.
 TAP sequences
 ^^^^^^^^^^^^^
 
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` is
-read before the rising edge. Instructions and data shift least significant
-bit first. Starting from Test-Logic-Reset, the following cycles load BIST.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``. ``tdo``
+changes on the falling edge, and the tester strobes it at the following
+falling edge, against which its 16 ns output delay is given (*Rapla-FRM
+interface*, section Pin timing). A device that samples ``tdo`` on the rising
+edge, as the next device of a board's scan chain does, has half a period less
+the chip's ``tck``-to-``tdo`` delay for the trace and its own setup. That is
+about 14 ns at 25 MHz and the slow corner, not 16 ns, and a slower ``tck``
+gives more. Instructions and data shift least significant bit first. Starting
+from Test-Logic-Reset, the following cycles load BIST.
 
 .. list-table::
    :header-rows: 1
@@ -504,13 +510,14 @@ bit first. Starting from Test-Logic-Reset, the following cycles load BIST.
      - 0
      - Run-Test/Idle
 
-BIST_STATUS is loaded in the same way from Run-Test/Idle (cycles 2 to 11), with
-``tdi`` at 0, 0, 1, 0 in cycles 6 to 9. The status is then read by a data
+BIST_STATUS is loaded in the same way from Run-Test/Idle (cycles 2 to 11),
+with ``tdi`` at 0, 0, 1, 0 in cycles 6 to 9. The status is then read by a data
 scan of 21 cycles. ``tms`` is 1, 0, 0 to reach Shift-DR, 0 for fifteen shift
 cycles and 1 for the sixteenth, then 1 for Update-DR and 0 for Run-Test/Idle.
-``tdo`` gives BIST_STATUS bit 0 before the first shift edge and bit 15
-before the last. The instruction stays current, so you can repeat the data
-scan alone while you poll. Loading BIST_STATUS does not start BIST.
+The tester strobes BIST_STATUS bit 0 on ``tdo`` at the falling edge of the
+first shift cycle and bit 15 at that of the sixteenth. The instruction stays
+current, so you can repeat the data scan alone while you poll. Loading
+BIST_STATUS does not start BIST.
 
 Algorithm
 ^^^^^^^^^

@@ -714,8 +714,10 @@ forwarded ``pkt_clk`` included, with the 16 mA pad, so that the clock keeps
 the delay of its data. The 16 mA pad is nearly as fast into 10 pF but has a
 slower edge, which also lowers the current that the outputs draw together
 from the I/O supply on a ``pkt_clk`` edge. ``ring_out`` and ``tdo`` keep
-their pads, because each drives another device's input, the next framer's
-``ring_in`` or a TDI, that must see a complete edge within 16 ns.
+their pads, because each drives another device's input that must see a
+complete edge within a short budget. That is 16 ns at the next framer's
+``ring_in``, and less at a TDI that samples ``tdo`` on the rising edge of
+``tck`` (*Rapla-FRM integration*, section TAP sequences).
 
 The pad tables give, with 0.25 ns at ``c2p`` (``make pad_edges``):
 

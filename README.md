@@ -186,7 +186,7 @@ Release 1.3's figures are in run r20.
 |---|---|---|---|
 | Setup, all clocks | 100, 77.76 and 25 MHz at 1.08 V, 125 C | +0.640 ns worst (slow corner), against +0.668 ns in release 1.3 | +1.085 ns worst (slow corner, the descriptor FIFO's read); the packet buffer reads over two cycles |
 | Hold | 50 ps uncertainty, slow and fast corners | +0.110 ns worst (fast corner) | +0.110 ns worst (fast corner) |
-| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns | met in every mode with the 16 mA pads; packet bus output setup +1.651 (func), +1.160 (capture, a chain end) ns, hold +0.343 ns | met in every mode; packet bus output setup +1.494 ns (func and capture), hold +0.357 ns |
+| Port budgets | line 5.8/1.0 ns, packet bus 4.5 ns into 10 pF, ring and JTAG 16 ns (`tdo` to the next falling edge of `tck`, where the tester strobes it) | met in every mode with the 16 mA pads; packet bus output setup +1.651 (func), +1.160 (capture, a chain end) ns, hold +0.343 ns | met in every mode; packet bus output setup +1.494 ns (func and capture), hold +0.357 ns |
 | Modes | func, shift, capture, bist, jtag | all timed and met | all timed and met |
 | Clock trees | insertion 3.5 ns, skew 0.6 ns per domain | line_clk 2.941 / 0.298 ns, sys_clk 2.563 / 0.194 ns, ring_clk 2.504 / 0.229 ns, tck 2.396 / 0.256 ns (slow corner, from the pad); clock slew 92.8 ps at the typical corner (limit 150) | line_clk 3.185 / 0.240 ns, sys_clk 3.056 / 0.199 ns, ring_clk 2.078 / 0.140 ns, tck 2.371 / 0.261 ns; clock slew 88.5 ps |
 | Power under traffic | at most 118.0 mW, core at most 27.0 mW (frames 4 to 11, typical corner) | 114.3 mW, core 24.7 mW | 115.1 mW, core 25.4 mW |
