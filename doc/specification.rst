@@ -285,9 +285,14 @@ applies increments, decrements and new data flags (NDF) and reports each
 event. The following points are specific to this design:
 
 * An increment or decrement is accepted only if the last NDF, increment or
-  decrement was more than three frames earlier.
+  decrement was more than three frames earlier. Only frames whose pointer is
+  read count. A frame whose pointer is skipped after a failed framing
+  pattern, or that passes while the framer is OOF, does not.
 * An NDF takes the AIS state back to normal. From LOP only three equal new
   pointers lead back to normal.
+* The eighth NDF in a row takes the interpreter to LOP, and it is still
+  counted in ``CNT_NDF`` and ``LINE_ALARM`` bit 8. An NDF received in LOP is
+  not counted.
 * The SS bits are ignored.
 * After reset the state is LOP with the pointer at 0.
 * The interpreter is frozen while the framer is OOF, and it skips the pointer
@@ -303,10 +308,11 @@ event. The following points are specific to this design:
 
 ``spe_extract`` follows J1, checks B3, captures C2, G1, H4 and J1, and removes
 the path overhead. Payload extraction starts at the first J1 after the pointer
-has been accepted and stops while the framer is OOF or the pointer is in LOP
-or AIS. After an NDF or a new pointer it starts again at the J1 of the new
-position. B3 is checked only when the previous SPE was received whole, and
-the errored bits of one SPE are added to ``CNT_B3`` once.
+has been accepted and stops while the framer is OOF or the pointer is in LOP or
+AIS. After an NDF or a new pointer it starts again at the J1 of the new
+position. When OOF ends with the pointer in its normal state, it starts again
+at the next J1. B3 is checked only when the previous SPE was received whole,
+and the errored bits of one SPE are added to ``CNT_B3`` once.
 
 An STS-48c SPE row is 4,176 bytes (1,044 words). It begins with the path
 overhead byte and N/3 - 1 = 15 fixed-stuff bytes, which together fill the first
