@@ -466,7 +466,7 @@ Line domain
      - RW
      - 0x0008_1801
      - [0] frame-synchronous descrambler enable (1), [12:8] ``LOF_FRAMES``,
-       frames of continuous OOF before LOF (24, 3 ms), [20:16]
+       frame periods of continuous OOF before LOF (24, 3 ms), [20:16]
        ``LOS_WORDS_LOG2``, LOS after 2^n consecutive all-zero words (8)
    * - 0x101
      - ``LINE_STATUS``
@@ -512,7 +512,8 @@ Line domain
      - ``CNT_OOF``
      - RO
      - 0
-     - OOF events
+     - entries into OOF from the in-frame state. The OOF state after
+       ``rst_n`` or a line soft reset is not counted.
    * - 0x10C
      - ``CNT_PTR_INC``
      - RO

@@ -229,9 +229,9 @@ the second pattern confirms it. If the pattern matches at two offsets in one
 word, the lower offset is taken. Four consecutive errored framing patterns put the framer
 out of frame (OOF), and it hunts again.
 
-Loss of frame (LOF) is declared when OOF has lasted ``LINE_CFG.LOF_FRAMES``
-whole frames without a break, and it is cleared after the framer has been in
-frame for ``LOF_FRAMES`` frames. Loss of signal (LOS) is declared after 2^n
+Loss of frame (LOF) is declared ``LINE_CFG.LOF_FRAMES`` frame periods of 9,720
+line cycles after OOF begins, and it is cleared ``LOF_FRAMES`` frame periods
+after the framer is in frame again. Loss of signal (LOS) is declared after 2^n
 consecutive all-zero words, n being ``LINE_CFG.LOS_WORDS_LOG2``. It is cleared
 by two good framing patterns with no such run between them, and a hunt match
 counts as the first of the two. In other respects these criteria follow
