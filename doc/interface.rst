@@ -408,11 +408,12 @@ Addresses are 10-bit ring addresses. Access types:
 
 Addresses that are not listed read 0 and ignore writes, with status 00. The
 registers of the line and system domains return to their reset values on
-``rst_n`` and on a soft reset of their domain, with the exception of the
-statistics counters, which only ``rst_n`` resets. The configuration registers
-therefore need to be written again after a soft reset. The registers of the
-ring domain are reset by ``rst_n`` only. Status registers show the current
-state and have no reset value of their own.
+``rst_n`` and on a soft reset of their domain, so a line soft reset clears
+``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics counters ``STAT_k`` of the
+system domain keep their values, and only ``rst_n`` resets them. The
+configuration registers need to be written again after a soft reset. The
+registers of the ring domain are reset by ``rst_n`` only. Status registers show
+the current state and have no reset value of their own.
 
 Ring domain
 ~~~~~~~~~~~

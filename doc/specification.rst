@@ -1063,13 +1063,14 @@ A soft reset is a request that is synchronized into its domain. It is asserted
 and released on the domain's clock, and it lasts at least four cycles of that
 clock. It returns the domain to its reset state, its registers included, so
 configuration and alarms take their reset values and you must write the
-configuration again afterwards. The statistics counters of the system domain
-are the exception: they are reset by ``rst_n`` only, so a packet cut by the
-system soft reset can still be read in ``TX_CUT_PKTS``. ``RING_STATUS`` shows
-while each domain is in reset. While a domain is in reset, its ports take no
-transfers. Line data are ignored, and a ring access to that domain returns
-status 10. The first line word and the first ring access after the reset ends
-are taken normally.
+configuration again afterwards. A line soft reset also clears the line
+counters, ``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics counters ``STAT_k``
+of the system domain keep their values. They are reset by ``rst_n`` only, so a
+packet cut by the system soft reset can still be read in ``TX_CUT_PKTS``.
+``RING_STATUS`` shows while each domain is in reset. While a domain is in
+reset, its ports take no transfers. Line data are ignored, and a ring access to
+that domain returns status 10. The first line word and the first ring access
+after the reset ends are taken normally.
 
 .. list-table::
    :header-rows: 1
