@@ -661,7 +661,8 @@ counter that is not built reads 0.
    * - 13
      - ``RX_ESCAPES``
      - escape bytes (0x7D) removed inside frames, each counted, up to two a
-       cycle. The 0x7D of an abort is not counted.
+       cycle, those of a frame inside one word included. A 0x7D followed by
+       a flag, as in an abort, is not counted.
    * - 14
      - ``TX_CUT_PKTS``
      - packets closed by a system soft reset or by the start of BIST

@@ -379,6 +379,9 @@ from the preset. Two rules keep this to two segments:
 * Two flags with nothing between them enclose no frame. They are idle fill and
   are not counted.
 
+A lone 0x7D between two flags delimits a frame. Inside one word that frame is
+a runt, and across a word boundary it is an abort (``RX_ABORT``).
+
 Outcome of a frame
 ~~~~~~~~~~~~~~~~~~
 
