@@ -644,7 +644,8 @@ counter that is not built reads 0.
      - packets dropped for lack of a descriptor
    * - 8
      - ``TX_PKTS``
-     - packets sent complete from the buffer, errored ones included
+     - packets sent complete from the buffer, errored ones included. A good
+       packet of L = 4 sends no word and is not counted.
    * - 9
      - ``TX_BYTES``
      - bytes of those packets
@@ -684,7 +685,8 @@ counter that is not built reads 0.
        descriptor
    * - 20
      - ``RX_MIN_PKTS``
-     - good packets whose length L equals ``MIN_LEN``
+     - good packets whose length L equals ``MIN_LEN`` as written, so nothing
+       is counted while ``MIN_LEN`` is below 4
    * - 21
      - ``DESC_HIGH_WATER``
      - rises of the descriptors in use to 384 (three quarters of 512) or more,
