@@ -566,8 +566,9 @@ System domain
      - RO
      - status
      - [0] ``LOS_CLK``, no line clock toggle seen for 32 system cycles, [1]
-       line domain in reset, [2] packet buffer empty, [3] BIST started since
-       the last ``rst_n``, packet bus closed
+       line domain in reset, [2] packet buffer empty (both counts of
+       ``BUF_LEVEL`` at 0), [3] BIST started since the last ``rst_n``,
+       packet bus closed
    * - 0x202
      - ``SYS_ALARM``
      - RW1C
@@ -592,7 +593,10 @@ System domain
      - status
      - [11:0] 64-bit buffer words in use, [25:16] descriptors in use.
        Rapla-FRM-J: [12:0] words in use (0 to 4,096), [26:16] descriptors in
-       use (0 to 1,024)
+       use (0 to 1,024). The words are those of stored packets, the packet
+       being sent included until the reader has read its last word, and not
+       those of the frame being written. A descriptor leaves the count when
+       the reader starts its packet.
    * - 0x21F
      - ``STAT_CLEAR``
      - W
