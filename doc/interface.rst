@@ -821,10 +821,11 @@ JTAG
 
 The TAP follows IEEE 1149.1 without TRST. It is reset by ``rst_n`` and by
 ``tms`` held high for five rising edges of ``tck``, which select IDCODE. After
-``rst_n`` rises, the TAP stays in reset until the second rising edge of
-``tck``. The instruction register has 4 bits and captures 0001 in Capture-IR.
-Data registers shift least significant bit first. ``tms`` and ``tdi`` are
-sampled on the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
+``rst_n`` rises, the TAP stays in reset through two rising edges of ``tck``,
+and the third rising edge is the first on which it acts. The instruction
+register has 4 bits and captures 0001 in Capture-IR. Data registers shift least
+significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, and ``tdo`` changes on its falling edge.
 
 .. list-table::
    :header-rows: 1
