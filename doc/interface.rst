@@ -406,14 +406,15 @@ Addresses are 10-bit ring addresses. Access types:
    * - W
      - write only with a side effect. Reads return 0.
 
-Addresses that are not listed read 0 and ignore writes, with status 00. The
-registers of the line and system domains return to their reset values on
-``rst_n`` and on a soft reset of their domain, so a line soft reset clears
-``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics counters ``STAT_k`` of the
-system domain keep their values, and only ``rst_n`` resets them. The
-configuration registers need to be written again after a soft reset. The
-registers of the ring domain are reset by ``rst_n`` only. Status registers show
-the current state and have no reset value of their own.
+Addresses that are not listed read 0 and ignore writes, with status 00. Bits
+outside the fields of ``LINE_CFG``, ``SYS_CFG``, ``MIN_LEN`` and ``MAX_LEN``
+are ignored on write and read 0. The registers of the line and system domains
+return to their reset values on ``rst_n`` and on a soft reset of their domain,
+so a line soft reset clears ``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics
+counters ``STAT_k`` of the system domain keep their values, and only ``rst_n``
+resets them. The configuration registers need to be written again after a soft
+reset. The registers of the ring domain are reset by ``rst_n`` only. Status
+registers show the current state and have no reset value of their own.
 
 Ring domain
 ~~~~~~~~~~~
