@@ -406,13 +406,15 @@ Addresses are 10-bit ring addresses. Access types:
    * - W
      - write only with a side effect. Reads return 0.
 
-Addresses that are not listed read 0 and ignore writes, with status 00. The
-registers of the line and system domains return to their reset values on
-``rst_n`` and on a soft reset of their domain, with the exception of the
-statistics counters, which only ``rst_n`` resets. The configuration registers
-therefore need to be written again after a soft reset. The registers of the
-ring domain are reset by ``rst_n`` only. Status registers show the current
-state and have no reset value of their own.
+Addresses that are not listed read 0 and ignore writes, with status 00. Bits
+outside the fields of ``LINE_CFG``, ``SYS_CFG``, ``MIN_LEN`` and ``MAX_LEN``
+are ignored on write and read 0. The registers of the line and system domains
+return to their reset values on ``rst_n`` and on a soft reset of their domain,
+so a line soft reset clears ``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics
+counters ``STAT_k`` of the system domain keep their values, and only ``rst_n``
+resets them. The configuration registers need to be written again after a soft
+reset. The registers of the ring domain are reset by ``rst_n`` only. Status
+registers show the current state and have no reset value of their own.
 
 Ring domain
 ~~~~~~~~~~~
@@ -466,7 +468,7 @@ Line domain
      - RW
      - 0x0008_1801
      - [0] frame-synchronous descrambler enable (1), [12:8] ``LOF_FRAMES``,
-       frames of continuous OOF before LOF (24, 3 ms), [20:16]
+       frame periods of continuous OOF before LOF (24, 3 ms), [20:16]
        ``LOS_WORDS_LOG2``, LOS after 2^n consecutive all-zero words (8)
    * - 0x101
      - ``LINE_STATUS``
@@ -512,7 +514,8 @@ Line domain
      - ``CNT_OOF``
      - RO
      - 0
-     - OOF events
+     - entries into OOF from the in-frame state. The OOF state after
+       ``rst_n`` or a line soft reset is not counted.
    * - 0x10C
      - ``CNT_PTR_INC``
      - RO
@@ -564,8 +567,9 @@ System domain
      - RO
      - status
      - [0] ``LOS_CLK``, no line clock toggle seen for 32 system cycles, [1]
-       line domain in reset, [2] packet buffer empty, [3] BIST started since
-       the last ``rst_n``, packet bus closed
+       line domain in reset, [2] packet buffer empty (both counts of
+       ``BUF_LEVEL`` at 0), [3] BIST started since the last ``rst_n``,
+       packet bus closed
    * - 0x202
      - ``SYS_ALARM``
      - RW1C
@@ -590,7 +594,10 @@ System domain
      - status
      - [11:0] 64-bit buffer words in use, [25:16] descriptors in use.
        Rapla-FRM-J: [12:0] words in use (0 to 4,096), [26:16] descriptors in
-       use (0 to 1,024)
+       use (0 to 1,024). The words are those of stored packets, the packet
+       being sent included until the reader has read its last word, and not
+       those of the frame being written. A descriptor leaves the count when
+       the reader starts its packet.
    * - 0x21F
      - ``STAT_CLEAR``
      - W
@@ -642,7 +649,8 @@ counter that is not built reads 0.
      - packets dropped for lack of a descriptor
    * - 8
      - ``TX_PKTS``
-     - packets sent complete from the buffer, errored ones included
+     - packets sent complete from the buffer, errored ones included. A good
+       packet of L = 4 sends no word and is not counted.
    * - 9
      - ``TX_BYTES``
      - bytes of those packets
@@ -659,7 +667,8 @@ counter that is not built reads 0.
    * - 13
      - ``RX_ESCAPES``
      - escape bytes (0x7D) removed inside frames, each counted, up to two a
-       cycle. The 0x7D of an abort is not counted.
+       cycle, those of a frame inside one word included. A 0x7D followed by
+       a flag, as in an abort, is not counted.
    * - 14
      - ``TX_CUT_PKTS``
      - packets closed by a system soft reset or by the start of BIST
@@ -681,7 +690,8 @@ counter that is not built reads 0.
        descriptor
    * - 20
      - ``RX_MIN_PKTS``
-     - good packets whose length L equals ``MIN_LEN``
+     - good packets whose length L equals ``MIN_LEN`` as written, so nothing
+       is counted while ``MIN_LEN`` is below 4
    * - 21
      - ``DESC_HIGH_WATER``
      - rises of the descriptors in use to 384 (three quarters of 512) or more,
@@ -736,7 +746,11 @@ Where requests meet
    * - Writer and reader of the packet buffer need the same bank in one cycle
      - The writer gets the bank. The reader loses that cycle and repeats the
        read in the next one, and ``BANK_STALLS`` counts the lost cycle. The
-       output bus sees no gap while the reader's prefetch holds a word.
+       reader's prefetch keeps the lost cycle off the output bus, except in a
+       packet that starts in the cycle after the previous packet's
+       ``pkt_eop``. There it can show as one cycle with ``pkt_val`` = 0 after
+       the packet's second word, counted in ``TX_GAP_CYCLES``. Rapla-FRM-J
+       shows no such cycle.
    * - Packet buffer word read and written in one cycle
      - Cannot occur. The reader reads only words of packets whose descriptor
        has been pushed, and the writer writes only words that the reader has
@@ -808,10 +822,11 @@ JTAG
 
 The TAP follows IEEE 1149.1 without TRST. It is reset by ``rst_n`` and by
 ``tms`` held high for five rising edges of ``tck``, which select IDCODE. After
-``rst_n`` rises, the TAP stays in reset until the second rising edge of
-``tck``. The instruction register has 4 bits and captures 0001 in Capture-IR.
-Data registers shift least significant bit first. ``tms`` and ``tdi`` are
-sampled on the rising edge of ``tck``, and ``tdo`` changes on its falling edge.
+``rst_n`` rises, the TAP stays in reset through two rising edges of ``tck``,
+and the third rising edge is the first on which it acts. The instruction
+register has 4 bits and captures 0001 in Capture-IR. Data registers shift least
+significant bit first. ``tms`` and ``tdi`` are sampled on the rising edge of
+``tck``, and ``tdo`` changes on its falling edge.
 
 .. list-table::
    :header-rows: 1

@@ -229,9 +229,9 @@ the second pattern confirms it. If the pattern matches at two offsets in one
 word, the lower offset is taken. Four consecutive errored framing patterns put the framer
 out of frame (OOF), and it hunts again.
 
-Loss of frame (LOF) is declared when OOF has lasted ``LINE_CFG.LOF_FRAMES``
-whole frames without a break, and it is cleared after the framer has been in
-frame for ``LOF_FRAMES`` frames. Loss of signal (LOS) is declared after 2^n
+Loss of frame (LOF) is declared ``LINE_CFG.LOF_FRAMES`` frame periods of 9,720
+line cycles after OOF begins, and it is cleared ``LOF_FRAMES`` frame periods
+after the framer is in frame again. Loss of signal (LOS) is declared after 2^n
 consecutive all-zero words, n being ``LINE_CFG.LOS_WORDS_LOG2``. It is cleared
 by two good framing patterns with no such run between them, and a hunt match
 counts as the first of the two. In other respects these criteria follow
@@ -285,9 +285,14 @@ applies increments, decrements and new data flags (NDF) and reports each
 event. The following points are specific to this design:
 
 * An increment or decrement is accepted only if the last NDF, increment or
-  decrement was more than three frames earlier.
+  decrement was more than three frames earlier. Only frames whose pointer is
+  read count. A frame whose pointer is skipped after a failed framing
+  pattern, or that passes while the framer is OOF, does not.
 * An NDF takes the AIS state back to normal. From LOP only three equal new
   pointers lead back to normal.
+* The eighth NDF in a row takes the interpreter to LOP, and it is still
+  counted in ``CNT_NDF`` and ``LINE_ALARM`` bit 8. An NDF received in LOP is
+  not counted.
 * The SS bits are ignored.
 * After reset the state is LOP with the pointer at 0.
 * The interpreter is frozen while the framer is OOF, and it skips the pointer
@@ -303,10 +308,11 @@ event. The following points are specific to this design:
 
 ``spe_extract`` follows J1, checks B3, captures C2, G1, H4 and J1, and removes
 the path overhead. Payload extraction starts at the first J1 after the pointer
-has been accepted and stops while the framer is OOF or the pointer is in LOP
-or AIS. After an NDF or a new pointer it starts again at the J1 of the new
-position. B3 is checked only when the previous SPE was received whole, and
-the errored bits of one SPE are added to ``CNT_B3`` once.
+has been accepted and stops while the framer is OOF or the pointer is in LOP or
+AIS. After an NDF or a new pointer it starts again at the J1 of the new
+position. When OOF ends with the pointer in its normal state, it starts again
+at the next J1. B3 is checked only when the previous SPE was received whole,
+and the errored bits of one SPE are added to ``CNT_B3`` once.
 
 An STS-48c SPE row is 4,176 bytes (1,044 words). It begins with the path
 overhead byte and N/3 - 1 = 15 fixed-stuff bytes, which together fill the first
@@ -372,6 +378,9 @@ from the preset. Two rules keep this to two segments:
   frame has at most two bytes and cannot be a valid packet.
 * Two flags with nothing between them enclose no frame. They are idle fill and
   are not counted.
+
+A lone 0x7D between two flags delimits a frame. Inside one word that frame is
+a runt, and across a word boundary it is an abort (``RX_ABORT``).
 
 Outcome of a frame
 ~~~~~~~~~~~~~~~~~~
@@ -440,8 +449,15 @@ read but is released with the packet. On average the writer and the reader each
 use a bank every second cycle. At packet ends, however, a short tail and the
 first word of the following packet can both need one bank. The writer always
 gets the bank, from a small staging buffer, and does not stall. The reader
-loses that cycle (counted in ``BANK_STALLS``), and its two-word prefetch keeps
-the loss off the output bus.
+loses that cycle (counted in ``BANK_STALLS``), and its two-word prefetch
+normally keeps the loss off the output bus. The exception is a packet that
+starts in the cycle after the previous packet's ``pkt_eop``. Counted as in
+section Two-cycle read, two prefetched words that include a one-cycle tail last
+three cycles on the bus, while a read that loses its bank cycle needs four. The
+lost cycle can then reach the bus as one cycle with ``pkt_val`` = 0 after the
+packet's second word, which ``TX_GAP_CYCLES`` counts. A testbench run with
+``sys_clk`` at 10 ns and back-to-back packets of L = 13 to 16 at line rate gave
+41 such cycles in 4,709 packets, with 3,327 counts in ``BANK_STALLS``.
 
 Runt and giant lengths
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -707,8 +723,10 @@ forwarded ``pkt_clk`` included, with the 16 mA pad, so that the clock keeps
 the delay of its data. The 16 mA pad is nearly as fast into 10 pF but has a
 slower edge, which also lowers the current that the outputs draw together
 from the I/O supply on a ``pkt_clk`` edge. ``ring_out`` and ``tdo`` keep
-their pads, because each drives another device's input, the next framer's
-``ring_in`` or a TDI, that must see a complete edge within 16 ns.
+their pads, because each drives another device's input that must see a
+complete edge within a short budget. That is 16 ns at the next framer's
+``ring_in``, and less at a TDI that samples ``tdo`` on the rising edge of
+``tck`` (*Rapla-FRM integration*, section TAP sequences).
 
 The pad tables give, with 0.25 ns at ``c2p`` (``make pad_edges``):
 
@@ -1048,13 +1066,14 @@ A soft reset is a request that is synchronized into its domain. It is asserted
 and released on the domain's clock, and it lasts at least four cycles of that
 clock. It returns the domain to its reset state, its registers included, so
 configuration and alarms take their reset values and you must write the
-configuration again afterwards. The statistics counters of the system domain
-are the exception: they are reset by ``rst_n`` only, so a packet cut by the
-system soft reset can still be read in ``TX_CUT_PKTS``. ``RING_STATUS`` shows
-while each domain is in reset. While a domain is in reset, its ports take no
-transfers. Line data are ignored, and a ring access to that domain returns
-status 10. The first line word and the first ring access after the reset ends
-are taken normally.
+configuration again afterwards. A line soft reset also clears the line
+counters, ``CNT_B1`` to ``CNT_ES_OVF``. Only the statistics counters ``STAT_k``
+of the system domain keep their values. They are reset by ``rst_n`` only, so a
+packet cut by the system soft reset can still be read in ``TX_CUT_PKTS``.
+``RING_STATUS`` shows while each domain is in reset. While a domain is in
+reset, its ports take no transfers. Line data are ignored, and a ring access to
+that domain returns status 10. The first line word and the first ring access
+after the reset ends are taken normally.
 
 .. list-table::
    :header-rows: 1
@@ -2302,7 +2321,8 @@ passes on release 2.0.
        review*, J1). Then the worst case of section Two-cycle read: a
        9,224-byte packet followed by 2,000 packets of 13 to 16 bytes, with no
        drop, no idle cycle inside a packet and ``BANK_STALLS`` at 100 or more.
-       Release 2.0 runs the same case behind a 4,000-byte packet.
+       Release 2.0 runs the same case behind a 4,000-byte packet, where the
+       short packets may show the one-cycle gap of section Packet store.
    * - ``test=giant``
      - ``MAX_LEN`` at 16,383: a packet of that length passes, and frames of
        16,384, 16,484 and 32,790 bytes are giants. A packet at the default
