@@ -15,8 +15,9 @@ Pins
 ----
 
 Each signal passes through an IHP pad cell. Inputs use ``sg13g2_IOPadIn``, the
-packet bus, ``pkt_clk`` and ``ring_out`` use ``sg13g2_IOPadOut30mA``, and
-``tdo`` uses the tri-state ``sg13g2_IOPadTriOut16mA``. The pad instance of a
+packet bus and ``pkt_clk`` use ``sg13g2_IOPadOut16mA``, ``ring_out`` uses
+``sg13g2_IOPadOut30mA``, and ``tdo`` uses the tri-state
+``sg13g2_IOPadTriOut16mA``. The pad instance of a
 port is named ``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit.
 
 .. list-table::
@@ -749,8 +750,7 @@ Where requests meet
        reader's prefetch keeps the lost cycle off the output bus, except in a
        packet that starts in the cycle after the previous packet's
        ``pkt_eop``. There it can show as one cycle with ``pkt_val`` = 0 after
-       the packet's second word, counted in ``TX_GAP_CYCLES``. Rapla-FRM-J
-       shows no such cycle.
+       the packet's second word, counted in ``TX_GAP_CYCLES``.
    * - Packet buffer word read and written in one cycle
      - Cannot occur. The reader reads only words of packets whose descriptor
        has been pushed, and the writer writes only words that the reader has

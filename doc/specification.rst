@@ -888,7 +888,7 @@ Packet bus
 
 The packet bus is launched on the rising edge of ``sys_clk``. ``pkt_clk`` is
 ``sys_clk`` taken at the root of its tree, behind the clock pad, through one
-buffer (``u_pkt_clk_buffer``) and sent out through the same 30 mA output pad
+buffer (``u_pkt_clk_buffer``) and sent out through the same 16 mA output pad
 as the data. The pad delays, about 4 ns into 10 pF at the slow corner, cancel.
 The data therefore leave their flops later than ``pkt_clk`` reaches its pad,
 by the insertion of the ``sys_clk`` tree plus the clock to output. The
