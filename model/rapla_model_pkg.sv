@@ -467,6 +467,7 @@ package rapla_model_pkg;
     int outcome;
     bit may_lose;
     bit may_full;
+    bit either_limit;
     bit done;
     bit matched;
     bit lost;
@@ -491,6 +492,8 @@ package rapla_model_pkg;
         text = {text, ", may be lost"};
       if (may_full)
         text = {text, ", may find no room"};
+      if (either_limit)
+        text = {text, ", MAX_LEN changed during it"};
       text = {text, $sformatf(", sent %0.3f..%0.3f us", t_start / 1000.0, t_end / 1000.0)};
       return {text, ")"};
     endfunction
@@ -858,6 +861,25 @@ package rapla_model_pkg;
       return text;
     endfunction
 
+    // Describe where a packet of the right length differs from its frame
+    function string wrong_bytes(hdlc_frame frame, const ref bit [7:0] got[$], input bit err);
+      int first = -1;
+      int last = -1;
+      int count = 0;
+      foreach (got[i])
+        if (got[i] != frame.data[i]) begin
+          if (first < 0)
+            first = i;
+          last = i;
+          count++;
+        end
+      if (count == 0)
+        return $sformatf("packet with pkt_err: %s left with its %0d bytes intact and pkt_err %0d", frame.describe(),
+                         got.size(), err);
+      return $sformatf("packet with wrong bytes: %s left as %0d bytes with pkt_err %0d, of which %0d differ from those sent, from byte %0d to byte %0d (byte %0d seen %02x, sent %02x)",
+                       frame.describe(), got.size(), err, count, first, last, first, got[first], frame.data[first]);
+    endfunction
+
     // Match one output packet; returns an empty string when it is expected
     function string check_packet(const ref bit [7:0] got[$], input bit err);
       hdlc_frame frame;
@@ -875,6 +897,16 @@ package rapla_model_pkg;
           frame.matched = 1;
           void'(sent.pop_front());
           return "";
+        end
+
+        // A frame under a changed MAX_LEN is either stored whole or dropped as a giant,
+        // so a packet of its length that differs from it is wrong, not another frame
+        if (frame.either_limit) begin
+          frame.lost = 1;
+          void'(sent.pop_front());
+          if (got.size() == frame.out_len())
+            return wrong_bytes(frame, got, err);
+          continue;
         end
         if (frame.may_lose || frame.may_full) begin
           frame.lost = 1;
@@ -931,7 +963,8 @@ package rapla_model_pkg;
     function int awaited();
       int count = 0;
       foreach (sent[i])
-        if (sent[i].deliverable() && !sent[i].matched && !sent[i].may_lose && !sent[i].may_full)
+        if (sent[i].deliverable() && !sent[i].matched && !sent[i].may_lose && !sent[i].may_full &&
+            !sent[i].either_limit)
           count++;
       return count;
     endfunction
@@ -949,8 +982,8 @@ package rapla_model_pkg;
     function int count_missing(ref string first);
       int missing = 0;
       foreach (sent[i])
-        if (sent[i].done && sent[i].deliverable() && !sent[i].matched && !sent[i].may_lose && !sent[i].may_full)
-        begin
+        if (sent[i].done && sent[i].deliverable() && !sent[i].matched && !sent[i].may_lose && !sent[i].may_full &&
+            !sent[i].either_limit) begin
           if (missing == 0)
             first = sent[i].describe();
           missing++;
@@ -986,6 +1019,11 @@ package rapla_model_pkg;
           expected.add(ST_RX_FRAMES, 1);
           expected.add(ST_RX_ESCAPES, frame.escapes);
           add_stored(expected, frame, 1);
+        end else if (frame.either_limit && frame.done) begin
+          // stored whole would have matched, so it was dropped as a giant
+          expected.add(ST_RX_FRAMES, 1);
+          expected.add(ST_RX_ESCAPES, frame.escapes);
+          expected.add(ST_RX_GIANT, 1);
         end else if (frame.may_lose) begin
           // cut or joined with garbage by a disruption, so any outcome and any length up to MAX_LEN
           expected.add_high(ST_RX_FRAMES, 1);
