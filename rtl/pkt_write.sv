@@ -67,6 +67,8 @@ module pkt_write #(
   logic [LENGTH_WIDTH:0] length;
   logic [LENGTH_WIDTH+1:0] length_sum;
   logic [LENGTH_WIDTH:0] length_after;
+  logic        length_giant;
+  logic        frame_giant;
   logic        first_valid;
   logic [63:0] first_data;
   logic        second_valid;
@@ -231,6 +233,19 @@ module pkt_write #(
     end
   end
 
+  // Hold a giant until its frame ends
+  // A MAX_LEN raised above the length must not clear the decision, or the writer
+  // would resume where it stopped and the frame's end would see no giant.
+  assign length_giant = length_after > (LENGTH_WIDTH + 1)'(max_limit);
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      frame_giant <= 1'b0;
+    end else if (word_valid) begin
+      frame_giant <= (frame_giant | length_giant) & ~(word_end | word_head_start);
+    end
+  end
+
   // Register the paired words and length checks
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -255,7 +270,7 @@ module pkt_write #(
       stage_second_valid <= second_valid;
       stage_second_data <= second_data;
       stage_length <= length_after[LENGTH_WIDTH-1:0];
-      stage_giant <= length_after > (LENGTH_WIDTH + 1)'(max_limit);
+      stage_giant <= length_giant | frame_giant;
       stage_short <= length_after < (LENGTH_WIDTH + 1)'(min_limit);
     end
   end
