@@ -38,6 +38,7 @@ module mbist_march #(
   logic                 address_end;
   logic                 element_end;
   logic [1:0]           drain;
+  logic                 issue;
 
   logic                 check_read [1:2];
   logic                 check_invert [1:2];
@@ -90,7 +91,7 @@ module mbist_march #(
         check_invert_late     <= 1'b0;
         check_background_late <= 1'b0;
       end else begin
-        check_read_late       <= check_read[2];
+        check_read_late       <= check_read[2] && !start;
         check_invert_late     <= check_invert[2];
         check_background_late <= check_background[2];
       end
@@ -152,6 +153,10 @@ module mbist_march #(
   end
 
   // Drive the selected memory port from flops
+  // A start can arrive while a run is under way, with port_select already moved to
+  // the first port, so the start cycle issues nothing.
+  assign issue = running && !gap && !start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men  <= '0;
@@ -160,15 +165,17 @@ module mbist_march #(
       addr <= '0;
       din  <= '0;
     end else begin
-      men  <= {PORTS{running && !gap}} & port_select;
-      wen  <= running && !gap && !op_read;
-      ren  <= running && !gap && op_read;
+      men  <= {PORTS{issue}} & port_select;
+      wen  <= issue && !op_read;
+      ren  <= issue && op_read;
       addr <= address;
       din  <= {(DATA_BITS / 2){background ? 2'b01 : 2'b00}} ^ {DATA_BITS{op_invert}};
     end
   end
 
   // Compare read data two cycles after the macro samples the read
+  // A start empties the pipeline, since reads of an interrupted run would be
+  // compared against the next port's data after fail has been cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read[1]       <= 1'b0;
@@ -180,8 +187,8 @@ module mbist_march #(
       fail                <= 1'b0;
     end else begin
       // Recover the pattern from the issued data
-      check_read[1]       <= ren;
-      check_read[2]       <= check_read[1];
+      check_read[1]       <= ren && !start;
+      check_read[2]       <= check_read[1] && !start;
       check_invert[1]     <= din[1];
       check_invert[2]     <= check_invert[1];
       check_background[1] <= din[0] ^ din[1];
