@@ -127,14 +127,21 @@ module jtag_tap #(
   end
 
   // Bring the BIST results into the TCK domain
-  sync_bit u_sync_line_done (
+  // An engine sets its last fail bit and done on the same edge, and skew or a slow
+  // first stage can let done through a TCK edge before that bit. Each done therefore
+  // takes one stage more than the fail bits, which covers any skew below a TCK period.
+  sync_bit #(
+    .STAGES (3)
+  ) u_sync_line_done (
     .clk   (tck),
     .rst_n (tck_rst_n),
     .d     (line_bist_done),
     .q     (line_done_seen)
   );
 
-  sync_bit u_sync_sys_done (
+  sync_bit #(
+    .STAGES (3)
+  ) u_sync_sys_done (
     .clk   (tck),
     .rst_n (tck_rst_n),
     .d     (sys_bist_done),
