@@ -45,12 +45,12 @@ module pkt_write #(
   output logic [LENGTH_WIDTH-1:0] ev_rx_bytes,
   output logic        ev_rx_fcs_err,
   output logic        ev_rx_abort,
-  output logic        ev_rx_runt,
+  output logic [1:0]  ev_rx_runt,
   output logic        ev_rx_giant,
   output logic        ev_drop_buf_full,
   output logic        ev_drop_desc_full,
   output logic        ev_rx_fwd_err,
-  output logic        ev_rx_frames
+  output logic [1:0]  ev_rx_frames
 );
 
   // Bounds the descriptor can carry: L - 4 in LENGTH_WIDTH bits
@@ -490,28 +490,20 @@ module pkt_write #(
     end
   end
 
-  // Pace frame and runt counts
+  // Count frame ends, up to two a cycle
   // A frame inside one word arrives with the end of another, so both can
   // count in the same cycle.
   assign frame_count = {1'b0, stage_end} + {1'b0, stage_runt};
   assign runt_count = {1'b0, stage_end & end_runt} + {1'b0, stage_runt};
 
-  pos_event_pacer #(
-    .WIDTH (4)
-  ) u_frame_pacer (
-    .sys_clk   (sys_clk),
-    .sys_rst_n (sys_rst_n),
-    .count     (frame_count),
-    .pulse     (ev_rx_frames)
-  );
-
-  pos_event_pacer #(
-    .WIDTH (4)
-  ) u_runt_pacer (
-    .sys_clk   (sys_clk),
-    .sys_rst_n (sys_rst_n),
-    .count     (runt_count),
-    .pulse     (ev_rx_runt)
-  );
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      ev_rx_frames <= '0;
+      ev_rx_runt <= '0;
+    end else begin
+      ev_rx_frames <= frame_count;
+      ev_rx_runt <= runt_count;
+    end
+  end
 
 endmodule

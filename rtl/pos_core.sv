@@ -36,13 +36,13 @@ module pos_core #(
   output logic [LENGTH_WIDTH-1:0] ev_rx_bytes,
   output logic        ev_rx_fcs_err,
   output logic        ev_rx_abort,
-  output logic        ev_rx_runt,
+  output logic [1:0]  ev_rx_runt,
   output logic        ev_rx_giant,
   output logic        ev_drop_buf_full,
   output logic        ev_drop_desc_full,
   output logic        ev_rx_fwd_err,
   output logic [1:0]  ev_rx_escape,
-  output logic        ev_rx_frames
+  output logic [1:0]  ev_rx_frames
 );
 
   logic        clear_valid;

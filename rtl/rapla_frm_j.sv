@@ -145,13 +145,13 @@ module rapla_frm_j #(
   logic [LENGTH_WIDTH-1:0] ev_rx_bytes;
   logic        ev_rx_fcs_err;
   logic        ev_rx_abort;
-  logic        ev_rx_runt;
+  logic [1:0]  ev_rx_runt;
   logic        ev_rx_giant;
   logic        ev_drop_buf_full;
   logic        ev_drop_desc_full;
   logic        ev_rx_fwd_err;
   logic [1:0]  ev_rx_escape;
-  logic        ev_rx_frames;
+  logic [1:0]  ev_rx_frames;
   logic [3:0]  pb_men;
   logic [3:0]  pb_wen;
   logic [3:0]  pb_ren;

@@ -14,13 +14,13 @@ module stats #(
   input  logic [LENGTH_WIDTH-1:0]  ev_rx_bytes,
   input  logic                     ev_rx_fcs_err,
   input  logic                     ev_rx_abort,
-  input  logic                     ev_rx_runt,
+  input  logic [1:0]               ev_rx_runt,
   input  logic                     ev_rx_giant,
   input  logic                     ev_drop_buf_full,
   input  logic                     ev_drop_desc_full,
   input  logic                     ev_rx_fwd_err,
   input  logic [1:0]               ev_rx_escape,
-  input  logic                     ev_rx_frames,
+  input  logic [1:0]               ev_rx_frames,
   input  logic                     ev_tx_pkt,
   input  logic [LENGTH_WIDTH-1:0]  ev_tx_bytes,
   input  logic                     ev_tx_err,
@@ -81,6 +81,8 @@ module stats #(
   logic [STAT_COUNTERS-1:0] event_q;
   logic [LENGTH_WIDTH-1:0] rx_bytes_q;
   logic [1:0]  escapes_q;
+  logic [1:0]  frames_q;
+  logic [1:0]  runts_q;
   logic [LENGTH_WIDTH-1:0] tx_bytes_q;
   logic        desc_high;
   logic        buffer_high;
@@ -101,7 +103,7 @@ module stats #(
     event_next[RX_GOOD_BYTES] = ev_rx_good;
     event_next[RX_FCS_ERR] = ev_rx_fcs_err;
     event_next[RX_ABORT] = ev_rx_abort;
-    event_next[RX_RUNT] = ev_rx_runt;
+    event_next[RX_RUNT] = |ev_rx_runt;
     event_next[RX_GIANT] = ev_rx_giant;
     event_next[DROP_BUF_FULL] = ev_drop_buf_full;
     event_next[DROP_DESC_FULL] = ev_drop_desc_full;
@@ -109,7 +111,7 @@ module stats #(
     event_next[TX_BYTES] = ev_tx_pkt;
     event_next[TX_ERR_PKTS] = ev_tx_err;
     event_next[RX_FWD_ERR] = ev_rx_fwd_err;
-    event_next[RX_FRAMES] = ev_rx_frames;
+    event_next[RX_FRAMES] = |ev_rx_frames;
     event_next[RX_ESCAPES] = |ev_rx_escape;
     event_next[TX_CUT_PKTS] = ev_tx_cut;
     event_next[ES_FLUSHES] = ev_es_flush;
@@ -139,6 +141,8 @@ module stats #(
       event_q <= '0;
       rx_bytes_q <= '0;
       escapes_q <= '0;
+      frames_q <= '0;
+      runts_q <= '0;
       tx_bytes_q <= '0;
       desc_high_q <= 1'b0;
       buffer_high_q <= 1'b0;
@@ -146,6 +150,8 @@ module stats #(
       event_q <= event_next[STAT_COUNTERS-1:0];
       rx_bytes_q <= ev_rx_bytes;
       escapes_q <= ev_rx_escape;
+      frames_q <= ev_rx_frames;
+      runts_q <= ev_rx_runt;
       tx_bytes_q <= ev_tx_bytes;
       desc_high_q <= desc_high;
       buffer_high_q <= buffer_high;
@@ -187,6 +193,18 @@ module stats #(
         .scan_en   (scan_en),
         .increment (event_q[index]),
         .amount    (escapes_q),
+        .clear     (clear[index]),
+        .value     (counter_value[index])
+      );
+    end else if (index == RX_FRAMES || index == RX_RUNT) begin : g_frames
+      stat_counter #(
+        .AMOUNT_WIDTH (2)
+      ) u_counter (
+        .clk       (sys_clk),
+        .rst_n     (sys_pad_rst_n),
+        .scan_en   (scan_en),
+        .increment (event_q[index]),
+        .amount    ((index == RX_FRAMES) ? frames_q : runts_q),
         .clear     (clear[index]),
         .value     (counter_value[index])
       );
