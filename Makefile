@@ -79,6 +79,7 @@ include tools/sim.mk
 include tests/netlist_sims.mk
 include tests/bench.mk
 include tests/mutants.mk
+include tests/bist_done.mk
 include flow/handoff.mk
 include flow/tester.mk
 include flow/power.mk
@@ -455,7 +456,8 @@ signoff_early:
 	  --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # CI takes Rapla-FRM-J to placement and runs the netlist checks on its placed netlist
-ci: tools_present content_stamp_fails signoff_rtl bench_fails mutant_proofs mutant_proofs_fail ci_flow signoff_early netlist_sims
+ci: tools_present content_stamp_fails signoff_rtl bench_fails bist_done_skew mutant_proofs mutant_proofs_fail ci_flow \
+  signoff_early netlist_sims
 
 clean_flow:
 	rm -rf $(ORFS_HOME)

@@ -28,7 +28,6 @@
     "rtl/pl3_out.sv",
     "rtl/pos_core.sv",
     "rtl/pos_descramble.sv",
-    "rtl/pos_event_pacer.sv",
     "rtl/ptr_interp.sv",
     "rtl/reg_target.sv",
     "rtl/regs_line.sv",

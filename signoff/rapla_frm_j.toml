@@ -111,7 +111,7 @@ reason = "domain reset states, soft reset requests held until the domain is seen
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_jtag_tap.bist_start", "u_mbist_line.done", "u_mbist_line.fail", "u_mbist_sys.done", "u_mbist_sys.fail"]
-reason = "BIST start toggle from the TAP, and BIST done and fail flags that hold until the next start"
+reason = "BIST start toggle from the TAP, and BIST done and fail flags that hold until the next start; each done takes one synchronizer stage more than the fail bits in the TCK domain, so done qualifies the fail bits of its run"
 
 [[crossing]]
 scheme = "qualified"
