@@ -30,6 +30,29 @@ bench_fails_2_1:
 	  --run test=jtag > $(BENCH_WORK)/pause_dr.log 2>&1; test $$? -eq 1
 	grep "BENCH FAIL: .* IDCODE shifted through Pause-DR" $(BENCH_WORK)/pause_dr.log
 	@echo "the testbench failed on the bank writer, the capture gate and Pause-DR as it must"
+	$(MAKE) --no-print-directory $(BENCH_MEND_TARGETS)
+	@echo "the testbench failed on each of the $(words $(BENCH_MEND_FAULTS)) units without their mends as it must"
+
+# Units of release 2.1 without their mends
+# A giant that a raised MAX_LEN lets the writer resume, a March engine that issues in the
+# start cycle and compares the reads of the interrupted run, and frame ends counted one a
+# cycle. Each patch must fail its run of release 2.1's testbench with its message.
+BENCH_MEND_FAULTS = giant_hold bist_restart frame_count
+BENCH_RUN_giant_hold = test=giant
+BENCH_SAYS_giant_hold = BENCH FAIL: .* packet with wrong bytes: frame [0-9]* (L=1600, good, MAX_LEN changed during it
+BENCH_RUN_bist_restart = test=bist_close
+BENCH_SAYS_bist_restart = BENCH FAIL: .* BIST loaded again [0-9.]* us into a run: BIST_STATUS 0137 .*, expected 0015
+BENCH_RUN_frame_count = test=hdlc
+BENCH_SAYS_frame_count = BENCH FAIL: .* RX_FRAMES rose by [0-9]* over 4000 frames ending at 1.5 a system cycle
+BENCH_MEND_TARGETS = $(addprefix bench_mend_,$(BENCH_MEND_FAULTS))
+
+.PHONY: $(BENCH_MEND_TARGETS)
+
+$(BENCH_MEND_TARGETS): bench_mend_%:
+	@mkdir -p $(BENCH_WORK)
+	$(SIM_ENV) python3 tests/mutants/bench_runs.py --design design.json --work $(BENCH_WORK)/mend_$* \
+	  --fault tests/cases/bench_$*.patch --run $(BENCH_RUN_$*) > $(BENCH_WORK)/mend_$*.log 2>&1; test $$? -eq 1
+	grep -m 1 -e "$(BENCH_SAYS_$*)" $(BENCH_WORK)/mend_$*.log
 
 # Faulty copies of Rapla-FRM-J's units
 # Each patch of tests/cases/bench_j_NAME.patch must fail the J testbench's run BENCH_RUN_NAME,
