@@ -638,7 +638,8 @@ counter that is not built reads 0.
      - frames ended by an abort or cut by an elastic store flush
    * - 4
      - ``RX_RUNT``
-     - frames shorter than ``MIN_LEN``, and frames inside one word
+     - frames shorter than ``MIN_LEN``, and frames inside one word, each
+       counted, up to two a cycle
    * - 5
      - ``RX_GIANT``
      - frames longer than ``MAX_LEN``
@@ -664,7 +665,7 @@ counter that is not built reads 0.
    * - 12
      - ``RX_FRAMES``
      - frames delimited, whatever their outcome (two flags with no byte
-       between them delimit no frame)
+       between them delimit no frame), each counted, up to two a cycle
    * - 13
      - ``RX_ESCAPES``
      - escape bytes (0x7D) removed inside frames, each counted, up to two a
@@ -897,7 +898,8 @@ A BIST finishes only after a run of the line engine that started after the
 load. With ``line_clk`` stopped, bits 0 and 4 stay 0, and bits 2 and 3 keep
 the line engine's earlier result (0 after ``rst_n``) until ``line_clk``
 returns and the line engine starts. Bits 1, 6 and 7 can show that earlier
-result too, so read the failure bits only once bit 0 is 1. Without
+result too, so read the failure bits only once bit 0 is 1. Bit 0 reads 1
+only once every failure bit of the run is in place. Without
 ``line_clk`` BIST never finishes, and ``SYS_STATUS`` bit 0 (``LOS_CLK``) is 1.
 ``rst_n`` ends BIST at any time, and no engine starts when ``line_clk``
 returns after it.

@@ -389,7 +389,8 @@ Each frame that is delimited is counted in ``RX_FRAMES`` and in one outcome
 counter. A frame inside one word is always a runt. For any other frame the
 first matching row of the table decides, when the frame ends. A giant is
 recognized, and its writing stops, as soon as L passes ``MAX_LEN``, and the
-writing also stops where the buffer runs out of room.
+writing also stops where the buffer runs out of room. A frame found to be a
+giant stays one to its end, even if ``MAX_LEN`` is raised above L meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -1191,8 +1192,11 @@ the TAP, and each engine starts when its own synchronizer shows that bit
 changed (section Start parity). ``mbist_line`` tests the elastic store through
 port A. ``mbist_sys`` tests the four packet buffer macros and both ports of
 the descriptor FIFO, and then the elastic store through port B once the line
-engine has finished. The BIST_STATUS instruction reads the result. BIST
-overwrites the macros, so you must apply ``rst_n`` before you pass traffic
+engine has finished. The BIST_STATUS instruction reads the result. Each
+engine raises done on the edge that sets its last fail bit, and in the TAP
+each done passes three synchronizer stages against the fail bits' two, so a
+done bit that reads 1 comes with every fail bit of its run for any skew below
+one ``tck`` period. BIST overwrites the macros, so you must apply ``rst_n`` before you pass traffic
 again. BIST is simulated on the final netlist, with ``line_clk`` running and
 with it stopped.
 
@@ -1238,7 +1242,10 @@ The start is a toggle, so the line engine sees only the parity of the loads
 made while its clock is stopped. An odd number acts as one load and an even
 number as none. With ``line_clk`` running, every load restarts both engines,
 because two loads lie at least five ``tck`` cycles (200 ns) apart and the line
-engine sees a load within three line cycles.
+engine sees a load within three line cycles. A restarted engine issues no
+macro access in the cycle in which it sees the start, and the reads of the
+interrupted run still in its compare pipeline are dropped, so a restarted run
+reports as a run from idle, at the same run time.
 
 A second load before the line engine has seen the first leaves BIST waiting in
 HOLD until ``rst_n``, even after ``line_clk`` returns. This happens with
@@ -1855,6 +1862,21 @@ The settings that differ from release 1.0 are these:
      - A cluster settles up to about 45 um from its seed on the routed
        layout, and a seed may lie in a narrow band between halos.
 
+Layout of release 2.1
+---------------------
+
+Release 2.1 is release 2.0 with four faults of the shared units mended: a
+giant whose ``MAX_LEN`` is raised while it arrives stays a giant (section
+Outcome of a frame), a BIST load during a run restarts it cleanly (section
+Start parity), done reaches BIST_STATUS only with every fail bit of its run
+(section BIST), and ``RX_FRAMES`` and ``RX_RUNT`` count up to two frame ends
+a cycle (*Rapla-FRM interface*, counter list). It is a new mask set, laid out
+again from its RTL with release 2.0's floorplan, pad ring, power grid, outline
+and settings. Sign-off's frozen check starts from release 2.0's final DEF,
+built at its commit and held to the checksums of run r27, and keeps the
+ports, the pin shapes, the pin order and the outline. Rapla-FRM-J carries the
+same mends.
+
 Rapla-FRM-J
 -----------
 
@@ -2248,11 +2270,15 @@ specification. Each run is selected with ``+test=`` and its name.
    * - ``test=giant``
      - A packet of ``MAX_LEN`` bytes followed by minimum packets at line rate
        with no drop, and buffer-full and descriptor-full drops each forced and
-       counted.
+       counted. ``MAX_LEN`` raised from 128 to 2,048 while a 1,600-byte frame
+       arrives: the frame is a giant or arrives intact, never with wrong
+       bytes, and the packet behind it arrives intact.
    * - ``test=hdlc``
      - Flags, escapes, aborts, runts, giants and FCS errors, including a frame
        inside one word, and 64 packets whose received residue misses the good
-       one in exactly one bit, each bit once, through both CRC lanes.
+       one in exactly one bit, each bit once, through both CRC lanes. The
+       bytes 7E 41 7E 42 in 2,000 consecutive payload words end 1.5 frames a
+       system cycle, and ``RX_FRAMES`` and ``RX_RUNT`` each count all 4,000.
    * - ``test=ring``
      - Reads and writes along the ring, a frame with a flipped bit that is not
        committed and whose error reaches the controller, a framer reset in
@@ -2293,14 +2319,20 @@ specification. Each run is selected with ``+test=`` and its name.
        ``line_clk`` returned while the system engine waits before port B
        gives a pass, and the two ports of a store macro are never marched at
        once. Packets pass again after ``rst_n``, which is followed by an
-       access in its first cycle.
+       access in its first cycle. A second load 700 us into a run, with both
+       clocks running, reads 0x0015 at the full run time from that load.
+
+An RTL bench of its own (``make bist_done_skew``) runs BIST on both parts
+with a fault in port B of ``u_es_ram1`` and that fail bit delayed by 35 ns
+against done at the TAP's synchronizer. At every ``tck`` edge a done bit of 1
+must come with the fail bit, and a tester's poll must read 0x00B7.
 
 Rapla-FRM-J has the same twelve runs, built with the define ``RAPLA_FRM_J``,
 which makes the testbench instantiate ``rapla_frm_j`` and take the
 derivative's sizes into its model and checks. Sign-off allows no more than
 twelve runs (*Rapla-FRM design review*, J3), so the derivative's cases go
-into the existing runs. Every run of release 2.0 keeps what it checks and
-passes on release 2.0.
+into the existing runs. Every run of release 2.1 keeps what it checks and
+passes on release 2.1.
 
 .. list-table::
    :header-rows: 1
