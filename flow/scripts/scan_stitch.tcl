@@ -109,8 +109,9 @@ set chains $fixed
 
 # Keep synchronizer first stages from feeding a lockup latch
 # A lockup's data input counts as a second load of the stage in sign-off's crossing check,
-# where a scan input does not. With SCAN_GUARD_LOCKUPS set, such a stage trades places
-# with the flop before it on the same clock.
+# where a scan input does not. With SCAN_GUARD_LOCKUPS set, the nearest flop before such a
+# stage on the same clock that is no first stage moves in behind it, since first stages
+# of a synchronized bus often lie side by side in a chain.
 proc is_first_stage {flop} {
   if {[regexp {(^|[./])(pad_)?stage\\?\[0\\?\][^./]*$} [[lindex $flop 0] getName]]} {
     return 1
@@ -121,15 +122,24 @@ if {[info exists ::env(SCAN_GUARD_LOCKUPS)] && $::env(SCAN_GUARD_LOCKUPS)} {
   set guarded {}
   set moved 0
   foreach ordered $chains {
-    for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+    for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
       set flop [lindex $ordered $index]
       set next [lindex $ordered [expr {$index + 1}]]
-      set before [lindex $ordered [expr {$index - 1}]]
-      if {[lindex $flop 3] != [lindex $next 3] && ![lindex $flop 4] && [is_first_stage $flop]
-          && [lindex $before 3] == [lindex $flop 3] && ![is_first_stage $before]} {
-        set ordered [lreplace $ordered [expr {$index - 1}] $index $flop $before]
-        incr moved
+      if {[lindex $flop 3] == [lindex $next 3] || [lindex $flop 4] || ![is_first_stage $flop]} {
+        continue
       }
+      set earlier [expr {$index - 1}]
+      while {$earlier >= 0 && [lindex $ordered $earlier 3] == [lindex $flop 3]
+             && [is_first_stage [lindex $ordered $earlier]]} {
+        incr earlier -1
+      }
+      if {$earlier < 0 || [lindex $ordered $earlier 3] != [lindex $flop 3]} {
+        puts "Scan stitch: no flop of its clock to put behind [[lindex $flop 0] getName] before a lockup latch."
+        continue
+      }
+      set behind [lindex $ordered $earlier]
+      set ordered [linsert [lreplace $ordered $earlier $earlier] $index $behind]
+      incr moved
     }
     lappend guarded $ordered
   }
