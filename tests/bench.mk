@@ -32,6 +32,8 @@ bench_fails_2_1:
 	@echo "the testbench failed on the bank writer, the capture gate and Pause-DR as it must"
 	$(MAKE) --no-print-directory $(BENCH_MEND_TARGETS)
 	@echo "the testbench failed on each of the $(words $(BENCH_MEND_FAULTS)) units without their mends as it must"
+	$(MAKE) --no-print-directory $(BENCH_2_1_TARGETS)
+	@echo "the testbench of release 2.1 failed on each of its $(words $(BENCH_2_1_FAULTS)) faulty copies as it must"
 
 # Units of release 2.1 without their mends
 # A giant that a raised MAX_LEN lets the writer resume, a March engine that issues in the
@@ -54,13 +56,31 @@ $(BENCH_MEND_TARGETS): bench_mend_%:
 	  --fault tests/cases/bench_$*.patch --run $(BENCH_RUN_$*) > $(BENCH_WORK)/mend_$*.log 2>&1; test $$? -eq 1
 	grep -m 1 -e "$(BENCH_SAYS_$*)" $(BENCH_WORK)/mend_$*.log
 
+# Faulty copies of release 2.1's units
+# Each patch of tests/cases/bench_NAME.patch must fail release 2.1's run BENCH_RUN_NAME,
+# which must print BENCH_SAYS_NAME. The writer that takes one word with no room left
+# stores a frame that arrives with every buffer word in use.
+BENCH_2_1_FAULTS = room_one_word
+BENCH_RUN_room_one_word = test=giant
+BENCH_SAYS_room_one_word = BENCH FAIL: .* 6-byte frame that found all 2048 buffer words in use arrived on the bus
+BENCH_2_1_TARGETS = $(addprefix bench_fault_,$(BENCH_2_1_FAULTS))
+
+.PHONY: $(BENCH_2_1_TARGETS)
+
+$(BENCH_2_1_TARGETS): bench_fault_%:
+	@mkdir -p $(BENCH_WORK)
+	$(SIM_ENV) python3 tests/mutants/bench_runs.py --design design.json --work $(BENCH_WORK)/$* \
+	  --fault tests/cases/bench_$*.patch --run $(BENCH_RUN_$*) > $(BENCH_WORK)/$*.log 2>&1; test $$? -eq 1
+	grep -m 1 -e "$(BENCH_SAYS_$*)" $(BENCH_WORK)/$*.log
+
 # Faulty copies of Rapla-FRM-J's units
 # Each patch of tests/cases/bench_j_NAME.patch must fail the J testbench's run BENCH_RUN_NAME,
-# which must print BENCH_SAYS_NAME. The read register's enable must fail the RTL assertion
-# at the bank, since only the timing of the macro's output would show it in silicon.
+# which must print BENCH_SAYS_NAME. A fault of a unit that both parts share takes release
+# 2.1's patch, named in BENCH_PATCH_NAME. The read register's enable must fail the RTL
+# assertion at the bank, since only the timing of the macro's output would show it in silicon.
 BENCH_J_FAULTS = j_read_enable j_staged_bank j_ready_bank j_room_spare j_length_count j_fcs_word j_read_length \
   j_desc_full j_desc_address j_desc_grow j_level_words j_level_descriptors j_byte_count j_tx_bytes j_idcode \
-  j_bist_capture j_scan_observe j_bist_words j_bist_gap j_bist_compare
+  j_bist_capture j_scan_observe j_bist_words j_bist_gap j_bist_compare j_room_one_word
 
 # Bank arbiter: read register loaded at t1, reader let onto the staged word's bank, words
 # taken from the wrong bank's register
@@ -109,6 +129,11 @@ BENCH_SAYS_j_tx_bytes = BENCH FAIL: .* TX_BYTES = [0-9]*, the bus showed [0-9]* 
 BENCH_RUN_j_idcode = test=jtag
 BENCH_SAYS_j_idcode = BENCH FAIL: .* IDCODE after rst_n: 15246001, expected 1524a001
 
+# Packet writer shared with release 2.1: one word taken with no room left
+BENCH_RUN_j_room_one_word = test=giant
+BENCH_SAYS_j_room_one_word = BENCH FAIL: .* 6-byte frame that found all 4096 buffer words in use arrived on the bus
+BENCH_PATCH_j_room_one_word = room_one_word
+
 # Packet buffer wrapper: BIST capture at t1, capture register stopped in test mode
 BENCH_RUN_j_bist_capture = test=jtag
 BENCH_SAYS_j_bist_capture = BIST capture register loaded A_DOUT other than at t2 of a BIST read
@@ -134,5 +159,6 @@ bench_fails_j: $(BENCH_J_TARGETS)
 $(BENCH_J_TARGETS): bench_fault_%:
 	@mkdir -p $(BENCH_WORK)
 	$(SIM_ENV) python3 tests/mutants/bench_runs.py --design design_j.json --work $(BENCH_WORK)/$* \
-	  --fault tests/cases/bench_$*.patch --run $(BENCH_RUN_$*) > $(BENCH_WORK)/$*.log 2>&1; test $$? -eq 1
+	  --fault tests/cases/bench_$(or $(BENCH_PATCH_$*),$*).patch --run $(BENCH_RUN_$*) > $(BENCH_WORK)/$*.log 2>&1; \
+	  test $$? -eq 1
 	grep -m 1 -e "$(BENCH_SAYS_$*)" $(BENCH_WORK)/$*.log
