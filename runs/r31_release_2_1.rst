@@ -1,5 +1,5 @@
 r31: release 2.1, Rapla-FRM laid out again with four mends
-=========================================================
+==========================================================
 
 Release 2.1 is release 2.0's RTL with four faults of the shared units
 mended (commits 9a80bb8, f012b0f, bf92f88 and 7339cff): a giant whose
@@ -73,7 +73,7 @@ Against release 2.0
      - 16 chains of 344 or 345, 5 lockup latches
    * - Spares
      - 36 clusters
-     - 36 clusters, every register within 270.1 um of a spare flop
+     - 35 clusters, every register within 270.1 um of a spare flop
    * - Mutants caught (all, control)
      - 28 of 30, 16 of 20
      - 28 of 30, 15 of 20

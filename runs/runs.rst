@@ -291,3 +291,21 @@ of both corners.
      - none
      - 0
      - same layout as r29
+   * - `r31 <r31_release_2_1.rst>`_
+     - 1173ea0
+     - release 2.1, Rapla-FRM with four RTL faults mended, laid out again to the filled GDS: SIGNOFF PASS (31 checks, frozen against release 2.0 among them), record written; the layout is byte for byte the same at e137829
+     - +0.695 (all modes and corners)
+     - 0
+     - +0.109 (fast)
+     - none
+     - 0
+     - 32,229 cells (35 spare clusters), 45.4%
+   * - `r32 <r32_rapla_frm_j.rst>`_
+     - e137829
+     - Rapla-FRM-J with the same mends, laid out again after a scan stitching fix for a crossing miss: 29 passed, frozen open (tool row, tried again), record written and its pending row removed
+     - +0.800 (all modes and corners)
+     - 0
+     - +0.113 (fast)
+     - none
+     - 0
+     - 33,996 cells (37 spare clusters), 53.1%
