@@ -309,3 +309,21 @@ of both corners.
      - none
      - 0
      - 33,996 cells (37 spare clusters), 53.1%
+   * - `r33 <r33_signoff_again.rst>`_
+     - f9a52d4
+     - release 2.1 signed again with the testbench's case for mutant 109: SIGNOFF PASS, 32 checks with the record; layout byte for byte r31's
+     - +0.695 (all modes and corners)
+     - 0
+     - +0.109 (fast)
+     - none
+     - 0
+     - same layout as r31
+   * - `r34 <r33_signoff_again.rst>`_
+     - f9a52d4
+     - Rapla-FRM-J signed again: SIGNOFF OPEN, 30 passed with the record, frozen open as its tool row
+     - +0.800 (all modes and corners)
+     - 0
+     - +0.113 (fast)
+     - none
+     - 0
+     - same layout as r32
