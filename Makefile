@@ -456,7 +456,7 @@ signoff_early:
 	  --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # CI takes Rapla-FRM-J to placement and runs the netlist checks on its placed netlist
-ci: tools_present content_stamp_fails signoff_rtl bench_fails bist_done_skew mutant_proofs mutant_proofs_fail ci_flow \
+ci: tools_present content_stamp_fails signoff_rtl bench_fails bist_done_skew bist_line_restart bist_tap_fails mutant_proofs mutant_proofs_fail ci_flow \
   signoff_early netlist_sims
 
 clean_flow:
