@@ -2322,10 +2322,16 @@ specification. Each run is selected with ``+test=`` and its name.
        access in its first cycle. A second load 700 us into a run, with both
        clocks running, reads 0x0015 at the full run time from that load.
 
-An RTL bench of its own (``make bist_done_skew``) runs BIST on both parts
-with a fault in port B of ``u_es_ram1`` and that fail bit delayed by 35 ns
-against done at the TAP's synchronizer. At every ``tck`` edge a done bit of 1
-must come with the fail bit, and a tester's poll must read 0x00B7.
+An RTL bench of its own runs BIST through the TAP on both parts.
+``make bist_done_skew`` puts a fault into port B of ``u_es_ram1`` and delays
+the system engine's fail bit by 35 ns against done at the TAP's
+synchronizer, and puts a fault into port A and lets the line engine's fail
+bit reach its synchronizer just after the first ``tck`` edge that follows
+line done. At every ``tck`` edge a done bit of 1 must come with its engine's
+fail bits, and a tester's poll must read 0x00B7 and 0x008E. ``make
+bist_line_restart`` loads BIST again 90 us after the first load, while the
+line engine marches ``u_es_ram1``, and must read 0x0015 at the full run time
+from that load.
 
 Rapla-FRM-J has the same twelve runs, built with the define ``RAPLA_FRM_J``,
 which makes the testbench instantiate ``rapla_frm_j`` and take the

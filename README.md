@@ -21,7 +21,7 @@ with four faults of its RTL mended, each with a test that failed before its
 mend: a giant frame whose `MAX_LEN` is raised while it arrives stays a giant
 instead of leaving as a good packet with wrong bytes (`test=giant`), a second
 BIST load during a run restarts it cleanly instead of reporting a failure on
-a fault-free chip (`test=bist_close`), a done bit of BIST_STATUS reads 1 only
+a fault-free chip (`test=bist_close`, `make bist_line_restart`), a done bit of BIST_STATUS reads 1 only
 once every fail bit of its run is visible to the TAP (`make
 bist_done_skew`), and `RX_FRAMES` and `RX_RUNT` count up to two frame ends a
 cycle (`test=hdlc`). It is a new mask set laid out again from its RTL with
@@ -186,7 +186,7 @@ r33's record).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks of Rapla-FRM-J and its design and testbench checks of release 2.1, the testbench on faulty copies of the RTL in the simulator (7 of release 2.1's units, 21 of Rapla-FRM-J's), the BIST done bench of both parts, the mutant proofs with their failing cases, Rapla-FRM-J's synthesis and layout through global placement, the equivalence of both netlists with the RTL, the floorplan check at 52%, the constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of Rapla-FRM-J's placed netlist |
+| `make ci` | the test command that CI runs: sign-off's lock, design, testbench, coverage and mutation checks of Rapla-FRM-J and its design and testbench checks of release 2.1, the testbench on faulty copies of the RTL in the simulator (7 of release 2.1's units, 21 of Rapla-FRM-J's), the BIST TAP bench of both parts with its failing cases, the mutant proofs with their failing cases, Rapla-FRM-J's synthesis and layout through global placement, the equivalence of both netlists with the RTL, the floorplan check at 52%, the constraint, pinout and chain checks with their failing cases, sign-off's early check on the placed design, and the scan shift, BIST, TAP and four-state simulations of Rapla-FRM-J's placed netlist |
 | `make synth`, `make place` | synthesis, and the layout through placement, of Rapla-FRM-J, or of release 2.1 with `RELEASE=2.1` |
 | `make congestion` | the global route of the placed design with its congestion map and report |
 | `make timing`, `make picture` | placed timing reports and placement pictures |
@@ -204,7 +204,9 @@ r33's record).
 | `make netlist_sims`, `make bist_netlist_line_stop` | scan shift, BIST, TAP and four-state simulations on a netlist, and BIST with `line_clk` stopped and two loads |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on the faulty copies, each failing as it must |
-| `make bist_done_skew` | BIST on the RTL of both parts with a fault in port B of `u_es_ram1` and its fail bit 35 ns late at the TAP's synchronizer |
+| `make bist_done_skew` | BIST through the TAP on the RTL of both parts, with a fault in one port of `u_es_ram1` and that engine's fail bit late at the TAP's synchronizer |
+| `make bist_line_restart` | BIST loaded again on both parts while the line engine marches `u_es_ram1` |
+| `make bist_tap_fails` | the same runs on release 2.1's RTL without the mends of done and of the restart, each failing as it must |
 | `make mutant_proofs mutant_proofs_fail` | the equivalence proofs of surviving mutants, and a real difference on which each proof must fail |
 | `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
 | `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
@@ -250,11 +252,6 @@ Rapla-FRM-J (run r32):
 
 Both parts:
 
-- The BIST done bench checks the system engine's last fail bit; the line
-  engine's last fail bit, which has the same synchronizers, and a restart of
-  the line engine from `u_es_ram1` to `u_es_ram0` have no test of their own.
-  A restart of the line engine was checked only in a throwaway simulation of
-  65 second loads before and after the mend, which is not kept.
 - `test=giant` shows fault 1 only if the frame reaches the packet writer
   within about 2.4 us of its bytes crossing the line pins, which the RTL
   gives but the test does not check from the pins.
@@ -309,10 +306,10 @@ Both parts:
 - A clock gate keeps at most 16 registers on leaves of its own. With 64, the
   gated branches took the system clock's insertion to 3.67 ns after routing,
   over its limit (run r24).
-- The bench on faulty copies keeps three of the four mends failing when taken
-  out; the third, done through one more stage, is shown by `make
-  bist_done_skew` on the RTL as it is, and failed on the RTL before its mend
-  (commit aa7a5ef), but no faulty copy keeps that failure in CI.
+- The line restart case loads BIST again at one time, 90 us after the first
+  load. Without the mend a sweep from 66 to 130 us read 0x005F at 12 of 17
+  times and 0x0015 at 66, 102, 106, 118 and 130 us, so other times in the
+  march of `u_es_ram1` can hide the fault (commit 4e4f7e8).
 
 ### Mutants
 
