@@ -327,3 +327,12 @@ of both corners.
      - none
      - 0
      - same layout as r32
+   * - `r35 <r35_bist_tap_line.rst>`_
+     - 4e4f7e8
+     - BIST through the TAP on the RTL: the line engine's last fail bit and its restart from u_es_ram1, passing on both parts and failing without the mends (0x0004 kept at line done, 0x005F after the restart)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
