@@ -72,3 +72,18 @@ above. ``make ci`` runs the three targets.
 
 CI runs the restart at 90 us only, so a fault that shows at other load times
 alone would pass it.
+
+The frozen check of Rapla-FRM-J, tried again
+--------------------------------------------
+
+With Rapla-FRM-J's layout and release 2.0's database rebuilt at ded403e
+(``make spare_finish`` and ``make release_2_0_layout``, 6 threads), the
+frozen check alone stops as it did in runs r29, r32 and r34::
+
+    signoff run signoff/rapla_frm_j.toml -D build=build --only frozen --out build/signoff/frozen_retry -j 6
+    OPEN  frozen       0 of 1 items passed, 40 s
+            error run: yosys exited with 1: ERROR: Module `rapla_frm_j' not found!
+
+The sign-off command is still 1.6d, and its ``[frozen]`` table has no key
+for the start's top cell, so the row stays in ``signoff/pending`` as a tool
+row.

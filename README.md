@@ -225,7 +225,7 @@ Rapla-FRM-J (run r32):
 
 - Sign-off's frozen check cannot hold Rapla-FRM-J to release 2.0: it reads
   its start, release 2.0's final DEF, under the derivative's top and stops
-  with "Module `rapla_frm_j' not found" (runs r29 and r32, signoff 1.6d). It
+  with "Module `rapla_frm_j' not found" (runs r29, r32, r34 and r35, signoff 1.6d). It
   stands in `signoff/pending` as a tool row, and `make check_pins_2_0`, which
   `make signoff` runs with its failing case, holds each pad's number, signal,
   direction, pad cell and edge to release 2.0's pinout, and `make
