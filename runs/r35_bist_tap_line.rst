@@ -87,3 +87,10 @@ frozen check alone stops as it did in runs r29, r32 and r34::
 The sign-off command is still 1.6d, and its ``[frozen]`` table has no key
 for the start's top cell, so the row stays in ``signoff/pending`` as a tool
 row.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 1460ef3, with an empty HOME, passed in
+20 min 44 s (exit 0), with the three BIST TAP targets among its steps. The
+same on d94b6d2, before them, took 21 min 1 s on this machine.
