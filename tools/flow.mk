@@ -21,14 +21,14 @@ OPENROAD_VIEWER ?= openroad
 # Arguments: netlist, work folder, and the synthesis folder whose RTL copy and stage hints
 # serve as reference (default SYNTH_DIR)
 EQCHECK ?= eqcheck
-EQCHECK_BUDGET ?= 1800
-EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQCHECK_BUDGET) \
+EQUIVALENCE_BUDGET ?= 1800
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
   LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
   tools/equivalence.sh $(1) $(2) $(or $(3),$(SYNTH_DIR))/stages $(or $(3),$(SYNTH_DIR))/rtl/*.sv
 
 # Netlist against netlist equivalence, with scan held off in both
 # Arguments: golden netlist, candidate netlist, work folder
-EQUIVALENCE_NETLISTS = EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQCHECK_BUDGET) \
+EQUIVALENCE_NETLISTS = EQCHECK=$(EQCHECK) DESIGN=$(DESIGN) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
   LIBERTY="$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
   tools/equivalence_netlists.sh $(1) $(2) $(3)
 
