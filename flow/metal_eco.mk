@@ -92,7 +92,7 @@ $(STAMPS)/metal_proof.ok: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
 # A real difference can end without an answer as well as with one: only a pass counts.
 METAL_PROOF_CASE = $(BUILD)/equivalence/metal_eco_fault
 
-metal_proof_fails: EQCHECK_BUDGET = 120
+metal_proof_fails: EQUIVALENCE_BUDGET = 120
 
 metal_proof_fails: $(METAL_FINAL)/metal_eco_netlist.v $(METAL_NETLIST)
 	rm -rf $(METAL_PROOF_CASE) && mkdir -p $(METAL_PROOF_CASE)
