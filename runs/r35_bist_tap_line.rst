@@ -93,4 +93,6 @@ CI
 
 ``.ci/run`` on a clean clone of 1460ef3, with an empty HOME, passed in
 20 min 44 s (exit 0), with the three BIST TAP targets among its steps. The
-same on d94b6d2, before them, took 21 min 1 s on this machine.
+same on d94b6d2, before them, took 21 min 1 s on this machine. At 8b5709f,
+where the make variable of the proof budget was renamed, it passed in
+21 min 7 s.
