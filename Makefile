@@ -237,7 +237,7 @@ $(BASE_FINAL)/6_final.gds: $(STAMPS)/final.sha $(BASE_FINAL)/6_1_fill.odb
 	$(MAKE) --no-print-directory stage_report STAGE=6_final VARIANT=$(BASE_VARIANT)
 
 include flow/spare.mk
-include flow/release_2_0.mk
+include flow/earlier_releases.mk
 
 # Release to sign
 # Each part adds its spare cells to its own routed database and signs the result.
@@ -462,27 +462,80 @@ ci: tools_present content_stamp_fails signoff_rtl bench_fails bist_done_skew bis
 clean_flow:
 	rm -rf $(ORFS_HOME)
 
-# Lay the part out to the filled GDS, then run the whole sign-off and the netlist checks
+# Steps of one current part: its release checks and tester views, sign-off, and the
+# netlist simulations and reports on its final database
 # The frozen check of each part starts from release 2.0's final database, which
-# flow/release_2_0.mk builds at its own commit. The scan shift follows the chains as
-# traced in the final database. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
-# tester views name the layout run (LAYOUT_RUN=rNN), and sign-off holds release 2.1's
-# equal to the copies in doc/.
+# flow/earlier_releases.mk builds at its own commit. The scan shift follows the chains as
+# traced in the final database. SIGNOFF_FLAGS=--record renews runs/signoff.csv. Sign-off
+# holds release 2.1's tester views equal to the copies in doc/.
 SIGNOFF_FLAGS ?=
-RELEASE_CHECKS = release_2_0_layout spare_report spare_report_fails spare_picture
+RELEASE_CHECKS = spare_report spare_report_fails spare_picture
 RELEASE_SIMS = bist_netlist_line_stop
 RELEASE_AFTER = check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 
-.PHONY: layout_run_named
-layout_run_named:
-	$(call REQUIRE_RUN,the tester views)
-
-signoff: layout_run_named gds
+.PHONY: part_before part_sign part_after
+part_before: gds
 	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
 	$(MAKE) --no-print-directory tester_views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+part_sign:
+	@mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log
+
+part_after:
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
 	$(MAKE) --no-print-directory netlist_sims $(RELEASE_SIMS) SIM_NETLIST=$(FINAL)/6_final.v \
 	  SIM_CHAINS=$(TESTER_VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory clock_tree_report clock_tree_report_fails STAGE=6_final VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory $(RELEASE_AFTER) POWER_DIR=$(BUILD)/signoff/$(SIGNOFF_NAME)/power
+
+# Current parts by their names in PARTS
+RELEASE_OF_2_1 = 2.1
+RELEASE_OF_j = 3.0
+CONFIG_OF_2_1 = rapla_frm_2_1
+CONFIG_OF_j = rapla_frm_j
+PART_MAKE = $(MAKE) -j1 --no-print-directory RELEASE=$(RELEASE_OF_$(1))
+
+define CURRENT_STEPS
+.PHONY: layout_$(1) before_$(1) sign_$(1) after_$(1)
+layout_$(1):
+	$(call PART_MAKE,$(1)) gds
+
+before_$(1):
+	$(call PART_MAKE,$(1)) part_before
+
+sign_$(1): before_$(1)
+	$(call PART_MAKE,$(1)) part_sign
+
+after_$(1): sign_$(1)
+	$(call PART_MAKE,$(1)) part_after
+endef
+
+$(foreach part,2_1 j,$(eval $(call CURRENT_STEPS,$(part))))
+
+# Lay out and sign every release
+# PARTS names the releases to sign: 2_1 and j are built here, 2_0 and 1_1 to 1_3 at
+# their own commit. The layouts come first, release 2.0's among them, since the frozen
+# checks of both current parts start from it. The sign-off runs then go side by side,
+# SIGNOFF_JOBS steps at a time. The steps before and after sign-off share scratch files
+# with the other parts of their build folder, so within a folder they run one after the
+# other, in the order of PARTS.
+PARTS ?= 2_1 j 2_0 1_3 1_2 1_1
+SIGNOFF_JOBS ?= 3
+CURRENT_PARTS = $(filter 2_1 j,$(PARTS))
+EARLIER_PARTS = $(filter 2_0 1_3 1_2 1_1,$(PARTS))
+ONE_AFTER_ANOTHER = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ONE_AFTER_ANOTHER,$(wordlist 2,$(words $(1)),$(1))))
+$(call ONE_AFTER_ANOTHER,$(addprefix before_,$(CURRENT_PARTS)) $(addprefix after_,$(CURRENT_PARTS)))
+$(call ONE_AFTER_ANOTHER,$(addprefix before_,$(EARLIER_PARTS)) $(addprefix after_,$(EARLIER_PARTS)))
+
+.PHONY: signoff_layouts
+signoff_layouts: release_2_0_layout $(addprefix layout_,$(CURRENT_PARTS))
+
+signoff:
+	$(MAKE) -j 3 --no-print-directory signoff_layouts
+	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory $(addprefix after_,$(PARTS)) || status=$$?; \
+	  for name in $(foreach part,$(PARTS),$(CONFIG_OF_$(part))); do \
+	    echo "$$name: $$(tail -n 1 $(BUILD)/signoff/$$name.log 2>/dev/null || echo 'no sign-off log')"; \
+	  done; \
+	  exit $$status

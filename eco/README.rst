@@ -10,11 +10,13 @@ Release 1.3 wires some of those spares in the metal layers alone
 its RTL, and its frozen check starts from release 1.3's rebuilt database. Each
 start database is held to the checksums below.
 
-These builds run at commit 7fb10ec, with ``make signoff RELEASE=2.0``, ``1.3``,
-``1.2`` or ``1.1`` there. Releases 2.1 and 3.0 are laid out from ``rtl/`` and
-need none of them, so the Makefile no longer includes ``flow/eco.mk`` or
-``flow/metal_eco.mk``, and CI runs none of them. ``flow/release_2_0.mk``
-builds release 2.0 at that commit for the frozen checks of both parts.
+These builds run at commit 7fb10ec. ``make signoff`` unpacks that commit into
+its build folder, builds releases 1.1 to 2.0 there with that commit's make
+and signs them from this checkout (``flow/earlier_releases.mk``). Releases
+2.1 and 3.0 are laid out from ``rtl/`` and need none of them, so the Makefile
+does not include ``flow/eco.mk`` or ``flow/metal_eco.mk``, and CI runs none of
+them. Release 2.0's database is also the start of the frozen checks of both
+current parts.
 
 ``packet_bus_bist.patch``
    Release 1.1. The packet bus closes from the start of BIST until the next

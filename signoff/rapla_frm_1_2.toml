@@ -2,12 +2,15 @@
 
 include = "signoff/rapla_frm.limits.toml"
 # The RTL and testbench of releases 1.1 and 1.2, as the build takes release 1.3's change
-# back out of a copy of rtl/ and tb/ (make release_1_2_rtl), with their own design.json
+# back out of a copy of rtl/ and tb/ (release_1_2_rtl of the make at 7fb10ec), with their own design.json
 design = "$build/release_1.2/design.json"
 patience = 3
 
 [vars]
-build = "build"
+# The release is built at its own commit, in a source tree and build of its own
+# (flow/earlier_releases.mk), and signed from this checkout.
+build = "build/release_2_0/build"
+source = "build/release_2_0/src"
 
 # Release 1.2 adds spare cells to release 1.1's database
 # Its function is release 1.1's, so equiv takes the synthesis of release 1.1's RTL.
@@ -51,23 +54,23 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/func.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/shift.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["flow/constraints/capture.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/capture.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["flow/constraints/bist.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/bist.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "jtag"
-sdc = ["flow/constraints/jtag.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/jtag.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 # Clock-domain crossings
 # Test mode bypasses the reset synchronizers and puts the chain ends on pkt_data[15:0], so
@@ -150,15 +153,15 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 # Tester views, written by make signoff from the final database
 [[rebuilt]]
 committed = "doc/pinout.csv"
-built = "$build/tester/pinout.csv"
+built = "$build/tester_1_2/pinout.csv"
 
 [[rebuilt]]
 committed = "doc/scan_chains.txt"
-built = "$build/tester/scan_chains.txt"
+built = "$build/tester_1_2/scan_chains.txt"
 
 [[rebuilt]]
 committed = "doc/spare_cells.csv"
-built = "$build/tester/spare_cells.csv"
+built = "$build/tester_1_2/spare_cells.csv"
 
 # Power from the workload run
 [power]

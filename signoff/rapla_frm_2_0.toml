@@ -2,11 +2,15 @@
 
 include = "signoff/rapla_frm_2_0.limits.toml"
 name = "rapla_frm_2_0"
-design = "design.json"
+# The RTL and testbench of 7fb10ec, described with the paths of its unpacked tree
+design = "$build/design_2_0.json"
 patience = 3
 
 [vars]
-build = "build"
+# The release is built at its own commit, in a source tree and build of its own
+# (flow/earlier_releases.mk), and signed from this checkout.
+build = "build/release_2_0/build"
+source = "build/release_2_0/src"
 
 # Release 2.0 is laid out again from its RTL, with its own synthesis, layout and spares
 [files]
@@ -48,23 +52,23 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/func.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/shift.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["flow/constraints/capture.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/capture.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["flow/constraints/bist.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/bist.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 [[mode]]
 name = "jtag"
-sdc = ["flow/constraints/jtag.sdc", "flow/constraints/clocks.sdc", "flow/constraints/line_port.sdc", "flow/constraints/packet_port.sdc", "flow/constraints/ring_jtag.sdc", "flow/constraints/crossings.sdc", "flow/constraints/scan_chain.sdc"]
+sdc = ["$source/flow/constraints/jtag.sdc", "$source/flow/constraints/clocks.sdc", "$source/flow/constraints/line_port.sdc", "$source/flow/constraints/packet_port.sdc", "$source/flow/constraints/ring_jtag.sdc", "$source/flow/constraints/crossings.sdc", "$source/flow/constraints/scan_chain.sdc"]
 
 # Clock-domain crossings
 # Test mode bypasses the reset synchronizers and puts the chain ends on pkt_data[15:0], so

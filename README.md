@@ -57,14 +57,16 @@ At f9a52d4 the same layout gave **SIGNOFF OPEN** for `rapla_frm_j`: 30
 passed with the record, and the frozen row open (run r34).
 Rapla-FRM-J is not released.
 
-**Earlier releases** are built and signed at commit 7fb10ec, with `make
-signoff RELEASE=2.0`, `1.3`, `1.2` or `1.1` and the `LAYOUT_RUN` that the
-table gives, or each at its own commit with its own README. The functional
+**Earlier releases** 1.1 to 2.0 are built at commit 7fb10ec and signed from
+this checkout. `make signoff` unpacks that commit from the repository's
+history into `build/release_2_0/src`, lets its make build the releases there,
+in `build/release_2_0/build`, and runs sign-off on them with the
+configurations in `signoff/`, which name that tree and build. The functional
 ECO of release 1.1, the spare cells of 1.2, the metal-only ECO of 1.3 and
 their patches and checksums stay in `flow/eco.mk`, `flow/metal_eco.mk` and
-`eco/` (`eco/README.rst`), outside the build and CI of this commit. Release
-2.0's database is still built here, at 7fb10ec, since both parts keep its
-pinout and their frozen checks start from it (`make release_2_0_layout`).
+`eco/` (`eco/README.rst`), which the make of 7fb10ec runs. Each earlier
+release keeps the layout run that its committed tester views name: r26 for
+release 2.0 and r20 for releases 1.1 to 1.3.
 
 | Release | Commit | What it changed | Signed off under the release bars |
 |---|---|---|---|
@@ -74,9 +76,7 @@ pinout and their frozen checks start from it (`make release_2_0_layout`).
 | 1.3 | 1aaf81c | BIST waits for its own line run, a metal-only ECO on 1.2's spares | runs r22 and r27 |
 | 2.0 | 843578d | power under traffic: 16 mA packet bus pads, clock gating, a new mask set | run r27 |
 
-At 7fb10ec, release 2.0 takes `LAYOUT_RUN=r26` and releases 1.1 to 1.3
-`LAYOUT_RUN=r20`, the runs that their committed tester views name. Run r27
-signed all four from one checkout of 843578d in that way.
+Run r27 signed the four earlier releases from one checkout of 843578d.
 
 In frames 4 to 11 of the workload, where the packet engine runs at the full
 line rate, sign-off's power check gives:
@@ -172,8 +172,8 @@ and inside the pads and the core supply ring a core of 1,795.68 x 1,795.50 um
 You need the installed tools named in `tools/README.rst` (synthesis, place and
 route, simulation and equivalence), OpenROAD-flow-scripts in `$FLOW_HOME`, the
 IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, Python 3, Yosys with
-`read_slang`, SymbiYosys and ABC for the mutant proofs, git for the build of
-release 2.0 at its commit, and the `signoff` command, which is the project's
+`read_slang`, SymbiYosys and ABC for the mutant proofs, git and a clone with
+its history for the earlier releases, and the `signoff` command, which is the project's
 sign-off. `build/` holds every result and can be a link to a folder
 elsewhere. The tools use `THREADS` threads (6 unless you set it, as in `make
 ci THREADS=2`), and the netlist simulations `SIM_THREADS` (3 unless you set
@@ -193,13 +193,14 @@ empty HOME, it passed in 21 min 7 s (run r35's record).
 | `make equivalence` | the synthesized and placed netlists against the RTL |
 | `make cts grt route finish` | clock trees, routing, the timing ECO and the final stage |
 | `make spare_finish gds` | the spare clusters on the routed database, the final stage, and the GDS with seal ring and fill |
-| `make spare_report spare_report_fails LAYOUT_RUN=rNN` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
+| `make spare_report spare_report_fails` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
 | `make release_2_0_layout` | release 2.0's database, built at 7fb10ec and held to the checksums of run r27, with a moved spare on which the check must stop |
+| `make before_2_0 sign_2_0 after_2_0` | one part's steps of `make signoff`: its layout, checks and tester views, its sign-off run, and the scripts on its final database (also `2_1`, `j`, `1_3`, `1_2`, `1_1`) |
 | `make power_breakdown POWER_DIR=...` | sign-off's power by kind, by unit with the gated and free-running flops, and by clock domain, with its failing cases (`make power_breakdown_fails`) |
 | `make pad_edges pad_edges_fails` | the delay, edge and energy of the 30 mA and 16 mA output pads into 10 pF at each corner, and the cases on which it must fail |
 | `make check_pins_2_0 check_pins_2_0_fails` | each pad's number, signal, direction, cell and edge against release 2.0's pinout, and two swapped signals on which it must fail |
-| `make signoff LAYOUT_RUN=rNN` | every stage from an empty build to the GDS of Rapla-FRM-J and its spare checks, release 2.0's database for the frozen check, the tester views, the whole sign-off run, the pad order check, the netlist simulations, the clock tree check, the pin check against release 2.0, the power breakdown and the pad edge table |
-| `make signoff RELEASE=2.1 LAYOUT_RUN=rNN` | the same for release 2.1 |
+| `make signoff` | every release from an empty build to its GDS and sign-off: Rapla-FRM-J, release 2.1 and releases 2.0, 1.3, 1.2 and 1.1, each with its release checks, tester views, whole sign-off run, pad order check, netlist simulations and clock tree check, and for the current parts the spare checks, the pin check against release 2.0, the power breakdown and the pad edge table; it ends with each part's verdict |
+| `make signoff PARTS="2_1 j"` | the same for some of the parts (`2_1`, `j`, `2_0`, `1_3`, `1_2`, `1_1`); `SIGNOFF_JOBS` steps run at once (3 unless you set it) |
 | `make netlist_sims`, `make bist_netlist_line_stop` | scan shift, BIST, TAP and four-state simulations on a netlist, and BIST with `line_clk` stopped and two loads |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on the faulty copies, each failing as it must |
@@ -208,15 +209,16 @@ empty HOME, it passed in 21 min 7 s (run r35's record).
 | `make bist_tap_fails` | the same runs on release 2.1's RTL without the mends of done and of the restart, each failing as it must |
 | `make mutant_proofs mutant_proofs_fail` | the equivalence proofs of surviving mutants, and a real difference on which each proof must fail |
 | `make handoff handoff_check` | the hand-off views of the final database, and their read-back, once `make signoff` or `make gds` has built that database |
-| `make readme_picture LAYOUT_RUN=rNN` | the small picture of the final layout |
+| `make readme_picture` | the small picture of the final layout |
 
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. The
-committed tester views name the run of each release, so a rebuild under
-another run name fails sign-off's `rebuilt` check by design. Two `make` calls
-in one build folder are not guarded against each other: start a second part
-once the first has passed release 2.0's database, or give each a build of
-its own.
+committed tester views name the run of each release, and `LAYOUT_RUN` takes
+that run unless you name another (r31 for release 2.1, r32 for Rapla-FRM-J,
+which has no committed views); a rebuild under another run name fails
+sign-off's `rebuilt` check by design. `make signoff` orders its own steps, but
+two `make` calls in one build folder are not guarded against each other: give
+each a build of its own.
 
 ## Open items
 
