@@ -473,6 +473,9 @@ RELEASE_CHECKS = spare_report spare_report_fails spare_picture
 RELEASE_SIMS = bist_netlist_line_stop
 RELEASE_AFTER = check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 
+# Within make signoff a failed sign-off stops no other part: the verdicts are judged at the end.
+SIGN_GOES_ON = $(if $(filter ordered,$(PART_STEPS)),|| true)
+
 .PHONY: part_before part_sign part_after
 part_before: gds
 	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
@@ -481,7 +484,7 @@ part_before: gds
 part_sign:
 	@mkdir -p $(BUILD)/signoff
 	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS) \
-	  $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log
+	  $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log $(SIGN_GOES_ON)
 
 part_after:
 	$(MAKE) --no-print-directory check_pinout PINOUT_DEF=$(FINAL)/6_final.def
@@ -505,10 +508,10 @@ layout_$(1):
 before_$(1):
 	$(call PART_MAKE,$(1)) part_before
 
-sign_$(1): before_$(1)
+sign_$(1):
 	$(call PART_MAKE,$(1)) part_sign
 
-after_$(1): sign_$(1)
+after_$(1):
 	$(call PART_MAKE,$(1)) part_after
 endef
 
@@ -517,25 +520,38 @@ $(foreach part,2_1 j,$(eval $(call CURRENT_STEPS,$(part))))
 # Lay out and sign every release
 # PARTS names the releases to sign: 2_1 and j are built here, 2_0 and 1_1 to 1_3 at
 # their own commit. The layouts come first, release 2.0's among them, since the frozen
-# checks of both current parts start from it. The sign-off runs then go side by side,
-# SIGNOFF_JOBS steps at a time. The steps before and after sign-off share scratch files
-# with the other parts of their build folder, so within a folder they run one after the
-# other, in the order of PARTS.
+# checks of both current parts start from it. Each part then goes through its steps
+# before, sign and after, SIGNOFF_JOBS steps at a time. A sign-off run takes up to about
+# 20 GB with its DRC decks, so SIGNOFF_RUNS of them run side by side, each lane of
+# parts one after the other. The steps before and after sign-off share scratch files
+# with the other parts of their build folder, so within a folder they also run one after
+# the other, in the order of PARTS. Outside make signoff, each step runs alone
+# (make sign_2_0).
 PARTS ?= 2_1 j 2_0 1_3 1_2 1_1
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUNS ?= 2
 CURRENT_PARTS = $(filter 2_1 j,$(PARTS))
 EARLIER_PARTS = $(filter 2_0 1_3 1_2 1_1,$(PARTS))
 ONE_AFTER_ANOTHER = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ONE_AFTER_ANOTHER,$(wordlist 2,$(words $(1)),$(1))))
+SIGNOFF_LANE = $(foreach index,$(shell seq $(1) $(SIGNOFF_RUNS) $(words $(PARTS))),sign_$(word $(index),$(PARTS)))
+
+ifeq ($(PART_STEPS),ordered)
+$(foreach part,$(PARTS),$(eval sign_$(part): before_$(part))$(eval after_$(part): sign_$(part)))
 $(call ONE_AFTER_ANOTHER,$(addprefix before_,$(CURRENT_PARTS)) $(addprefix after_,$(CURRENT_PARTS)))
 $(call ONE_AFTER_ANOTHER,$(addprefix before_,$(EARLIER_PARTS)) $(addprefix after_,$(EARLIER_PARTS)))
+$(foreach lane,$(shell seq 1 $(SIGNOFF_RUNS)),$(call ONE_AFTER_ANOTHER,$(call SIGNOFF_LANE,$(lane))))
+endif
 
 .PHONY: signoff_layouts
 signoff_layouts: release_2_0_layout $(addprefix layout_,$(CURRENT_PARTS))
 
 signoff:
 	$(MAKE) -j 3 --no-print-directory signoff_layouts
-	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory $(addprefix after_,$(PARTS)) || status=$$?; \
+	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory PART_STEPS=ordered $(addprefix after_,$(PARTS)) \
+	  || status=$$?; \
 	  for name in $(foreach part,$(PARTS),$(CONFIG_OF_$(part))); do \
-	    echo "$$name: $$(tail -n 1 $(BUILD)/signoff/$$name.log 2>/dev/null || echo 'no sign-off log')"; \
+	    verdict="$$(tail -n 1 $(BUILD)/signoff/$$name.log 2>/dev/null || echo 'no sign-off log')"; \
+	    echo "$$name: $$verdict"; \
+	    echo "$$verdict" | grep -q '^SIGNOFF \(PASS\|OPEN\) ' || status=1; \
 	  done; \
 	  exit $$status

@@ -69,13 +69,13 @@ before_$(1): $(EARLIER_UNPACKED) $(if $(filter 2_0,$(1)),$(RELEASE_2_0_BUILD)/de
 	$(call EARLIER_MAKE,$(1)) $(EARLIER_CHECKS_$(1))
 	$(call EARLIER_MAKE,$(1)) tester_views
 
-sign_$(1): before_$(1)
+sign_$(1):
 	@mkdir -p $(BUILD)/signoff
 	set -o pipefail; signoff run signoff/$(CONFIG_OF_$(1)).toml -D build=$(RELEASE_2_0_BUILD) \
 	  -D source=$(abspath $(RELEASE_2_0_SOURCE)) --out $(BUILD)/signoff/$(CONFIG_OF_$(1)) -j $$(THREADS) $$(SIGNOFF_FLAGS) \
-	  2>&1 | tee $(BUILD)/signoff/$(CONFIG_OF_$(1)).log
+	  2>&1 | tee $(BUILD)/signoff/$(CONFIG_OF_$(1)).log $$(SIGN_GOES_ON)
 
-after_$(1): sign_$(1)
+after_$(1):
 	$(call EARLIER_MAKE,$(1)) check_pinout 'PINOUT_DEF=$$$$(FINAL)/6_final.def'
 	$(call EARLIER_MAKE,$(1)) netlist_sims $(EARLIER_SIMS_$(1)) 'SIM_NETLIST=$$$$(FINAL)/6_final.v' \
 	  'SIM_CHAINS=$$$$(TESTER_VIEWS)/scan_chains.txt'

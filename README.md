@@ -195,12 +195,12 @@ empty HOME, it passed in 21 min 7 s (run r35's record).
 | `make spare_finish gds` | the spare clusters on the routed database, the final stage, and the GDS with seal ring and fill |
 | `make spare_report spare_report_fails` | the spare checks and list, and the case without the packet buffer channel's clusters on which the report must fail |
 | `make release_2_0_layout` | release 2.0's database, built at 7fb10ec and held to the checksums of run r27, with a moved spare on which the check must stop |
-| `make before_2_0 sign_2_0 after_2_0` | one part's steps of `make signoff`: its layout, checks and tester views, its sign-off run, and the scripts on its final database (also `2_1`, `j`, `1_3`, `1_2`, `1_1`) |
+| `make before_2_0`, `make sign_2_0`, `make after_2_0` | one step of a part in `make signoff`, alone: its layout, checks and tester views, its sign-off run, or the scripts on its final database (also `2_1`, `j`, `1_3`, `1_2`, `1_1`) |
 | `make power_breakdown POWER_DIR=...` | sign-off's power by kind, by unit with the gated and free-running flops, and by clock domain, with its failing cases (`make power_breakdown_fails`) |
 | `make pad_edges pad_edges_fails` | the delay, edge and energy of the 30 mA and 16 mA output pads into 10 pF at each corner, and the cases on which it must fail |
 | `make check_pins_2_0 check_pins_2_0_fails` | each pad's number, signal, direction, cell and edge against release 2.0's pinout, and two swapped signals on which it must fail |
 | `make signoff` | every release from an empty build to its GDS and sign-off: Rapla-FRM-J, release 2.1 and releases 2.0, 1.3, 1.2 and 1.1, each with its release checks, tester views, whole sign-off run, pad order check, netlist simulations and clock tree check, and for the current parts the spare checks, the pin check against release 2.0, the power breakdown and the pad edge table; it ends with each part's verdict |
-| `make signoff PARTS="2_1 j"` | the same for some of the parts (`2_1`, `j`, `2_0`, `1_3`, `1_2`, `1_1`); `SIGNOFF_JOBS` steps run at once (3 unless you set it) |
+| `make signoff PARTS="2_1 j"` | the same for some of the parts (`2_1`, `j`, `2_0`, `1_3`, `1_2`, `1_1`); `SIGNOFF_JOBS` steps run at once (4 unless you set it), among them `SIGNOFF_RUNS` sign-off runs (2 unless you set it, since each takes up to about 20 GB) |
 | `make netlist_sims`, `make bist_netlist_line_stop` | scan shift, BIST, TAP and four-state simulations on a netlist, and BIST with `line_clk` stopped and two loads |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
 | `make bench_fails` | the testbench on the faulty copies, each failing as it must |
