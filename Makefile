@@ -526,7 +526,8 @@ $(foreach part,2_1 j,$(eval $(call CURRENT_STEPS,$(part))))
 # parts one after the other. The steps before and after sign-off share scratch files
 # with the other parts of their build folder, so within a folder they also run one after
 # the other, in the order of PARTS. Outside make signoff, each step runs alone
-# (make sign_2_0).
+# (make sign_2_0). Each part's verdict is the last line of its log, which make signoff
+# removes first, so that a step that never ran leaves no earlier verdict behind.
 PARTS ?= 2_1 j 2_0 1_3 1_2 1_1
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS ?= 2
@@ -547,6 +548,7 @@ signoff_layouts: release_2_0_layout $(addprefix layout_,$(CURRENT_PARTS))
 
 signoff:
 	$(MAKE) -j 3 --no-print-directory signoff_layouts
+	rm -f $(foreach part,$(PARTS),$(BUILD)/signoff/$(CONFIG_OF_$(part)).log)
 	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory PART_STEPS=ordered $(addprefix after_,$(PARTS)) \
 	  || status=$$?; \
 	  for name in $(foreach part,$(PARTS),$(CONFIG_OF_$(part))); do \
