@@ -336,3 +336,12 @@ of both corners.
      - not run
      - not run
      - not run
+   * - `r36 <r36_make_signoff.rst>`_
+     - 6c89b96, f6eac17
+     - make signoff from a clean clone, every release: 2.1, 2.0, 1.3, 1.2 and 1.1 SIGNOFF PASS (32 checks each), Rapla-FRM-J SIGNOFF OPEN (frozen tool row); two runs of the first call ended out of memory and were redone at f6eac17
+     - +0.640 to +0.800 (all modes and corners, by part)
+     - 0
+     - +0.086 to +0.113 (fast, by part)
+     - none
+     - 0
+     - the layouts of r20, r26, r31 and r32

@@ -27,15 +27,14 @@ bist_done_skew`), and `RX_FRAMES` and `RX_RUNT` count up to two frame ends a
 cycle (`test=hdlc`). It is a new mask set laid out again from its RTL with
 release 2.0's floorplan, pad ring, power grid, outline and flow settings, and
 keeps release 2.0's pinout (the specification's section Layout of release
-2.1). At 1173ea0, with 6 threads, `make signoff
-RELEASE=2.1 LAYOUT_RUN=r31 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for
+2.1). At 1173ea0, with 6 threads, its record run gave **SIGNOFF PASS** for
 `rapla_frm_2_1`, with the frozen check against release 2.0's final DEF among
 its 31 checks, and the scan shift, BIST, TAP, four-state, clock tree, power
 and pad scripts passed after it, each with its failing case (run r31). At
 f9a52d4, whose testbench adds a case for a mutant that r31 left alive, the
-same command without the record flag rebuilt the layout byte for byte and
-gave **SIGNOFF PASS** again, 32 checks with the record, and every script
-after it passed (run r33). Later commits change only documents.
+layout was rebuilt byte for byte and gave **SIGNOFF PASS** again, 32 checks
+with the record, and every script after it passed (run r33), as it did
+again in run r36.
 
 **Rapla-FRM-J** (`RELEASE=3.0`, the default of `make`) is a derivative in
 development that stores jumbo packets whole: 32 KB of packet buffer in two
@@ -53,8 +52,8 @@ equivalence, the bench with `bench_jumbo_mbps` at 2,396.2 and the power and
 die goals. The frozen check stays open in `signoff/pending` as a tool row:
 it reads release 2.0's layout under the derivative's top and stops, and
 `make check_pins_2_0` holds the pins to release 2.0's pinout in its place.
-At f9a52d4 the same layout gave **SIGNOFF OPEN** for `rapla_frm_j`: 30
-passed with the record, and the frozen row open (run r34).
+At f9a52d4 and again in run r36 the same layout gave **SIGNOFF OPEN** for
+`rapla_frm_j`: 30 passed with the record, and the frozen row open (run r34).
 Rapla-FRM-J is not released.
 
 **Earlier releases** 1.1 to 2.0 are built at commit 7fb10ec and signed from
@@ -77,6 +76,17 @@ release 2.0 and r20 for releases 1.1 to 1.3.
 | 2.0 | 843578d | power under traffic: 16 mA packet bus pads, clock gating, a new mask set | run r27 |
 
 Run r27 signed the four earlier releases from one checkout of 843578d.
+
+**Sign-off of every release.** `make signoff` lays out and signs all six
+parts whose figures `runs/signoff.csv` holds. In run r36, from a clean clone
+with an empty build, releases 2.1, 2.0, 1.3, 1.2 and 1.1 gave **SIGNOFF
+PASS** with 32 checks each, and Rapla-FRM-J **SIGNOFF OPEN**
+with only its frozen tool row open. The databases of releases 1.0 to 2.0
+came out equal to the checksums of their release builds, and every script
+after sign-off passed with its failing case. Three parts were signed by a
+first call at 6c89b96 and the other three by `make signoff PARTS="j 2_0
+1_1"` at f6eac17 in the same build (run r36's record). A sign-off run takes
+up to about 20 GB, so at most `SIGNOFF_RUNS` of them (2) go side by side.
 
 In frames 4 to 11 of the workload, where the packet engine runs at the full
 line rate, sign-off's power check gives:
@@ -226,7 +236,7 @@ Rapla-FRM-J (run r32):
 
 - Sign-off's frozen check cannot hold Rapla-FRM-J to release 2.0: it reads
   its start, release 2.0's final DEF, under the derivative's top and stops
-  with "Module `rapla_frm_j' not found" (runs r29, r32, r34 and r35, signoff 1.6d). It
+  with "Module `rapla_frm_j' not found" (runs r29, r32, r34, r35 and r36, signoff 1.6d). It
   stands in `signoff/pending` as a tool row, and `make check_pins_2_0`, which
   `make signoff` runs with its failing case, holds each pad's number, signal,
   direction, pad cell and edge to release 2.0's pinout, and `make
@@ -250,6 +260,14 @@ Rapla-FRM-J (run r32):
   clock, so that scan leaves them clear, at a cost of two toggling flops.
 - The tester views, hand-off views and stricter antenna deck of Rapla-FRM-J
   were not made or run.
+
+Every release:
+
+- No single `make signoff` has yet signed all six parts from an empty build
+  at the current make files: run r36 took two calls in one build, the
+  second of them at f6eac17.
+- `make signoff` asks for no release bars (`--release`) and builds no
+  hand-off views.
 
 Both parts:
 
