@@ -171,3 +171,12 @@ parts that it had finished. The release bars (``--release``) were not asked
 for, and the hand-off views were not built. Under load, the bench of release
 2.1 took 63 s and Rapla-FRM-J's 53 s, over the 40 s that sign-off asks for,
 which it notes and does not fail.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 0e23615, with an empty HOME, passed in
+32 min 19 s while release 1.1's sign-off shared the machine for its first
+12 minutes. On a clean clone of 546a643, which changes documents only, with
+nothing else running, it passed in 26 min 40 s. A CI run on 6c89b96 was
+stopped during the first call, as said above.

@@ -190,8 +190,9 @@ ci THREADS=2`), and the netlist simulations `SIM_THREADS` (3 unless you set
 it). `RELEASE` picks the part: 3.0 (the default) is Rapla-FRM-J and 2.1 is
 Rapla-FRM. CI runs `.ci/run`, which installs what is missing and calls `make
 ci`. It takes Rapla-FRM-J to global placement, runs no later layout stage, and
-runs release 2.1's testbench beside it. On a clean clone of 8b5709f, with an
-empty HOME, it passed in 21 min 7 s (run r35's record).
+runs release 2.1's testbench beside it. On a clean clone of 546a643, with an
+empty HOME and nothing else running, it passed in 26 min 40 s (run r36's
+record).
 
 | Command | What it does |
 |---|---|
