@@ -29,14 +29,21 @@ set outer(north) [tcl::mathfunc::max {*}[lmap box $rings {lindex $box 3}]]
 set outer(west) [tcl::mathfunc::min {*}[lmap box $rings {lindex $box 0}]]
 set outer(east) [tcl::mathfunc::max {*}[lmap box $rings {lindex $box 2}]]
 set ring_width [expr {round(10.0 * $dbu)}]
-set ring_pitch [expr {round(13.0 * $dbu)}]
+set ring_pitch [expr {round(15.0 * $dbu)}]
 set full_half_width [expr {round(8.0 * $dbu)}]
 set least_half_width [expr {round(5.0 * $dbu)}]
-set margin [expr {round(2.5 * $dbu)}]
 
 # List the other net's wires that a strap must keep clear of
-# Each is the span it takes along the pad edge, for wires that cross the strap's band.
+# Each is the span it takes along the pad edge, for wires that cross the strap's band,
+# with the space that the strap keeps from it. The strap is wider than 5 um, so on
+# TopMetal2 a wire beside it over more than 50 um of the band gets the 5.0 um of the
+# kit's recommended rule TM2.bR. Such are the ring's connections to the pads, while
+# the mesh stripes end a few um into the band.
 proc blocked_spans {net layer vertical band_low band_high} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set space [expr {round(2.5 * $dbu)}]
+  set wide_space [expr {round(5.0 * $dbu)}]
+  set long_run [expr {round(50.0 * $dbu)}]
   set spans {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
@@ -44,25 +51,34 @@ proc blocked_spans {net layer vertical band_low band_high} {
         continue
       }
       if {$vertical} {
-        if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
-          lappend spans [list [$box xMin] [$box xMax]]
-        }
-      } elseif {[$box xMax] > $band_low && [$box xMin] < $band_high} {
-        lappend spans [list [$box yMin] [$box yMax]]
+        set run [expr {min([$box yMax], $band_high) - max([$box yMin], $band_low)}]
+        set span [list [$box xMin] [$box xMax]]
+      } else {
+        set run [expr {min([$box xMax], $band_high) - max([$box xMin], $band_low)}]
+        set span [list [$box yMin] [$box yMax]]
       }
+      if {$run <= 0} {
+        continue
+      }
+      if {[$layer getName] == "TopMetal2" && $run > $long_run} {
+        lappend span $wide_space
+      } else {
+        lappend span $space
+      }
+      lappend spans $span
     }
   }
   return $spans
 }
 
 # Pick a strap centre clear of those spans
-proc strap_centre {low high half_width margin spans} {
+proc strap_centre {low high half_width spans} {
   set middle [expr {($low + $high) / 2}]
   for {set step 0} {$step <= ($high - $low) / 2} {incr step 500} {
     foreach centre [list [expr {$middle + $step}] [expr {$middle - $step}]] {
       set clear 1
       foreach span $spans {
-        lassign $span span_low span_high
+        lassign $span span_low span_high margin
         if {$centre + $half_width + $margin > $span_low && $centre - $half_width - $margin < $span_high} {
           set clear 0
         }
@@ -128,13 +144,13 @@ foreach inst [$block getInsts] {
   # On the abutting pad ring a mesh stripe can fall inside a pad's window, and a strap
   # of 10 um still carries many times a pad's share of the core current.
   set half_width $full_half_width
-  set centre [strap_centre $window_low $window_high $half_width $margin $spans]
+  set centre [strap_centre $window_low $window_high $half_width $spans]
   while {$centre eq "" && $half_width > $least_half_width} {
     set half_width [expr {$half_width - round(1.0 * $dbu)}]
-    set centre [strap_centre $window_low $window_high $half_width $margin $spans]
+    set centre [strap_centre $window_low $window_high $half_width $spans]
   }
   if {$centre eq ""} {
-    utl::error FLW 511 "No room for a supply strap between $window_low and $window_high."
+    utl::error FLW 511 "No room for a supply strap between $window_low and $window_high beside $spans."
   }
   if {$half_width < $full_half_width} {
     puts "Pad supply: strap of [$inst getName] narrowed to [expr {2.0 * $half_width / $dbu}] um."

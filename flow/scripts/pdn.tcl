@@ -16,9 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core ring and mesh on the top metals
 # The ring wires itself to the pads of the east and west edges. The straps to the
-# core supply pads that it cannot reach follow after the grid is built.
+# core supply pads that it cannot reach follow after the grid is built. The rails of
+# the ring are 10 um wide and run the length of the core side by side, so on
+# TopMetal2 they keep the kit's recommended space beside a line wider than 5 um
+# (TM2.bR, 5.0 um over a run of more than 50 um).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 3.0} \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 5.0} \
   -core_offsets {8.0 8.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6 -extend_to_core_ring
