@@ -318,6 +318,34 @@ layout_drc: $(FINAL)/$(DESIGN).gds
 	python3 $(KIT_DRC) --path=$(abspath $<) --topcell=$(DESIGN) --run_dir=$(abspath $(BUILD))/drc \
 	  --mp=$(THREADS) --density_thr=1 --disable_extra_rules
 
+# Hold the final GDS to the kit's recommended TopMetal2 space (TM2.bR)
+# The kit's deck checks this rule as a separation between TopMetal2 and its own wide
+# lines, which found none of the three spaces of release 2.1's ring and strap under
+# 5.0 um (run r37), and neither did sign-off. The script takes the spaces on the whole
+# layer and keeps those beside a wide line.
+TOPMETAL2_GDS ?= $(FINAL)/$(DESIGN).gds
+TOPMETAL2_DIR = $(BUILD)/topmetal2$(LAYOUT_SUFFIX)
+TOPMETAL2_SPACE = python3 scripts/topmetal2_space.py
+
+.PHONY: topmetal2_space topmetal2_space_fails
+topmetal2_space: $(TOPMETAL2_GDS)
+	@mkdir -p $(TOPMETAL2_DIR)
+	$(TOPMETAL2_SPACE) --gds $(TOPMETAL2_GDS) --top $(DESIGN) --report $(TOPMETAL2_DIR)/tm2_br.txt
+
+# Expect a pair of wide lines too close, and a missing top cell, to fail the check
+topmetal2_space_fails:
+	@mkdir -p $(TOPMETAL2_DIR)
+	python3 tests/cases/topmetal2_lines.py $(TOPMETAL2_DIR)/lines.gds $(DESIGN)
+	$(TOPMETAL2_SPACE) --gds $(TOPMETAL2_DIR)/lines.gds --top $(DESIGN) --report $(TOPMETAL2_DIR)/lines.txt \
+	  > $(TOPMETAL2_DIR)/lines.log; test $$? -eq 1
+	cat $(TOPMETAL2_DIR)/lines.log
+	grep -qx "TM2.bR at (30.00, 11.50): space 3.00 um over a run of 60.00 um" $(TOPMETAL2_DIR)/lines.txt
+	test $$(wc -l < $(TOPMETAL2_DIR)/lines.txt) -eq 1
+	$(TOPMETAL2_SPACE) --gds $(TOPMETAL2_DIR)/lines.gds --top no_such_cell --report $(TOPMETAL2_DIR)/cell.txt \
+	  > $(TOPMETAL2_DIR)/cell.log; test $$? -eq 1
+	grep -q "FAIL .* has no cell no_such_cell" $(TOPMETAL2_DIR)/cell.log
+	@echo "TopMetal2 space check failed on the close wide lines and the missing cell, and passed the other three pairs, as it must"
+
 # Report a stage's timing at both corners and its clock trees
 STAGE ?= 4_cts
 VARIANT ?= base
@@ -469,7 +497,7 @@ clean_flow:
 # traced in the final database. SIGNOFF_FLAGS=--record renews runs/signoff.csv. Sign-off
 # holds release 2.1's tester views equal to the copies in doc/.
 SIGNOFF_FLAGS ?=
-RELEASE_CHECKS = spare_report spare_report_fails spare_picture
+RELEASE_CHECKS = spare_report spare_report_fails spare_picture topmetal2_space topmetal2_space_fails
 RELEASE_SIMS = bist_netlist_line_stop
 RELEASE_AFTER = check_pins_2_0 check_pins_2_0_fails power_breakdown power_breakdown_fails pad_edges pad_edges_fails
 
