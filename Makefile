@@ -320,9 +320,9 @@ layout_drc: $(FINAL)/$(DESIGN).gds
 
 # Hold the final GDS to the kit's recommended TopMetal2 space (TM2.bR)
 # The kit's deck checks this rule as a separation between TopMetal2 and its own wide
-# lines, which found none of the three spaces of release 2.1's ring and strap under
-# 5.0 um (run r37), and neither did sign-off. The script takes the spaces on the whole
-# layer and keeps those beside a wide line.
+# lines, which reports no space between two wires of the layer, and sign-off's DRC
+# reports none either. The script takes the spaces on the whole layer and keeps those
+# beside a wide line.
 TOPMETAL2_GDS ?= $(FINAL)/$(DESIGN).gds
 TOPMETAL2_DIR = $(BUILD)/topmetal2$(LAYOUT_SUFFIX)
 TOPMETAL2_SPACE = python3 scripts/topmetal2_space.py

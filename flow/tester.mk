@@ -3,11 +3,11 @@
 .PHONY: tester_views pinout check_pinout check_pinout_fails scan_description scan_description_fails readme_picture ci_tester
 
 # Name the layout run that the generated files describe, e.g. LAYOUT_RUN=r07
-# Each part takes by default the run that its committed views name: run r37 for release
+# Each part takes by default the run that its committed views name: run r38 for release
 # 2.1, and the same run, the last record of Rapla-FRM-J's layout, which has no committed
 # views.
-LAYOUT_RUN_2_1 = r37
-LAYOUT_RUN_j = r37
+LAYOUT_RUN_2_1 = r38
+LAYOUT_RUN_j = r38
 LAYOUT_RUN ?= $(LAYOUT_RUN_$(subst .,_,$(LAYOUT)))
 REQUIRE_RUN = @test -n "$(LAYOUT_RUN)" || { echo "Name the layout run that made $(1), e.g. LAYOUT_RUN=r07."; exit 1; }
 
