@@ -345,3 +345,12 @@ of both corners.
      - none
      - 0
      - the layouts of r20, r26, r31 and r32
+   * - `r38 <r38_topmetal2_space.rst>`_
+     - 1e17398
+     - make signoff from a clean clone in one call, with the power grid kept to TM2.bR (ring rails 5.0 um apart on TopMetal2, pad straps 5.0 um from wide wires beside them): 2.1, 2.0, 1.3, 1.2 and 1.1 SIGNOFF PASS (32 checks each), Rapla-FRM-J SIGNOFF OPEN (frozen tool row); TM2.bR markers 0 on 2.1 and Rapla-FRM-J, 3 on each of 1.1 to 2.0
+     - +0.640 to +0.800 (all modes and corners, by part)
+     - 0
+     - +0.086 to +0.113 (fast, by part)
+     - none
+     - 0
+     - cells and signal wires of r31 and r32; the layouts of r20 and r26

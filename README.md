@@ -9,7 +9,7 @@ configures it and reads its statistics. Full scan, BIST on all seven SRAMs and
 an IEEE 1149.1 TAP make it testable. The design is laid out flat as one level,
 `rapla_frm`, in a ring of 95 pads.
 
-![Layout of run r31, release 2.1, cells shaded by unit](doc/layout.png)
+![Layout of run r38, release 2.1, cells shaded by unit](doc/layout.png)
 
 The picture shows the signed-off layout of release 2.1 with fill and routing
 hidden and the cells shaded by unit: line core green, elastic store reader
@@ -34,7 +34,12 @@ and pad scripts passed after it, each with its failing case (run r31). At
 f9a52d4, whose testbench adds a case for a mutant that r31 left alive, the
 layout was rebuilt byte for byte and gave **SIGNOFF PASS** again, 32 checks
 with the record, and every script after it passed (run r33), as it did
-again in run r36.
+again in run r36. Its power grid keeps the kit's recommended TopMetal2
+space beside wide lines (TM2.bR), which sign-off's DRC does not check: the
+ring's TopMetal2 rails are 5.0 um apart, and each pad supply strap keeps
+5.0 um from a wire of the other net that runs beside it for more than 50 um.
+With the cells and signal wires of r31, run r38 gave **SIGNOFF PASS** and
+`make topmetal2_space` no TM2.bR marker.
 
 **Rapla-FRM-J** (`RELEASE=3.0`, the default of `make`) is a derivative in
 development that stores jumbo packets whole: 32 KB of packet buffer in two
@@ -54,6 +59,8 @@ it reads release 2.0's layout under the derivative's top and stops, and
 `make check_pins_2_0` holds the pins to release 2.0's pinout in its place.
 At f9a52d4 and again in run r36 the same layout gave **SIGNOFF OPEN** for
 `rapla_frm_j`: 30 passed with the record, and the frozen row open (run r34).
+With the same grid rules as release 2.1 and the same cells, run r38 gave
+**SIGNOFF OPEN** again, and no TM2.bR marker.
 Rapla-FRM-J is not released.
 
 **Earlier releases** 1.1 to 2.0 are built at commit 7fb10ec and signed from
@@ -78,15 +85,14 @@ release 2.0 and r20 for releases 1.1 to 1.3.
 Run r27 signed the four earlier releases from one checkout of 843578d.
 
 **Sign-off of every release.** `make signoff` lays out and signs all six
-parts whose figures `runs/signoff.csv` holds. In run r36, from a clean clone
-with an empty build, releases 2.1, 2.0, 1.3, 1.2 and 1.1 gave **SIGNOFF
-PASS** with 32 checks each, and Rapla-FRM-J **SIGNOFF OPEN**
-with only its frozen tool row open. The databases of releases 1.0 to 2.0
-came out equal to the checksums of their release builds, and every script
-after sign-off passed with its failing case. Three parts were signed by a
-first call at 6c89b96 and the other three by `make signoff PARTS="j 2_0
-1_1"` at f6eac17 in the same build (run r36's record). A sign-off run takes
-up to about 20 GB, so at most `SIGNOFF_RUNS` of them (2) go side by side.
+parts whose figures `runs/signoff.csv` holds. In run r38, one call from a
+clean clone of 1e17398 with an empty build, releases 2.1, 2.0, 1.3, 1.2 and
+1.1 gave **SIGNOFF PASS** with 32 checks each, and Rapla-FRM-J **SIGNOFF
+OPEN** with only its frozen tool row open. The databases of releases 1.0 to
+2.0 came out equal to the checksums of their release builds, and every
+script after sign-off passed with its failing case. A sign-off run takes up
+to about 20 GB, so at most `SIGNOFF_RUNS` of them (2) go side by side.
+Releases 1.1 to 2.0 keep their power grid, which breaks TM2.bR (Open items).
 
 In frames 4 to 11 of the workload, where the packet engine runs at the full
 line rate, sign-off's power check gives:
@@ -103,7 +109,9 @@ line rate, sign-off's power check gives:
 ## Targets and results
 
 Release 2.1's figures are from run r31 (`runs/r31_release_2_1.rst`) and
-Rapla-FRM-J's from run r32 (`runs/r32_rapla_frm_j.rst`). Slack is the worst
+Rapla-FRM-J's from run r32 (`runs/r32_rapla_frm_j.rst`). Run r38 keeps their
+cells and signal wires, and its sign-off gave the same slack, power and IR
+drop. Slack is the worst
 over the five modes (func, shift, capture, bist, jtag) at the slow, typical
 and fast corners, with extracted parasitics, 5% derates and the specified
 uncertainty. Release 2.0's figures are in run r26.
@@ -124,7 +132,7 @@ uncertainty. Release 2.0's figures are in run r26.
 | Static IR drop | 1.6% at the workload's power | 0.133%, 1.59 mV, at 114.1 mW | 0.143%, 1.72 mV, at 115.2 mW |
 | Routing, LVS | clean | clean | clean |
 | Antennas | clean | sign-off's check clean; the kit's stricter antenna deck not run on this GDS (it found no marker on r26's) | sign-off's check clean; the stricter deck not run |
-| DRC with density | clean | 0 markers in sign-off's run of the kit's deck with density | 0 markers |
+| DRC with density | clean | 0 markers in sign-off's run of the kit's deck with density; 0 TM2.bR markers by `make topmetal2_space` (run r38) | 0 markers; 0 TM2.bR markers (r38) |
 | Pad loads | 10 pF, 9.5 pF on `tdo` | met; `tdo` sees 9.75 pF with its pad | met |
 
 The design is flat, so the requirement of flat timing across a hierarchy does
@@ -135,16 +143,16 @@ not apply to it.
 | View | Built by | Where |
 |---|---|---|
 | GDS with seal ring and fill, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode | `make handoff RELEASE=2.1` (read back by `make handoff_check`) | `build/handoff/` |
-| Pinout of release 2.1 | `make tester_views RELEASE=2.1 LAYOUT_RUN=r31` | `doc/pinout_2_1.rst`, `doc/pinout_2_1.csv` |
-| Scan chain description of release 2.1 | `make tester_views RELEASE=2.1 LAYOUT_RUN=r31` | `doc/scan_chains_2_1.txt` |
-| Spare cell list of release 2.1 | `make spare_report RELEASE=2.1 LAYOUT_RUN=r31` | `doc/spare_cells_2_1.csv` |
+| Pinout of release 2.1 | `make tester_views RELEASE=2.1` | `doc/pinout_2_1.rst`, `doc/pinout_2_1.csv` |
+| Scan chain description of release 2.1 | `make tester_views RELEASE=2.1` | `doc/scan_chains_2_1.txt` |
+| Spare cell list of release 2.1 | `make spare_report RELEASE=2.1` | `doc/spare_cells_2_1.csv` |
 | Pinout, chains and spares of releases 1.1 to 2.0 | built at 7fb10ec | `doc/pinout_2_0.*`, `doc/scan_chains_2_0.txt`, `doc/spare_cells_2_0.csv`, `doc/pinout.*`, `doc/scan_chains.txt`, `doc/spare_cells.csv`, `doc/spare_cells_1_3.csv` |
 | Scan and BIST instructions for the tester | written by hand | `doc/integration.rst`, section Test access |
 
 `doc/integration.rst` says what each view is for and what it leaves out.
 Sign-off holds the committed pinout, chain description and spare list of
 release 2.1 equal to those that `make signoff RELEASE=2.1` writes from the
-final database. The hand-off views of release 2.1 were not built in run r31;
+final database. The hand-off views of release 2.1 were not built in runs r31 to r38;
 run r26 built and read back those of release 2.0, whose abstract LEF was byte
 for byte that of releases 1.0 to 1.3.
 
@@ -190,9 +198,9 @@ ci THREADS=2`), and the netlist simulations `SIM_THREADS` (3 unless you set
 it). `RELEASE` picks the part: 3.0 (the default) is Rapla-FRM-J and 2.1 is
 Rapla-FRM. CI runs `.ci/run`, which installs what is missing and calls `make
 ci`. It takes Rapla-FRM-J to global placement, runs no later layout stage, and
-runs release 2.1's testbench beside it. On a clean clone of 546a643, with an
-empty HOME and nothing else running, it passed in 26 min 40 s (run r36's
-record).
+runs release 2.1's testbench beside it. On a clean clone of 1e17398, with an
+empty HOME, at a lower priority beside the layouts of run r38, it passed in
+27 min 38 s (run r38's record).
 
 | Command | What it does |
 |---|---|
@@ -209,8 +217,9 @@ record).
 | `make before_2_0`, `make sign_2_0`, `make after_2_0` | one step of a part in `make signoff`, alone: its layout, checks and tester views, its sign-off run, or the scripts on its final database (also `2_1`, `j`, `1_3`, `1_2`, `1_1`) |
 | `make power_breakdown POWER_DIR=...` | sign-off's power by kind, by unit with the gated and free-running flops, and by clock domain, with its failing cases (`make power_breakdown_fails`) |
 | `make pad_edges pad_edges_fails` | the delay, edge and energy of the 30 mA and 16 mA output pads into 10 pF at each corner, and the cases on which it must fail |
+| `make topmetal2_space topmetal2_space_fails` | the final GDS against the kit's recommended TopMetal2 space beside wide lines (TM2.bR), which sign-off's DRC does not report, and the pairs of lines on which it must fail and pass |
 | `make check_pins_2_0 check_pins_2_0_fails` | each pad's number, signal, direction, cell and edge against release 2.0's pinout, and two swapped signals on which it must fail |
-| `make signoff` | every release from an empty build to its GDS and sign-off: Rapla-FRM-J, release 2.1 and releases 2.0, 1.3, 1.2 and 1.1, each with its release checks, tester views, whole sign-off run, pad order check, netlist simulations and clock tree check, and for the current parts the spare checks, the pin check against release 2.0, the power breakdown and the pad edge table; it ends with each part's verdict |
+| `make signoff` | every release from an empty build to its GDS and sign-off: Rapla-FRM-J, release 2.1 and releases 2.0, 1.3, 1.2 and 1.1, each with its release checks, tester views, whole sign-off run, pad order check, netlist simulations and clock tree check, and for the current parts the spare checks, the TopMetal2 space check, the pin check against release 2.0, the power breakdown and the pad edge table; it ends with each part's verdict |
 | `make signoff PARTS="2_1 j"` | the same for some of the parts (`2_1`, `j`, `2_0`, `1_3`, `1_2`, `1_1`); `SIGNOFF_JOBS` steps run at once (4 unless you set it), among them `SIGNOFF_RUNS` sign-off runs (2 unless you set it, since each takes up to about 20 GB) |
 | `make netlist_sims`, `make bist_netlist_line_stop` | scan shift, BIST, TAP and four-state simulations on a netlist, and BIST with `line_clk` stopped and two loads |
 | `make bench_sim` | every testbench run in the simulator as well (`BENCH_RUNS` picks some) |
@@ -225,8 +234,8 @@ record).
 Each stage restarts only when the content of its inputs changes (run r09), so
 a fresh checkout over a restored build redoes only what changed. The
 committed tester views name the run of each release, and `LAYOUT_RUN` takes
-that run unless you name another (r31 for release 2.1, r32 for Rapla-FRM-J,
-which has no committed views); a rebuild under another run name fails
+that run unless you name another (r38 for release 2.1, and r38 for
+Rapla-FRM-J, which has no committed views); a rebuild under another run name fails
 sign-off's `rebuilt` check by design. `make signoff` orders its own steps, but
 two `make` calls in one build folder are not guarded against each other: give
 each a build of its own.
@@ -264,14 +273,28 @@ Rapla-FRM-J (run r32):
 
 Every release:
 
-- No single `make signoff` has yet signed all six parts from an empty build
-  at the current make files: run r36 took two calls in one build, the
-  second of them at f6eac17.
+- Releases 1.1 to 2.0, built at 7fb10ec, break the kit's recommended
+  TopMetal2 space beside wide lines, which sign-off's DRC does not report:
+  `rapla_frm_2_0:drc:rule/TM2.bR`, `rapla_frm_1_3:drc:rule/TM2.bR`,
+  `rapla_frm_1_2:drc:rule/TM2.bR` and `rapla_frm:drc:rule/TM2.bR`, 3 markers
+  each. At (1279.92, 362.28) and (1279.92, 2196.78) the ring's TopMetal2
+  rails, 10 um wide, are 3.0 um apart over 1,831.68 um, and at (2229.38,
+  1081.25) the east VDD strap is 2.5 um from the ring's VSS connection over
+  61.24 um, against 5.0 um (`make topmetal2_space` on each release's GDS in
+  run r38). Release 1.0 was not checked; release 1.1's ECO left release
+  1.0's top metals as they were, so it has the same grid. Release 2.1 and Rapla-FRM-J keep the
+  rule (no marker in run r38).
 - `make signoff` asks for no release bars (`--release`) and builds no
-  hand-off views.
+  hand-off views, and runs the TopMetal2 space check on the current parts
+  only.
 
 Both parts:
 
+- Sign-off's DRC and the kit's own TopMetal2 table do not report TM2.bR: the
+  deck checks it as a separation between the layer and its own wide lines,
+  which reports no space between two wires of the layer. `make
+  topmetal2_space`, which `make signoff` runs with its failing case on each
+  current part, checks that rule in their place.
 - `test=giant` shows fault 1 only if the frame reaches the packet writer
   within about 2.4 us of its bytes crossing the line pins, which the RTL
   gives but the test does not check from the pins.
