@@ -39,6 +39,7 @@ The grid
 Only the grid's TopMetal2 shapes and the TopVia2 arrays under them depend
 on these spaces; TopMetal1 keeps 3.0 um, so the grid on Metal1 to TopMetal1
 is drawn as in run r31.
+
 Sign-off holds the pinout, scan chains and spare list that this run wrote
 from release 2.1's final database equal to the committed ones, which differ
 from those of run r31 only in the run named in their first line.
@@ -48,10 +49,10 @@ Sign-off
 
 A clean clone of 1e17398, next to a copy of the locked limits, with an empty
 build folder, an empty HOME and 6 threads, ran ``make signoff`` once, from
-07:29 to 10:13 on 24 December (2 h 44 min), and ended with exit status 0. Run r37, the same call at 1c5189e, whose
-code differs only in the run named by the tester views, was cut off by a
-machine shutdown before its end, and its build and logs were lost; none of
-its figures is used here.
+07:29 to 10:13 on 24 December (2 h 44 min), and ended with exit status 0.
+Run r37, the same call at 1c5189e, whose code differs only in the run named
+by the tester views, was cut off by a machine shutdown before its end, and
+its build and logs were lost; none of its figures is used here.
 
 It printed these verdicts:
 
@@ -135,7 +136,7 @@ At (1279.92, 362.28) and (1279.92, 2196.78) the ring's TopMetal2 rails,
 10 um wide, are 3.0 um apart; at (2229.38, 1081.25) the east VDD strap is
 2.5 um from the ring's 20 um VSS connection to the same pad.
 
-They are listed in the README as known issues, under the names
+They are listed among the README's known issues, under the names
 ``rapla_frm_2_0:drc:rule/TM2.bR``, ``rapla_frm_1_3:drc:rule/TM2.bR``,
 ``rapla_frm_1_2:drc:rule/TM2.bR`` and ``rapla_frm:drc:rule/TM2.bR``, and
 ``make signoff`` does not run the check on them. Release 1.0 was not checked.

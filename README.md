@@ -92,7 +92,8 @@ OPEN** with only its frozen tool row open. The databases of releases 1.0 to
 2.0 came out equal to the checksums of their release builds, and every
 script after sign-off passed with its failing case. A sign-off run takes up
 to about 20 GB, so at most `SIGNOFF_RUNS` of them (2) go side by side.
-Releases 1.1 to 2.0 keep their power grid, which breaks TM2.bR (Open items).
+Releases 1.1 to 2.0 keep their power grid, which breaks TM2.bR (see Known
+issues and open items).
 
 In frames 4 to 11 of the workload, where the packet engine runs at the full
 line rate, sign-off's power check gives:
@@ -240,7 +241,7 @@ sign-off's `rebuilt` check by design. `make signoff` orders its own steps, but
 two `make` calls in one build folder are not guarded against each other: give
 each a build of its own.
 
-## Open items
+## Known issues and open items
 
 Rapla-FRM-J (run r32):
 
